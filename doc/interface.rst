@@ -1,0 +1,371 @@
+Jibe-SQ interface
+=================
+
+Jibe-SQ (top module ``jibe_sq``) takes store addresses and data from the core's execution ports, holds them until the ROB retires them, and releases them in program order to the L1's two store ports. It also keeps a copy of every executed load and reports loads that a store or a snoop shows to have read stale data. This document gives every port and register, and the outcome wherever two requests can meet on one entry, bank or register. Cycle ``t`` is the ``core_clk`` cycle that ends with the rising edge at which a port's inputs are sampled. A transfer happens in cycle ``t`` when ``valid`` and ``ready`` are both high in that cycle.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 850 MHz (1.176 ns) in mode ``func``, 100 MHz in mode ``shift``. Enters at the southwest corner.
+   * - ``core_rst_n``
+     - in
+     - Active-low reset of the ``core_clk`` domain, asserted asynchronously, released through a two-flop synchronizer.
+   * - ``cfg_clk``
+     - in
+     - 100 MHz, asynchronous to ``core_clk``. Clocks the register port.
+   * - ``cfg_rst_n``
+     - in
+     - Active-low reset of the ``cfg_clk`` domain, asserted asynchronously, released through a two-flop synchronizer.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Low in functional operation.
+   * - ``scan_in[8:0]``
+     - in
+     - Chain inputs. Chains 0 to 7 are on ``core_clk``, chain 8 on ``cfg_clk``.
+   * - ``scan_out[8:0]``
+     - out
+     - Chain outputs. Low in the RTL, where the chains are not yet stitched.
+
+While the synchronized ``core_clk`` reset is asserted, ``sta*_ready``, ``std*_ready``, ``l1s*_valid`` and ``rob_viol_valid`` are low, and ``rob_sq_freed`` and ``rob_lq_freed`` are zero. These outputs drop as soon as ``core_rst_n`` falls, without waiting for a clock edge. ``sta*_ready`` and ``std*_ready`` rise in the first cycle after the synchronized reset is released, and a transfer in that cycle is taken.
+
+Ages and positions
+------------------
+
+Ages are 9-bit ROB tags. The ROB holds at most 256 ops, so for two ops that have not retired, op ``b`` is younger than op ``a`` when ``(b - a) mod 512`` lies in 1 to 255. Ages are only compared between ops that have not retired.
+
+A store position is 8 bits, ``{wrap, index[6:0]}``, and counts modulo 256. A load position is 8 bits, ``{wrap, index[6:0]}`` with the index below ``FILTER_DEPTH`` (96), and the wrap bit toggles when the index passes from ``FILTER_DEPTH-1`` to 0. Both queues start at position 0 after reset.
+
+The line hash of a 46-bit address is the 12-bit XOR fold of ``addr[45:6]``:
+
+``hash = addr[17:6] ^ addr[29:18] ^ addr[41:30] ^ {8'b0, addr[45:42]}``
+
+Store address and data ports (west edge)
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``sta0_valid``, ``sta1_valid``
+     - in
+     - A store address is offered.
+   * - ``sta0_idx[6:0]``, ``sta1_idx[6:0]``
+     - in
+     - Store entry.
+   * - ``sta0_age[8:0]``, ``sta1_age[8:0]``
+     - in
+     - ROB age of the store, used only by the load-ordering search.
+   * - ``sta0_addr[45:0]``, ``sta1_addr[45:0]``
+     - in
+     - Byte address of the 8-byte word, passed unchanged to the L1.
+   * - ``sta0_mask[7:0]``, ``sta1_mask[7:0]``
+     - in
+     - Byte mask within the word.
+   * - ``sta0_attr[1:0]``, ``sta1_attr[1:0]``
+     - in
+     - Bit 0 fence, bit 1 ordered. A fence has no data transfer.
+   * - ``sta0_ready``, ``sta1_ready``
+     - out
+     - The port takes a transfer in this cycle. Driven from a flop.
+   * - ``std0_valid``, ``std1_valid``
+     - in
+     - Store data is offered.
+   * - ``std0_idx[6:0]``, ``std1_idx[6:0]``
+     - in
+     - Store entry.
+   * - ``std0_data[63:0]``, ``std1_data[63:0]``
+     - in
+     - Store data, byte ``k`` in bits ``8k+7:8k``.
+   * - ``std0_ready``, ``std1_ready``
+     - out
+     - The port takes a transfer in this cycle. Driven from a flop.
+
+Entry ``e`` keeps its address in address bank ``e[1:0]`` and its data in data bank ``e[0]``. Two address transfers in one cycle with equal ``idx[1:0]`` meet on one address bank, and two data transfers with equal ``idx[0]`` meet on one data bank. Both are taken. The block then lowers both ``ready`` outputs of that kind (both ``sta*_ready`` or both ``std*_ready``) for exactly the next cycle, and otherwise keeps them high outside reset. Stores sent in program order never meet, so intake sustains two addresses and two data words per cycle.
+
+An address transfer in cycle ``t`` is visible to the release gate from cycle ``t+2`` (``t+3`` if it met another transfer on its bank and was the port 1 transfer). The same holds for data transfers. The address and data of one store may arrive in either order, in any cycles, before or after the store retires.
+
+Retire and flush (west edge)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``rob_ret_valid``
+     - in
+     - A retire bundle is present.
+   * - ``rob_ret_stores[2:0]``
+     - in
+     - Stores in the bundle, 0 to 4. They are the next stores in program order after the senior pointer.
+   * - ``rob_ret_loads[2:0]``
+     - in
+     - Loads in the bundle, 0 to 4. They are the next loads after the filter's retire pointer.
+   * - ``rob_flush_valid``
+     - in
+     - A flush is present.
+   * - ``rob_flush_sq_pos[7:0]``
+     - in
+     - First flushed store position. Equal to the core's allocation position when no store is flushed.
+   * - ``rob_flush_lq_pos[7:0]``
+     - in
+     - First flushed load position. Equal to the core's allocation position when no load is flushed.
+   * - ``rob_viol_valid``
+     - out
+     - A load-ordering violation is reported in this cycle.
+   * - ``rob_viol_idx[6:0]``
+     - out
+     - Load entry of the violating load.
+   * - ``rob_viol_age[8:0]``
+     - out
+     - ROB age of the violating load.
+   * - ``rob_sq_freed[1:0]``
+     - out
+     - Store entries returned to the core in this cycle, 0 to 2, in program order.
+   * - ``rob_lq_freed[2:0]``
+     - out
+     - Load entries returned to the core in this cycle, 0 to 4, in program order.
+
+A retire bundle in cycle ``r`` makes its stores senior at the end of cycle ``r+1``. In that same edge every store that it makes senior records the filter's retire position after the bundle's loads, which counts every load of the bundle as older than every store of the bundle. The bundle's loads are retired at that edge too.
+
+A flush in cycle ``f`` clears, at the end of cycle ``f+1``, every store entry at or after ``rob_flush_sq_pos`` that is not senior, and every load entry at or after ``rob_flush_lq_pos``. A transfer for a flushed entry on any store or load port in cycle ``f`` or earlier that has not yet reached its entry is dropped at the same edge. The core never flushes a senior store or a retired load, and sends nothing for a flushed entry after cycle ``f``. It may reuse a flushed entry from cycle ``f+1`` on.
+
+Load updates (west edge)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ldu_ex0_valid``, ``ldu_ex1_valid``
+     - in
+     - A load has executed. Always taken.
+   * - ``ldu_ex0_idx[6:0]``, ``ldu_ex1_idx[6:0]``
+     - in
+     - Load entry, below ``FILTER_DEPTH``.
+   * - ``ldu_ex0_age[8:0]``, ``ldu_ex1_age[8:0]``
+     - in
+     - ROB age of the load.
+   * - ``ldu_ex0_addr[45:0]``, ``ldu_ex1_addr[45:0]``
+     - in
+     - Load address. Only its line hash is kept.
+   * - ``ldu_ex0_mask[7:0]``, ``ldu_ex1_mask[7:0]``
+     - in
+     - Byte mask of the load.
+   * - ``ldu_cp0_valid``, ``ldu_cp1_valid``
+     - in
+     - A load has completed. Always taken.
+   * - ``ldu_cp0_idx[6:0]``, ``ldu_cp1_idx[6:0]``
+     - in
+     - Load entry.
+
+The core allocates load entries in program order, sends one execute update for each load, and sends its completion in the same cycle as the execute update or later. The two execute updates of one cycle name different entries, as do the two completions. A load may retire before it completes. It may retire in the same cycle as its execute update, never before.
+
+Snoop (south edge)
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``snp_valid``
+     - in
+     - A coherence snoop (invalidation) of one line. Always taken.
+   * - ``snp_addr[45:6]``
+     - in
+     - Line address.
+
+Load-ordering search
+--------------------
+
+Every cycle the filter runs up to three searches: one for each store address transfer that is not a fence, and one for a snoop. A search that starts with a transfer in cycle ``t`` covers every load whose execute update was in cycle ``t`` or earlier, whose retire bundle was in cycle ``t`` or later (or has not come), and that was not removed by a flush in cycle ``t+1`` or earlier.
+
+A store search hits a covered load when the load's line hash equals the store's, their masks share a byte, and the load is younger than the store. A snoop search hits a covered load when the load's line hash equals the snoop's. The hash makes false hits possible. They cost a replay and are not errors. A missed hit is an error.
+
+The hits of the three searches that start in one cycle are merged, and the oldest hit in load position order is reported in cycle ``t+3`` with one cycle of ``rob_viol_valid``. Other hits of that cycle are not reported, because the core's flush from the oldest one removes them. A search that starts in cycle ``f`` or ``f-1``, where ``f`` is a flush cycle, reports nothing for a load that the flush removes, so a report in cycle ``f+2`` or later never names a load flushed in cycle ``f``. The report in cycle ``f+1`` may name one, and the core ignores it by its age.
+
+Loads leave the filter in order, up to four per cycle, once they have retired and completed. A completion in cycle ``c`` lets its load leave at the end of cycle ``c+2`` at the earliest. The count of loads that left at one edge appears on ``rob_lq_freed`` in the next cycle, and the core may reuse those entries from that cycle on.
+
+Release to the L1 (east edge)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``l1s0_valid``, ``l1s1_valid``
+     - out
+     - A store is offered on this port. Driven from a flop.
+   * - ``l1s0_addr[45:0]``, ``l1s1_addr[45:0]``
+     - out
+     - Store address, as taken on ``sta*_addr``.
+   * - ``l1s0_data[63:0]``, ``l1s1_data[63:0]``
+     - out
+     - Store data, as taken on ``std*_data``.
+   * - ``l1s0_mask[7:0]``, ``l1s1_mask[7:0]``
+     - out
+     - Byte mask, as taken on ``sta*_mask``.
+   * - ``l1s0_ready``, ``l1s1_ready``
+     - in
+     - The L1 takes the offered store in this cycle.
+   * - ``l1_ack_count[1:0]``
+     - in
+     - Stores acknowledged by the L1 in this cycle, 0 to 3, in acceptance order.
+
+Port 0 always offers the oldest store that has been granted and not yet taken, and port 1 the next one. So ``l1s1_valid`` is high only while ``l1s0_valid`` is high, and the L1 sees every store in program order when it reads port 0 before port 1 in each cycle. Once ``l1sN_valid`` rises, the port's payload and valid hold until the L1 takes it, outside reset.
+
+A store entry is granted when all of the following hold in one cycle:
+
+- it is at the head of the queue, or it is the entry after the head and the head is granted in the same cycle;
+- it is senior;
+- its address has arrived, and its data too unless it is a fence;
+- the filter's oldest remaining load is at or after the load position that the entry recorded when it became senior, so every load that was older has completed;
+- release enable 0 is set, and release enable 1 too if it is the second grant of the cycle;
+- the output queue has room for it (a fence needs none);
+- it is not held by a fence rule.
+
+The fence rule: a fence, an ordered store, and in strict fence mode every store, is granted only at the head of the queue and only when no store is outstanding. A store is outstanding from its grant until its acknowledgement. A store after such an entry is not granted in the same cycle. An acknowledgement in cycle ``a`` counts from cycle ``a+1``. A fence makes no L1 request and is never acknowledged.
+
+A store granted in cycle ``g`` is offered to the L1 from cycle ``g+2``, and its entry is returned on ``rob_sq_freed`` in cycle ``g+1``. Fences are returned the same way. The core may reuse a returned entry from the cycle in which it is returned. Without contention a retire bundle in cycle ``r`` gives ``l1s0_valid`` in cycle ``r+4``.
+
+The output queue holds six stores, which covers the loop from a grant to the cycle in which the gate sees the slot free again, so two stores per cycle are sustained with the L1 always ready.
+
+Register port (south edge, ``cfg_clk``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``csr_req``
+     - in
+     - Request, four-phase.
+   * - ``csr_write``
+     - in
+     - 1 for a write, 0 for a read.
+   * - ``csr_addr[5:0]``
+     - in
+     - Register number.
+   * - ``csr_wdata[31:0]``
+     - in
+     - Write data.
+   * - ``csr_ack``
+     - out
+     - Acknowledge. Driven from a ``cfg_clk`` flop.
+   * - ``csr_rdata[31:0]``
+     - out
+     - Read data, valid and stable while ``csr_ack`` is high after a read. Driven from ``cfg_clk`` flops.
+
+The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, holds them until ``csr_ack`` rises, then lowers ``csr_req``. The block lowers ``csr_ack`` after it sees ``csr_req`` low, and the requester waits for that before its next request. The access itself is made in the ``core_clk`` domain.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Number
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``CTRL``
+     - read/write
+     - ``0x00000003``
+     - bit 0 ``REL_EN0``, bit 1 ``REL_EN1``, bit 4 ``FENCE_STRICT``; other bits read 0
+   * - 8 to 15
+     - ``EVENT0`` to ``EVENT7``
+     - read/write
+     - 0
+     - 32-bit event counters, wrapping; a write loads the written value
+   * - others
+     - none
+     - read 0
+     - none
+     - writes are ignored
+
+.. list-table:: Event counters
+   :header-rows: 1
+
+   * - Register
+     - Counts
+   * - ``EVENT0``
+     - stores granted to the L1 (0 to 2 a cycle)
+   * - ``EVENT1``
+     - fences granted
+   * - ``EVENT2``
+     - cycles with ``rob_viol_valid``
+   * - ``EVENT3``
+     - snoops whose search found at least one hit
+   * - ``EVENT4``
+     - cycles with ``rob_flush_valid``
+   * - ``EVENT5``
+     - cycles in which the head entry is senior with its address (and data) present and nothing is granted because an older load has not completed
+   * - ``EVENT6``
+     - cycles in which the head entry is held by the fence rule, its loads being complete
+   * - ``EVENT7``
+     - cycles in which the head entry is held only because the output queue is full
+
+A write to ``CTRL`` takes effect at the first release decision after the write, and never splits two stores granted in one cycle. A counter written in the same cycle as an event takes the written value.
+
+Resets of one domain
+--------------------
+
+A ``core_clk`` reset alone empties the store queue and the filter, drops the output queue and the outstanding count, clears the counters and restores ``CTRL``. A register access that arrives during the reset is held unacknowledged until the reset ends and is then made. An access already acknowledged keeps ``csr_ack`` and ``csr_rdata`` for as long as ``csr_req`` stays high, through the reset. The L1 and the ROB share ``core_rst_n``, so the L1 sends no acknowledgement after the reset for a store taken before it, and the core forgets all its entries.
+
+A ``cfg_clk`` reset alone lowers ``csr_ack`` and abandons an access in flight. A write in flight may or may not have been made. The ``core_clk`` side returns to idle when it sees the request fall, and the registers and counters keep their values.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two address transfers on one address bank, or two data transfers on one data bank
+     - Both taken. Port 0's is written first, port 1's a cycle later, and that kind's ``ready`` is low in the next cycle.
+   * - An address or data transfer and a flush that removes its entry, in the same cycle or before the transfer is written
+     - The transfer is dropped and the entry stays empty.
+   * - A load execute update and a search in the same cycle
+     - The load is covered by the search.
+   * - A load execute update and a flush that removes it, in the same cycle
+     - The update is dropped.
+   * - A snoop and a store search hitting loads in the same cycle
+     - Only the oldest hit of the cycle is reported.
+   * - A retire bundle and a flush in the same cycle
+     - Both act. The flushed positions lie after the bundle's stores and loads.
+   * - A register write and a release decision
+     - The decision in the write's cycle uses the old value.
+   * - A counter write and an event in the same cycle
+     - The written value is kept and the event is lost.
+   * - An acknowledgement and a fence at the head in the same cycle
+     - The fence is granted at the earliest in the next cycle.
+   * - A completion and a retire of the same load in the same cycle
+     - The load leaves the filter two cycles later at the earliest.
+
+Obligations of the core and the L1
+----------------------------------
+
+- The core sends the address and the data of each store once, and reuses a store entry only after ``rob_sq_freed`` has returned it, and a load entry only after ``rob_lq_freed`` has returned it or a flush has removed it.
+- The core never has more than 128 stores or ``FILTER_DEPTH`` loads allocated.
+- The L1 never takes port 1 in a cycle in which it refuses port 0.
+- The L1 acknowledges every store it takes, in the order taken, and holds at most 255 stores unacknowledged.
+- The L1 sends no acknowledgement after ``core_rst_n`` for a store taken before it.

@@ -1,0 +1,88 @@
+// Senior store queue and memory-ordering release gate
+module jibe_sq #(
+  parameter FILTER_DEPTH = 96
+) (
+  input  wire        core_clk,
+  input  wire        core_rst_n,
+  input  wire        cfg_clk,
+  input  wire        cfg_rst_n,
+
+  input  wire        scan_en,
+  input  wire [8:0]  scan_in,
+  output wire [8:0]  scan_out,
+
+  input  wire        sta0_valid,
+  input  wire [6:0]  sta0_idx,
+  input  wire [8:0]  sta0_age,
+  input  wire [45:0] sta0_addr,
+  input  wire [7:0]  sta0_mask,
+  input  wire [1:0]  sta0_attr,
+  output wire        sta0_ready,
+  input  wire        sta1_valid,
+  input  wire [6:0]  sta1_idx,
+  input  wire [8:0]  sta1_age,
+  input  wire [45:0] sta1_addr,
+  input  wire [7:0]  sta1_mask,
+  input  wire [1:0]  sta1_attr,
+  output wire        sta1_ready,
+
+  input  wire        std0_valid,
+  input  wire [6:0]  std0_idx,
+  input  wire [63:0] std0_data,
+  output wire        std0_ready,
+  input  wire        std1_valid,
+  input  wire [6:0]  std1_idx,
+  input  wire [63:0] std1_data,
+  output wire        std1_ready,
+
+  input  wire        ldu_ex0_valid,
+  input  wire [6:0]  ldu_ex0_idx,
+  input  wire [8:0]  ldu_ex0_age,
+  input  wire [45:0] ldu_ex0_addr,
+  input  wire [7:0]  ldu_ex0_mask,
+  input  wire        ldu_ex1_valid,
+  input  wire [6:0]  ldu_ex1_idx,
+  input  wire [8:0]  ldu_ex1_age,
+  input  wire [45:0] ldu_ex1_addr,
+  input  wire [7:0]  ldu_ex1_mask,
+  input  wire        ldu_cp0_valid,
+  input  wire [6:0]  ldu_cp0_idx,
+  input  wire        ldu_cp1_valid,
+  input  wire [6:0]  ldu_cp1_idx,
+
+  input  wire        rob_ret_valid,
+  input  wire [2:0]  rob_ret_stores,
+  input  wire [2:0]  rob_ret_loads,
+  input  wire        rob_flush_valid,
+  input  wire [7:0]  rob_flush_sq_pos,
+  input  wire [7:0]  rob_flush_lq_pos,
+  output wire        rob_viol_valid,
+  output wire [6:0]  rob_viol_idx,
+  output wire [8:0]  rob_viol_age,
+  output wire [1:0]  rob_sq_freed,
+  output wire [2:0]  rob_lq_freed,
+
+  input  wire        snp_valid,
+  input  wire [45:6] snp_addr,
+
+  output wire        l1s0_valid,
+  output wire [45:0] l1s0_addr,
+  output wire [63:0] l1s0_data,
+  output wire [7:0]  l1s0_mask,
+  input  wire        l1s0_ready,
+  output wire        l1s1_valid,
+  output wire [45:0] l1s1_addr,
+  output wire [63:0] l1s1_data,
+  output wire [7:0]  l1s1_mask,
+  input  wire        l1s1_ready,
+  input  wire [1:0]  l1_ack_count,
+
+  input  wire        csr_req,
+  input  wire        csr_write,
+  input  wire [5:0]  csr_addr,
+  input  wire [31:0] csr_wdata,
+  output wire        csr_ack,
+  output wire [31:0] csr_rdata
+);
+
+endmodule
