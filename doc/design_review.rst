@@ -1,0 +1,61 @@
+Jibe-SQ design review
+=====================
+
+The plan was reviewed before design work by engineers who had no part in it and who had only the requirements and the plan. Each finding below is a case worked through the plan by hand. The specification carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With one output queue per L1 port, pairs (A, B) and (C, D) are granted, the L1 takes A and refuses B once, and port 0 then shows C beside B, so C reaches the L1 before B. A slot is also reserved in R0, filled in R1, shown a cycle later and seen free one after that, so two slots per port give 2 stores in 3 cycles per port, 1.13 G stores/s in all.
+     - serious
+     - One in-order output queue of six entries, oldest on ``l1s0`` and the next on ``l1s1``, popping 0 to 2 from the front. Room counts the entries in use and the grants in R0 and R1. The L1 never takes port 1 while it refuses port 0.
+     - ``test=workload`` (``stores_per_cycle`` of 2.0), ``test=backpressure`` (random refusals on each port, program order checked at the L1), and the testbench's assertion of the L1 rule
+   * - DR-2
+     - A fence has no data, so "address and data valid" never holds and the queue stops at the first fence. With fences exempt, store S at ``head`` and fence F at ``head+1`` are granted together, and the younger store Y follows in the next cycle while S is still unacknowledged. An ordered store at ``head+1`` escapes the same way.
+     - serious
+     - Fences and ordered stores are granted only as ``head`` and only when nothing is outstanding, counted from the grant. A fence needs no data and takes no L1 request or queue slot.
+     - ``test=fence`` (fences and ordered stores at both slot parities, late and bunched acknowledgements, strict fence mode), and the message model in Jibe-SQ protocol models
+   * - DR-3
+     - (a) Load L (age 40) executes on ``ldu_ex0`` in the same cycle as a retire bundle with one load and one store S (age 41). An oldest-incomplete-age register misses L, and S reaches the L1 four cycles later while L is still a miss. (b) L retires with a miss of about 85 cycles, S retires 280 ops later, and (S - L) mod 512 = 280 reads as older, so S leaves before L completes.
+     - serious
+     - The older-load check uses load positions. A store records the filter's retire position after its whole bundle when it becomes senior, and leaves once the filter head has reached it. The filter frees loads in order only when retired and completed, so a load in flight is never complete.
+     - ``test=loads`` (retired long-latency loads spanning more than 256 younger ops, execute and retire in one cycle and in consecutive cycles), and the pipeline model in Jibe-SQ protocol models
+   * - DR-4
+     - The core is never told that a store entry is free. With 128 stores held by L1 back-pressure, the 129th store's ``sta0_idx`` = 0 overwrites senior store 0, or the core deadlocks. A 7-bit flush index at a full queue (``head`` 0, nothing flushed, 128 mod 128 = 0) clears 123 good stores.
+     - serious
+     - ``rob_sq_freed`` and ``rob_lq_freed`` return entries, and the core reuses an entry only after it is returned. Flush positions carry a wrap bit (``rob_flush_sq_pos[7:0]``, ``rob_flush_lq_pos[7:0]``).
+     - ``test=full`` (128 stores and a full filter held by back-pressure, then drained, with flushes at a full queue that clear nothing and that clear every non-senior entry)
+   * - DR-5
+     - A flush does not cancel transfers in the intake. Data for wrong-path store X (entry 10) arrives on ``std0`` in the flush cycle, the clear lands first, X's data sets data valid a cycle later, entry 10 is reused for store Y, and Y leaves with X's data. A late execute update of a flushed load leaves a filter entry that never completes and blocks every store.
+     - serious
+     - A flush drops, at the same edge, every transfer for a flushed entry in the intake and filter input registers and the intake's held transfer. The core sends nothing for a flushed entry after the flush cycle.
+     - ``test=flush`` (transfers for flushed entries in the flush cycle and one and two cycles before it, on every port)
+   * - DR-6
+     - A ``core_clk`` reset alone, through a plain two-flop synchronizer, leaves the ``ready`` and ``valid`` outputs high for two or three cycles, and the L1 takes up to six stores in reset. After the reset, acknowledgements for earlier stores wrap the outstanding count, so fences wait for ever, or credit new stores. A reset one cycle after ``csr_ack`` rises gives ``cfg_clk`` a 1.2 ns acknowledge with changing read data.
+     - serious
+     - Resets are asserted at once and released synchronously, and the synchronized reset forces every ``ready`` and ``valid`` output low as soon as it is asserted. The L1 shares ``core_rst_n`` and sends no acknowledgement after it for an earlier store. The ``core_clk`` side holds acknowledge and read data while it sees the request high.
+     - ``test=core_reset`` and ``test=cfg_reset`` (each reset alone in mid-traffic, during an open register access, and with an access in the first cycle after it ends), and the testbench's assertion of the L1 reset rule
+   * - DR-7
+     - ``ICGx1`` drives an SRAM clock pin (25 fF and wire) with 159 ps delay and 325 ps slew at SS, against the 60 ps clock slew limit and the macro's 227 ps maximum. The pin lands 159 ps after a free flop on the same leaf (skew limit 80 ps) and 410 to 440 ps from the port (insertion limit 350 ps). On a 21-flop status group ``ICGx1`` gives 106 ps of slew at TT.
+     - serious
+     - Clock gates are sized for their loads, ``ICGx8DC`` on SRAM clocks and ``ICGx4`` on register groups. SRAM pins and gated groups are balanced with the flops and counted in insertion delay and skew.
+     - The project's insertion and skew script at every corner over all ``core_clk`` sinks, SRAM pins included, and the sign-off checks ``clocks`` and ``electrical``
+   * - DR-8
+     - Under the workload the six banks draw about 33 mW (42 mW with free-running clocks), 23.6 mA in the north row. With 15% of M7 per net over the east third, the drop to the inner edge of a 28 um deep 64x64 bank is 19 to 21 mV, 2.7 to 3.0% against 2.5%. A uniform grid would need about 35% of M7.
+     - serious
+     - M7 straps about 45% over the east third and about 22% elsewhere, 30% over the block. Banks turned R90 where timing allows. The macros are budgeted at 42 mW until the workload is measured.
+     - The sign-off check ``ir`` on the workload, and the project's track-share script on the routed block
+   * - Minor
+     - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
+     - minor
+     - The specification and the interface document state that the core is built with the same ``FILTER_DEPTH``.
+     - ``test=full`` (fills the filter to ``FILTER_DEPTH`` loads)
+
+The review also recomputed these and found them sound: four cycles from the retire bundle to ``l1s0_valid``, no bank port conflict for stores in program order, no read of a row in the cycle it is written, the pin counts against the edges (498 west, 242 east, 137 south), a core near 150 by 94 um at 49% with the macros, R0 near 1.0 ns of the 1.176 ns period at SS with derates, F1 near 0.7 ns and F2 near 0.85 ns.

@@ -1,0 +1,104 @@
+Jibe-SQ integration notes
+=========================
+
+Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7, about 150 by 94 um of core, that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core.
+
+Core and L1
+-----------
+
+Every port, register and cycle rule is in the interface document (Jibe-SQ interface). The block does not check what it expects of its neighbours, and these are listed in its section Obligations of the core and the L1. The ones that matter most when the core and the L1 are built are the following:
+
+- The core reuses a store entry only after ``rob_sq_freed`` has returned it, and a load entry only after ``rob_lq_freed`` or a flush has.
+- The core's load queue has ``FILTER_DEPTH`` entries (96), the same value as the block's, because the block indexes its filter by the core's load index.
+- The core sends nothing for a flushed entry after the flush cycle, and never flushes a senior store or a retired load.
+- The L1 never takes port 1 in a cycle in which it refuses port 0, acknowledges every store in the order taken, and holds at most 255 stores unacknowledged.
+- The L1 and the ROB are reset by the same ``core_rst_n`` as the block, and the L1 sends no acknowledgement after that reset for a store taken before it.
+
+Breaking any of these corrupts stores or stalls the queue, as the specification describes in its section Errors.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 850 MHz (1.176 ns) and enters at the southwest corner, where the block expects it from the core's spine. The block's own tree takes at most 350 ps of insertion delay from that pin, with at most 80 ps of skew. ``cfg_clk`` runs at 100 MHz, is asynchronous to ``core_clk``, and enters on the south edge. It clocks only the register port's handshake, and the registers themselves are on ``core_clk``.
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each is synchronized inside the block, in its own domain, so the chip can drive them from any source. Either may be asserted alone, with the outcome given in the interface document, section Resets of one domain.
+
+Port budgets count from the mean clock arrival at the block's registers, with minimum delays of 0. Port drivers are taken as ``BUFx2_ASAP7_75t_L`` and port loads as at least 5 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Budget, in and out
+   * - ``sta0_*``, ``sta1_*``, ``std0_*``, ``std1_*``
+     - west
+     - ``core_clk``
+     - 470 ps
+   * - ``ldu_*``
+     - west
+     - ``core_clk``
+     - 530 ps (inputs only)
+   * - ``rob_*``
+     - west
+     - ``core_clk``
+     - 640 ps
+   * - ``snp_*``
+     - south
+     - ``core_clk``
+     - 530 ps (inputs only)
+   * - ``l1s0_*``, ``l1s1_*``, ``l1_ack_count``
+     - east
+     - ``core_clk``
+     - 530 ps
+   * - ``csr_*``
+     - south
+     - ``cfg_clk``
+     - 4.0 ns
+   * - ``scan_*``
+     - south
+     - both
+     - 40% of the shift period
+
+Every ``ready`` output of the block comes from a flop, and every ``ready`` input goes only to a register or to the output queue.
+
+Scan
+----
+
+Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, of about 1,170 flops each, and one ``cfg_clk`` chain on ``scan_in[8]`` and ``scan_out[8]``. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. There is no separate capture mode. The chains are stitched by placement, so their order is only in the hand-off netlist, and in the RTL ``scan_out`` is tied low. The reset synchronizers are not on any chain, and no chain ends on a synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate.
+
+Hand-off views
+--------------
+
+``make`` builds every view from a clean checkout and writes them to ``build/jibe_sq/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``jibe_sq.gds``
+   * - Abstract
+     - ``jibe_sq.lef``
+   * - Timing, slow and fast corners
+     - ``jibe_sq_slow.lib``, ``jibe_sq_fast.lib``
+   * - Netlist, with scan stitched
+     - ``jibe_sq.v``
+   * - Parasitics
+     - ``jibe_sq.spef``
+   * - Constraints, mode ``func``
+     - ``jibe_sq.sdc``
+
+The abstract carries the pins on M4 (west and east edges) and M5 (south edge), and the power grid's M7 straps, which the chip's grid feeds at their ends on the north and south edges. The block's static drop of at most 2.5% per rail is measured from those strap ends, so the chip's own drop to them comes on top.
+
+Layers
+------
+
+The block uses M1 to M7 and has no geometry on V7, M8, V8 or M9. Signals and clocks route on M2 to M7, and the grid takes up to 30% of the M7 tracks and 20% of the M6 tracks over the block. The technology LEF that the block was built with is the kit's, with V7, M8, V8, M9, V9 and Pad removed by a build-time script, so the kit's rule decks apply unchanged.
+
+Estimates
+---------
+
+The macros (``fakeregfile_64x64`` and ``fakeregfile_32x46``) have a typical Liberty only. Their timing takes a 10% derate at every corner, and their power for IR analysis takes 3 mW per 64x64 bank and 2 mW per 32x46 bank on top of their Liberty power. Every timing, power and IR figure of the block that rests on them, including the block's own Liberty, is therefore an estimate.

@@ -1,0 +1,428 @@
+Jibe-SQ specification
+=====================
+
+Jibe-SQ is the senior store queue of our server core. It holds every store from the moment its address or data is known until the L1 has taken it, releases the stores to the L1 in program order once the ROB has retired them, and checks every executed load against resolving stores and coherence snoops for memory-ordering violations. It is one flat block, ``jibe_sq``, closed in ASAP7 on M1 to M7 at 850 MHz, with about 48,000 placed instances and six register-file macros. The block has two clocks, ``core_clk`` at 850 MHz for everything but the register port's handshake, and ``cfg_clk`` at 100 MHz, asynchronous to it.
+
+Every port, register and cycle rule is given in the interface document (Jibe-SQ interface). This document explains the design behind those rules, derives its sizes and margins, and gives the floorplan, the clocking and the power grid. Where the two overlap, the interface document is the one the testbench is written from.
+
+Structure
+---------
+
+Data flows from west to east. Store addresses, store data, load updates and the ROB's retire and flush signals enter on the west edge. The stores are written into six register-file banks in the east third, and leave through the output queue on the east edge to the L1's two store ports. Snoops and the register port enter on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Flops
+     - Cells (estimate)
+   * - ``sq_intake``
+     - Registers the store address and data transfers and writes them to the banks
+     - 900
+     - 5,000
+   * - ``sq_status``
+     - Per-entry status flops and the head and senior pointers
+     - 2,800
+     - 9,000
+   * - ``sq_release``, ``sq_outq``
+     - Release decision (R0), bank read (R1), output queue, outstanding count
+     - 1,800
+     - 7,000
+   * - ``sq_filter``
+     - Load-ordering filter, ``FILTER_DEPTH`` = 96 entries
+     - 3,400
+     - 22,000
+   * - ``sq_regs``
+     - Register port, ``CTRL`` and eight event counters
+     - 450
+     - 2,500
+   * - Total
+     -
+     - 9,350
+     - 45,500 synthesized, about 48,000 placed
+
+The SRAMs, clock gates and synchronizers sit behind wrappers. ``sq_addr_bank`` wraps ``fakeregfile_32x46`` and ``sq_data_bank`` wraps ``fakeregfile_64x64``. Each bank wrapper gates its read clock with the read enable and its write clock with the write enable, and ties the write mask high. ``sq_clock_gate`` wraps an ASAP7 ICG cell whose test enable is ``scan_en``. ``sq_sync`` is the two-flop synchronizer and ``sq_reset_sync`` the reset synchronizer. The kit's behavioural models of the two macros have the wrong ports, so we keep our own models beside the macros, outside the RTL file list.
+
+The filter is the largest unit, and its depth moves the block's size most. ``FILTER_DEPTH`` is a parameter of 64 to 128 entries. It is set after the first synthesis to bring the block nearest 48,000 placed instances. Because the filter is indexed by the core's load index, ``FILTER_DEPTH`` is also the size of the core's load queue, and the core must be built with the same value.
+
+Normal operation
+----------------
+
+Store intake
+~~~~~~~~~~~~
+
+The core allocates store entries in program order and sends each store's address on ``sta0`` or ``sta1`` and its data on ``std0`` or ``std1``, in either order. Each of the four ports registers its transfer in stage I0. In I1 the transfer is written to its bank, and the entry's address-valid or data-valid bit is set at the same edge as the bank write. So the release gate never reads a row in the cycle in which it is written. The byte mask and the fence and ordered attributes go into the entry's status flops with the address-valid bit.
+
+Entry ``e`` keeps its address in address bank ``e[1:0]``, row ``e[6:2]``, and its data in data bank ``e[0]``, row ``e[6:1]``. Every bank has one write port, so two transfers of one kind in one cycle can meet on a bank. Both are taken. Port 0's transfer is written first and port 1's stays in its I0 register for one more cycle. The ``ready`` outputs come from flops, so the block can only lower them a cycle after it sees the conflict, and it lowers both ``ready`` outputs of that kind for exactly that cycle. For example, ``sta0_idx`` = 5 and ``sta1_idx`` = 9 in cycle ``t`` both map to address bank 1. Entry 5 is written at the end of ``t+1``, entry 9 at the end of ``t+2``, and ``sta0_ready`` and ``sta1_ready`` are low in ``t+1``. Stores sent in program order use consecutive entries, which always differ in ``e[0]`` and in ``e[1:0]``, so they never meet and intake sustains two stores per cycle.
+
+Every address transfer that is not a fence also starts a search of the load-ordering filter with the store's line hash, mask and age.
+
+Retire marking
+~~~~~~~~~~~~~~
+
+The retire bundle (``rob_ret_valid``, ``rob_ret_stores``, ``rob_ret_loads``) is registered on arrival. In the next cycle the senior pointer ``senior`` advances by the bundle's store count, and the filter's retire pointer by its load count. Stores behind ``senior`` are committable.
+
+At the same edge, every store that the bundle makes senior records the filter's retire position after all of the bundle's loads. This counts every load of the bundle as older than every store of the bundle, which is safe and costs little. For example, a bundle of load L (load position 17), store S and load M (position 18) makes S record position 19, so S also waits for M, which is younger.
+
+Release gate
+~~~~~~~~~~~~
+
+The release gate works in two stages. In R0 it decides how many of the entries at ``head`` and ``head+1`` may leave (0, 1 or 2), advances ``head`` and drives the read enables of the banks that hold the granted entries. An entry may leave when all of these hold:
+
+- it is behind ``senior``
+- its address is valid, and its data too unless it is a fence
+- every older load has completed (see below)
+- the release enables allow it
+- the output queue has room for it, unless it is a fence
+- no fence rule holds it
+
+The older-load check cannot use ages. A load can retire long before it completes (a DRAM miss takes hundreds of cycles), and by then ROB tags have wrapped. So each store compares its recorded load position with the filter head. The filter frees loads in order, and only once they have both retired and completed, so once the filter head has reached the store's recorded position every older load is done. A load whose execute update is still in flight is not complete, so a load that executes and retires in one cycle still holds the store.
+
+Each entry keeps a loads-done bit. It is cleared when the entry becomes senior and set at the first edge at which the filter head has reached the recorded position. The grant takes the bit or the compare of this cycle. The bit is needed because the filter head keeps moving while a store waits for the L1 or for a fence, and after more than one lap of the filter the wrapped compare would read "not reached" again (section Positions).
+
+R0 is the critical cycle of the block. To keep it short, ``head`` is one-hot, the ready bit of every entry (present and loads done) is formed in parallel ahead of the select, the bank rows for each of the three possible next heads are precomputed, and every other grant condition (senior, room, nothing outstanding, enables) comes from a flop. Head and ``head+1`` always lie in different address banks and different data banks, so the rows never depend on the grant. R0 therefore ends at the banks' read enables and their clock gates.
+
+In R1 the banks return the granted entries, which enter one in-order output queue (``sq_outq``) of six entries. Its oldest entry drives ``l1s0`` and the next one ``l1s1``. Each cycle it pops the taken prefix, that is 0, 1 or 2 entries from the front. The L1 must never take port 1 in a cycle in which it refuses port 0, which keeps the L1's view in program order.
+
+A granted entry is returned to the core on ``rob_sq_freed`` in the cycle after its grant. The core may then reuse it, because the store itself is in R1 or in the output queue. From its grant until ``l1_ack_count`` returns it, the store counts as outstanding.
+
+Load-ordering filter
+~~~~~~~~~~~~~~~~~~~~
+
+The filter holds one entry for each load in the core's load queue, indexed by the core's load index. An entry holds the 12-bit line hash of the load's address, its byte mask, its age, and the states executed, completed and retired. The filter computes every line hash itself (the fold is given in the interface document, section Ages and positions), so loads, stores and snoops share one hash.
+
+Load updates and search keys are registered on arrival. Every cycle, in F1, three 20-bit keys are compared against every entry: two resolving stores (hash and mask, plus the age compare) and one snoop (hash only). A store hits an executed, unretired, younger load whose mask overlaps. A snoop hits any executed, unretired load of the same hash. The two execute updates still in their input register are compared as well, so a load that executes in the same cycle as a search, or while the search is in the pipeline, is never missed. In F2 the three hit vectors are merged, and the oldest hit counted from the filter head is registered and reported on ``rob_viol_*``. A search that starts in cycle ``t`` therefore reports in ``t+3``.
+
+The hash makes false hits possible, and they cost only a replay in the core. A missed hit is a design error.
+
+Loads leave the filter in order from its head, up to four a cycle, once they are retired and completed. The count is reported on ``rob_lq_freed`` in the next cycle.
+
+Register port
+~~~~~~~~~~~~~
+
+The registers and counters live in the ``core_clk`` domain, so the release gate and the event sources need no crossing. ``csr_req`` passes ``sq_sync`` into ``core_clk``, where the access is made and the read data is held in a register. The acknowledge passes a second ``sq_sync`` back, and the ``cfg_clk`` side registers the read data when it sees the acknowledge. The read data has then been stable for at least two ``cfg_clk`` edges, so it needs no synchronizer of its own. The registers are ``CTRL`` (two release enables and the fence mode) and eight 32-bit event counters. Their numbers, fields and reset values are in the interface document, section Register port.
+
+Flush
+-----
+
+A flush (``rob_flush_valid``) is registered on arrival and acts at the end of the next cycle. It clears every store entry at or after ``rob_flush_sq_pos`` that is not senior, and every load entry at or after ``rob_flush_lq_pos``. At the same edge it drops every transfer for a flushed entry that is still in an I0 register, in the intake's held port 1 transfer, or in the filter's input register. Without that, data for a wrong-path store would set the data-valid bit of an entry that the core reuses a cycle later, and the new store would leave with the old data.
+
+The cleared range runs from the flush position around the queue to the entry before ``head``. The core never flushes a senior store, so the range holds only entries that are not senior, and the block does not check ``senior`` for it. The F2 stage also removes the flushed loads from the hits of the search before, so a report two or more cycles after the flush never names a flushed load. A retire bundle in the same cycle as a flush acts too, because the flushed positions always lie after the bundle's stores and loads.
+
+Fences and ordered stores
+-------------------------
+
+A fence is an entry with the fence attribute and no data. Fences and ordered stores are granted only as ``head``, never as ``head+1``, and only when nothing is outstanding. The entry after such an entry is not granted in the same cycle. A fence makes no L1 request and takes no queue slot, so its grant only moves ``head`` and returns the entry.
+
+Outstanding counts from the grant, not from the L1's acceptance. Take store S at ``head`` and fence F at ``head+1``. S is granted in cycle ``g`` and F cannot go with it. In ``g+1`` S is in R1, in ``g+2`` it waits in the output queue, and once taken it waits for its acknowledgement. F is granted in the cycle after the acknowledgement arrives, and only then can the next store Y follow.
+
+Fence modes and release enables
+-------------------------------
+
+``CTRL.FENCE_STRICT`` selects strict fence mode, in which every store is treated like an ordered store. Each store then waits until the one before it has been acknowledged. With an L1 that acknowledges a store ``L`` cycles after taking it, strict mode releases one store every ``L + 3`` cycles.
+
+``CTRL.REL_EN0`` allows any grant and ``CTRL.REL_EN1`` allows a second grant in the same cycle. With ``REL_EN1`` clear the gate grants at most one store a cycle. Port 1 can still show a store when the L1 has refused port 0, because the output queue is shared. A change of ``CTRL`` takes effect at the first release decision after the write, and a pair granted in one cycle is never split, because both grants read the same copy of the register.
+
+Reset of one domain
+-------------------
+
+Each clock domain has its own active-low reset, ``core_rst_n`` and ``cfg_rst_n``. Each is asserted at once and released synchronously by ``sq_reset_sync``, two flops with an asynchronous clear in its own domain, kept out of the scan chains. ASAP7's scan flops have no asynchronous reset, so every other flop takes the synchronized reset as a synchronous one. The synchronized reset also gates every ``ready`` and ``valid`` output of its domain low, and the freed counts to zero. These outputs fall as soon as the reset input falls, without waiting for an edge, so no port takes a transfer while the logic behind it is in reset.
+
+A ``core_clk`` reset alone empties the store queue, the filter and the output queue, clears the outstanding count and the counters, and restores ``CTRL``. The L1 and the ROB share ``core_rst_n``, so they forget the block's stores in the same reset, and the L1 sends no acknowledgement after it for a store taken before it. A register access that arrives during the reset is held unacknowledged until the reset ends. The ``core_clk`` side keeps its acknowledge and read data for as long as it sees the request high, through the reset too, so the ``cfg_clk`` side never sees a short acknowledge or read data that changes under it.
+
+A ``cfg_clk`` reset alone clears only the register port's handshake. An access in flight is abandoned, the ``core_clk`` side returns to idle when it sees the request fall, and the registers and counters keep their values.
+
+Errors
+------
+
+The block trusts the core and the L1 to keep the obligations listed in the interface document (section Obligations of the core and the L1). It does not check them, and the testbench asserts every one. Breaking one has these effects:
+
+- A store entry reused before ``rob_sq_freed`` returned it, or an address or data sent twice, overwrites a live entry, and the older store leaves with the newer store's address or data.
+- A transfer for a flushed entry after the flush cycle sets a valid bit on a free entry, and the store that next uses the entry can leave with stale data.
+- More than 128 stores or ``FILTER_DEPTH`` loads allocated, or a retire bundle that names stores the core never allocated, wraps the pointers and corrupts the queue.
+- A flush position before ``senior`` clears senior stores, which are then lost. A flush of a retired load leaves the filter's retire pointer behind the flushed range, and the result is undefined.
+- If the L1 takes port 1 while refusing port 0, the output queue pops nothing, so the block offers the store on port 1 again and the L1 receives it twice.
+- An acknowledgement for a store that is not outstanding wraps the outstanding count, and fences and ordered stores then wait for ever.
+- A register request whose address or data changes before ``csr_ack`` rises, or a new request before ``csr_ack`` has fallen, gives an undefined access.
+
+A filter false hit is not an error. It reports a violation that the core replays.
+
+Protocol models
+---------------
+
+The release ordering, the fence rule and the filter are model-checked in Murphi. One model covers the messages between the core, the block and the L1, and one covers the release and filter pipelines cycle by cycle, at the smallest sizes at which requests collide. Their results, what they leave out and the choices their writer had to make are in the document Jibe-SQ protocol models. Every counterexample that the models find becomes a directed test in the testbench.
+
+Sizes and margins
+-----------------
+
+Entries and banks
+~~~~~~~~~~~~~~~~~
+
+128 entries with 46-bit addresses and 64-bit data need 128 x 46 and 128 x 64 bits. Four ``fakeregfile_32x46`` banks give 4 x 32 = 128 address rows and two ``fakeregfile_64x64`` banks give 2 x 64 = 128 data rows. Each bank has one read and one write port. Two consecutive entries always differ in their low bit and in their low two bits, so the two reads of a release pair and the two writes of an intake pair in program order go to different banks. Everything else that a store needs (byte mask, attributes, valid bits, recorded load position, loads-done bit) stays in flops, about 21 bits an entry.
+
+Positions
+~~~~~~~~~
+
+Store positions are 8 bits, ``{wrap, index[6:0]}``, counting modulo 256. The wrap bit tells a full queue from an empty one and a full queue with nothing flushed from one flushed at its head. With ``head`` at position 0 and 128 stores allocated, the core's allocation position is 128 (wrap 1, index 0). A flush with ``rob_flush_sq_pos`` = 128 clears nothing, and one with position 0 would clear every entry that is not senior. With a 7-bit index both would read 0, and a flush that should clear nothing would clear up to 123 good stores. The flush range is found from the offset of each entry from ``head``, ``(e - head) mod 128``, which is cleared when it is at least ``(rob_flush_sq_pos - head) mod 256``.
+
+Load positions are 8 bits too, ``{wrap, index[6:0]}`` with the index below ``FILTER_DEPTH``, and the wrap bit toggles when the index passes from ``FILTER_DEPTH-1`` to 0. Position ``a`` is at or after ``b`` when their wrap bits are equal and ``index(a) >= index(b)``, or their wrap bits differ and ``index(a) < index(b)``. This holds only while the two lie less than one lap (``FILTER_DEPTH`` loads) apart. A store that is not yet loads-done is always within one lap of the filter head, because its recorded position is at most the retire pointer and the filter never holds more than ``FILTER_DEPTH`` loads. A store that is already loads-done is not, since the filter head can pass its position by any distance while the store waits for the L1. For example, with 96 entries, a store that recorded position 10 and waits while 100 further loads leave sees the head at index 14 with the opposite wrap bit, which the compare reads as 92 loads before it. The loads-done bit keeps the answer once it has been reached.
+
+Ages are 9-bit ROB tags with a wrap bit. The ROB holds at most 256 ops, so for two ops that have not retired the difference modulo 512 tells their order. Ages are used only inside the filter's search, between a resolving store and executed, unretired loads.
+
+Output queue depth
+~~~~~~~~~~~~~~~~~~
+
+The gate reserves a queue slot at its grant in R0, using room flags from flops. The slot is filled in R1, shown to the L1 in the next cycle, and, if the L1 takes it then, counted free at the end of that cycle. The room flags then see it free in the cycle after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - The slot of a store granted in ``g``
+   * - ``g``
+     - reserved by the grant (R0)
+   * - ``g+1``
+     - written from the banks (R1)
+   * - ``g+2``
+     - shown on ``l1s0`` or ``l1s1`` and taken
+   * - ``g+3``
+     - seen free by the room flags, granted again
+
+A slot is busy for three cycles, and the gate grants two a cycle, so six slots sustain two stores per cycle with an L1 that is always ready. Each room flag is computed for the three possible grant counts of the cycle and selected by the grant, to keep the grant off the flag's path. Two queues, one per port, would break program order when the L1 refuses one port, and with two slots each they would sustain only 2 stores in 3 cycles per port (1.33 a cycle).
+
+Outstanding count
+~~~~~~~~~~~~~~~~~
+
+The L1 holds at most 255 stores unacknowledged, and at most six more are granted but not yet taken (room counts R0, R1 and the queue). So at most 261 stores are outstanding, and the count is 9 bits. Grants add up to 2 a cycle and ``l1_ack_count`` takes off up to 3. An acknowledgement in cycle ``a`` counts from ``a+1``. Only "nothing outstanding" enters R0, and it comes from its own flop.
+
+Latency
+~~~~~~~
+
+The limit is six cycles from the retire bundle at the port to the first L1 request, without contention. The design takes four, when address and data are already present and the older loads have left the filter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - ``r``
+     - retire bundle at the port, registered at the end of the cycle
+   * - ``r+1``
+     - ``senior`` advanced, load positions recorded
+   * - ``r+2``
+     - R0, the store is granted
+   * - ``r+3``
+     - R1, bank read, written into the output queue
+   * - ``r+4``
+     - ``l1s0_valid`` high
+
+When the same bundle also retires loads, those loads are older than its stores and must leave the filter first. They are marked retired at the end of ``r+1`` and leave at the end of ``r+2`` at the earliest, so the store is granted in ``r+3`` and reaches the port in ``r+5``. Both cases are within the limit. The testbench's latency run reports the figure as ``retire_to_release_cycles``.
+
+Throughput
+~~~~~~~~~~
+
+With stores in program order, no fences, both release enables set, older loads complete and an L1 that takes both ports every cycle, each stage handles two stores per cycle. Intake takes two addresses and two data words without a bank conflict, the retire bundle advances ``senior`` by up to four, R0 grants two from different banks, the output queue covers its loop, and ``rob_sq_freed`` returns two entries a cycle to the core. At 850 MHz two stores per cycle are 2 x 0.850 = 1.7 G stores/s.
+
+The goal is 1.7 G stores/s at the 1.176 ns period, which needs at least 1.9992 stores per cycle. A fill or drain of even four cycles over 10,000 stores costs more than that, so the workload run measures ``stores_per_cycle`` from the cycle of the first L1 request to that of the last.
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The cells are estimated at about 6,000 um2. The macro areas follow from their LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 234.1
+     - 2
+     - 468.2
+   * - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 102.1
+     - 4
+     - 408.6
+   * - Total
+     -
+     -
+     - 6
+     - 876.7
+
+At 50% starting utilization, 6,000 + 877 um2 need about 13,750 um2 of core. A landscape outline of 1.6:1 then has a height of sqrt(13,750 / 1.6) = 92.7 um and a width of 148 um. We round to a core of 150 by 94 um (14,100 um2), which is 49% utilized with the macros.
+
+Placement
+~~~~~~~~~
+
+- West strip: the store, load and ROB port registers, the intake's bank arbitration and the violation output register, next to their pins.
+- West to centre: the filter, fed by load updates from the west and snoops from the south.
+- Centre: the store status flops and the pointers.
+- East third: the six banks, three against the north edge and three against the south edge, each row holding one data bank and two address banks, with their pin edges facing the band between the rows. The release gate sits in that band and the output queue in a strip along the east edge.
+
+Each bank has all its signal pins along one long edge (its west edge when upright), on M4. Upright, a 64x64 bank reaches 28 um into the die and needs a channel at least 14 um wide in front of its pins, because ASAP7 tap cells are not placed in shorter rows. Mirrored pairs share one channel. Turned R90, the banks lie only 6.08 to 8.36 um deep along the edge with their pins facing the band, but a row of three is 28 + 2 x 16.8 = 61.6 um long before halos, which reaches past the east third into the status region. The floorplan chooses between the two by placed timing and IR drop. Every macro has a 2 um halo and a soft blockage over its channel mouth.
+
+Placing the banks against the north and south edges puts their supply current next to the grid's feed points, and leaves the band between the rows for the release path.
+
+Pins
+~~~~
+
+The west edge carries 498 signal pins (store address and data, load updates, ROB), the east edge 242 (two L1 ports of 120 and ``l1_ack_count``) and the south edge 137 (snoop, register port, scan, clocks and resets). At M4's 48 nm pitch the 94 um west edge has 1,958 tracks, so its pins fit at about one track in four. ``core_clk`` enters at the southwest corner. Port drivers are taken as ``BUFx2_ASAP7_75t_L`` and port loads as at least 5 fF.
+
+Every ``ready`` output comes from a flop, and every ``ready`` input is registered or used only by the output queue's pop, because the store and L1 ready signals share their interface's budget with the other signals of the port.
+
+Timing
+------
+
+R0 budget
+~~~~~~~~~
+
+R0 runs from the filter head's position flops and the status flops through the per-entry compare and ready bit, the 128-entry select, and the grant, to the banks' read enables and their clock gates. The estimate below is for the slow corner (SS, 0.63 V, 100 C) with LVT cells, from the kit's Liberty tables at typical loads, plus an allowance for wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - Filter head position flop, clock to output
+     - 90
+   * - Position fan-out to 128 comparators, across from the filter
+     - 100
+   * - Per-entry compare with wrap bits, and ready bit
+     - 160
+   * - 128-entry select by the one-hot head, four levels plus wire
+     - 180
+   * - Grant of ``head`` and ``head+1``
+     - 80
+   * - Read enable to the banks' clock gates, about 40 um
+     - 110
+   * - Data path
+     - 720
+   * - OCV, 5% of the data path
+     - 36
+   * - Enable setup of ``ICGx8DC``
+     - 85
+   * - Clock gate delay ahead of the balanced SRAM clock pin
+     - 35
+   * - Clock OCV on the unshared part of the tree
+     - 15
+   * - Setup uncertainty
+     - 35
+   * - Total
+     - 926
+
+Against the 1.176 ns period this leaves about 250 ps. Note that the true endpoint is the clock gate's enable, not the bank's ``ren_in`` pin (50 ps setup plus the 10% derate, 55 ps), because the gate sits ahead of the SRAM pin on the clock path and has the larger setup. The head and room updates, which also take the grant count, run in parallel and end at ordinary flops.
+
+R1 starts at the bank's clock. The SRAM read takes 218 ps in the kit's typical Liberty, 240 ps with the 10% derate, and the output queue's write select, the 30 um to the east edge and the flop setup add about 300 ps more, which leaves R1 half the period. The filter's F1 (key fan-out to 96 entries, 20-bit compare, age compare) is estimated near 0.7 ns and F2 (merge, oldest hit from the head, index and age select) near 0.85 ns. Critical paths may use SLVT cells, up to 32% of all cells.
+
+The input budgets leave the first cycle short on the west edge. The retire bundle arrives 640 ps after the clock, so only 1.176 - 0.640 - 0.035 = 0.50 ns remain, and it is registered before any use. The violation report has 640 ps of output delay and is driven straight from its F2 register.
+
+Clocking and scan
+-----------------
+
+``core_clk`` enters at the southwest corner, about 150 um from the release logic. A buffered trunk on M5 and M6 with a double-width, double-spacing rule carries it to a root near the centre of the register mass, and the tree builder works from there with a skew bound. The SRAM clock pins, behind their gates, are balanced with the flops rather than left on a separate macro tree, and every clock gate's delay counts in the balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part (slow corner)
+     - ps
+   * - Port to the root, trunk of about 120 um with three buffers
+     - 125
+   * - Root to leaves, four levels
+     - 140
+   * - Clock gate, or its matching delay on free flops
+     - 40
+   * - Insertion delay
+     - 305
+
+This leaves about 45 ps against the 350 ps limit, and the skew bound is kept well below the 80 ps limit so that the corners fit too. Both limits apply at every corner over every ``core_clk`` sink, SRAM pins included.
+
+Clock gates are sized for their loads, because the clock slew limit is 60 ps. An SRAM clock pin is 25 fF, about 30 fF with its wire. ``ICGx1`` drives that at the slow corner with a slew several times the limit and lands the pin well over 100 ps after a free flop on the same leaf. ``ICGx8DC`` drives it in about 37 ps with a slew below 50 ps, so SRAM clocks take ``ICGx8DC``. A status entry's group of about 21 flops (about 15 fF with wire) takes ``ICGx4``, at about 42 ps and 50 ps of slew.
+
+Scan is full, in eight balanced ``core_clk`` chains and one ``cfg_clk`` chain on ``scan_in[8:0]`` and ``scan_out[8:0]``, stitched by placement after the first global placement. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` held at 1. The chains hold about 1,170 flops each, so a load takes about 12 us. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
+
+Power grid
+----------
+
+The grid uses M1 rails, horizontal M6 straps and vertical M7 straps, fed at the M7 strap ends on the north and south edges. M5 stripes over each bank join the bank's M4 supply pins to the M6 straps. The grid may take at most 30% of the M7 tracks and 20% of the M6 tracks over the block, and the static drop must stay within 2.5% of the nominal 0.7 V (17.5 mV) on each rail.
+
+The kit's Liberty gives each bank 4.7 mW with free-running clocks. For IR analysis we add 3 mW to each 64x64 bank and 2 mW to each 32x46 bank, so the macros are budgeted at 6 x 4.7 + 2 x 3 + 4 x 2 = 42 mW (60 mA) until the workload has been measured. Logic takes about 20 mW.
+
+Spread over the die, the logic's current needs only about 1% of M7. The macros' current enters near the feeds but is concentrated in the east third. With a uniform grid of 30% (15% per net), the drop to the inner edge of a 28 um deep 64x64 bank is about 14 mV, plus 3 mV from the release band and 2 to 4 mV into the bank, 19 to 21 mV in all, which is over the limit. A uniform grid would need about 35% of M7. So the M7 straps are denser over the east third (about 45%) and sparser elsewhere (about 22%), which averages (45 + 22 + 22) / 3 = 29.7% over the block. At 45% the strap drop scales to about 14 x 30 / 45 = 9.3 mV, and the total to 14 to 16 mV (2.0 to 2.3%). Banks turned R90 shorten the current path into the bank and cut its share further.
+
+The block is one level, so the whole 2.5% is its own. It is measured from the M7 strap ends, and the chip's drop to those points comes on top.
+
+Layers
+------
+
+Signals and clocks route on M2 to M7. A build-time script reads the kit's technology LEF and writes a copy without V7, M8, V8, M9, V9 and Pad, which the flow and sign-off use. It only removes layers, so the kit's rule decks still apply. The same script's track report gives the grid's share of the M6 and M7 tracks on the routed block.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Planned
+     - Checked by
+   * - Setup, SS 0.63 V 100 C, extracted, 5% OCV
+     - slack >= 0 in every mode
+     - R0 about 250 ps
+     - sign-off ``slack``
+   * - Hold at SS and FF
+     - slack >= 0 in every mode
+     - repaired by the flow
+     - sign-off ``slack``
+   * - Clock uncertainty
+     - 35 ps setup, 8 ps hold
+     - as limit
+     - sign-off ``sdc``
+   * - SLVT share
+     - at most 32% of cells (LVT unrestricted)
+     - critical paths only
+     - project script
+   * - ``core_clk`` insertion delay
+     - at most 350 ps, every corner
+     - about 305 ps
+     - project script
+   * - ``core_clk`` skew, SRAM pins included
+     - at most 80 ps, every corner
+     - bound below 80 ps
+     - project script, sign-off ``clocks``
+   * - Static IR drop
+     - at most 2.5% per rail
+     - 2.0 to 2.3%
+     - sign-off ``ir``
+   * - Grid share of M7 tracks
+     - at most 30%
+     - 29.7%
+     - track report
+   * - Grid share of M6 tracks
+     - at most 20%
+     - within 20%
+     - track report
+   * - Geometry on V7, M8, V8, M9 in the GDS
+     - none
+     - none
+     - project script
+   * - Retire bundle to first store request, no contention
+     - at most 6 cycles
+     - 4 (5 when the bundle also retires loads)
+     - ``test=latency``
+   * - Sustained throughput, stores in program order
+     - at least 1.7 G stores/s
+     - 2 stores per cycle, 1.7 G stores/s
+     - ``test=workload``
+
+Every figure here that rests on the macros' timing or power is an estimate, because the macros' Liberty is typical only. Their timing takes a 10% derate at every corner.
