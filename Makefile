@@ -1,0 +1,151 @@
+# Jibe-SQ build, from RTL to GDS and sign-off
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := flow
+
+DESIGN_NAME := jibe_sq
+BUILD_DIR := build/$(DESIGN_NAME)
+KIT_DIR := build/kit
+LOG_DIR := $(BUILD_DIR)/logs
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+include tools/tools.mk
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+PLATFORM_TECH_LEF := $(KIT_DIR)/asap7_tech_m7.lef
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# LVT first: the first library gives the flops and the time unit
+THRESHOLDS := LVT SLVT
+lib_files = $(foreach vt,$(THRESHOLDS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
+SLOW_LIB_FILES := $(call lib_files,SS)
+FAST_LIB_FILES := $(call lib_files,FF)
+SC_LEF_FILES := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The banks have a typical view only
+MACROS := fakeregfile_32x46 fakeregfile_64x64
+MACRO_LIB_FILES := $(MACROS:%=$(LIB_DIR)/%.lib)
+MACRO_LEF_FILES := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+ifneq ($(words $(SLOW_LIB_FILES) $(FAST_LIB_FILES)),20)
+$(error the kit's Liberty was not found under $(LIB_DIR); is FLOW_HOME set?)
+endif
+
+# Design
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+SDC_FILE := constraints/$(DESIGN_NAME)_func.sdc
+SHIFT_SDC_FILE := constraints/$(DESIGN_NAME)_shift.sdc
+SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/$(DESIGN_NAME)_common.sdc
+
+# Layout settings, platform views and hooks that every layout stage reads
+STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl final.tcl)
+SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
+	$(wildcard tools/layout_hooks.tcl)
+
+export DESIGN_NAME BUILD_DIR KIT_DIR LOG_DIR THREADS
+export PLATFORM_DIR PLATFORM_TECH_LEF SC_LEF_FILES MACRO_LEF_FILES GDS_FILES
+export SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
+export RTL_FILES SDC_FILE SHIFT_SDC_FILE
+
+# Settings that every stage's stamp holds beside its files
+SETTINGS := $(DESIGN_NAME) $(THREADS) $(PLATFORM_DIR) $(THRESHOLDS) $(MACROS)
+
+# Content stamps
+# A stage depends on its stamp, the checksum of its input files and settings, which is rewritten
+# only when the checksum changes. A file that is touched or rebuilt without a change of content
+# then rebuilds nothing after it.
+# $(call stamp,NAME,FILES,SETTINGS)
+define stamp
+$(STAMP_DIR)/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(strip $(3))'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Layer set
+$(eval $(call stamp,layers,flow/layers.tcl $(KIT_TECH_LEF),$(SETTINGS)))
+$(PLATFORM_TECH_LEF): $(STAMP_DIR)/layers.sha
+	tclsh flow/layers.tcl $(KIT_TECH_LEF) $@
+
+# Synthesis
+SYNTH_INPUTS := tools/synth.tcl $(RTL_FILES) $(SDC_FILES) $(PLATFORM_TECH_LEF) \
+	$(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SETTINGS) $(SYNTH)))
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
+	@mkdir -p $(LOG_DIR)
+	$(SYNTH) 2>&1 | tee $(LOG_DIR)/1_synth.log
+
+# Layout stages
+# Each stage runs flow/STAGE.tcl on the database of the stage before it.
+LAYOUT_INPUTS := $(SDC_FILES) $(SETTINGS_FILES) $(PLATFORM_TECH_LEF)
+
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(BUILD_DIR)/1_synth.v $(LAYOUT_INPUTS),$(SETTINGS) $(PNR)))
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	@mkdir -p $(LOG_DIR)
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+$(eval $(call stamp,place,flow/place.tcl $(BUILD_DIR)/2_floorplan.odb $(LAYOUT_INPUTS),$(SETTINGS) $(PNR)))
+$(BUILD_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
+	@mkdir -p $(LOG_DIR)
+	$(PNR) flow/place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
+
+$(eval $(call stamp,cts,flow/cts.tcl $(BUILD_DIR)/3_place.odb $(LAYOUT_INPUTS),$(SETTINGS) $(PNR)))
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts.sha
+	@mkdir -p $(LOG_DIR)
+	$(PNR) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+
+$(eval $(call stamp,route,flow/route.tcl $(BUILD_DIR)/4_cts.odb $(LAYOUT_INPUTS),$(SETTINGS) $(PNR)))
+$(BUILD_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
+	@mkdir -p $(LOG_DIR)
+	$(PNR) flow/route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+
+$(eval $(call stamp,final,flow/final.tcl $(BUILD_DIR)/5_route.odb $(LAYOUT_INPUTS),$(SETTINGS) $(PNR)))
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def &: $(STAMP_DIR)/final.sha
+	@mkdir -p $(LOG_DIR)
+	$(PNR) flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+
+# GDS merge of the kit's cells into the final layout
+KLAYOUT ?= klayout
+$(eval $(call stamp,gds,flow/gds.py $(BUILD_DIR)/6_final.def $(PLATFORM_TECH_LEF) $(GDS_FILES),$(SETTINGS)))
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
+	$(KLAYOUT) -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/6_final_gds.log
+
+# Targets
+.PHONY: synth floorplan place cts route final gds flow ci-flow signoff model clean
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def
+gds: $(BUILD_DIR)/6_final.gds
+flow: gds
+ci-flow: place
+
+signoff: gds
+	signoff run signoff/$(DESIGN_NAME).toml
+
+# The protocol models build on their own
+ifneq ($(wildcard proto/model.mk),)
+include proto/model.mk
+else
+model:
+	@echo "model: proto/model.mk is missing" >&2
+	@exit 1
+endif
+
+clean:
+	rm -rf $(BUILD_DIR) $(KIT_DIR)

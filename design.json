@@ -1,0 +1,79 @@
+{
+  "top": "jibe_sq",
+  "files": [
+    "rtl/sq_sync.v",
+    "rtl/sq_reset_sync.v",
+    "rtl/sq_clock_gate.v",
+    "rtl/sq_find_first.v",
+    "rtl/sq_line_hash.v",
+    "rtl/sq_addr_bank.v",
+    "rtl/sq_data_bank.v",
+    "rtl/sq_intake.v",
+    "rtl/sq_status.v",
+    "rtl/sq_release.v",
+    "rtl/sq_outq.v",
+    "rtl/sq_filter.v",
+    "rtl/sq_regs.v",
+    "rtl/jibe_sq.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "jibe_sq_tb",
+    "files": [
+      "model/sq_ref_model.sv",
+      "tb/jibe_sq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sq_ref_model.sv",
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/jibe_sq_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "store_rate_gsps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
