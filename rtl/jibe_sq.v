@@ -85,4 +85,334 @@ module jibe_sq #(
   output wire [31:0] csr_rdata
 );
 
+  // Resets
+  wire core_rst_sync_n;
+  wire cfg_rst_sync_n;
+
+  sq_reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_rst_sync_n)
+  );
+
+  sq_reset_sync u_cfg_reset (
+    .clk       (cfg_clk),
+    .rst_in_n  (cfg_rst_n),
+    .rst_out_n (cfg_rst_sync_n)
+  );
+
+  // Retire bundle and flush, registered at the port
+  reg [2:0] ret_stores_q;
+  reg [2:0] ret_loads_q;
+  reg       flush_valid_q;
+  reg [7:0] flush_sq_pos_q;
+  reg [7:0] flush_lq_pos_q;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      ret_stores_q <= 3'd0;
+      ret_loads_q <= 3'd0;
+      flush_valid_q <= 1'b0;
+    end else begin
+      ret_stores_q <= rob_ret_valid ? rob_ret_stores : 3'd0;
+      ret_loads_q <= rob_ret_valid ? rob_ret_loads : 3'd0;
+      flush_valid_q <= rob_flush_valid;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (rob_flush_valid) begin
+      flush_sq_pos_q <= rob_flush_sq_pos;
+      flush_lq_pos_q <= rob_flush_lq_pos;
+    end
+  end
+
+  // Unit outputs before the reset gating
+  wire        sta0_ready_flop;
+  wire        sta1_ready_flop;
+  wire        std0_ready_flop;
+  wire        std1_ready_flop;
+  wire        l1s0_valid_flop;
+  wire        l1s1_valid_flop;
+  wire        viol_valid_flop;
+  wire [1:0]  sq_freed_flop;
+  wire [2:0]  lq_freed_flop;
+  wire        csr_ack_flop;
+
+  // Intake to status, banks and filter
+  wire [3:0]   abank_we;
+  wire [19:0]  abank_waddr;
+  wire [183:0] abank_wdata;
+  wire [1:0]   dbank_we;
+  wire [11:0]  dbank_waddr;
+  wire [127:0] dbank_wdata;
+  wire [1:0]   set_addr_valid;
+  wire [13:0]  set_addr_idx;
+  wire [15:0]  set_addr_mask;
+  wire [3:0]   set_addr_attr;
+  wire [1:0]   set_data_valid;
+  wire [13:0]  set_data_idx;
+  wire [1:0]   srch_valid;
+  wire [23:0]  srch_hash;
+  wire [15:0]  srch_mask;
+  wire [17:0]  srch_age;
+
+  // Release gate and banks
+  wire [7:0]   sq_head_pos;
+  wire [3:0]   abank_re;
+  wire [19:0]  abank_raddr;
+  wire [183:0] abank_rdata;
+  wire [1:0]   dbank_re;
+  wire [11:0]  dbank_raddr;
+  wire [127:0] dbank_rdata;
+
+  // Filter to release gate
+  wire [7:0] lq_head_pos;
+  wire [7:0] lq_ret_pos_after;
+
+  // Registers and events
+  wire [1:0] rel_en;
+  wire       fence_strict;
+  wire [1:0] ev_store_count;
+  wire       ev_fence;
+  wire       ev_stall_load;
+  wire       ev_stall_fence;
+  wire       ev_stall_l1;
+  wire       ev_snoop_hit;
+
+  sq_intake u_intake (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .sta0_valid     (sta0_valid),
+    .sta0_idx       (sta0_idx),
+    .sta0_age       (sta0_age),
+    .sta0_addr      (sta0_addr),
+    .sta0_mask      (sta0_mask),
+    .sta0_attr      (sta0_attr),
+    .sta0_ready     (sta0_ready_flop),
+    .sta1_valid     (sta1_valid),
+    .sta1_idx       (sta1_idx),
+    .sta1_age       (sta1_age),
+    .sta1_addr      (sta1_addr),
+    .sta1_mask      (sta1_mask),
+    .sta1_attr      (sta1_attr),
+    .sta1_ready     (sta1_ready_flop),
+    .std0_valid     (std0_valid),
+    .std0_idx       (std0_idx),
+    .std0_data      (std0_data),
+    .std0_ready     (std0_ready_flop),
+    .std1_valid     (std1_valid),
+    .std1_idx       (std1_idx),
+    .std1_data      (std1_data),
+    .std1_ready     (std1_ready_flop),
+    .flush_valid_q  (flush_valid_q),
+    .flush_sq_pos_q (flush_sq_pos_q),
+    .sq_head_pos    (sq_head_pos),
+    .abank_we       (abank_we),
+    .abank_waddr    (abank_waddr),
+    .abank_wdata    (abank_wdata),
+    .dbank_we       (dbank_we),
+    .dbank_waddr    (dbank_waddr),
+    .dbank_wdata    (dbank_wdata),
+    .set_addr_valid (set_addr_valid),
+    .set_addr_idx   (set_addr_idx),
+    .set_addr_mask  (set_addr_mask),
+    .set_addr_attr  (set_addr_attr),
+    .set_data_valid (set_data_valid),
+    .set_data_idx   (set_data_idx),
+    .srch_valid     (srch_valid),
+    .srch_hash      (srch_hash),
+    .srch_mask      (srch_mask),
+    .srch_age       (srch_age)
+  );
+
+  // Address banks, entry e in bank e[1:0] row e[6:2]
+  sq_addr_bank u_addr_bank0 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .we      (abank_we[0]),
+    .waddr   (abank_waddr[4:0]),
+    .wdata   (abank_wdata[45:0]),
+    .re      (abank_re[0]),
+    .raddr   (abank_raddr[4:0]),
+    .rdata   (abank_rdata[45:0])
+  );
+
+  sq_addr_bank u_addr_bank1 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .we      (abank_we[1]),
+    .waddr   (abank_waddr[9:5]),
+    .wdata   (abank_wdata[91:46]),
+    .re      (abank_re[1]),
+    .raddr   (abank_raddr[9:5]),
+    .rdata   (abank_rdata[91:46])
+  );
+
+  sq_addr_bank u_addr_bank2 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .we      (abank_we[2]),
+    .waddr   (abank_waddr[14:10]),
+    .wdata   (abank_wdata[137:92]),
+    .re      (abank_re[2]),
+    .raddr   (abank_raddr[14:10]),
+    .rdata   (abank_rdata[137:92])
+  );
+
+  sq_addr_bank u_addr_bank3 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .we      (abank_we[3]),
+    .waddr   (abank_waddr[19:15]),
+    .wdata   (abank_wdata[183:138]),
+    .re      (abank_re[3]),
+    .raddr   (abank_raddr[19:15]),
+    .rdata   (abank_rdata[183:138])
+  );
+
+  // Data banks, entry e in bank e[0] row e[6:1]
+  sq_data_bank u_data_bank0 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .we      (dbank_we[0]),
+    .waddr   (dbank_waddr[5:0]),
+    .wdata   (dbank_wdata[63:0]),
+    .re      (dbank_re[0]),
+    .raddr   (dbank_raddr[5:0]),
+    .rdata   (dbank_rdata[63:0])
+  );
+
+  sq_data_bank u_data_bank1 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .we      (dbank_we[1]),
+    .waddr   (dbank_waddr[11:6]),
+    .wdata   (dbank_wdata[127:64]),
+    .re      (dbank_re[1]),
+    .raddr   (dbank_raddr[11:6]),
+    .rdata   (dbank_rdata[127:64])
+  );
+
+  sq_release u_release (
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .set_addr_valid   (set_addr_valid),
+    .set_addr_idx     (set_addr_idx),
+    .set_addr_mask    (set_addr_mask),
+    .set_addr_attr    (set_addr_attr),
+    .set_data_valid   (set_data_valid),
+    .set_data_idx     (set_data_idx),
+    .ret_stores_q     (ret_stores_q),
+    .lq_ret_pos_after (lq_ret_pos_after),
+    .lq_head_pos      (lq_head_pos),
+    .flush_valid_q    (flush_valid_q),
+    .flush_sq_pos_q   (flush_sq_pos_q),
+    .rel_en           (rel_en),
+    .fence_strict     (fence_strict),
+    .abank_re         (abank_re),
+    .abank_raddr      (abank_raddr),
+    .abank_rdata      (abank_rdata),
+    .dbank_re         (dbank_re),
+    .dbank_raddr      (dbank_raddr),
+    .dbank_rdata      (dbank_rdata),
+    .l1s0_valid       (l1s0_valid_flop),
+    .l1s0_addr        (l1s0_addr),
+    .l1s0_data        (l1s0_data),
+    .l1s0_mask        (l1s0_mask),
+    .l1s0_ready       (l1s0_ready),
+    .l1s1_valid       (l1s1_valid_flop),
+    .l1s1_addr        (l1s1_addr),
+    .l1s1_data        (l1s1_data),
+    .l1s1_mask        (l1s1_mask),
+    .l1s1_ready       (l1s1_ready),
+    .l1_ack_count     (l1_ack_count),
+    .rob_sq_freed     (sq_freed_flop),
+    .sq_head_pos      (sq_head_pos),
+    .ev_store_count   (ev_store_count),
+    .ev_fence         (ev_fence),
+    .ev_stall_load    (ev_stall_load),
+    .ev_stall_fence   (ev_stall_fence),
+    .ev_stall_l1      (ev_stall_l1)
+  );
+
+  // The filter keeps only line hashes, so address bits 5:0 of the load updates are not read.
+  sq_filter #(
+    .FILTER_DEPTH (FILTER_DEPTH)
+  ) u_filter (
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .ldu_ex0_valid    (ldu_ex0_valid),
+    .ldu_ex0_idx      (ldu_ex0_idx),
+    .ldu_ex0_age      (ldu_ex0_age),
+    .ldu_ex0_addr     (ldu_ex0_addr[45:6]),
+    .ldu_ex0_mask     (ldu_ex0_mask),
+    .ldu_ex1_valid    (ldu_ex1_valid),
+    .ldu_ex1_idx      (ldu_ex1_idx),
+    .ldu_ex1_age      (ldu_ex1_age),
+    .ldu_ex1_addr     (ldu_ex1_addr[45:6]),
+    .ldu_ex1_mask     (ldu_ex1_mask),
+    .ldu_cp0_valid    (ldu_cp0_valid),
+    .ldu_cp0_idx      (ldu_cp0_idx),
+    .ldu_cp1_valid    (ldu_cp1_valid),
+    .ldu_cp1_idx      (ldu_cp1_idx),
+    .snp_valid        (snp_valid),
+    .snp_addr         (snp_addr),
+    .srch_valid       (srch_valid),
+    .srch_hash        (srch_hash),
+    .srch_mask        (srch_mask),
+    .srch_age         (srch_age),
+    .ret_loads_q      (ret_loads_q),
+    .flush_valid_q    (flush_valid_q),
+    .flush_lq_pos_q   (flush_lq_pos_q),
+    .rob_viol_valid   (viol_valid_flop),
+    .rob_viol_idx     (rob_viol_idx),
+    .rob_viol_age     (rob_viol_age),
+    .rob_lq_freed     (lq_freed_flop),
+    .lq_head_pos      (lq_head_pos),
+    .lq_ret_pos_after (lq_ret_pos_after),
+    .ev_snoop_hit     (ev_snoop_hit)
+  );
+
+  // EVENT4 counts the registered flush, one cycle after rob_flush_valid.
+  sq_regs u_regs (
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_sync_n),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_sync_n),
+    .csr_req        (csr_req),
+    .csr_write      (csr_write),
+    .csr_addr       (csr_addr),
+    .csr_wdata      (csr_wdata),
+    .csr_ack        (csr_ack_flop),
+    .csr_rdata      (csr_rdata),
+    .ev_store_count (ev_store_count),
+    .ev_fence       (ev_fence),
+    .ev_viol        (viol_valid_flop),
+    .ev_snoop_hit   (ev_snoop_hit),
+    .ev_flush       (flush_valid_q),
+    .ev_stall_load  (ev_stall_load),
+    .ev_stall_fence (ev_stall_fence),
+    .ev_stall_l1    (ev_stall_l1),
+    .rel_en         (rel_en),
+    .fence_strict   (fence_strict)
+  );
+
+  // Handshake outputs held low in reset
+  // The synchronized reset falls with the raw reset, so these drop without waiting
+  // for a clock edge while the flops behind them are still being cleared.
+  assign sta0_ready = sta0_ready_flop & core_rst_sync_n;
+  assign sta1_ready = sta1_ready_flop & core_rst_sync_n;
+  assign std0_ready = std0_ready_flop & core_rst_sync_n;
+  assign std1_ready = std1_ready_flop & core_rst_sync_n;
+  assign l1s0_valid = l1s0_valid_flop & core_rst_sync_n;
+  assign l1s1_valid = l1s1_valid_flop & core_rst_sync_n;
+  assign rob_viol_valid = viol_valid_flop & core_rst_sync_n;
+  assign rob_sq_freed = sq_freed_flop & {2{core_rst_sync_n}};
+  assign rob_lq_freed = lq_freed_flop & {3{core_rst_sync_n}};
+  assign csr_ack = csr_ack_flop & cfg_rst_sync_n;
+
+  // Scan chains are stitched after placement.
+  assign scan_out = 9'd0;
+
 endmodule
