@@ -158,10 +158,13 @@ module sq_filter #(
   wire [1:0] bypass_store_hit;
   wire [1:0] bypass_snoop_hit;
 
-  assign bypass_store_hit[0] = srch_valid[0] & store_match(l0_ex0_hash, l0_ex0_mask, l0_ex0_age, store0_hash, store0_mask, store0_age)
-                             | srch_valid[1] & store_match(l0_ex0_hash, l0_ex0_mask, l0_ex0_age, store1_hash, store1_mask, store1_age);
-  assign bypass_store_hit[1] = srch_valid[0] & store_match(l0_ex1_hash, l0_ex1_mask, l0_ex1_age, store0_hash, store0_mask, store0_age)
-                             | srch_valid[1] & store_match(l0_ex1_hash, l0_ex1_mask, l0_ex1_age, store1_hash, store1_mask, store1_age);
+  wire ex0_store0 = store_match(l0_ex0_hash, l0_ex0_mask, l0_ex0_age, store0_hash, store0_mask, store0_age);
+  wire ex0_store1 = store_match(l0_ex0_hash, l0_ex0_mask, l0_ex0_age, store1_hash, store1_mask, store1_age);
+  wire ex1_store0 = store_match(l0_ex1_hash, l0_ex1_mask, l0_ex1_age, store0_hash, store0_mask, store0_age);
+  wire ex1_store1 = store_match(l0_ex1_hash, l0_ex1_mask, l0_ex1_age, store1_hash, store1_mask, store1_age);
+
+  assign bypass_store_hit[0] = srch_valid[0] & ex0_store0 | srch_valid[1] & ex0_store1;
+  assign bypass_store_hit[1] = srch_valid[0] & ex1_store0 | srch_valid[1] & ex1_store1;
   assign bypass_snoop_hit[0] = l0_snp_valid & (l0_ex0_hash == l0_snp_hash);
   assign bypass_snoop_hit[1] = l0_snp_valid & (l0_ex1_hash == l0_snp_hash);
 

@@ -1,0 +1,382 @@
+# Scan flop swap, chain stitching and the scan_en tree
+
+proc scan_master_for {master_name} {
+  if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> base suffix]} {
+    return ""
+  }
+  if {![dict exists $::scan_flop_map $base]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster [dict get $::scan_flop_map $base]$suffix]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "port $name is missing"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create $block "[$inst getName]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Replace every plain flop by its scan twin and tie SE to scan_en. A flop with
+# Q gets an inverter on D, because the scan twins only have QN.
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set scan_en [port_net $block scan_en]
+  set inverter [[ord::get_db] findMaster $::scan_inverter]
+  set swapped 0
+  set skipped {}
+  foreach inst [$block getInsts] {
+    set old_master [$inst getMaster]
+    set new_master [scan_master_for [$old_master getName]]
+    if {$new_master eq ""} {
+      continue
+    }
+    set name [$inst getName]
+    if {[matches_any $name $::reset_sync_patterns]} {
+      lappend skipped $name
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $new_master $name]
+    [$flop findITerm CLK] connect [dict get $nets CLK]
+    [$flop findITerm SE] connect $scan_en
+    if {[dict exists $nets QN]} {
+      [$flop findITerm D] connect [dict get $nets D]
+      if {[dict get $nets QN] ne "NULL"} {
+        [$flop findITerm QN] connect [dict get $nets QN]
+      }
+    } else {
+      set inverted [odb::dbNet_create $block "${name}_d_inverted"]
+      set inv [odb::dbInst_create $block $inverter "${name}_d_inverter"]
+      [$inv findITerm A] connect [dict get $nets D]
+      [$inv findITerm Y] connect $inverted
+      [$flop findITerm D] connect $inverted
+      if {[dict get $nets Q] ne "NULL"} {
+        [$flop findITerm QN] connect [dict get $nets Q]
+      }
+    }
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped, [llength $skipped] left out as reset synchronizers"
+  return $swapped
+}
+
+# Clock domain of every scan flop, by name
+proc scan_flop_domains {clocks} {
+  set domains {}
+  foreach clock $clocks {
+    foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        dict set domains [$inst getName] $clock
+      }
+    }
+  }
+  return $domains
+}
+
+proc driving_inst {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  # Look through buffers and inverters that synthesis may put between the stages.
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Flops whose D a net reaches, through buffers and inverters
+proc reached_flops {net {depth 0}} {
+  set flops {}
+  if {$net eq "NULL" || $depth > 3} {
+    return $flops
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend flops {*}[reached_flops [[$load findITerm Y] getNet] [expr {$depth + 1}]]
+    } elseif {[[$iterm getMTerm] getName] eq "D"} {
+      lappend flops [$load getName]
+    }
+  }
+  return $flops
+}
+
+# A synchronizer's first stage samples a flop of the other clock. It travels
+# with its second stage, so that no chain ends on it.
+proc scan_units {domains clock} {
+  set block [ord::get_db_block]
+  set follower {}
+  set first_stages 0
+  dict for {name domain} $domains {
+    if {$domain ne $clock} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set source [driving_inst [[$inst findITerm D] getNet]]
+    if {$source eq "" || ![dict exists $domains [$source getName]]} {
+      continue
+    }
+    if {[dict get $domains [$source getName]] eq $clock} {
+      continue
+    }
+    set next {}
+    foreach load [reached_flops [[$inst findITerm QN] getNet]] {
+      if {[dict exists $domains $load] && [dict get $domains $load] eq $clock} {
+        lappend next $load
+      }
+    }
+    if {[llength $next] != 1} {
+      error "synchronizer $name has [llength $next] second stages"
+    }
+    dict set follower $name [lindex $next 0]
+    incr first_stages
+  }
+  set seconds [dict values $follower]
+  set units {}
+  dict for {name domain} $domains {
+    if {$domain ne $clock || $name in $seconds} {
+      continue
+    }
+    if {[dict exists $follower $name]} {
+      lappend units [list $name [dict get $follower $name]]
+    } else {
+      lappend units [list $name]
+    }
+  }
+  puts "scan: $clock has [llength $units] units, $first_stages of them synchronizer pairs"
+  return $units
+}
+
+# Order units along vertical stripes, up one stripe and down the next
+proc serpentine {units stripe_width} {
+  set block [ord::get_db_block]
+  set keyed {}
+  foreach unit $units {
+    set box [[$block findInst [lindex $unit 0]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set stripe [expr {int($x / $stripe_width)}]
+    set along [expr {$stripe % 2 ? -$y : $y}]
+    lappend keyed [list $stripe $along $x $unit]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+proc split_balanced {units count} {
+  set total 0
+  foreach unit $units {
+    incr total [llength $unit]
+  }
+  set chains {}
+  set chain {}
+  set done 0
+  set index 0
+  foreach unit $units {
+    lappend chain {*}$unit
+    incr done [llength $unit]
+    if {$index < $count - 1 && $done >= round(double($total) * ($index + 1) / $count)} {
+      lappend chains $chain
+      set chain {}
+      incr index
+    }
+  }
+  lappend chains $chain
+  return $chains
+}
+
+# Drive a scan output from the chain's last QN, dropping the constant that
+# the netlist drives it with.
+proc connect_scan_out {block port_name last_net} {
+  set port [port_net $block $port_name]
+  foreach iterm [$port getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old [$iterm getInst]
+      $iterm disconnect
+      remove_dangling $old
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "${port_name}_buffer"]
+  [$buffer findITerm A] connect $last_net
+  [$buffer findITerm Y] connect $port
+  set pin [lindex [[$block findBTerm $port_name] getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+}
+
+proc remove_dangling {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return
+      }
+    } elseif {[$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      remove_dangling [$iterm getInst]
+    }
+  }
+}
+
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set domains [scan_flop_domains {core_clk cfg_clk}]
+  set unclocked 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && ![dict exists $domains [$inst getName]]} {
+      incr unclocked
+    }
+  }
+  if {$unclocked} {
+    error "scan: $unclocked scan flops are on neither core_clk nor cfg_clk"
+  }
+  set stripe [expr {[[$block getCoreArea] dx] / 16}]
+  set chains [split_balanced [serpentine [scan_units $domains core_clk] $stripe] $::core_chains]
+  lappend chains {*}[split_balanced [serpentine [scan_units $domains cfg_clk] $stripe] $::cfg_chains]
+  set index 0
+  set lengths {}
+  foreach chain $chains {
+    set previous [port_net $block "scan_in\[$index\]"]
+    foreach name $chain {
+      set flop [$block findInst $name]
+      [$flop findITerm SI] connect $previous
+      set previous [output_net $block [$flop findITerm QN]]
+    }
+    connect_scan_out $block "scan_out\[$index\]" $previous
+    lappend lengths [llength $chain]
+    incr index
+  }
+  puts "scan: chain lengths $lengths"
+  return $lengths
+}
+
+# Buffer tree on scan_en, built bottom up from clusters of nearby loads
+proc cluster_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster_loads [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                 [cluster_loads [lrange $sorted $half end] $size]]
+}
+
+proc buffer_scan_enable {} {
+  set block [ord::get_db_block]
+  set root [port_net $block scan_en]
+  set buffer_master [[ord::get_db] findMaster $::scan_en_buffer]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] <= $::scan_en_fanout} {
+    puts "scan: scan_en drives [llength $loads] loads, already buffered"
+    return
+  }
+  set level 0
+  while {[llength $loads] > $::scan_en_fanout} {
+    set next {}
+    set index 0
+    foreach cluster [cluster_loads $loads $::scan_en_fanout] {
+      set net [odb::dbNet_create $block "scan_en_${level}_$index"]
+      set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$index"]
+      set x 0
+      set y 0
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+        set x [expr {$x + [lindex $load 1]}]
+        set y [expr {$y + [lindex $load 2]}]
+      }
+      set x [expr {round($x / [llength $cluster])}]
+      set y [expr {round($y / [llength $cluster])}]
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $root
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    puts "scan: scan_en level $level has $index buffers"
+    set loads $next
+    incr level
+  }
+}

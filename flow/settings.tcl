@@ -1,0 +1,111 @@
+# Layout settings of jibe_sq, by stage
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc run_hook {name} {
+  if {[llength [info procs ::layout_hook_$name]]} {
+    ::layout_hook_$name
+  }
+}
+
+# run
+set design jibe_sq
+set build_dir [setting_from_env BUILD_DIR build/$design]
+set kit_dir [setting_from_env KIT_DIR build/kit]
+set netlist_file [setting_from_env SYNTH_NETLIST $build_dir/1_synth.v]
+set sdc_file [setting_from_env SDC_FILE constraints/${design}_func.sdc]
+set thread_count [setting_from_env THREADS 4]
+set hook_file [setting_from_env LAYOUT_HOOKS tools/layout_hooks.tcl]
+
+# floorplan: outline
+set core_utilization 50
+set outline_aspect 1.6
+set core_margin 2.16
+
+# floorplan: banks
+# Banks turned R90 lie 6 to 8.4 um deep along the north and south edges with
+# their pins facing the band. The style upright stands them on end instead,
+# with channels in front of their pins.
+set bank_style r90
+set bank_halo 2.0
+set bank_gap 0.1
+set bank_rows {
+  north {fakeregfile_32x46 fakeregfile_32x46 fakeregfile_64x64}
+  south {fakeregfile_32x46 fakeregfile_32x46 fakeregfile_64x64}
+}
+# Rows beside a bank get taps only when 14 um or wider, so the output queue
+# strip east of the banks is kept wider than that.
+set east_strip 16.2
+set upright_channel 14.0
+set pin_face_blockage 3.0
+set min_row_width 14.0
+
+# floorplan: pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set core_clock_offset 1.5
+set west_pins {sta0_ sta1_ std0_ std1_ rob_ ldu_}
+set east_pins {l1s0_ l1_ack_ l1s1_}
+set south_pins {scan_ core_rst_n cfg_rst_n cfg_clk snp_ csr_}
+set south_pin_span 0.55
+
+# floorplan: taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# floorplan: power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 4.32
+set m7_strap_width 0.544
+set m7_strap_spacing 0.096
+set m7_strap_pitch 6.4
+# A second M7 set doubles the straps over this share of the core at its east end.
+set m7_dense_share [expr {1.0 / 3}]
+set bank_grid_halo 0.5
+set m5_bank_width 0.12
+set m5_bank_spacing 0.072
+set m5_bank_pitch 1.6
+set m6_bank_width 0.288
+set m6_bank_spacing 0.096
+set m6_bank_pitch 2.0
+set feed_pin_length 1.0
+set v6_cut_pitch 0.078
+
+# floorplan: scan flops
+set scan_flop_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4 SDFHx4
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+  DFFLQx4 SDFLx4
+}
+set scan_inverter INVx2_ASAP7_75t_L
+set reset_sync_patterns {u_core_reset.* u_cfg_reset.*}
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.62
+set core_chains 8
+set cfg_chains 1
+set scan_en_fanout 24
+set scan_en_buffer BUFx4_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set tie_separation 2.0
+
+# limits held by the floorplan rules
+set max_utilization 65
+set max_chain_spread 2
