@@ -52,7 +52,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=fence",
+      "+test=backpressure",
+      "+test=full",
+      "+test=flush",
+      "+test=loads",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=regs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work by engineers who had no part in it and who had only the requirements and the plan. Each finding below is a case worked through the plan by hand. The specification carries every fix.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 reviews a change that the RTL brought in later, in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +52,11 @@ The plan was reviewed before design work by engineers who had no part in it and 
      - serious
      - M7 straps about 45% over the east third and about 22% elsewhere, 30% over the block. Banks turned R90 where timing allows. The macros are budgeted at 42 mW until the workload is measured.
      - The sign-off check ``ir`` on the workload, and the project's track-share script on the routed block
+   * - DR-9
+     - Store S becomes senior and records load position p. The L1 then refuses stores for a long time while younger loads retire, complete and leave the filter. Once the filter head has gone ``FILTER_DEPTH`` positions past p, the 8-bit position compare reads "not reached" again, and S is held until the head moves on, for ever if the core's younger loads wait on S.
+     - serious
+     - Each entry keeps a sticky loads-done bit, set in the first cycle in which the head has reached its recorded position and cleared when the entry becomes senior. The head can never be a full lap ahead of p when p is recorded, because p is the retire position and the head never passes it.
+     - ``test=loads`` (a store held by L1 back-pressure while more than ``FILTER_DEPTH`` younger loads leave the filter)
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor

@@ -41,7 +41,7 @@ Ages and positions
 
 Ages are 9-bit ROB tags. The ROB holds at most 256 ops, so for two ops that have not retired, op ``b`` is younger than op ``a`` when ``(b - a) mod 512`` lies in 1 to 255. Ages are only compared between ops that have not retired.
 
-A store position is 8 bits, ``{wrap, index[6:0]}``, and counts modulo 256. A load position is 8 bits, ``{wrap, index[6:0]}`` with the index below ``FILTER_DEPTH`` (96), and the wrap bit toggles when the index passes from ``FILTER_DEPTH-1`` to 0. Both queues start at position 0 after reset.
+A store position is 8 bits, ``{wrap, index[6:0]}``, and counts modulo 256. A load position is 8 bits, ``{wrap, index[6:0]}`` with the index below ``FILTER_DEPTH`` (88 in this block), and the wrap bit toggles when the index passes from ``FILTER_DEPTH-1`` to 0. Both queues start at position 0 after reset.
 
 The line hash of a 46-bit address is the 12-bit XOR fold of ``addr[45:6]``:
 
@@ -229,7 +229,7 @@ Release to the L1 (east edge)
      - in
      - Stores acknowledged by the L1 in this cycle, 0 to 3, in acceptance order.
 
-Port 0 always offers the oldest store that has been granted and not yet taken, and port 1 the next one. So ``l1s1_valid`` is high only while ``l1s0_valid`` is high, and the L1 sees every store in program order when it reads port 0 before port 1 in each cycle. Once ``l1sN_valid`` rises, the port's payload and valid hold until the L1 takes it, outside reset.
+Port 0 always offers the oldest store that has been granted and not yet taken, and port 1 the next one. So ``l1s1_valid`` is high only while ``l1s0_valid`` is high, and the L1 sees every store in program order when it reads port 0 before port 1 in each cycle. Once ``l1s0_valid`` rises, port 0's payload and valid hold until the L1 takes it, outside reset. A store offered on port 1 and not taken stays on port 1 while port 0 is refused, and moves to port 0 in the cycle after port 0 alone is taken.
 
 A store entry is granted when all of the following hold in one cycle:
 

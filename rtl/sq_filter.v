@@ -4,7 +4,7 @@
 // updates still in their input register (F1). In F2 the oldest hit counted from the filter head is picked and
 // registered as the violation report. Retired and completed loads leave from the head, up to four a cycle.
 module sq_filter #(
-  parameter FILTER_DEPTH = 96
+  parameter FILTER_DEPTH = 88
 ) (
   input  wire        clk,
   input  wire        rst_n,

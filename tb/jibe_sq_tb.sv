@@ -1,0 +1,2022 @@
+// Self-checking testbench of jibe_sq
+`timescale 1ns/1ps
+
+// delays follow the +period_ns plusarg
+// verilator lint_off ZERODLY
+
+module jibe_sq_tb;
+
+  import sq_ref_pkg::*;
+
+  // Ports
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        cfg_clk;
+  logic        cfg_rst_n;
+  logic        scan_en;
+  logic [8:0]  scan_in;
+  wire  [8:0]  scan_out;
+
+  logic        sta0_valid;
+  logic [6:0]  sta0_idx;
+  logic [8:0]  sta0_age;
+  logic [45:0] sta0_addr;
+  logic [7:0]  sta0_mask;
+  logic [1:0]  sta0_attr;
+  wire         sta0_ready;
+  logic        sta1_valid;
+  logic [6:0]  sta1_idx;
+  logic [8:0]  sta1_age;
+  logic [45:0] sta1_addr;
+  logic [7:0]  sta1_mask;
+  logic [1:0]  sta1_attr;
+  wire         sta1_ready;
+
+  logic        std0_valid;
+  logic [6:0]  std0_idx;
+  logic [63:0] std0_data;
+  wire         std0_ready;
+  logic        std1_valid;
+  logic [6:0]  std1_idx;
+  logic [63:0] std1_data;
+  wire         std1_ready;
+
+  logic        ldu_ex0_valid;
+  logic [6:0]  ldu_ex0_idx;
+  logic [8:0]  ldu_ex0_age;
+  logic [45:0] ldu_ex0_addr;
+  logic [7:0]  ldu_ex0_mask;
+  logic        ldu_ex1_valid;
+  logic [6:0]  ldu_ex1_idx;
+  logic [8:0]  ldu_ex1_age;
+  logic [45:0] ldu_ex1_addr;
+  logic [7:0]  ldu_ex1_mask;
+  logic        ldu_cp0_valid;
+  logic [6:0]  ldu_cp0_idx;
+  logic        ldu_cp1_valid;
+  logic [6:0]  ldu_cp1_idx;
+
+  logic        rob_ret_valid;
+  logic [2:0]  rob_ret_stores;
+  logic [2:0]  rob_ret_loads;
+  logic        rob_flush_valid;
+  logic [7:0]  rob_flush_sq_pos;
+  logic [7:0]  rob_flush_lq_pos;
+  wire         rob_viol_valid;
+  wire  [6:0]  rob_viol_idx;
+  wire  [8:0]  rob_viol_age;
+  wire  [1:0]  rob_sq_freed;
+  wire  [2:0]  rob_lq_freed;
+
+  logic        snp_valid;
+  logic [45:6] snp_addr;
+
+  wire         l1s0_valid;
+  wire  [45:0] l1s0_addr;
+  wire  [63:0] l1s0_data;
+  wire  [7:0]  l1s0_mask;
+  logic        l1s0_ready;
+  wire         l1s1_valid;
+  wire  [45:0] l1s1_addr;
+  wire  [63:0] l1s1_data;
+  wire  [7:0]  l1s1_mask;
+  logic        l1s1_ready;
+  logic [1:0]  l1_ack_count;
+
+  logic        csr_req;
+  logic        csr_write;
+  logic [5:0]  csr_addr;
+  logic [31:0] csr_wdata;
+  wire         csr_ack;
+  wire  [31:0] csr_rdata;
+
+  jibe_sq dut (.*);
+
+  // Clocks
+
+  real period_ns;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // cfg_clk starts at an odd phase so that its edges walk across core_clk
+  initial begin
+    cfg_clk = 1'b0;
+    #3.317;
+    forever #5.0 cfg_clk = ~cfg_clk;
+  end
+
+  // Random numbers
+
+  longint unsigned rng;
+
+  function int unsigned rand32();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 7);
+    rng = rng ^ (rng << 17);
+    return rng[47:16];
+  endfunction
+
+  function int range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(rand32() % (high - low + 1));
+  endfunction
+
+  function bit chance(int percent);
+    return (rand32() % 100) < percent;
+  endfunction
+
+  function bit [63:0] rand64();
+    return {rand32(), rand32()};
+  endfunction
+
+  // Results
+
+  sq_ref_model model;
+  int     bench_errors;
+  int     bench_shown;
+  bit     bench_on;
+  longint cyc;
+  longint watchdog;
+  string  test_name;
+
+  function void bench_fail(string msg);
+    bench_errors++;
+    if (bench_shown < 25) begin
+      bench_shown++;
+      $display("FAIL cycle %0d: %s", cyc, msg);
+    end
+  endfunction
+
+  // Core model
+
+  localparam int OTHER = 0;
+  localparam int LOAD = 1;
+  localparam int STORE = 2;
+
+  typedef struct {
+    int        kind;
+    bit [1:0]  attr;
+    bit [45:0] addr;
+    bit [7:0]  mask;
+    bit [63:0] data;
+    longint    addr_delay;
+    longint    data_delay;
+    longint    ex_delay;
+    longint    cp_lat;
+    longint    other_lat;
+    longint    addr_abs;
+    longint    data_abs;
+    longint    ex_abs;
+    longint    cp_abs;
+    longint    retire_abs;
+    int        addr_port;
+    int        data_port;
+    int        ex_port;
+    int        cp_port;
+    longint    serial;
+  } prog_t;
+
+  typedef struct {
+    int        kind;
+    longint    serial;
+    bit [8:0]  age;
+    bit [7:0]  sq_pos;
+    longint    lq_seq;
+    longint    born;
+    longint    done_at;
+    longint    retire_abs;
+  } op_t;
+
+  typedef struct {
+    bit        busy;
+    longint    serial;
+    bit [8:0]  age;
+    bit [1:0]  attr;
+    bit [45:0] addr;
+    bit [7:0]  mask;
+    bit [63:0] data;
+    bit        addr_sent;
+    bit        data_sent;
+    longint    addr_at;
+    longint    data_at;
+    int        addr_port;
+    int        data_port;
+    longint    born;
+    bit        retired;
+  } core_store_t;
+
+  typedef struct {
+    bit        busy;
+    longint    serial;
+    longint    seq;
+    bit [8:0]  age;
+    bit [45:0] addr;
+    bit [7:0]  mask;
+    bit        ex_sent;
+    longint    ex_cycle;
+    longint    ex_at;
+    int        ex_port;
+    longint    cp_lat;
+    longint    cp_abs;
+    bit        cp_sent;
+    longint    cp_at;
+    int        cp_port;
+    longint    born;
+    bit        retired;
+  } core_load_t;
+
+  prog_t       prog_q[$];
+  op_t         rob_q[$];
+  core_store_t cst [128];
+  core_load_t  cld [LOADS];
+  bit [7:0]    sq_alloc;
+  bit [7:0]    sq_free;
+  longint      lq_alloc;
+  longint      lq_free;
+  bit [8:0]    age_next;
+  longint      serial_next;
+  bit          core_live;
+  bit          dut_up;
+  longint      drv_sta_serial[2];
+  longint      drv_std_serial[2];
+  longint      drv_ex_serial[2];
+  longint      drv_cp_serial[2];
+
+  // stimulus settings
+  int  dispatch_width;
+  int  gen_left;
+  int  pct_store;
+  int  pct_load;
+  int  pct_fence;
+  int  pct_ordered;
+  int  addr_delay_max;
+  int  data_delay_max;
+  int  late_pct;
+  int  late_max;
+  int  late_data_pct;
+  int  narrow_pct;
+  int  ex_delay_max;
+  int  cp_lat_max;
+  int  miss_pct;
+  int  miss_lat;
+  int  other_lat_max;
+  int  sta_pct;
+  int  std_pct;
+  int  ex_pct;
+  int  cp_pct;
+  bit  inorder;
+  int  retire_pct;
+  int  retire_width;
+  bit  retire_hold;
+  bit  retire_needs_data;
+  bit  ex_hold;
+  bit  cp_hold;
+  bit  sta_hold;
+  bit  std_hold;
+  int  flush_pct;
+  bit  react;
+  int  react_delay_max;
+  bit  doomed_ok;
+  int  snoop_pct;
+  int  snoop_hit_pct;
+  int  line_pool;
+  bit  stream;
+  bit  junk;
+  bit  dispatch_in_reset;
+  bit  split_hash;
+
+  bit [45:6] pool [32];
+  bit [45:0] stream_addr;
+  bit [45:0] load_stream;
+
+  // flushes
+  bit     react_pending;
+  longint react_serial;
+  longint react_at;
+  bit     flush_req;
+  longint flush_req_serial;
+  longint flush_req_at;
+  longint last_flush;
+  int     n_flushes;
+  int     n_viol_seen;
+  longint round_f;
+  longint round_mark;
+  bit [23:0] doomed_seen;
+
+  // L1 model
+  int     l1_ready_pct[2];
+  int     ack_lat_min;
+  int     ack_lat_max;
+  int     ack_bunch_pct;
+  bit     ack_hold;
+  int     ack_bunch_left;
+  longint ack_due[$];
+  longint l1_stores;
+
+  // measurement
+  longint bundle_cycle;
+  longint first_l1_cycle;
+  bit     lat_armed;
+  longint win_start;
+  longint win_end;
+  longint win_count;
+
+  function void default_settings();
+    dispatch_width = 2;
+    gen_left = 0;
+    pct_store = 40;
+    pct_load = 35;
+    pct_fence = 0;
+    pct_ordered = 0;
+    addr_delay_max = 4;
+    data_delay_max = 6;
+    late_pct = 0;
+    late_max = 30;
+    late_data_pct = 0;
+    narrow_pct = 0;
+    ex_delay_max = 6;
+    cp_lat_max = 4;
+    miss_pct = 0;
+    miss_lat = 80;
+    other_lat_max = 3;
+    sta_pct = 100;
+    std_pct = 100;
+    ex_pct = 100;
+    cp_pct = 100;
+    inorder = 1;
+    retire_pct = 100;
+    retire_width = 4;
+    retire_hold = 0;
+    retire_needs_data = 1;
+    ex_hold = 0;
+    cp_hold = 0;
+    sta_hold = 0;
+    std_hold = 0;
+    flush_pct = 0;
+    react = 1;
+    react_delay_max = 0;
+    doomed_ok = 0;
+    snoop_pct = 0;
+    snoop_hit_pct = 0;
+    line_pool = 16;
+    stream = 0;
+    junk = 0;
+    dispatch_in_reset = 0;
+    split_hash = 0;
+    l1_ready_pct[0] = 100;
+    l1_ready_pct[1] = 100;
+    ack_lat_min = 1;
+    ack_lat_max = 3;
+    ack_bunch_pct = 0;
+    ack_hold = 0;
+  endfunction
+
+  function void core_clear();
+    prog_t keep[$];
+    rob_q.delete();
+    for (int i = 0; i < 128; i++) begin
+      cst[i] = '{busy: 0, serial: -1, age: 0, attr: 0, addr: 0, mask: 0, data: 0, addr_sent: 0, data_sent: 0,
+                 addr_at: 0, data_at: 0, addr_port: -1, data_port: -1, born: 0, retired: 0};
+    end
+    for (int i = 0; i < LOADS; i++) begin
+      cld[i] = '{busy: 0, serial: -1, seq: 0, age: 0, addr: 0, mask: 0, ex_sent: 0, ex_cycle: 0, ex_at: 0,
+                 ex_port: -1, cp_lat: 0, cp_abs: 0, cp_sent: 0, cp_at: 0, cp_port: -1, born: 0, retired: 0};
+    end
+    sq_alloc = 0;
+    sq_free = 0;
+    lq_alloc = 0;
+    lq_free = 0;
+    age_next = 9'(rand32());
+    react_pending = 0;
+    flush_req = 0;
+    drv_sta_serial[0] = -1;
+    drv_sta_serial[1] = -1;
+    drv_std_serial[0] = -1;
+    drv_std_serial[1] = -1;
+    drv_ex_serial[0] = -1;
+    drv_ex_serial[1] = -1;
+    drv_cp_serial[0] = -1;
+    drv_cp_serial[1] = -1;
+    ack_due.delete();
+    ack_bunch_left = 0;
+  endfunction
+
+  // Addresses
+
+  function bit [45:0] addr_with_hash(bit [11:0] hash, bit [45:18] upper, bit [2:0] word);
+    bit [45:0] a;
+    a = 0;
+    a[45:18] = upper;
+    a[17:6] = hash ^ a[29:18] ^ a[41:30] ^ {8'b0, a[45:42]};
+    a[5:3] = word;
+    return a;
+  endfunction
+
+  function void make_pool();
+    for (int i = 0; i < 32; i += 2) begin
+      pool[i] = 40'({rand32(), rand32()});
+      // the pair differs in line but not in hash
+      pool[i + 1] = pool[i] ^ 40'h0000_1000 ^ 40'h0000_0001;
+    end
+  endfunction
+
+  function bit [7:0] rand_mask();
+    bit [7:0] m;
+    if (chance(narrow_pct)) return 8'h01 << rand32()[2:0];
+    if (chance(50)) return 8'hff;
+    m = 8'(rand32());
+    if (m == 0) m = 8'h01;
+    return m;
+  endfunction
+
+  function bit [45:0] pick_addr(bit is_load);
+    bit [45:0] a;
+    if (split_hash) begin
+      bit [11:0] h;
+      h = 12'(rand32());
+      h[11] = is_load;
+      return addr_with_hash(h, 28'({rand32(), rand32()}), 3'(rand32()));
+    end
+    if (stream) begin
+      if (is_load) begin
+        load_stream += 46'h8;
+        if (chance(3)) load_stream = 46'({rand32(), rand32()});
+        return {load_stream[45:3], 3'b0};
+      end
+      stream_addr += 46'h8;
+      if (chance(3)) stream_addr = 46'({rand32(), rand32()});
+      return {stream_addr[45:3], 3'b0};
+    end
+    a = {pool[range(0, line_pool - 1)], 6'b0};
+    a[5:3] = 3'(rand32());
+    return a;
+  endfunction
+
+  // Program
+
+  function prog_t blank_op(int kind);
+    prog_t op;
+    op.kind = kind;
+    op.attr = 0;
+    op.addr = 0;
+    op.mask = 8'hff;
+    op.data = 0;
+    op.addr_delay = 0;
+    op.data_delay = 0;
+    op.ex_delay = 0;
+    op.cp_lat = 0;
+    op.other_lat = 0;
+    op.addr_abs = 0;
+    op.data_abs = 0;
+    op.ex_abs = 0;
+    op.cp_abs = 0;
+    op.retire_abs = 0;
+    op.addr_port = -1;
+    op.data_port = -1;
+    op.ex_port = -1;
+    op.cp_port = -1;
+    op.serial = 0;
+    return op;
+  endfunction
+
+  function longint push(prog_t op);
+    op.serial = serial_next;
+    serial_next++;
+    prog_q.push_back(op);
+    return op.serial;
+  endfunction
+
+  function longint push_store(bit [1:0] attr, bit [45:0] addr, bit [7:0] mask, bit [63:0] data);
+    prog_t op;
+    op = blank_op(STORE);
+    op.attr = attr;
+    op.addr = addr;
+    op.mask = mask;
+    op.data = data;
+    return push(op);
+  endfunction
+
+  function longint push_load(bit [45:0] addr, bit [7:0] mask, int ex_delay, int cp_lat);
+    prog_t op;
+    op = blank_op(LOAD);
+    op.addr = addr;
+    op.mask = mask;
+    op.ex_delay = longint'(ex_delay);
+    op.cp_lat = longint'(cp_lat);
+    return push(op);
+  endfunction
+
+  function longint push_other(int lat);
+    prog_t op;
+    op = blank_op(OTHER);
+    op.other_lat = longint'(lat);
+    return push(op);
+  endfunction
+
+  function prog_t random_op();
+    prog_t op;
+    int roll;
+    roll = range(0, 99);
+    if (roll < pct_store) begin
+      op = blank_op(STORE);
+      if (chance(pct_fence)) op.attr = 2'b01;
+      else if (chance(pct_ordered)) op.attr = 2'b10;
+      op.addr = pick_addr(0);
+      op.mask = rand_mask();
+      op.data = rand64();
+      op.addr_delay = chance(late_pct) ? longint'(range(addr_delay_max, late_max)) : longint'(range(0, addr_delay_max));
+      op.data_delay = chance(late_data_pct) ? longint'(range(data_delay_max, late_max)) : longint'(range(0, data_delay_max));
+    end else if (roll < pct_store + pct_load) begin
+      op = blank_op(LOAD);
+      op.addr = pick_addr(1);
+      op.mask = rand_mask();
+      op.ex_delay = longint'(range(0, ex_delay_max));
+      op.cp_lat = chance(miss_pct) ? longint'(range(miss_lat / 2, miss_lat)) : longint'(range(0, cp_lat_max));
+    end else begin
+      op = blank_op(OTHER);
+      op.other_lat = longint'(range(0, other_lat_max));
+    end
+    return op;
+  endfunction
+
+  function void dispatch(longint c);
+    prog_t op;
+    op_t r;
+    int n;
+    n = 0;
+    while (gen_left > 0 && prog_q.size() < 8) begin
+      void'(push(random_op()));
+      gen_left--;
+    end
+    while (prog_q.size() > 0 && n < dispatch_width) begin
+      op = prog_q[0];
+      if (rob_q.size() >= 256) break;
+      if (op.kind == STORE && 8'(sq_alloc - sq_free) >= 8'd128) break;
+      if (op.kind == LOAD && lq_alloc - lq_free >= LOADS) break;
+      void'(prog_q.pop_front());
+      r.kind = op.kind;
+      r.serial = op.serial;
+      r.age = age_next;
+      r.sq_pos = sq_alloc;
+      r.lq_seq = lq_alloc;
+      r.born = c;
+      r.done_at = c + 1 + op.other_lat;
+      r.retire_abs = op.retire_abs;
+      age_next++;
+      if (op.kind == STORE) begin
+        cst[sq_alloc[6:0]] = '{busy: 1, serial: op.serial, age: r.age, attr: op.attr, addr: op.addr, mask: op.mask,
+                               data: op.data, addr_sent: 0, data_sent: op.attr[0],
+                               addr_at: (c + 1 + op.addr_delay > op.addr_abs) ? c + 1 + op.addr_delay : op.addr_abs,
+                               data_at: (c + 1 + op.data_delay > op.data_abs) ? c + 1 + op.data_delay : op.data_abs,
+                               addr_port: op.addr_port, data_port: op.data_port, born: c, retired: 0};
+        sq_alloc++;
+      end else if (op.kind == LOAD) begin
+        cld[slot_of(lq_alloc)] = '{busy: 1, serial: op.serial, seq: lq_alloc, age: r.age, addr: op.addr, mask: op.mask,
+                               ex_sent: 0, ex_cycle: 0,
+                               ex_at: (c + 1 + op.ex_delay > op.ex_abs) ? c + 1 + op.ex_delay : op.ex_abs,
+                               ex_port: op.ex_port, cp_lat: op.cp_lat, cp_abs: op.cp_abs, cp_sent: 0, cp_at: 0,
+                               cp_port: op.cp_port, born: c, retired: 0};
+        lq_alloc++;
+      end
+      rob_q.push_back(r);
+      n++;
+    end
+  endfunction
+
+  // Port drive
+
+  function void drive_idle();
+    sta0_valid = 0;
+    sta1_valid = 0;
+    std0_valid = 0;
+    std1_valid = 0;
+    ldu_ex0_valid = 0;
+    ldu_ex1_valid = 0;
+    ldu_cp0_valid = 0;
+    ldu_cp1_valid = 0;
+    rob_ret_valid = 0;
+    rob_flush_valid = 0;
+    snp_valid = 0;
+    if (junk) begin
+      {sta0_idx, sta0_age, sta0_addr, sta0_mask, sta0_attr} = 72'({rand64(), rand64()});
+      {sta1_idx, sta1_age, sta1_addr, sta1_mask, sta1_attr} = 72'({rand64(), rand64()});
+      {std0_idx, std0_data} = 71'({rand64(), rand64()});
+      {std1_idx, std1_data} = 71'({rand64(), rand64()});
+      {ldu_ex0_idx, ldu_ex0_age, ldu_ex0_addr, ldu_ex0_mask} = 70'({rand64(), rand64()});
+      {ldu_ex1_idx, ldu_ex1_age, ldu_ex1_addr, ldu_ex1_mask} = 70'({rand64(), rand64()});
+      {ldu_cp0_idx, ldu_cp1_idx} = 14'(rand32());
+      {rob_ret_stores, rob_ret_loads, rob_flush_sq_pos, rob_flush_lq_pos} = 22'(rand32());
+      snp_addr = 40'({rand32(), rand32()});
+    end else begin
+      {sta0_idx, sta0_age, sta0_addr, sta0_mask, sta0_attr} = 0;
+      {sta1_idx, sta1_age, sta1_addr, sta1_mask, sta1_attr} = 0;
+      {std0_idx, std0_data} = 0;
+      {std1_idx, std1_data} = 0;
+      {ldu_ex0_idx, ldu_ex0_age, ldu_ex0_addr, ldu_ex0_mask} = 0;
+      {ldu_ex1_idx, ldu_ex1_age, ldu_ex1_addr, ldu_ex1_mask} = 0;
+      {ldu_cp0_idx, ldu_cp1_idx} = 0;
+      {rob_ret_stores, rob_ret_loads, rob_flush_sq_pos, rob_flush_lq_pos} = 0;
+      snp_addr = 0;
+    end
+    drv_sta_serial[0] = -1;
+    drv_sta_serial[1] = -1;
+    drv_std_serial[0] = -1;
+    drv_std_serial[1] = -1;
+  endfunction
+
+  function void drive_sta(int port, int e);
+    if (port == 0) begin
+      sta0_valid = 1;
+      sta0_idx = 7'(e);
+      sta0_age = cst[e].age;
+      sta0_addr = cst[e].addr;
+      sta0_mask = cst[e].mask;
+      sta0_attr = cst[e].attr;
+    end else begin
+      sta1_valid = 1;
+      sta1_idx = 7'(e);
+      sta1_age = cst[e].age;
+      sta1_addr = cst[e].addr;
+      sta1_mask = cst[e].mask;
+      sta1_attr = cst[e].attr;
+    end
+    drv_sta_serial[port] = cst[e].serial;
+  endfunction
+
+  function void drive_std(int port, int e);
+    if (port == 0) begin
+      std0_valid = 1;
+      std0_idx = 7'(e);
+      std0_data = cst[e].data;
+    end else begin
+      std1_valid = 1;
+      std1_idx = 7'(e);
+      std1_data = cst[e].data;
+    end
+    drv_std_serial[port] = cst[e].serial;
+  endfunction
+
+  function void drive_ex(int port, int slot, longint c);
+    if (port == 0) begin
+      ldu_ex0_valid = 1;
+      ldu_ex0_idx = 7'(slot);
+      ldu_ex0_age = cld[slot].age;
+      ldu_ex0_addr = cld[slot].addr;
+      ldu_ex0_mask = cld[slot].mask;
+    end else begin
+      ldu_ex1_valid = 1;
+      ldu_ex1_idx = 7'(slot);
+      ldu_ex1_age = cld[slot].age;
+      ldu_ex1_addr = cld[slot].addr;
+      ldu_ex1_mask = cld[slot].mask;
+    end
+    cld[slot].ex_sent = 1;
+    drv_ex_serial[port] = cld[slot].serial;
+    cld[slot].ex_cycle = c;
+    cld[slot].cp_at = (c + cld[slot].cp_lat > cld[slot].cp_abs) ? c + cld[slot].cp_lat : cld[slot].cp_abs;
+  endfunction
+
+  function void drive_cp(int port, int slot);
+    if (port == 0) begin
+      ldu_cp0_valid = 1;
+      ldu_cp0_idx = 7'(slot);
+    end else begin
+      ldu_cp1_valid = 1;
+      ldu_cp1_idx = 7'(slot);
+    end
+    cld[slot].cp_sent = 1;
+    drv_cp_serial[port] = cld[slot].serial;
+  endfunction
+
+  // Entries eligible for a port, oldest first
+  function void store_candidates(longint c, bit data, output int list[$]);
+    list.delete();
+    for (bit [7:0] pos = sq_free; pos != sq_alloc; pos++) begin
+      int e;
+      e = int'(pos[6:0]);
+      if (!cst[e].busy || cst[e].born >= c) continue;
+      if (!data && !cst[e].addr_sent && cst[e].addr_at <= c) list.push_back(e);
+      if (data && !cst[e].data_sent && cst[e].data_at <= c) list.push_back(e);
+    end
+  endfunction
+
+  function void pick_two(int list[$], int port_of[$], int percent, output int chosen[2]);
+    int tries;
+    chosen[0] = -1;
+    chosen[1] = -1;
+    if (list.size() == 0) return;
+    if (inorder) begin
+      foreach (list[i]) begin
+        int want;
+        want = port_of[i];
+        if (want < 0) want = (chosen[0] < 0) ? 0 : 1;
+        if (want < 2 && chosen[want] < 0 && chance(percent)) chosen[want] = list[i];
+        if (chosen[0] >= 0 && chosen[1] >= 0) break;
+      end
+      return;
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (!chance(percent)) continue;
+      for (tries = 0; tries < 4; tries++) begin
+        int i;
+        i = range(0, list.size() - 1);
+        if (port_of[i] >= 0 && port_of[i] != port) continue;
+        if (port == 1 && chosen[0] == list[i]) continue;
+        chosen[port] = list[i];
+        break;
+      end
+    end
+  endfunction
+
+  function void drive_transfers(longint c, bit live);
+    int list[$];
+    int ports[$];
+    int chosen[2];
+
+    // store addresses and data
+    if (!sta_hold) begin
+      store_candidates(c, 0, list);
+      ports.delete();
+      foreach (list[i]) ports.push_back(cst[list[i]].addr_port);
+      pick_two(list, ports, sta_pct, chosen);
+      for (int port = 0; port < 2; port++)
+        if (chosen[port] >= 0) drive_sta(port, chosen[port]);
+    end
+    if (!std_hold) begin
+      store_candidates(c, 1, list);
+      ports.delete();
+      foreach (list[i]) ports.push_back(cst[list[i]].data_port);
+      pick_two(list, ports, std_pct, chosen);
+      for (int port = 0; port < 2; port++)
+        if (chosen[port] >= 0) drive_std(port, chosen[port]);
+    end
+    if (!live) return;
+
+    // load execute updates
+    if (!ex_hold) begin
+      list.delete();
+      ports.delete();
+      for (longint s = lq_free; s < lq_alloc; s++) begin
+        int slot;
+        slot = slot_of(s);
+        if (cld[slot].busy && !cld[slot].ex_sent && cld[slot].born < c && cld[slot].ex_at <= c) begin
+          list.push_back(slot);
+          ports.push_back(cld[slot].ex_port);
+        end
+      end
+      pick_two(list, ports, ex_pct, chosen);
+      for (int port = 0; port < 2; port++)
+        if (chosen[port] >= 0) drive_ex(port, chosen[port], c);
+    end
+
+    // completions, oldest first
+    if (!cp_hold) begin
+      chosen[0] = -1;
+      chosen[1] = -1;
+      for (longint s = lq_free; s < lq_alloc; s++) begin
+        int slot;
+        int port;
+        slot = slot_of(s);
+        if (!cld[slot].busy || !cld[slot].ex_sent || cld[slot].cp_sent || cld[slot].cp_at > c) continue;
+        if (!chance(cp_pct)) continue;
+        port = cld[slot].cp_port;
+        if (port < 0) port = (chosen[0] < 0) ? 0 : 1;
+        if (chosen[port] >= 0) continue;
+        chosen[port] = slot;
+        drive_cp(port, slot);
+        if (chosen[0] >= 0 && chosen[1] >= 0) break;
+      end
+    end
+  endfunction
+
+  function int slot_of(longint seq);
+    return int'(seq % LOADS);
+  endfunction
+
+  function bit [7:0] load_pos(longint seq);
+    return {1'((seq / LOADS) % 2), 7'(seq % LOADS)};
+  endfunction
+
+  function int rob_find(longint serial);
+    foreach (rob_q[i])
+      if (rob_q[i].serial == serial) return i;
+    return -1;
+  endfunction
+
+  function void do_flush(int j, longint c);
+    bit [7:0] sq_pos;
+    longint lq_seq;
+    bit found_store;
+    bit found_load;
+    sq_pos = sq_alloc;
+    lq_seq = lq_alloc;
+    found_store = 0;
+    found_load = 0;
+    for (int i = j; i < rob_q.size(); i++) begin
+      if (rob_q[i].kind == STORE && !found_store) begin
+        sq_pos = rob_q[i].sq_pos;
+        found_store = 1;
+      end
+      if (rob_q[i].kind == LOAD && !found_load) begin
+        lq_seq = rob_q[i].lq_seq;
+        found_load = 1;
+      end
+    end
+    age_next = rob_q[j].age;
+    for (bit [7:0] pos = sq_pos; pos != sq_alloc; pos++) cst[pos[6:0]].busy = 0;
+    for (longint s = lq_seq; s < lq_alloc; s++) cld[slot_of(s)].busy = 0;
+    if (react_pending && react_serial >= rob_q[j].serial) react_pending = 0;
+    while (rob_q.size() > j) void'(rob_q.pop_back());
+    sq_alloc = sq_pos;
+    lq_alloc = lq_seq;
+    rob_flush_valid = 1;
+    rob_flush_sq_pos = sq_pos;
+    rob_flush_lq_pos = load_pos(lq_seq);
+    last_flush = c;
+    n_flushes++;
+
+    // the core sends nothing more for flushed entries
+    if (!doomed_ok) begin
+      if (sta0_valid && !cst[sta0_idx].busy) sta0_valid = 0;
+      if (sta1_valid && !cst[sta1_idx].busy) sta1_valid = 0;
+      if (std0_valid && !cst[std0_idx].busy) std0_valid = 0;
+      if (std1_valid && !cst[std1_idx].busy) std1_valid = 0;
+      if (ldu_ex0_valid && !cld[ldu_ex0_idx].busy) ldu_ex0_valid = 0;
+      if (ldu_ex1_valid && !cld[ldu_ex1_idx].busy) ldu_ex1_valid = 0;
+      if (ldu_cp0_valid && !cld[ldu_cp0_idx].busy) ldu_cp0_valid = 0;
+      if (ldu_cp1_valid && !cld[ldu_cp1_idx].busy) ldu_cp1_valid = 0;
+    end
+  endfunction
+
+  function void drive_flush(longint c);
+    int j;
+    if (react_pending && react_at <= c) begin
+      j = rob_find(react_serial);
+      react_pending = 0;
+      if (j >= 0) begin
+        do_flush(j, c);
+        return;
+      end
+    end
+    if (flush_req && flush_req_at <= c) begin
+      j = rob_find(flush_req_serial);
+      flush_req = 0;
+      if (j < 0) bench_fail($sformatf("requested flush point (op %0d, cycle %0d) is no longer in the ROB", flush_req_serial, flush_req_at));
+      else do_flush(j, c);
+      return;
+    end
+    if (flush_pct > 0 && rob_q.size() > 0 && c > last_flush + 1 && chance(flush_pct)) begin
+      j = range(0, rob_q.size() - 1);
+      do_flush(j, c);
+    end
+  endfunction
+
+  function void drive_retire(longint c);
+    int n;
+    int ns;
+    int nl;
+    op_t op;
+    n = 0;
+    ns = 0;
+    nl = 0;
+    if (retire_hold || !chance(retire_pct)) return;
+    while (rob_q.size() > 0 && n < retire_width) begin
+      op = rob_q[0];
+      if (op.born >= c || op.retire_abs > c) break;
+      if (react_pending && op.serial >= react_serial) break;
+      if (flush_req && op.serial >= flush_req_serial) break;
+      if (op.kind == OTHER && op.done_at > c) break;
+      if (op.kind == LOAD) begin
+        int slot;
+        slot = slot_of(op.lq_seq);
+        if (!cld[slot].ex_sent || cld[slot].ex_cycle > c) break;
+      end
+      if (op.kind == STORE && retire_needs_data) begin
+        int e;
+        e = int'(op.sq_pos[6:0]);
+        if (!cst[e].addr_sent || !cst[e].data_sent) break;
+      end
+      void'(rob_q.pop_front());
+      if (op.kind == STORE) begin
+        cst[op.sq_pos[6:0]].retired = 1;
+        ns++;
+      end
+      if (op.kind == LOAD) begin
+        cld[slot_of(op.lq_seq)].retired = 1;
+        nl++;
+      end
+      n++;
+    end
+    if (ns + nl > 0 || (n > 0 && chance(50))) begin
+      rob_ret_valid = 1;
+      rob_ret_stores = 3'(ns);
+      rob_ret_loads = 3'(nl);
+      if (ns > 0 && !lat_armed) begin
+        bundle_cycle = c;
+        lat_armed = 1;
+      end
+    end
+  endfunction
+
+  function void drive_snoop();
+    int live[$];
+    if (!chance(snoop_pct)) return;
+    snp_valid = 1;
+    live.delete();
+    for (longint s = lq_free; s < lq_alloc; s++)
+      if (cld[slot_of(s)].busy && cld[slot_of(s)].ex_sent && !cld[slot_of(s)].retired) live.push_back(slot_of(s));
+    if (live.size() > 0 && chance(snoop_hit_pct)) begin
+      snp_addr = cld[live[range(0, live.size() - 1)]].addr[45:6];
+    end else if (split_hash) begin
+      bit [45:0] a;
+      a = addr_with_hash({1'b0, 11'(rand32())}, 28'({rand32(), rand32()}), 3'b0);
+      snp_addr = a[45:6];
+    end else begin
+      snp_addr = chance(50) ? pool[range(0, 31)] : 40'({rand32(), rand32()});
+    end
+  endfunction
+
+  function void core_drive(longint c);
+    drive_idle();
+    if (!core_live) return;
+    if (!dut_up) begin
+      if (dispatch_in_reset) dispatch(c - 1);
+      drive_transfers(c, 0);
+      return;
+    end
+    drive_transfers(c, 1);
+    drive_flush(c);
+    drive_retire(c);
+    drive_snoop();
+    dispatch(c);
+  endfunction
+
+  function automatic void core_observe(const ref sq_ports_t p);
+    int slot;
+    if (!p.rst_n) begin
+      if (core_live || dut_up) core_clear();
+      core_live = 0;
+      dut_up = 0;
+      return;
+    end
+    core_live = 1;
+    if (!dut_up) begin
+      if (!p.sta_ready[0]) begin
+        return;
+      end
+      dut_up = 1;
+    end
+    for (int i = 0; i < p.sq_freed; i++) begin
+      if (!cst[sq_free[6:0]].retired) bench_fail($sformatf("store entry %0d returned before it retired", sq_free[6:0]));
+      cst[sq_free[6:0]].busy = 0;
+      sq_free++;
+    end
+    for (int i = 0; i < p.lq_freed; i++) begin
+      slot = slot_of(lq_free);
+      if (!cld[slot].retired || !cld[slot].cp_sent) bench_fail($sformatf("load entry %0d returned early", slot));
+      cld[slot].busy = 0;
+      lq_free++;
+    end
+    if (p.viol_valid) begin
+      n_viol_seen++;
+      slot = int'(p.viol_idx);
+      if (react && slot < LOADS && cld[slot].busy && cld[slot].age == p.viol_age && !cld[slot].retired) begin
+        if (!react_pending || cld[slot].serial < react_serial) begin
+          react_pending = 1;
+          react_serial = cld[slot].serial;
+          react_at = cyc + 1 + longint'(range(0, react_delay_max));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void core_accept(const ref sq_ports_t p);
+    if (!dut_up) return;
+    for (int port = 0; port < 2; port++) begin
+      if (p.sta_valid[port] && p.sta_ready[port] && cst[p.sta_idx[port]].serial == drv_sta_serial[port])
+        cst[p.sta_idx[port]].addr_sent = 1;
+      if (p.std_valid[port] && p.std_ready[port] && cst[p.std_idx[port]].serial == drv_std_serial[port])
+        cst[p.std_idx[port]].data_sent = 1;
+    end
+  endfunction
+
+  // L1 model
+
+  function automatic void l1_observe(const ref sq_ports_t p);
+    bit [1:0] take;
+    if (!p.rst_n) begin
+      ack_due.delete();
+      return;
+    end
+    take = p.l1_valid & p.l1_ready;
+    assert (!(take[1] && !take[0])) else bench_fail("L1 model took port 1 while refusing port 0");
+    for (int port = 0; port < 2; port++) begin
+      if (take[port]) begin
+        ack_due.push_back(cyc + longint'(range(ack_lat_min, ack_lat_max)));
+        l1_stores++;
+        if (lat_armed && first_l1_cycle < 0) first_l1_cycle = cyc;
+        if (cyc >= win_start && cyc < win_end) win_count++;
+      end
+    end
+    if (p.l1_valid[0] && lat_armed && first_l1_cycle < 0) first_l1_cycle = cyc;
+    assert (ack_due.size() <= 255) else bench_fail("L1 model holds more than 255 stores unacknowledged");
+  endfunction
+
+  function void l1_drive(longint c);
+    int n;
+    l1s0_ready = chance(l1_ready_pct[0]);
+    l1s1_ready = l1s0_ready && chance(l1_ready_pct[1]);
+    l1_ack_count = 0;
+    if (!core_live || !dut_up) return;
+    if (ack_bunch_left > 0) begin
+      ack_bunch_left--;
+      return;
+    end
+    if (ack_hold) return;
+    if (chance(ack_bunch_pct)) begin
+      ack_bunch_left = range(2, 20);
+      return;
+    end
+    n = 0;
+    while (n < 3 && ack_due.size() > n && ack_due[n] <= c) n++;
+    for (int i = 0; i < n; i++) void'(ack_due.pop_front());
+    l1_ack_count = 2'(n);
+  endfunction
+
+  // Sampling and checks
+
+  // Taken transfers for entries of the flush round, by port and by cycle before the flush
+  function automatic void note_doomed(const ref sq_ports_t p);
+    bit [7:0] taken;
+    longint serials [8];
+    if (cyc < round_f - 2 || cyc > round_f) return;
+    taken = {p.cp_valid, p.ex_valid, p.std_valid & p.std_ready, p.sta_valid & p.sta_ready};
+    serials = '{drv_sta_serial[0], drv_sta_serial[1], drv_std_serial[0], drv_std_serial[1],
+                drv_ex_serial[0], drv_ex_serial[1], drv_cp_serial[0], drv_cp_serial[1]};
+    for (int k = 0; k < 8; k++)
+      if (taken[k] && serials[k] > round_mark) doomed_seen[k * 3 + int'(round_f - cyc)] = 1;
+  endfunction
+
+  sq_ports_t p;
+
+  function void sample_outputs();
+    p.rst_n = core_rst_n;
+    p.sta_ready = {sta1_ready, sta0_ready};
+    p.std_ready = {std1_ready, std0_ready};
+    p.viol_valid = rob_viol_valid;
+    p.viol_idx = rob_viol_idx;
+    p.viol_age = rob_viol_age;
+    p.sq_freed = rob_sq_freed;
+    p.lq_freed = rob_lq_freed;
+    p.l1_valid = {l1s1_valid, l1s0_valid};
+    p.l1_addr = {l1s1_addr, l1s0_addr};
+    p.l1_data = {l1s1_data, l1s0_data};
+    p.l1_mask = {l1s1_mask, l1s0_mask};
+  endfunction
+
+  function void sample_inputs();
+    p.sta_valid = {sta1_valid, sta0_valid};
+    p.sta_idx = {sta1_idx, sta0_idx};
+    p.sta_age = {sta1_age, sta0_age};
+    p.sta_addr = {sta1_addr, sta0_addr};
+    p.sta_mask = {sta1_mask, sta0_mask};
+    p.sta_attr = {sta1_attr, sta0_attr};
+    p.std_valid = {std1_valid, std0_valid};
+    p.std_idx = {std1_idx, std0_idx};
+    p.std_data = {std1_data, std0_data};
+    p.ex_valid = {ldu_ex1_valid, ldu_ex0_valid};
+    p.ex_idx = {ldu_ex1_idx, ldu_ex0_idx};
+    p.ex_age = {ldu_ex1_age, ldu_ex0_age};
+    p.ex_addr = {ldu_ex1_addr, ldu_ex0_addr};
+    p.ex_mask = {ldu_ex1_mask, ldu_ex0_mask};
+    p.cp_valid = {ldu_cp1_valid, ldu_cp0_valid};
+    p.cp_idx = {ldu_cp1_idx, ldu_cp0_idx};
+    p.ret_valid = rob_ret_valid;
+    p.ret_stores = rob_ret_stores;
+    p.ret_loads = rob_ret_loads;
+    p.flush_valid = rob_flush_valid;
+    p.flush_sq_pos = rob_flush_sq_pos;
+    p.flush_lq_pos = rob_flush_lq_pos;
+    p.snp_valid = snp_valid;
+    p.snp_addr = snp_addr;
+    p.l1_ready = {l1s1_ready, l1s0_ready};
+    p.ack_count = l1_ack_count;
+  endfunction
+
+  function void unknown_checks();
+    if ($isunknown({sta0_ready, sta1_ready, std0_ready, std1_ready, l1s0_valid, l1s1_valid, rob_viol_valid,
+                    rob_sq_freed, rob_lq_freed}))
+      bench_fail("control output unknown");
+    if (l1s0_valid === 1'b1 && $isunknown({l1s0_addr, l1s0_data, l1s0_mask})) bench_fail("l1s0 payload unknown");
+    if (l1s1_valid === 1'b1 && $isunknown({l1s1_addr, l1s1_data, l1s1_mask})) bench_fail("l1s1 payload unknown");
+    if (rob_viol_valid === 1'b1 && $isunknown({rob_viol_idx, rob_viol_age})) bench_fail("violation payload unknown");
+  endfunction
+
+  always @(negedge core_clk) begin
+    if (bench_on) begin
+      cyc = model.cycle;
+      sample_outputs();
+      if (core_rst_n) unknown_checks();
+      core_observe(p);
+      core_drive(cyc);
+      l1_drive(cyc);
+      sample_inputs();
+      note_doomed(p);
+      model.step(p);
+      core_accept(p);
+      l1_observe(p);
+      if (cyc > watchdog) begin
+        bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
+        end_test();
+      end
+    end
+  end
+
+  // Outputs fall with core_rst_n, before any clock edge
+  always @(negedge core_rst_n) begin
+    if (bench_on) begin
+      #0.02;
+      if (sta0_ready !== 1'b0 || sta1_ready !== 1'b0 || std0_ready !== 1'b0 || std1_ready !== 1'b0 ||
+          l1s0_valid !== 1'b0 || l1s1_valid !== 1'b0 || rob_viol_valid !== 1'b0 || rob_sq_freed !== 2'b0 ||
+          rob_lq_freed !== 3'b0)
+        bench_fail("outputs not low 20 ps after core_rst_n fell");
+    end
+  end
+
+  // Register port
+
+  bit        csr_check_on;
+  bit        csr_prev_ack;
+  bit [31:0] csr_prev_rdata;
+  bit        csr_reading;
+
+  task automatic csr_raise(input bit write, input bit [5:0] addr, input bit [31:0] wdata);
+    @(negedge cfg_clk);
+    #1;
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    csr_req = 1;
+    csr_reading = !write;
+    model.csr_begin(write, addr, wdata);
+  endtask
+
+  task automatic csr_raise_now(input bit write, input bit [5:0] addr, input bit [31:0] wdata);
+    csr_write = write;
+    csr_addr = addr;
+    csr_wdata = wdata;
+    csr_req = 1;
+    csr_reading = !write;
+    model.csr_begin(write, addr, wdata);
+  endtask
+
+  task automatic csr_wait_ack(input int limit, output bit got, output bit [31:0] rdata);
+    got = 0;
+    rdata = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(negedge cfg_clk);
+      if (csr_ack === 1'b1) begin
+        got = 1;
+        rdata = csr_rdata;
+        model.csr_end(rdata);
+        #1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic csr_drop(input int limit);
+    csr_req = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(negedge cfg_clk);
+      if (csr_ack === 1'b0) return;
+    end
+    bench_fail("csr_ack still high after csr_req fell");
+  endtask
+
+  task automatic csr_access(input bit write, input bit [5:0] addr, input bit [31:0] wdata, output bit [31:0] rdata);
+    bit got;
+    csr_raise(write, addr, wdata);
+    csr_wait_ack(200, got, rdata);
+    if (!got) bench_fail($sformatf("no acknowledge for register %0d", addr));
+    csr_drop(200);
+  endtask
+
+  task automatic csr_read(input bit [5:0] addr, output bit [31:0] rdata);
+    csr_access(0, addr, 0, rdata);
+  endtask
+
+  task automatic csr_write_reg(input bit [5:0] addr, input bit [31:0] wdata);
+    bit [31:0] unused;
+    csr_access(1, addr, wdata, unused);
+  endtask
+
+  // four-phase rules as seen from cfg_clk
+  always @(negedge cfg_clk) begin
+    if (bench_on && csr_check_on && cfg_rst_n === 1'b1) begin
+      if ($isunknown(csr_ack)) bench_fail("csr_ack unknown");
+      if (csr_ack === 1'b1 && !csr_prev_ack && !csr_req) bench_fail("csr_ack rose without a request");
+      if (csr_prev_ack && csr_ack === 1'b0 && csr_req) bench_fail("csr_ack fell while csr_req was high");
+      if (csr_prev_ack && csr_ack === 1'b1 && csr_reading && csr_rdata !== csr_prev_rdata)
+        bench_fail("csr_rdata changed while csr_ack was high");
+    end
+    csr_prev_ack = (csr_ack === 1'b1);
+    csr_prev_rdata = csr_rdata;
+  end
+
+  // Test steps
+
+  task automatic cycles(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  function bit core_empty();
+    return prog_q.size() == 0 && gen_left == 0 && rob_q.size() == 0 && sq_free == sq_alloc && lq_free == lq_alloc &&
+           ack_due.size() == 0 && !react_pending && !flush_req && model.drained();
+  endfunction
+
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while (!core_empty() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!core_empty())
+      bench_fail($sformatf("traffic not drained after %0d cycles (rob %0d, stores %0d, loads %0d, L1 unacknowledged %0d)",
+                           limit, rob_q.size(), 8'(sq_alloc - sq_free), lq_alloc - lq_free, ack_due.size()));
+  endtask
+
+  task automatic wait_sent(input int limit);
+    int waited;
+    bit pending;
+    waited = 0;
+    do begin
+      pending = prog_q.size() > 0;
+      for (bit [7:0] pos = sq_free; pos != sq_alloc; pos++)
+        if (cst[pos[6:0]].busy && (!cst[pos[6:0]].addr_sent || !cst[pos[6:0]].data_sent)) pending = 1;
+      if (pending) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end while (pending && waited < limit);
+    if (pending) bench_fail("store transfers not taken in time");
+  endtask
+
+  task automatic start_up();
+    bench_on = 0;
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    scan_en = 0;
+    scan_in = 0;
+    csr_req = 0;
+    csr_write = 0;
+    csr_addr = 0;
+    csr_wdata = 0;
+    l1s0_ready = 0;
+    l1s1_ready = 0;
+    l1_ack_count = 0;
+    drive_idle();
+    core_clear();
+    repeat (4) @(negedge core_clk);
+    bench_on = 1;
+    csr_check_on = 1;
+    #40;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    while (!dut_up) @(posedge core_clk);
+  endtask
+
+  task automatic end_test();
+    if (model.errors == 0 && bench_errors == 0) begin
+      $display("RESULT test %s: %0d cycles, %0d stores to the L1, %0d fences, %0d violations, %0d flushes",
+               test_name, model.cycle, model.stat_grants, model.stat_fences, model.stat_viols, n_flushes);
+      $display("RESULT %0d loads freed, %0d bank conflicts, %0d entries cleared by flushes", model.stat_frees,
+               model.stat_conflicts, model.stat_flushed_stores);
+      $display("BENCH PASS");
+    end else begin
+      $display("RESULT test %s: %0d model mismatches, %0d bench failures", test_name, model.errors, bench_errors);
+      $display("BENCH FAIL");
+      $error("test %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    bit [31:0] value;
+    split_hash = 1;
+    dispatch_width = 4;
+    addr_delay_max = 0;
+    data_delay_max = 0;
+    ex_delay_max = 0;
+    cp_lat_max = 2;
+    snoop_pct = 15;
+    ack_lat_min = 2;
+    ack_lat_max = 12;
+    for (int i = 0; i < 2800; i++) begin
+      prog_t op;
+      op = blank_op(STORE);
+      op.addr = pick_addr(0);
+      op.mask = chance(80) ? 8'hff : rand_mask();
+      op.data = rand64();
+      void'(push(op));
+      op.addr = pick_addr(0);
+      op.mask = chance(80) ? 8'hff : rand_mask();
+      op.data = rand64();
+      void'(push(op));
+      void'(push_load(pick_addr(1), rand_mask(), 0, range(0, cp_lat_max)));
+      void'(push_other(range(0, 2)));
+    end
+    win_start = model.cycle + 400;
+    win_end = win_start + 2000;
+    win_count = 0;
+    cycles(2500);
+    drain(3000);
+    $display("FIGURE stores_per_cycle %0.3f", real'(win_count) / real'(win_end - win_start));
+    csr_read(8, value);
+  endtask
+
+  task automatic latency_case(string name, int stores, bit with_load, bit [1:0] attr, int odd, inout int worst);
+    int lat;
+    if (odd != 0) begin
+      void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+      drain(400);
+    end
+    retire_hold = 1;
+    if (with_load) void'(push_load(pick_addr(1), 8'hff, 0, 0));
+    for (int i = 0; i < stores; i++) void'(push_store(i == 0 ? attr : 2'b00, pick_addr(0), rand_mask(), rand64()));
+    wait_sent(200);
+    cycles(12);
+    first_l1_cycle = -1;
+    lat_armed = 0;
+    retire_hold = 0;
+    drain(400);
+    lat = int'(first_l1_cycle - bundle_cycle);
+    $display("latency %s%s: retire bundle in cycle %0d, l1s0_valid in cycle %0d, %0d cycles", name,
+             odd != 0 ? " (odd head)" : "", bundle_cycle, first_l1_cycle, lat);
+    if (first_l1_cycle < 0) bench_fail($sformatf("latency case %s never reached the L1", name));
+    if (lat > worst) worst = lat;
+    lat_armed = 1;
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    worst = 0;
+    split_hash = 1;
+    lat_armed = 1;
+    for (int odd = 0; odd < 2; odd++) begin
+      latency_case("one store", 1, 0, 2'b00, odd, worst);
+      latency_case("two stores", 2, 0, 2'b00, odd, worst);
+      latency_case("store with a completed load", 1, 1, 2'b00, odd, worst);
+      latency_case("ordered store", 1, 0, 2'b10, odd, worst);
+    end
+    $display("FIGURE retire_to_release_cycles %0d", worst);
+  endtask
+
+  task automatic random_traffic(int ops);
+    dispatch_width = 3;
+    pct_store = 38;
+    pct_load = 38;
+    pct_fence = 4;
+    pct_ordered = 5;
+    addr_delay_max = 6;
+    data_delay_max = 10;
+    late_pct = 15;
+    late_max = 40;
+    late_data_pct = 15;
+    narrow_pct = 35;
+    ex_delay_max = 10;
+    cp_lat_max = 6;
+    miss_pct = 8;
+    miss_lat = 120;
+    inorder = 0;
+    sta_pct = 80;
+    std_pct = 80;
+    ex_pct = 85;
+    retire_pct = 75;
+    retire_needs_data = 0;
+    flush_pct = 1;
+    react_delay_max = 2;
+    snoop_pct = 12;
+    snoop_hit_pct = 40;
+    line_pool = 24;
+    junk = 1;
+    l1_ready_pct[0] = 85;
+    l1_ready_pct[1] = 80;
+    ack_lat_min = 1;
+    ack_lat_max = 10;
+    ack_bunch_pct = 2;
+    gen_left = ops;
+    drain(ops * 8);
+  endtask
+
+  task automatic test_fence();
+    bit [1:0] patterns [12][3];
+    patterns = '{'{2'b01, 2'b00, 2'b00}, '{2'b00, 2'b01, 2'b00}, '{2'b00, 2'b00, 2'b01},
+                 '{2'b10, 2'b00, 2'b00}, '{2'b00, 2'b10, 2'b00}, '{2'b00, 2'b00, 2'b10},
+                 '{2'b01, 2'b01, 2'b00}, '{2'b10, 2'b10, 2'b00}, '{2'b01, 2'b10, 2'b01},
+                 '{2'b10, 2'b01, 2'b10}, '{2'b00, 2'b01, 2'b10}, '{2'b01, 2'b00, 2'b10}};
+    split_hash = 1;
+    dispatch_width = 4;
+    // directed groups, retired together, at both head parities and with slow acknowledgements
+    for (int odd = 0; odd < 2; odd++) begin
+      for (int k = 0; k < 12; k++) begin
+        ack_lat_min = 1 + 6 * (k % 3);
+        ack_lat_max = ack_lat_min + 3 * odd;
+        retire_hold = 1;
+        for (int i = 0; i < odd + (k % 2); i++) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+        for (int i = 0; i < 3; i++) void'(push_store(patterns[k][i], pick_addr(0), rand_mask(), rand64()));
+        void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+        wait_sent(200);
+        retire_hold = 0;
+        if (k % 4 == 3) begin
+          // drop the acknowledgements for a while, then let them go three at a time
+          ack_hold = 1;
+          cycles(30);
+          ack_hold = 0;
+        end
+        drain(600);
+      end
+    end
+
+    // random mix with bunched acknowledgements, then strict mode
+    pct_store = 60;
+    pct_load = 20;
+    pct_fence = 12;
+    pct_ordered = 12;
+    inorder = 0;
+    ack_lat_min = 1;
+    ack_lat_max = 25;
+    ack_bunch_pct = 4;
+    l1_ready_pct[0] = 90;
+    l1_ready_pct[1] = 85;
+    retire_pct = 80;
+    gen_left = 500;
+    drain(6000);
+    fork
+      begin
+        gen_left = 400;
+        drain(6000);
+      end
+      begin
+        cycles(100);
+        csr_write_reg(0, 32'h13);
+        cycles(200);
+        csr_write_reg(0, 32'h03);
+      end
+    join
+    csr_write_reg(0, 32'h13);
+    gen_left = 200;
+    drain(4000);
+    csr_write_reg(0, 32'h03);
+    gen_left = 100;
+    drain(2000);
+  endtask
+
+  task automatic test_backpressure();
+    split_hash = 1;
+    dispatch_width = 4;
+    pct_store = 70;
+    pct_load = 15;
+    inorder = 0;
+    sta_pct = 90;
+    std_pct = 90;
+    addr_delay_max = 3;
+    data_delay_max = 3;
+    junk = 1;
+    ack_lat_min = 1;
+    ack_lat_max = 8;
+    for (int phase = 0; phase < 6; phase++) begin
+      case (phase)
+        0: begin l1_ready_pct[0] = 60; l1_ready_pct[1] = 50; end
+        1: begin l1_ready_pct[0] = 90; l1_ready_pct[1] = 20; end
+        2: begin l1_ready_pct[0] = 30; l1_ready_pct[1] = 90; end
+        3: begin l1_ready_pct[0] = 100; l1_ready_pct[1] = 0; end
+        4: begin l1_ready_pct[0] = 10; l1_ready_pct[1] = 100; end
+        default: begin l1_ready_pct[0] = 75; l1_ready_pct[1] = 75; ack_bunch_pct = 5; end
+      endcase
+      gen_left = 900;
+      while (gen_left > 0) begin
+        cycles(range(20, 80));
+        l1_ready_pct[0] = (phase == 3) ? 100 : range(5, 100);
+        if (phase != 3 && phase != 1 && chance(30)) begin
+          int keep0;
+          int keep1;
+          keep0 = l1_ready_pct[0];
+          keep1 = l1_ready_pct[1];
+          l1_ready_pct[0] = 0;
+          cycles(range(5, 40));
+          l1_ready_pct[0] = keep0;
+          l1_ready_pct[1] = keep1;
+        end
+      end
+      drain(8000);
+    end
+  endtask
+
+  task automatic test_full();
+    longint first_load;
+    split_hash = 1;
+    dispatch_width = 4;
+
+    // a full filter of loads that do not complete, 128 retired stores behind them, the L1 stalled
+    l1_ready_pct[0] = 0;
+    l1_ready_pct[1] = 0;
+    cp_hold = 1;
+    for (int i = 0; i < LOADS; i++) void'(push_load(pick_addr(1), rand_mask(), range(0, 4), range(0, 30)));
+    for (int i = 0; i < 128; i++) void'(push_store(i % 17 == 5 ? 2'b10 : 2'b00, pick_addr(0), rand_mask(), rand64()));
+
+    // flush at the full queue that removes nothing: its positions are the heads plus 128 and the filter depth
+    flush_req_serial = push_other(0);
+    flush_req_at = model.cycle + 250;
+    flush_req = 1;
+    cycles(200);
+    if (8'(sq_alloc - sq_free) != 128 || lq_alloc - lq_free != LOADS || rob_q.size() != 1)
+      bench_fail($sformatf("queues not full: %0d stores, %0d loads, %0d ops unretired", 8'(sq_alloc - sq_free),
+                           lq_alloc - lq_free, rob_q.size()));
+    cycles(60);
+
+    // the loads complete, six stores fill the output queue, the rest wait for the L1
+    cp_hold = 0;
+    void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+    void'(push_load(pick_addr(1), 8'hff, 0, 0));
+    cycles(300);
+    l1_ready_pct[0] = 100;
+    l1_ready_pct[1] = 100;
+    drain(3000);
+
+    // 128 stores and a full filter, none retired, then flush all of it
+    retire_hold = 1;
+    for (int i = 0; i < LOADS; i++) void'(push_load(pick_addr(1), rand_mask(), 0, 400));
+    for (int i = 0; i < 128; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
+    cycles(150);
+    if (8'(sq_alloc - sq_free) != 128) bench_fail("store queue not full before the second flush");
+    flush_req_serial = rob_q[0].serial;
+    flush_req_at = model.cycle + 4;
+    flush_req = 1;
+    cycles(10);
+    retire_hold = 0;
+    for (int i = 0; i < 128; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
+    drain(3000);
+
+    // everything non-senior flushed while the senior stores wait for the L1
+    l1_ready_pct[0] = 0;
+    l1_ready_pct[1] = 0;
+    for (int i = 0; i < 40; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
+    cycles(80);
+    retire_hold = 1;
+    first_load = push_load(pick_addr(1), 8'hff, 0, 0);
+    for (int i = 0; i < 88; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
+    cycles(120);
+    flush_req_serial = first_load;
+    flush_req_at = model.cycle + 3;
+    flush_req = 1;
+    cycles(10);
+    retire_hold = 0;
+    for (int i = 0; i < 88; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
+    cycles(50);
+    l1_ready_pct[0] = 100;
+    l1_ready_pct[1] = 100;
+    drain(3000);
+  endtask
+
+  // Transfers for flushed entries at f, f-1 and f-2, then the entries reused from f+1
+  task automatic flush_round(int shift);
+    longint f;
+    longint mark;
+    prog_t op;
+    int when [8];
+    for (int k = 0; k < 8; k++) when[k] = (k + shift) % 3;
+    retire_hold = 1;
+    sta_hold = 0;
+    f = model.cycle + 40;
+
+    // surviving older work, then the flush point
+    void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+    void'(push_load(pick_addr(1), 8'hff, 0, 0));
+    mark = push_other(0);
+
+    for (int k = 0; k < 4; k++) begin
+      op = blank_op(STORE);
+      op.addr = pick_addr(0);
+      op.mask = 8'hff;
+      op.data = rand64();
+      op.addr_abs = f - longint'(when[k]);
+      op.data_abs = f - longint'(when[(k + 1) % 8]);
+      op.addr_port = k % 2;
+      op.data_port = k / 2;
+      void'(push(op));
+    end
+    for (int k = 0; k < 4; k++) begin
+      op = blank_op(LOAD);
+      op.addr = pick_addr(1);
+      op.mask = 8'hff;
+      op.ex_abs = (k < 2) ? f - longint'(when[4 + k]) : f - 6;
+      op.ex_port = k % 2;
+      op.cp_lat = 0;
+      op.cp_abs = (k < 2) ? f + 50 : f - longint'(when[6 + k - 2]);
+      op.cp_port = k % 2;
+      void'(push(op));
+    end
+    flush_req_serial = mark;
+    flush_req_at = f;
+    flush_req = 1;
+    round_f = f;
+    round_mark = mark;
+    doomed_ok = 1;
+
+    // the same entries again, dispatched in the flush cycle and sent from the next one
+    while (model.cycle < f) @(posedge core_clk);
+    for (int k = 0; k < 4; k++) begin
+      op = blank_op(STORE);
+      op.addr = pick_addr(0);
+      op.mask = rand_mask();
+      op.data = rand64();
+      op.addr_port = (k + 1) % 2;
+      op.data_port = k % 2;
+      void'(push(op));
+    end
+    for (int k = 0; k < 4; k++) void'(push_load(pick_addr(1), rand_mask(), 0, range(0, 3)));
+    cycles(3);
+    doomed_ok = 0;
+    retire_hold = 0;
+    drain(1000);
+  endtask
+
+  task automatic test_flush();
+    string port_names [8];
+    split_hash = 1;
+    line_pool = 6;
+    dispatch_width = 4;
+    port_names = '{"sta0", "sta1", "std0", "std1", "ldu_ex0", "ldu_ex1", "ldu_cp0", "ldu_cp1"};
+    doomed_seen = 0;
+    for (int shift = 0; shift < 3; shift++) flush_round(shift);
+    round_f = -10;
+    for (int k = 0; k < 8; k++)
+      for (int d = 0; d < 3; d++)
+        if (!doomed_seen[k * 3 + d])
+          bench_fail($sformatf("flush round took no transfer for a flushed entry on %s in cycle f-%0d", port_names[k], d));
+
+    // flushes of a random mix, on top of violations
+    split_hash = 0;
+    pct_store = 45;
+    pct_load = 40;
+    inorder = 0;
+    late_pct = 20;
+    flush_pct = 2;
+    doomed_ok = 1;
+    react_delay_max = 3;
+    gen_left = 5000;
+    drain(20000);
+  endtask
+
+  task automatic test_loads();
+    split_hash = 1;
+    dispatch_width = 4;
+
+    // execute and retire in one cycle, then in consecutive cycles
+    for (int gap = 0; gap < 3; gap++) begin
+      for (int order = 0; order < 2; order++) begin
+        retire_hold = 1;
+        ex_hold = 1;
+        void'(push_other(0));
+        void'(push_load(pick_addr(1), 8'hff, 0, 60));
+        if (order == 1) void'(push_load(pick_addr(1), 8'hff, 0, 10));
+        void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+        void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+        wait_sent(200);
+        cycles(5);
+        ex_hold = 0;
+        if (gap > 0) cycles(gap);
+        retire_hold = 0;
+        drain(500);
+      end
+    end
+
+    // one retired miss, then more than 256 younger ops retire behind it
+    void'(push_load(pick_addr(1), 8'hff, 0, 700));
+    for (int i = 0; i < 300; i++) begin
+      if (i % 3 == 1) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
+      else if (i % 7 == 0) void'(push_load(pick_addr(1), rand_mask(), range(0, 3), range(0, 5)));
+      else void'(push_other(0));
+    end
+    drain(3000);
+
+    // stores held by the L1 while more than a full filter of loads passes through
+    l1_ready_pct[0] = 0;
+    l1_ready_pct[1] = 0;
+    for (int i = 0; i < 40; i++) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+    for (int i = 0; i < 250; i++) void'(push_load(pick_addr(1), rand_mask(), range(0, 2), range(0, 4)));
+    while (prog_q.size() > 0 || rob_q.size() > 0) @(posedge core_clk);
+    cycles(20);
+    l1_ready_pct[0] = 100;
+    l1_ready_pct[1] = 100;
+    drain(2000);
+
+    // random loads with misses against store streams
+    pct_store = 40;
+    pct_load = 45;
+    miss_pct = 15;
+    miss_lat = 300;
+    cp_lat_max = 4;
+    retire_needs_data = 0;
+    inorder = 0;
+    gen_left = 600;
+    drain(6000);
+  endtask
+
+  task automatic core_reset_pulse(input int low_cycles);
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 0;
+    cycles(low_cycles);
+    @(negedge core_clk);
+    core_rst_n = 1;
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+    bit got;
+    int fired;
+    split_hash = 0;
+    line_pool = 10;
+    pct_fence = 3;
+    pct_ordered = 3;
+    inorder = 0;
+    late_pct = 10;
+    snoop_pct = 10;
+    snoop_hit_pct = 30;
+    l1_ready_pct[0] = 70;
+    l1_ready_pct[1] = 60;
+    ack_lat_min = 2;
+    ack_lat_max = 12;
+
+    // reset in mid-traffic, then traffic held at the port over the release
+    csr_write_reg(0, 32'h11);
+    csr_write_reg(9, 32'd1234);
+    gen_left = 100000;
+    cycles(400);
+    dispatch_in_reset = 1;
+    gen_left = 0;
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 0;
+    cycles(3);
+    prog_q.delete();
+    void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+    void'(push_store(0, pick_addr(0), 8'h0f, rand64()));
+    void'(push_load(pick_addr(1), 8'hff, 0, 2));
+    gen_left = 100000;
+    cycles(3);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    while (!dut_up) @(posedge core_clk);
+    cycles(300);
+    csr_read(0, value);
+    csr_read(9, value);
+    csr_read(8, value);
+
+    // reset during an open access, the access made after the reset
+    csr_raise(0, 8, 0);
+    #1;
+    core_reset_pulse(12);
+    csr_wait_ack(200, got, value);
+    if (!got) bench_fail("no acknowledge for an access open across a core reset");
+    csr_drop(200);
+
+    // access raised in reset: no acknowledge until the reset ends
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 0;
+    csr_raise(1, 0, 32'h12);
+    fired = 0;
+    for (int i = 0; i < 6; i++) begin
+      @(negedge cfg_clk);
+      if (csr_ack === 1'b1) fired = 1;
+    end
+    if (fired != 0) bench_fail("register access acknowledged during a core reset");
+    @(negedge core_clk);
+    core_rst_n = 1;
+    csr_wait_ack(200, got, value);
+    if (!got) bench_fail("no acknowledge for an access raised in a core reset");
+    csr_drop(200);
+    csr_read(0, value);
+    cycles(200);
+
+    // reset right after the acknowledge: csr_ack and csr_rdata hold while csr_req stays high
+    csr_raise(0, 0, 0);
+    csr_wait_ack(200, got, value);
+    core_rst_n = 0;
+    for (int i = 0; i < 4; i++) begin
+      @(negedge cfg_clk);
+      if (csr_ack !== 1'b1 || csr_rdata !== value) bench_fail("csr_ack or csr_rdata changed in a core reset");
+    end
+    @(negedge core_clk);
+    core_rst_n = 1;
+    cycles(30);
+    for (int i = 0; i < 2; i++) begin
+      @(negedge cfg_clk);
+      if (csr_ack !== 1'b1 || csr_rdata !== value) bench_fail("csr_ack or csr_rdata changed after a core reset");
+    end
+    csr_drop(200);
+
+    // a short reset right when an access is made
+    csr_raise(1, 0, 32'h02);
+    core_reset_pulse(1);
+    csr_wait_ack(200, got, value);
+    if (!got) bench_fail("no acknowledge after a short core reset");
+    csr_drop(200);
+    csr_read(0, value);
+    csr_write_reg(0, 32'h03);
+    cycles(300);
+    gen_left = 0;
+    dispatch_in_reset = 0;
+    drain(4000);
+    csr_read(0, value);
+  endtask
+
+  task automatic test_cfg_reset();
+    bit [31:0] value;
+    bit got;
+    split_hash = 0;
+    line_pool = 10;
+    inorder = 0;
+    snoop_pct = 8;
+    snoop_hit_pct = 30;
+    l1_ready_pct[0] = 80;
+    l1_ready_pct[1] = 70;
+    gen_left = 100000;
+    csr_write_reg(0, 32'h01);
+    csr_write_reg(12, 32'hfffffff0);
+    cycles(200);
+
+    // cfg reset alone in mid-traffic
+    @(negedge cfg_clk);
+    #1.3;
+    cfg_rst_n = 0;
+    csr_check_on = 0;
+    repeat (3) @(negedge cfg_clk);
+    if (csr_ack !== 1'b0) bench_fail("csr_ack not low in a cfg reset");
+    cfg_rst_n = 1;
+    csr_check_on = 1;
+    csr_read(0, value);
+    csr_read(12, value);
+
+    // cfg reset during an open write, then an access in the first cycle after it
+    for (int round = 0; round < 3; round++) begin
+      csr_raise(1, round == 1 ? 6'd12 : 6'd0, round == 1 ? 32'h5 : 32'h10 + round);
+      repeat (round) @(negedge cfg_clk);
+      #2.1;
+      cfg_rst_n = 0;
+      csr_check_on = 0;
+      csr_req = 0;
+      model.csr_abandon();
+      repeat (3) @(negedge cfg_clk);
+      if (csr_ack !== 1'b0) bench_fail("csr_ack not low in a cfg reset");
+      cfg_rst_n = 1;
+      csr_check_on = 1;
+      csr_raise_now(0, round == 1 ? 6'd12 : 6'd0, 0);
+      csr_wait_ack(200, got, value);
+      if (!got) bench_fail("no acknowledge for an access right after a cfg reset");
+      csr_drop(200);
+      cycles(100);
+    end
+
+    // a cfg reset while acknowledged, the request still high for a while
+    csr_raise(0, 8, 0);
+    csr_wait_ack(200, got, value);
+    cfg_rst_n = 0;
+    csr_check_on = 0;
+    repeat (2) @(negedge cfg_clk);
+    if (csr_ack !== 1'b0) bench_fail("csr_ack still high two cycles into a cfg reset");
+    csr_req = 0;
+    repeat (3) @(negedge cfg_clk);
+    cfg_rst_n = 1;
+    csr_check_on = 1;
+    csr_write_reg(0, 32'h03);
+    csr_read(0, value);
+    gen_left = 0;
+    drain(4000);
+    csr_read(12, value);
+    csr_read(8, value);
+  endtask
+
+  task automatic test_regs();
+    bit [31:0] value;
+    split_hash = 0;
+    line_pool = 10;
+    inorder = 0;
+    pct_fence = 5;
+    pct_ordered = 5;
+    snoop_pct = 10;
+    snoop_hit_pct = 30;
+    flush_pct = 1;
+    l1_ready_pct[0] = 80;
+    l1_ready_pct[1] = 70;
+
+    // values after reset
+    csr_read(0, value);
+    for (int k = 8; k < 16; k++) csr_read(6'(k), value);
+    csr_read(1, value);
+    csr_read(63, value);
+    csr_write_reg(5, 32'hdeadbeef);
+    csr_read(5, value);
+    csr_write_reg(0, 32'hffffffff);
+    csr_read(0, value);
+    csr_write_reg(0, 32'h0);
+    csr_read(0, value);
+    for (int k = 8; k < 16; k++) csr_write_reg(6'(k), 32'hffffff00 + k);
+    for (int k = 8; k < 16; k++) csr_read(6'(k), value);
+
+    // enables and fence mode in mid-traffic
+    gen_left = 100000;
+    cycles(100);
+    for (int i = 0; i < 14; i++) begin
+      bit [31:0] ctrl;
+      ctrl = {27'b0, i % 3 == 0, 2'b00, 2'(rand32())};
+      if (i % 4 == 3) ctrl[1:0] = 2'b11;
+      csr_write_reg(0, ctrl);
+      cycles(range(20, 200));
+      csr_read(6'(8 + (i % 8)), value);
+      if (i % 5 == 2) csr_write_reg(6'(8 + (i % 8)), rand32());
+    end
+    csr_write_reg(0, 32'h03);
+    for (int k = 8; k < 16; k++) csr_read(6'(k), value);
+    gen_left = 0;
+    drain(5000);
+    for (int k = 8; k < 16; k++) csr_read(6'(k), value);
+    csr_read(0, value);
+  endtask
+
+  // Run
+
+  initial begin
+    int seed;
+    model = new();
+    bench_errors = 0;
+    bench_shown = 0;
+    bench_on = 0;
+    cyc = 0;
+    n_flushes = 0;
+    n_viol_seen = 0;
+    round_f = -10;
+    round_mark = 0;
+    doomed_seen = 0;
+    l1_stores = 0;
+    last_flush = -10;
+    serial_next = 1;
+    core_live = 0;
+    dut_up = 0;
+    bundle_cycle = 0;
+    first_l1_cycle = -1;
+    lat_armed = 1;
+    win_start = -1;
+    win_end = -1;
+    win_count = 0;
+    csr_check_on = 0;
+    csr_prev_ack = 0;
+    csr_prev_rdata = 0;
+    csr_reading = 0;
+    watchdog = 30000;
+    stream_addr = 46'h1000;
+    load_stream = 46'h2_0000_0000;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
+    for (int i = 0; i < test_name.len(); i++) rng = (rng ^ 64'(test_name[i])) * 64'h100_0000_01b3;
+    if (rng == 0) rng = 1;
+    default_settings();
+    make_pool();
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": begin
+        watchdog = 90000;
+        random_traffic(20000);
+      end
+      "fence": test_fence();
+      "backpressure": test_backpressure();
+      "full": test_full();
+      "flush": test_flush();
+      "loads": test_loads();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "regs": test_regs();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(10);
+    end_test();
+  end
+
+endmodule
