@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 reviews a change that the RTL brought in later, in the same way.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 and DR-10 review changes that the RTL and the protocol models brought in later, in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +57,11 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - serious
      - Each entry keeps a sticky loads-done bit, set in the first cycle in which the head has reached its recorded position and cleared when the entry becomes senior. The head can never be a full lap ahead of p when p is recorded, because p is the retire position and the head never passes it.
      - ``test=loads`` (a store held by L1 back-pressure while more than ``FILTER_DEPTH`` younger loads leave the filter)
+   * - DR-10
+     - Store S retires before its address arrives. A younger load L to the same bytes executes and retires, and S's address then arrives. The search covers only loads that have not retired, so L is never reported although it read stale data. Likewise, with the address in cycle ``t`` and S and L retiring in cycle ``t+2``, the report in cycle ``t+3`` names a load that can no longer be replayed.
+     - serious
+     - The core retires a store no earlier than four cycles after its address transfer, so every younger load is still in flight when the search reports. The interface document states this among the core's obligations.
+     - ``test=random`` and every other run, whose core model keeps the rule and asserts it, and the pipeline model in Jibe-SQ protocol models
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor

@@ -92,7 +92,7 @@ Store address and data ports (west edge)
 
 Entry ``e`` keeps its address in address bank ``e[1:0]`` and its data in data bank ``e[0]``. Two address transfers in one cycle with equal ``idx[1:0]`` meet on one address bank, and two data transfers with equal ``idx[0]`` meet on one data bank. Both are taken. The block then lowers both ``ready`` outputs of that kind (both ``sta*_ready`` or both ``std*_ready``) for exactly the next cycle, and otherwise keeps them high outside reset. Stores sent in program order never meet, so intake sustains two addresses and two data words per cycle.
 
-An address transfer in cycle ``t`` is visible to the release gate from cycle ``t+2`` (``t+3`` if it met another transfer on its bank and was the port 1 transfer). The same holds for data transfers. The address and data of one store may arrive in either order, in any cycles, before or after the store retires.
+An address transfer in cycle ``t`` is visible to the release gate from cycle ``t+2`` (``t+3`` if it met another transfer on its bank and was the port 1 transfer). The same holds for data transfers. The address and data of one store may arrive in either order. The data may arrive before or after the store retires, but the address must arrive at least four cycles before the store's retire bundle (see Obligations of the core and the L1).
 
 Retire and flush (west edge)
 ----------------------------
@@ -366,6 +366,7 @@ Obligations of the core and the L1
 
 - The core sends the address and the data of each store once, and reuses a store entry only after ``rob_sq_freed`` has returned it, and a load entry only after ``rob_lq_freed`` has returned it or a flush has removed it.
 - The core never has more than 128 stores or ``FILTER_DEPTH`` loads allocated.
+- The core retires a store no earlier than four cycles after its address transfer: an address transfer in cycle ``t`` allows a retire bundle in cycle ``t+4`` at the earliest. Every load younger than the store then retires in cycle ``t+4`` or later, after the search's report in cycle ``t+3``, so a violation always names a load that has not retired and can still be replayed.
 - The L1 never takes port 1 in a cycle in which it refuses port 0.
 - The L1 acknowledges every store it takes, in the order taken, and holds at most 255 stores unacknowledged.
 - The L1 sends no acknowledgement after ``core_rst_n`` for a store taken before it.
