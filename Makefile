@@ -123,6 +123,17 @@ $(eval $(call stamp,gds,flow/gds.py $(BUILD_DIR)/6_final.def $(PLATFORM_TECH_LEF
 $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
 	$(KLAYOUT) -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/6_final_gds.log
 
+# Hand-off views
+# The final stage writes the LEF, netlist, SPEF and SDC. Each corner's Liberty
+# model is written in a session of its own, with that corner alone loaded.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/6_final.odb
+	MODEL_CORNER=$* $(PNR) flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_model_$*.log
+
+.PHONY: handoff
+handoff: $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+
 # Targets
 .PHONY: synth floorplan place cts route final gds flow ci-flow signoff model clean
 synth: $(BUILD_DIR)/1_synth.v
@@ -133,7 +144,13 @@ route: $(BUILD_DIR)/5_route.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def
 gds: $(BUILD_DIR)/6_final.gds
 flow: gds
+# A constraint that matches nothing only warns in the timer, so the logs of the stages that read the
+# constraints are searched for such warnings.
 ci-flow: place
+	@if grep -hE '\[WARNING STA-[0-9]+\].*(not found|keeps nothing|does nothing)' \
+		$(LOG_DIR)/2_floorplan.log $(LOG_DIR)/3_place.log; then \
+		echo "ci-flow: a constraint matches nothing" >&2; exit 1; fi
+	@echo "ci-flow: every constraint matches"
 
 signoff: gds
 	signoff run signoff/$(DESIGN_NAME).toml
@@ -149,3 +166,22 @@ endif
 
 clean:
 	rm -rf $(BUILD_DIR) $(KIT_DIR)
+
+# Continuous integration
+# The function checks run beside the flow; each sign-off run has its own folder.
+CI_DIR := build/ci
+SIGNOFF_JOBS ?= 6
+
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+	@echo "ci: all steps passed"
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+		--out $(CI_DIR)/function 2>&1 | tee $(CI_DIR)/function.log
+
+ci-layout: ci-flow
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.def \
+		--out $(CI_DIR)/early 2>&1 | tee $(CI_DIR)/early.log

@@ -45,8 +45,15 @@ source /opt/signoff/sdc.tcl
 
 # Input and output delays for the ports that match the patterns, minimum 0
 proc port_budget {timing max patterns} {
-    set inputs [get_ports -filter "direction == input" $patterns]
-    set outputs [get_ports -filter "direction == output" $patterns]
+    set inputs {}
+    set outputs {}
+    foreach port [get_ports $patterns] {
+        if {[get_property $port direction] eq "input"} {
+            lappend inputs $port
+        } else {
+            lappend outputs $port
+        }
+    }
     if {[llength $inputs]} {
         set_input_delay {*}$timing -min 0 $inputs
         set_input_delay {*}$timing -max $max $inputs
