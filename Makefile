@@ -155,6 +155,9 @@ ci-flow: place
 signoff: gds
 	signoff run signoff/$(DESIGN_NAME).toml
 
+# Equivalence, scan shift and reset simulations
+include tools/equiv.mk tools/checks.mk
+
 # The protocol models build on their own
 ifneq ($(wildcard proto/model.mk),)
 include proto/model.mk
@@ -172,16 +175,20 @@ clean:
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-checks
+ci: ci-function ci-layout ci-checks
 	@echo "ci: all steps passed"
 
 ci-function:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function 2>&1 | tee $(CI_DIR)/function.log
+
+ci-checks: ci-flow
+	$(MAKE) equiv reset-check scan-check
 
 ci-layout: ci-flow
 	@mkdir -p $(CI_DIR)
+	openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 | tee $(CI_DIR)/floorplan_rules.log
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.def \
 		--out $(CI_DIR)/early 2>&1 | tee $(CI_DIR)/early.log

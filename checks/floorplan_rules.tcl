@@ -27,7 +27,7 @@ proc overlaps {a b} {
 }
 
 proc source_of {net} {
-  # Follows a net up to its source past buffers, inverters and clock gates
+  # Follows a net up to its source past buffers, inverters, clock gates and scan output gates
   for {set depth 0} {$depth < 24} {incr depth} {
     if {$net eq "NULL"} {
       return ""
@@ -48,7 +48,8 @@ proc source_of {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+    # The scan output gates pass the chain on through A while scan_en is high
+    if {[regexp {^(BUF|INV|HB|ICG)} $master] || [string match {scan_out*_gate} [$inst getName]]} {
       set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
       set net [[$inst findITerm $input] getNet]
     } else {

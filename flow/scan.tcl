@@ -242,7 +242,9 @@ proc split_balanced {units count} {
 }
 
 # Drive a scan output from the chain's last QN, dropping the constant that
-# the netlist drives it with.
+# the netlist drives it with. The output is gated with scan_en, because the
+# last flop of most chains has no reset and would leave the port unknown after
+# a functional reset.
 proc connect_scan_out {block port_name last_net} {
   set port [port_net $block $port_name]
   foreach iterm [$port getITerms] {
@@ -252,8 +254,9 @@ proc connect_scan_out {block port_name last_net} {
       remove_dangling $old
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "${port_name}_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] "${port_name}_gate"]
   [$buffer findITerm A] connect $last_net
+  [$buffer findITerm B] connect [port_net $block scan_en]
   [$buffer findITerm Y] connect $port
   set pin [lindex [[$block findBTerm $port_name] getBPins] 0]
   set box [$pin getBBox]

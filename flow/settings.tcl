@@ -103,7 +103,7 @@ set core_chains 8
 set cfg_chains 1
 set scan_en_fanout 24
 set scan_en_buffer BUFx4_ASAP7_75t_L
-set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L
 set tie_separation 2.0
 
 # limits held by the floorplan rules
