@@ -1,0 +1,222 @@
+# Clock tree of jibe_sq: core_clk trunk, tree, timing repair at both corners
+
+source flow/settings.tcl
+source flow/platform.tcl
+if {[file exists $hook_file]} {
+  source $hook_file
+}
+set_thread_count $thread_count
+
+read_db $build_dir/3_place.odb
+read_sdc $sdc_file
+run_hook after_read
+
+# The trunk and the upper levels of the tree keep to M5 and M6, and only the
+# nets at the registers and gates take the signal layers.
+set_routing_layers -signal $signal_layers -clock M5-M6
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc report_stage_timing {stage} {
+  foreach corner {slow fast} {
+    set line "$stage $corner:"
+    foreach {delay check} {max setup min hold} {
+      set worst [get_property [lindex [find_timing_paths -corner $corner -path_delay $delay -sort_by_slack] 0] slack]
+      set total 0.0
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 100000 \
+          -endpoint_path_count 1 -slack_max 0] {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      append line [format " %s WNS %.1f ps TNS %.1f ps" $check $worst $total]
+    }
+    puts $line
+  }
+}
+
+# trunk
+# core_clk enters at the southwest corner, about 150 um from the banks. The
+# trunk runs north on M5 from the pin and then east on M6 towards the centre
+# of the register mass, and its nets get a wide rule of their own.
+# Its last buffer stands half way, and the tree builder puts the root between
+# there and the centre. A trunk that ran all the way to the centre cost about
+# 75 ps of insertion delay at the slow corner.
+set sum_x 0.0
+set sum_y 0.0
+set sinks [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
+foreach pin $sinks {
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set root_x [expr {$sum_x / [llength $sinks] / $dbu}]
+set root_y [expr {$sum_y / [llength $sinks] / $dbu}]
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set entry_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
+set entry_y [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+set rise [expr {$root_y - $entry_y}]
+set trunk_length [expr {$rise + $root_x - $entry_x}]
+set trunk_segment 65.0
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_buffers [expr {max(1, round($trunk_length / $trunk_segment))}]
+puts [format "cts: %d core_clk sinks, root at %.1f %.1f um, trunk %.1f um with %d buffers" \
+  [llength $sinks] $root_x $root_y $trunk_length $trunk_buffers]
+
+# The kit allows only the widths of its width table on M5 and M6, and these
+# have no double width. The trunk takes the next one up (0.12 um on M5, 0.16 um
+# on M6) and the 72 nm that such wide metal must keep from its neighbours,
+# more than twice the default spacing.
+create_ndr -name clock_trunk -width {M5 0.12 M6 0.16} -spacing {M5 0.072 M6 0.072}
+set trunk_buffer_names {}
+set net core_clk
+for {set index 0} {$index < $trunk_buffers} {incr index} {
+  set along [expr {$trunk_length * $index / $trunk_buffers}]
+  if {$along <= $rise} {
+    set location [list $entry_x [expr {$entry_y + $along}]]
+  } else {
+    set location [list [expr {$entry_x + $along - $rise}] $root_y]
+  }
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -net $net -location $location \
+    -buffer_name clock_trunk_$index -net_name clock_trunk_$index]
+  lappend trunk_buffer_names [get_full_name $buffer]
+  set net [[[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] getName]
+}
+set root_net [$block findNet $net]
+
+# bank clock gates
+# Each ICGx8DC moves beside the clock pin of its bank, so that the gate drives
+# the 25 fF pin over a short wire. Its clock input leaves the net for now: the
+# tree builder would give each gate a branch of its own, some 60 ps early.
+set gate_offset [expr {$bank_halo + 0.5}]
+set bank_gates {}
+foreach iterm [$root_net getITerms] {
+  set gate [$iterm getInst]
+  if {[$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set bank_pin ""
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set bank_pin $load
+    }
+  }
+  if {$bank_pin eq ""} {
+    continue
+  }
+  set bank [[$bank_pin getInst] getBBox]
+  set pin_box [$bank_pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set offset [expr {round($gate_offset * $dbu)}]
+  if {[$pin_box yMax] >= [$bank yMax]} {
+    set y [expr {[$bank yMax] + $offset}]
+  } elseif {[$pin_box yMin] <= [$bank yMin]} {
+    set y [expr {[$bank yMin] - $offset - [[$gate getMaster] getHeight]}]
+  } elseif {[$pin_box xMin] <= [$bank xMin]} {
+    set x [expr {[$bank xMin] - $offset - [[$gate getMaster] getWidth]}]
+  } else {
+    set x [expr {[$bank xMax] + $offset}]
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] disconnect
+  lappend bank_gates $gate
+}
+puts "cts: [llength $bank_gates] bank clock gates moved to their pins"
+detailed_placement
+
+# tree
+# The skew bound leaves room for the fast corner and for routing under the
+# specification's 80 ps.
+set tree_buffer BUFx12_ASAP7_75t_L
+set tree_max_skew 40
+set tree_ndr root_only
+run_hook before_cts
+set cfg_net [get_full_name [get_nets -of_objects [get_ports cfg_clk]]]
+clock_tree_synthesis -clk_nets [list [$root_net getName] $cfg_net] -root_buf $tree_buffer \
+  -buf_list $tree_buffer -max_skew $tree_max_skew -apply_ndr $tree_ndr
+
+# The gates join the tree one level above the leaves. An ICGx8DC takes about
+# as long to drive its bank pin as a leaf buffer takes to drive its flops, so
+# the bank pins then land among the flops rather than a gate delay after them.
+set leaf_feeds {}
+set nets [list $root_net]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] getName] ne $tree_buffer} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      lappend next $output
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal] && [[[$load getInst] getMaster] getName] ne $tree_buffer} {
+          lappend leaf_feeds [list $net {*}[$inst getLocation]]
+          break
+        }
+      }
+    }
+  }
+  set nets $next
+}
+foreach gate $bank_gates {
+  lassign [$gate getLocation] x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaf_feeds {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  [$gate findITerm CLK] connect $best
+  puts [format "cts: %s on %s, %.1f um from its leaf buffer" [$gate getName] [$best getName] \
+    [expr {$best_distance / $dbu}]]
+}
+
+# The tree builder sets the rule of the net that it starts from, so the trunk
+# gets its own rule only now.
+assign_ndr -ndr clock_trunk -net core_clk
+foreach name $trunk_buffer_names {
+  set net [[[$block findInst $name] findITerm Y] getNet]
+  $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_propagated_clock [all_clocks]
+run_hook after_cts
+report_cts -out_file $report_dir/4_cts_tree.rpt
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing 4_1_tree
+
+# repair
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again once the tree stands.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+repair_design
+set setup_margin 10
+set hold_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def
+
+# reports
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_clock_latency -clock core_clk -digits 1
+report_clock_skew -clock core_clk -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_cts_drv.rpt
+report_design_area
