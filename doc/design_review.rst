@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 and DR-10 review changes that the RTL and the protocol models brought in later, in the same way.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +62,11 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - serious
      - The core retires a store no earlier than four cycles after its address transfer, so every younger load is still in flight when the search reports. The interface document states this among the core's obligations.
      - ``test=random`` and every other run, whose core model keeps the rule and asserts it, and the pipeline model in Jibe-SQ protocol models
+   * - DR-11
+     - Loads L0 and L1 of line A lie on either side of store S. L0 executes in cycle 0. In cycle 1, L1 executes, S sends its address and a snoop of line A arrives. The merged report in cycle 4 names only the oldest hit, L0, which retired in cycle 3. A core that drops reports of retired loads never replays L1, which read stale data.
+     - serious
+     - The core takes a report that names a retired load as a violation of its oldest op in flight and replays from there. The filter is unchanged.
+     - The pipeline model in Jibe-SQ protocol models (reports checked against the coverage rule); the core's replay is outside the block and is not simulated
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor

@@ -197,7 +197,7 @@ Every cycle the filter runs up to three searches: one for each store address tra
 
 A store search hits a covered load when the load's line hash equals the store's, their masks share a byte, and the load is younger than the store. A snoop search hits a covered load when the load's line hash equals the snoop's. The hash makes false hits possible. They cost a replay and are not errors. A missed hit is an error.
 
-The hits of the three searches that start in one cycle are merged, and the oldest hit in load position order is reported in cycle ``t+3`` with one cycle of ``rob_viol_valid``. Other hits of that cycle are not reported, because the core's flush from the oldest one removes them. A search that starts in cycle ``f`` or ``f-1``, where ``f`` is a flush cycle, reports nothing for a load that the flush removes, so a report in cycle ``f+2`` or later never names a load flushed in cycle ``f``. The report in cycle ``f+1`` may name one, and the core ignores it by its age.
+The hits of the three searches that start in one cycle are merged, and the oldest hit in load position order is reported in cycle ``t+3`` with one cycle of ``rob_viol_valid``. Other hits of that cycle are not reported, because the core's flush from the oldest one removes them. A search that starts in cycle ``f`` or ``f-1``, where ``f`` is a flush cycle, reports nothing for a load that the flush removes, so a report in cycle ``f+2`` or later never names a load flushed in cycle ``f``. The report in cycle ``f+1`` may name one, and the core ignores it by its age. A snoop covers loads that retire in the three cycles before its report, so a report can also name a load that has retired by then. Such a report may stand in for a store hit on a younger load of the same cycle, so the core must not drop it (see Obligations of the core and the L1).
 
 Loads leave the filter in order, up to four per cycle, once they have retired and completed. A completion in cycle ``c`` lets its load leave at the end of cycle ``c+2`` at the earliest. The count of loads that left at one edge appears on ``rob_lq_freed`` in the next cycle, and the core may reuse those entries from that cycle on.
 
@@ -367,6 +367,7 @@ Obligations of the core and the L1
 - The core sends the address and the data of each store once, and reuses a store entry only after ``rob_sq_freed`` has returned it, and a load entry only after ``rob_lq_freed`` has returned it or a flush has removed it.
 - The core never has more than 128 stores or ``FILTER_DEPTH`` loads allocated.
 - The core retires a store no earlier than four cycles after its address transfer: an address transfer in cycle ``t`` allows a retire bundle in cycle ``t+4`` at the earliest. Every load younger than the store then retires in cycle ``t+4`` or later, after the search's report in cycle ``t+3``, so a violation always names a load that has not retired and can still be replayed.
+- The core treats a report that names a load it has already retired as a violation of its oldest op that has not retired, and replays from there.
 - The L1 never takes port 1 in a cycle in which it refuses port 0.
 - The L1 acknowledges every store it takes, in the order taken, and holds at most 255 stores unacknowledged.
 - The L1 sends no acknowledgement after ``core_rst_n`` for a store taken before it.
