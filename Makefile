@@ -152,8 +152,46 @@ ci-flow: place
 		echo "ci-flow: a constraint matches nothing" >&2; exit 1; fi
 	@echo "ci-flow: every constraint matches"
 
-signoff: gds
-	signoff run signoff/$(DESIGN_NAME).toml
+# Sign-off: the sign-off command on the whole block, then the project's own checks of the targets
+# that it does not measure. Both always run; the target fails if either fails.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+signoff: gds handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
+
+# Project checks on the final layout
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+FINAL_CHECK_DIR := $(BUILD_DIR)/checks/final
+
+.PHONY: project-checks clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv
+project-checks: clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv
+	@echo "project-checks: all passed"
+
+LAYOUT_CHECK = @mkdir -p $(FINAL_CHECK_DIR); openroad -no_init -no_splash -exit $(1) 2>&1 | tee $(FINAL_CHECK_DIR)/$@.log
+
+clock-check: $(BUILD_DIR)/6_final.def
+	$(call LAYOUT_CHECK,checks/clock_tree.tcl)
+
+slvt-check: $(BUILD_DIR)/6_final.def
+	$(call LAYOUT_CHECK,checks/slvt_share.tcl)
+
+grid-check: $(BUILD_DIR)/6_final.def
+	$(call LAYOUT_CHECK,checks/grid_tracks.tcl)
+
+gds-check: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(FINAL_CHECK_DIR)
+	$(PYTHON) checks/gds_layers.py $< 2>&1 | tee $(FINAL_CHECK_DIR)/$@.log
+
+final-scan-check: $(BUILD_DIR)/6_final.v
+	$(MAKE) scan-check SCAN_NETLIST=$<
+
+final-reset-check: $(BUILD_DIR)/6_final.v
+	$(MAKE) reset-check-place RESET_PLACED_NETLIST=$<
+
+final-equiv: $(BUILD_DIR)/6_final.v
+	$(MAKE) equiv EQUIV_NETLIST=$<
 
 # Equivalence, scan shift and reset simulations
 include tools/equiv.mk tools/checks.mk

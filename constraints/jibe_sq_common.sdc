@@ -31,6 +31,12 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 # Hold has no meaning between asynchronous clocks (core_clk to cfg_clk).
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
+# Scan output of the cfg_clk chain
+# Every scan output is gated with scan_en, a core_clk port, so scan_en reaches the cfg_clk chain's
+# output across the clocks. scan_en is static within each mode, so we bound that one path by the
+# cfg_clk period.
+set_max_delay $cfg_period -from [get_ports scan_en] -to [get_ports {scan_out[8]}]
+
 # Asynchronous resets
 # core_rst_n is asserted asynchronously and reaches only the clear pins of its reset synchronizer.
 # We bound it to one core_clk period from the port, its input delay included.

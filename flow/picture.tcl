@@ -26,3 +26,10 @@ foreach layer {M5 M6 M7} {
   gui::set_display_controls "Layers/$layer" visible true
 }
 save_image -area $area -width 1600 $build_dir/${stage}_grid.png
+
+# Cells and banks alone, for the summary picture
+foreach layer {M5 M6 M7} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+gui::set_display_controls "Nets/*" visible false
+save_image -area $area -width 800 $build_dir/${stage}_cells.png

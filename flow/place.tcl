@@ -29,6 +29,8 @@ write_db $build_dir/3_1_global_place.odb
 write_def $build_dir/3_1_global_place.def
 
 # repair and legalization
+# Every port gets its own buffer, so the port's driver and load meet one cell.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L

@@ -49,10 +49,11 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_global_route
 
 # repair on global routes
-# Extraction took about 10 ps of hold off the global-route figures at the
-# fast corner, so hold is repaired with 20 ps in hand.
+# Extraction took about 6 ps of hold off the global-route figures at the
+# fast corner, so hold is repaired with 10 ps in hand. A 20 ps margin put a
+# hold buffer on most scan inputs (7,007 in all) for 14 ps at sign-off.
 set setup_margin 5
-set hold_margin 20
+set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin

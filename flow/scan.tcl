@@ -254,7 +254,9 @@ proc connect_scan_out {block port_name last_net} {
       remove_dangling $old
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] "${port_name}_gate"]
+  # Brackets in an instance name break the annotation of its pins from SPEF
+  set gate_name "[string map {[ {} ] {}} $port_name]_gate"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] $gate_name]
   [$buffer findITerm A] connect $last_net
   [$buffer findITerm B] connect [port_net $block scan_en]
   [$buffer findITerm Y] connect $port

@@ -28,10 +28,11 @@ set outline_aspect 1.6
 set core_margin 2.16
 
 # floorplan: banks
-# Banks turned R90 lie 6 to 8.4 um deep along the north and south edges with
-# their pins facing the band. The style upright stands them on end instead,
-# with channels in front of their pins.
-set bank_style r90
+# Banks stand upright against the north and south edges, a mirrored pair
+# sharing one channel in front of their pins. The style r90 lays them 6 to
+# 8.4 um deep along the edges instead, but their M4 pins then run across the
+# M4 tracks, 96 nm apart, and the router leaves markers on every pin.
+set bank_style upright
 set bank_halo 2.0
 set bank_gap 0.1
 set bank_rows {

@@ -38,3 +38,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement"
+
+# load addresses below the line
+[[allow]]
+what = "unread_input"
+names = ["ldu_ex0_addr[0]", "ldu_ex0_addr[1]", "ldu_ex0_addr[2]", "ldu_ex0_addr[3]", "ldu_ex0_addr[4]", "ldu_ex0_addr[5]",
+         "ldu_ex1_addr[0]", "ldu_ex1_addr[1]", "ldu_ex1_addr[2]", "ldu_ex1_addr[3]", "ldu_ex1_addr[4]", "ldu_ex1_addr[5]"]
+reason = "the filter keeps only the line hash of addr[45:6]; the offset within the line is part of the port for the core's convenience"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req_q", "u_regs.core_ack_q"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_write_q", "u_regs.cfg_addr_q", "u_regs.cfg_wdata_q", "u_regs.core_rdata_q"]
+reason = "request fields and read data are held stable by the handshake and sampled only after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "asynchronous resets, asserted at once and released through each domain's two-flop reset synchronizer"
