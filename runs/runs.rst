@@ -1,0 +1,48 @@
+Jibe-SQ runs
+============
+
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01, ``FILTER_DEPTH`` 96
+     - eafd8c0
+     - placement
+     - 0 (worst +92)
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 8,120
+     - Filter depth
+   * - r02, ``FILTER_DEPTH`` 92
+     - eafd8c0 with the depth changed
+     - placement
+     - 0
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - Filter depth
+   * - r03, ``FILTER_DEPTH`` 88
+     - 6b24644
+     - placement
+     - 0 (worst +63)
+     - 0
+     - -12.9 (ideal clocks)
+     - not routed
+     - not routed
+     - 7,868
+     - First placement
