@@ -273,7 +273,7 @@ Register port (south edge, ``cfg_clk``)
      - Acknowledge. Driven from a ``cfg_clk`` flop.
    * - ``csr_rdata[31:0]``
      - out
-     - Read data, valid and stable while ``csr_ack`` is high after a read. Driven from ``cfg_clk`` flops.
+     - Read data, valid and stable while ``csr_ack`` is high after a read. It changes only in the ``cfg_clk`` cycle in which ``csr_ack`` rises, and holds between accesses. Driven from ``cfg_clk`` flops.
 
 The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, holds them until ``csr_ack`` rises, then lowers ``csr_req``. The block lowers ``csr_ack`` after it sees ``csr_req`` low, and the requester waits for that before its next request. The access itself is made in the ``core_clk`` domain.
 

@@ -155,6 +155,9 @@ module jibe_sq_tb;
 
   // Core model
 
+  // a store retires no earlier than this many cycles after its address transfer
+  localparam longint STORE_RETIRE_GAP = 4;
+
   localparam int OTHER = 0;
   localparam int LOAD = 1;
   localparam int STORE = 2;
@@ -205,6 +208,7 @@ module jibe_sq_tb;
     bit        data_sent;
     longint    addr_at;
     longint    data_at;
+    longint    addr_cycle;
     int        addr_port;
     int        data_port;
     longint    born;
@@ -319,6 +323,17 @@ module jibe_sq_tb;
   longint ack_due[$];
   longint l1_stores;
 
+  // directed cases
+  bit     watch;
+  longint granted_at[longint];
+  longint retired_at[longint];
+  longint offered_at[longint];
+  longint first_ack_at;
+  bit     log_on;
+  longint log_from;
+  int     grant_log[$];
+  int     take_log[$];
+
   // measurement
   longint bundle_cycle;
   longint first_l1_cycle;
@@ -382,7 +397,7 @@ module jibe_sq_tb;
     rob_q.delete();
     for (int i = 0; i < 128; i++) begin
       cst[i] = '{busy: 0, serial: -1, age: 0, attr: 0, addr: 0, mask: 0, data: 0, addr_sent: 0, data_sent: 0,
-                 addr_at: 0, data_at: 0, addr_port: -1, data_port: -1, born: 0, retired: 0};
+                 addr_at: 0, data_at: 0, addr_cycle: 0, addr_port: -1, data_port: -1, born: 0, retired: 0};
     end
     for (int i = 0; i < LOADS; i++) begin
       cld[i] = '{busy: 0, serial: -1, seq: 0, age: 0, addr: 0, mask: 0, ex_sent: 0, ex_cycle: 0, ex_at: 0,
@@ -574,7 +589,7 @@ module jibe_sq_tb;
                                data: op.data, addr_sent: 0, data_sent: op.attr[0],
                                addr_at: (c + 1 + op.addr_delay > op.addr_abs) ? c + 1 + op.addr_delay : op.addr_abs,
                                data_at: (c + 1 + op.data_delay > op.data_abs) ? c + 1 + op.data_delay : op.data_abs,
-                               addr_port: op.addr_port, data_port: op.data_port, born: c, retired: 0};
+                               addr_cycle: 0, addr_port: op.addr_port, data_port: op.data_port, born: c, retired: 0};
         sq_alloc++;
       end else if (op.kind == LOAD) begin
         cld[slot_of(lq_alloc)] = '{busy: 1, serial: op.serial, seq: lq_alloc, age: r.age, addr: op.addr, mask: op.mask,
@@ -897,14 +912,16 @@ module jibe_sq_tb;
         slot = slot_of(op.lq_seq);
         if (!cld[slot].ex_sent || cld[slot].ex_cycle > c) break;
       end
-      if (op.kind == STORE && retire_needs_data) begin
+      if (op.kind == STORE) begin
         int e;
         e = int'(op.sq_pos[6:0]);
-        if (!cst[e].addr_sent || !cst[e].data_sent) break;
+        if (!cst[e].addr_sent || cst[e].addr_cycle + STORE_RETIRE_GAP > c) break;
+        if (retire_needs_data && !cst[e].data_sent) break;
       end
       void'(rob_q.pop_front());
       if (op.kind == STORE) begin
         cst[op.sq_pos[6:0]].retired = 1;
+        if (watch) retired_at[op.serial] = c;
         ns++;
       end
       if (op.kind == LOAD) begin
@@ -972,8 +989,13 @@ module jibe_sq_tb;
       end
       dut_up = 1;
     end
+    if (log_on) begin
+      if (grant_log.size() == 0) log_from = cyc;
+      grant_log.push_back(int'(p.sq_freed));
+    end
     for (int i = 0; i < p.sq_freed; i++) begin
       if (!cst[sq_free[6:0]].retired) bench_fail($sformatf("store entry %0d returned before it retired", sq_free[6:0]));
+      if (watch) granted_at[cst[sq_free[6:0]].serial] = cyc - 1;
       cst[sq_free[6:0]].busy = 0;
       sq_free++;
     end
@@ -999,8 +1021,10 @@ module jibe_sq_tb;
   function automatic void core_accept(const ref sq_ports_t p);
     if (!dut_up) return;
     for (int port = 0; port < 2; port++) begin
-      if (p.sta_valid[port] && p.sta_ready[port] && cst[p.sta_idx[port]].serial == drv_sta_serial[port])
+      if (p.sta_valid[port] && p.sta_ready[port] && cst[p.sta_idx[port]].serial == drv_sta_serial[port]) begin
         cst[p.sta_idx[port]].addr_sent = 1;
+        cst[p.sta_idx[port]].addr_cycle = cyc;
+      end
       if (p.std_valid[port] && p.std_ready[port] && cst[p.std_idx[port]].serial == drv_std_serial[port])
         cst[p.std_idx[port]].data_sent = 1;
     end
@@ -1016,6 +1040,11 @@ module jibe_sq_tb;
     end
     take = p.l1_valid & p.l1_ready;
     assert (!(take[1] && !take[0])) else bench_fail("L1 model took port 1 while refusing port 0");
+    if (log_on) take_log.push_back(int'(take[0]) + int'(take[1]));
+    if (watch)
+      for (int port = 0; port < 2; port++)
+        if (p.l1_valid[port] && offered_at.exists(longint'(p.l1_addr[port])) && offered_at[longint'(p.l1_addr[port])] < 0)
+          offered_at[longint'(p.l1_addr[port])] = cyc;
     for (int port = 0; port < 2; port++) begin
       if (take[port]) begin
         ack_due.push_back(cyc + longint'(range(ack_lat_min, ack_lat_max)));
@@ -1047,6 +1076,7 @@ module jibe_sq_tb;
     while (n < 3 && ack_due.size() > n && ack_due[n] <= c) n++;
     for (int i = 0; i < n; i++) void'(ack_due.pop_front());
     l1_ack_count = 2'(n);
+    if (n > 0 && first_ack_at < 0) first_ack_at = c;
   endfunction
 
   // Sampling and checks
@@ -1061,6 +1091,36 @@ module jibe_sq_tb;
                 drv_ex_serial[0], drv_ex_serial[1], drv_cp_serial[0], drv_cp_serial[1]};
     for (int k = 0; k < 8; k++)
       if (taken[k] && serials[k] > round_mark) doomed_seen[k * 3 + int'(round_f - cyc)] = 1;
+  endfunction
+
+  // Address-to-retire rule of the core, seen at the ports
+  longint   sta_taken_at [128];
+  bit [7:0] retire_store_pos;
+
+  function automatic void check_retire_gap(const ref sq_ports_t p);
+    if (!p.rst_n) begin
+      foreach (sta_taken_at[e]) sta_taken_at[e] = -1;
+      retire_store_pos = 0;
+      return;
+    end
+    for (int port = 0; port < 2; port++)
+      if (p.sta_valid[port] && p.sta_ready[port]) sta_taken_at[p.sta_idx[port]] = cyc;
+    if (p.ret_valid) begin
+      for (int i = 0; i < int'(p.ret_stores); i++) begin
+        bit [6:0] e;
+        e = 7'(retire_store_pos + 8'(i));
+        assert (sta_taken_at[e] >= 0 && cyc - sta_taken_at[e] >= STORE_RETIRE_GAP)
+        else begin
+          bench_fail($sformatf("core model retired store entry %0d with its address taken in cycle %0d", e, sta_taken_at[e]));
+          $error("store entry %0d retired in cycle %0d, less than %0d cycles after its address transfer", e, cyc,
+                 STORE_RETIRE_GAP);
+        end
+        sta_taken_at[e] = -1;
+      end
+      retire_store_pos += 8'(p.ret_stores);
+    end
+    if (p.flush_valid)
+      for (bit [7:0] pos = p.flush_sq_pos; pos != 8'(retire_store_pos + 8'd128); pos++) sta_taken_at[pos[6:0]] = -1;
   endfunction
 
   sq_ports_t p;
@@ -1128,6 +1188,7 @@ module jibe_sq_tb;
       l1_drive(cyc);
       sample_inputs();
       note_doomed(p);
+      check_retire_gap(p);
       model.step(p);
       core_accept(p);
       l1_observe(p);
@@ -1146,6 +1207,14 @@ module jibe_sq_tb;
           l1s0_valid !== 1'b0 || l1s1_valid !== 1'b0 || rob_viol_valid !== 1'b0 || rob_sq_freed !== 2'b0 ||
           rob_lq_freed !== 3'b0)
         bench_fail("outputs not low 20 ps after core_rst_n fell");
+    end
+  end
+
+  // csr_ack falls with cfg_rst_n, before any cfg_clk edge
+  always @(negedge cfg_rst_n) begin
+    if (bench_on) begin
+      #0.02;
+      if (csr_ack !== 1'b0) bench_fail("csr_ack not low 20 ps after cfg_rst_n fell");
     end
   end
 
@@ -1225,6 +1294,8 @@ module jibe_sq_tb;
       if (csr_prev_ack && csr_ack === 1'b0 && csr_req) bench_fail("csr_ack fell while csr_req was high");
       if (csr_prev_ack && csr_ack === 1'b1 && csr_reading && csr_rdata !== csr_prev_rdata)
         bench_fail("csr_rdata changed while csr_ack was high");
+      if (!(csr_ack === 1'b1 && !csr_prev_ack) && csr_rdata !== csr_prev_rdata)
+        bench_fail("csr_rdata changed without a rising csr_ack");
     end
     csr_prev_ack = (csr_ack === 1'b1);
     csr_prev_rdata = csr_rdata;
@@ -1268,6 +1339,47 @@ module jibe_sq_tb;
     end while (pending && waited < limit);
     if (pending) bench_fail("store transfers not taken in time");
   endtask
+
+  task automatic wait_granted(input longint serial, input int limit);
+    for (int waited = 0; waited < limit && !granted_at.exists(serial); waited++) @(posedge core_clk);
+    if (!granted_at.exists(serial)) bench_fail($sformatf("store op %0d not granted within %0d cycles", serial, limit));
+  endtask
+
+  function void watch_start();
+    watch = 1;
+    granted_at.delete();
+    retired_at.delete();
+    offered_at.delete();
+    first_ack_at = -1;
+  endfunction
+
+  // Index of the first nonzero entry of a per-cycle log, or -1
+  function int first_active(int log[$]);
+    foreach (log[i])
+      if (log[i] != 0) return i;
+    return -1;
+  endfunction
+
+  // From the fifth active cycle on, two stores a cycle until fewer than two are left
+  function void check_two_per_cycle(string what, int log[$], int total);
+    int first;
+    int done;
+    first = first_active(log);
+    if (first < 0) begin
+      bench_fail($sformatf("sustained traffic: no %s seen", what));
+      return;
+    end
+    done = 0;
+    for (int i = first; i < log.size() && total - done >= 2; i++) begin
+      if (i - first >= 4 && log[i] != 2) begin
+        bench_fail($sformatf("sustained traffic: %0d %s in cycle %0d, cycle %0d of the run, expected 2", log[i], what,
+                             log_from + longint'(i), i - first + 1));
+        return;
+      end
+      done += log[i];
+    end
+    if (total - done >= 2) bench_fail($sformatf("sustained traffic: only %0d of %0d %s logged", done, total, what));
+  endfunction
 
   task automatic start_up();
     bench_on = 0;
@@ -1344,6 +1456,34 @@ module jibe_sq_tb;
     drain(3000);
     $display("FIGURE stores_per_cycle %0.3f", real'(win_count) / real'(win_end - win_start));
     csr_read(8, value);
+    sustained_release(400);
+  endtask
+
+  // Plain stores only, the queue full of sent stores before the first retires, the L1 always ready
+  task automatic sustained_release(int stores);
+    int waited;
+    bit pending;
+    drain(3000);
+    snoop_pct = 0;
+    retire_hold = 1;
+    for (int i = 0; i < stores; i++) void'(push_store(0, pick_addr(0), chance(80) ? 8'hff : rand_mask(), rand64()));
+    waited = 0;
+    do begin
+      pending = 8'(sq_alloc - sq_free) < 8'd128;
+      for (bit [7:0] pos = sq_free; pos != sq_alloc; pos++)
+        if (!cst[pos[6:0]].addr_sent || !cst[pos[6:0]].data_sent) pending = 1;
+      @(posedge core_clk);
+      waited++;
+    end while (pending && waited < 400);
+    if (pending) bench_fail("store queue not filled with sent stores");
+    grant_log.delete();
+    take_log.delete();
+    log_on = 1;
+    retire_hold = 0;
+    drain(3000);
+    log_on = 0;
+    check_two_per_cycle("stores granted", grant_log, stores);
+    check_two_per_cycle("stores taken by the L1", take_log, stores);
   endtask
 
   task automatic latency_case(string name, int stores, bit with_load, bit [1:0] attr, int odd, inout int worst);
@@ -1420,6 +1560,74 @@ module jibe_sq_tb;
     drain(ops * 8);
   endtask
 
+  // X at the head, or at head+1 beside S0 in one bundle; S0's acknowledgement is held until X has waited
+  task automatic fence_ack_case(bit [1:0] attr, bit together, int odd);
+    longint s0;
+    longint x;
+    longint s1;
+    bit [45:0] s1_addr;
+    longint ack;
+    string what;
+    if (attr[0]) what = "fence";
+    else what = "ordered store";
+    if (together) what = {what, " at head+1"};
+    else what = {what, " at the head"};
+    if (odd != 0) what = {what, ", odd head"};
+    else what = {what, ", even head"};
+    drain(600);
+    if (int'(sq_alloc[0]) != odd) begin
+      void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+      drain(600);
+    end
+    l1_ready_pct[0] = 100;
+    l1_ready_pct[1] = 100;
+    watch_start();
+    ack_hold = 1;
+    retire_hold = 1;
+    s0 = push_store(0, pick_addr(0), 8'hff, rand64());
+    if (!together) begin
+      wait_sent(200);
+      retire_hold = 0;
+      wait_granted(s0, 100);
+      retire_hold = 1;
+    end
+    x = push_store(attr, pick_addr(0), rand_mask(), rand64());
+    s1_addr = pick_addr(0);
+    s1 = push_store(0, s1_addr, 8'hff, rand64());
+    offered_at[longint'(s1_addr)] = -1;
+    wait_sent(200);
+    retire_hold = 0;
+    for (int waited = 0; waited < 100 && !retired_at.exists(x); waited++) @(posedge core_clk);
+    cycles(10);
+    ack_hold = 0;
+    drain(600);
+    watch = 0;
+
+    ack = first_ack_at;
+    if (ack < 0 || !granted_at.exists(s0) || !granted_at.exists(x) || !granted_at.exists(s1) || !retired_at.exists(x) ||
+        offered_at[longint'(s1_addr)] < 0) begin
+      bench_fail($sformatf("%s: a store of the case was not retired, granted or offered", what));
+      return;
+    end
+    if (ack < retired_at[x] + 8)
+      bench_fail($sformatf("%s: S0 acknowledged in cycle %0d, X retired in cycle %0d, not held long enough", what, ack,
+                           retired_at[x]));
+    if (granted_at[x] <= ack)
+      bench_fail($sformatf("%s: X granted in cycle %0d, S0 acknowledged only in cycle %0d", what, granted_at[x], ack));
+    else if (granted_at[x] != ack + 1)
+      bench_fail($sformatf("%s: X granted in cycle %0d, expected %0d", what, granted_at[x], ack + 1));
+    if (granted_at[s1] <= granted_at[x])
+      bench_fail($sformatf("%s: S1 granted in cycle %0d with X granted in cycle %0d", what, granted_at[s1], granted_at[x]));
+    else if (granted_at[s1] != granted_at[x] + 1)
+      bench_fail($sformatf("%s: S1 granted in cycle %0d, expected %0d", what, granted_at[s1], granted_at[x] + 1));
+    if (offered_at[longint'(s1_addr)] <= ack)
+      bench_fail($sformatf("%s: S1 at the L1 in cycle %0d, before S0's acknowledgement in cycle %0d", what,
+                           offered_at[longint'(s1_addr)], ack));
+    else if (offered_at[longint'(s1_addr)] != granted_at[s1] + 2)
+      bench_fail($sformatf("%s: S1 at the L1 in cycle %0d, granted in cycle %0d", what, offered_at[longint'(s1_addr)],
+                           granted_at[s1]));
+  endtask
+
   task automatic test_fence();
     bit [1:0] patterns [12][3];
     patterns = '{'{2'b01, 2'b00, 2'b00}, '{2'b00, 2'b01, 2'b00}, '{2'b00, 2'b00, 2'b01},
@@ -1448,6 +1656,13 @@ module jibe_sq_tb;
         drain(600);
       end
     end
+
+    // S0, X, S1 with S0's acknowledgement held, X a fence or an ordered store
+    for (int odd = 0; odd < 2; odd++)
+      for (int together = 0; together < 2; together++) begin
+        fence_ack_case(2'b01, together != 0, odd);
+        fence_ack_case(2'b10, together != 0, odd);
+      end
 
     // random mix with bunched acknowledgements, then strict mode
     pct_store = 60;
@@ -1524,6 +1739,51 @@ module jibe_sq_tb;
     end
   endtask
 
+  function int entry_of(longint serial);
+    foreach (cst[e])
+      if (cst[e].busy && cst[e].serial == serial) return e;
+    return -1;
+  endfunction
+
+  // Pairs of stores E and L in which L's data is sent only after E has left, so L sits at the head without
+  // data. A data-valid bit kept from the entry's last use shows as an early grant. Over five laps every entry
+  // is an L after a use as the first and as the second grant of a cycle.
+  task automatic late_data_laps();
+    longint early[$];
+    longint late[$];
+    prog_t op;
+    int e;
+    drain(1000);
+    watch_start();
+    retire_needs_data = 0;
+    if (sq_alloc[0] == 1'b0) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+    for (int lap = 0; lap < 5; lap++) begin
+      if (lap == 2 || lap == 4) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+      for (int k = 0; k < 64; k++) begin
+        early.push_back(push_store(0, pick_addr(0), rand_mask(), rand64()));
+        op = blank_op(STORE);
+        op.addr = pick_addr(0);
+        op.mask = rand_mask();
+        op.data = rand64();
+        op.data_abs = 64'h3fff_ffff_ffff_ffff;
+        late.push_back(push(op));
+      end
+    end
+    foreach (late[k]) begin
+      wait_granted(early[k], 400);
+      cycles(2);
+      e = entry_of(late[k]);
+      if (e < 0 || !cst[e].retired) begin
+        bench_fail($sformatf("late data laps: store op %0d not retired when its older store left", late[k]));
+        break;
+      end
+      cst[e].data_at = model.cycle;
+    end
+    retire_needs_data = 1;
+    drain(1000);
+    watch = 0;
+  endtask
+
   task automatic test_full();
     longint first_load;
     split_hash = 1;
@@ -1588,6 +1848,8 @@ module jibe_sq_tb;
     l1_ready_pct[0] = 100;
     l1_ready_pct[1] = 100;
     drain(3000);
+
+    late_data_laps();
   endtask
 
   // Transfers for flushed entries at f, f-1 and f-2, then the entries reused from f+1
@@ -1653,6 +1915,41 @@ module jibe_sq_tb;
     drain(1000);
   endtask
 
+  // Flushes at every store position. Each round keeps a few stores in the entries that the last round
+  // flushed, and sends their data late and one after another, so each of them waits at the head without
+  // data and a data-valid bit that a flush left behind releases stale data. With late_retire these stores
+  // retire only after the flush, which must leave them alone.
+  task automatic flush_sweep(int keep, bit late_retire, int rounds);
+    prog_t op;
+    longint mark;
+    retire_needs_data = 0;
+    for (int round = 0; round < rounds; round++) begin
+      retire_hold = late_retire;
+      retire_width = 2 + round % 3;
+      for (int i = 0; i < keep; i++) begin
+        op = blank_op(STORE);
+        op.addr = pick_addr(0);
+        op.mask = rand_mask();
+        op.data = rand64();
+        op.data_delay = longint'(late_retire ? 24 + 3 * i : 10 + 3 * i);
+        void'(push(op));
+      end
+      mark = push_other(0);
+      for (int i = 0; i < 16; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
+      flush_req_serial = mark;
+      flush_req_at = model.cycle + 20;
+      flush_req = 1;
+      cycles(22);
+      if (late_retire) begin
+        retire_hold = 0;
+        cycles(6);
+      end
+    end
+    retire_width = 4;
+    retire_needs_data = 1;
+    drain(1000);
+  endtask
+
   task automatic test_flush();
     string port_names [8];
     split_hash = 1;
@@ -1666,6 +1963,9 @@ module jibe_sq_tb;
       for (int d = 0; d < 3; d++)
         if (!doomed_seen[k * 3 + d])
           bench_fail($sformatf("flush round took no transfer for a flushed entry on %s in cycle f-%0d", port_names[k], d));
+
+    flush_sweep(8, 0, 16);
+    flush_sweep(3, 1, 44);
 
     // flushes of a random mix, on top of violations
     split_hash = 0;
@@ -1723,6 +2023,13 @@ module jibe_sq_tb;
     l1_ready_pct[1] = 100;
     drain(2000);
 
+    // the same with the store held by its own data, then no more loads
+    held_head_case(LOADS + 1);
+    held_head_case(2 * LOADS - 6);
+
+    filter_sweep();
+    full_filter_rounds(12);
+
     // random loads with misses against store streams
     pct_store = 40;
     pct_load = 45;
@@ -1733,6 +2040,89 @@ module jibe_sq_tb;
     inorder = 0;
     gen_left = 600;
     drain(6000);
+  endtask
+
+  // Every filter entry executed from each port with a new mask and line hash. Each load follows a store whose
+  // late address misses it only through the field that changed, so a field kept from the entry's last load
+  // shows as a violation.
+  task automatic filter_sweep();
+    bit [11:0] hash [5];
+    bit [7:0] mask [5];
+    prog_t op;
+    drain(1000);
+    for (int lap = 0; lap < 5; lap++) begin
+      hash[lap] = 12'(rand32());
+      if (lap > 0 && hash[lap] == hash[lap - 1]) hash[lap] = ~hash[lap];
+      mask[lap] = lap % 2 == 0 ? 8'h0f : 8'hf0;
+    end
+    for (int lap = 0; lap < 5; lap++) begin
+      for (int i = 0; i < LOADS; i++) begin
+        int e;
+        bit hash_case;
+        e = slot_of(lq_alloc + longint'(prog_q.size() / 2));
+        hash_case = lap > 0 && ((lap + 1) / 2 + e) % 2 == 1;
+        op = blank_op(STORE);
+        op.addr = addr_with_hash(hash_case ? hash[lap - 1] : hash[lap], 28'(rand32()), 3'(rand32()));
+        op.mask = hash_case ? mask[lap] : ~mask[lap];
+        op.data = rand64();
+        op.addr_delay = 6;
+        void'(push(op));
+        op = blank_op(LOAD);
+        op.addr = addr_with_hash(hash[lap], 28'(rand32()), 3'(rand32()));
+        op.mask = mask[lap];
+        op.ex_port = (lap + e) % 2;
+        op.cp_lat = longint'(range(0, 3));
+        void'(push(op));
+      end
+    end
+    drain(3000);
+  endtask
+
+  // A store behind a nearly full filter of retired loads that have not completed, at filter heads that move
+  // round by round, so the store's recorded position lies just under a lap ahead of the head. The store
+  // must then leave with the head exactly at its position and no younger load behind it.
+  task automatic full_filter_rounds(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      drain(1000);
+      cp_hold = 1;
+      for (int i = 0; i < LOADS - round % 8; i++) void'(push_load(pick_addr(1), rand_mask(), 0, 0));
+      void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+      while (prog_q.size() > 0 || rob_q.size() > 0) @(posedge core_clk);
+      cycles(12);
+      cp_hold = 0;
+      drain(1000);
+      for (int i = 0; i < 3 + 2 * round; i++) void'(push_load(pick_addr(1), rand_mask(), 0, 0));
+    end
+    drain(1000);
+  endtask
+
+  // Store S senior at the head without its data while younger loads retire, complete and leave the filter
+  task automatic held_head_case(int loads);
+    longint s;
+    longint start;
+    int waited;
+    drain(2000);
+    watch_start();
+    std_hold = 1;
+    retire_needs_data = 0;
+    start = lq_alloc;
+    s = push_store(0, pick_addr(0), 8'hff, rand64());
+    for (int i = 0; i < loads; i++) void'(push_load(pick_addr(1), rand_mask(), range(0, 2), range(0, 4)));
+    waited = 0;
+    while (lq_free < start + loads && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(5);
+    if (lq_free < start + loads || !retired_at.exists(s))
+      bench_fail($sformatf("held store case: store not retired or only %0d of %0d loads left the filter", lq_free - start,
+                           loads));
+    if (granted_at.exists(s)) bench_fail("held store case: store granted before its data was sent");
+    std_hold = 0;
+    retire_needs_data = 1;
+    wait_granted(s, 200);
+    drain(500);
+    watch = 0;
   endtask
 
   task automatic core_reset_pulse(input int low_cycles);
@@ -1829,6 +2219,36 @@ module jibe_sq_tb;
       if (csr_ack !== 1'b1 || csr_rdata !== value) bench_fail("csr_ack or csr_rdata changed after a core reset");
     end
     csr_drop(200);
+
+    // CTRL write acknowledged, then a reset with the request still high: the reset value stands
+    csr_raise(1, 0, 32'h12);
+    csr_wait_ack(200, got, value);
+    if (!got) bench_fail("no acknowledge for a CTRL write before a core reset");
+    core_reset_pulse(6);
+    cycles(20);
+    csr_drop(200);
+    csr_read(0, value);
+
+    // reset after the request falls while csr_ack is still high: csr_rdata holds until csr_ack falls
+    csr_write_reg(0, 32'h13);
+    csr_raise(0, 0, 0);
+    csr_wait_ack(200, got, value);
+    if (!got || value != 32'h13) bench_fail($sformatf("CTRL read 0x%08h before a core reset, expected 0x13", value));
+    csr_req = 0;
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 0;
+    fired = 0;
+    for (int i = 0; i < 200 && csr_ack === 1'b1; i++) begin
+      @(negedge cfg_clk);
+      if (csr_ack === 1'b1 && csr_rdata !== value) fired = 1;
+    end
+    if (fired != 0) bench_fail("csr_rdata changed in a core reset while csr_ack was high after a read");
+    if (csr_ack !== 1'b0) bench_fail("csr_ack still high in a core reset after csr_req fell");
+    cycles(3);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    cycles(20);
 
     // a short reset right when an access is made
     csr_raise(1, 0, 32'h02);
@@ -1988,6 +2408,9 @@ module jibe_sq_tb;
     csr_prev_rdata = 0;
     csr_reading = 0;
     watchdog = 30000;
+    watch = 0;
+    first_ack_at = -1;
+    log_on = 0;
     stream_addr = 46'h1000;
     load_stream = 46'h2_0000_0000;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
