@@ -117,12 +117,13 @@ if {[catch {
     [format "%.1f%% of the core (cells, taps and banks), limit %s%%" $utilization $max_utilization]
 
   # banks: count, rows, east part and strip
+  # A bank may sit up to one M4 pitch off the edge, where its pins were moved onto the tracks.
   set rows {north {} south {}}
   foreach inst $banks {
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    if {abs($y1 - $core_y1) < 0.001} {
+    if {abs($y1 - $core_y1) < 0.048} {
       dict lappend rows north $inst
-    } elseif {abs($y0 - $core_y0) < 0.001} {
+    } elseif {abs($y0 - $core_y0) < 0.048} {
       dict lappend rows south $inst
     }
   }

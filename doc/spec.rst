@@ -270,7 +270,7 @@ Placement
 - Centre: the store status flops and the pointers.
 - East third: the six banks, three against the north edge and three against the south edge, each row holding one data bank and two address banks, with their pin edges facing the band between the rows. The release gate sits in that band and the output queue in a strip along the east edge.
 
-Each bank has all its signal pins along one long edge (its west edge when upright), on M4. Upright, a 64x64 bank reaches 28 um into the die and needs a channel at least 14 um wide in front of its pins, because ASAP7 tap cells are not placed in shorter rows. Mirrored pairs share one channel. Turned R90, the banks lie only 6.08 to 8.36 um deep along the edge with their pins facing the band, but a row of three is 28 + 2 x 16.8 = 61.6 um long before halos, which reaches past the east third into the status region. The floorplan chooses between the two by placed timing and IR drop. Every macro has a 2 um halo and a soft blockage over its channel mouth.
+Each bank has all its signal pins along one long edge (its west edge when upright), on M4. Upright, a 64x64 bank reaches 28 um into the die and needs a channel at least 14 um wide in front of its pins, because ASAP7 tap cells are not placed in shorter rows. Mirrored pairs share one channel. Turned R90, the banks lie only 6.08 to 8.36 um deep along the edge with their pins facing the band, but a row of three is 28 + 2 x 16.8 = 61.6 um long before halos, which reaches past the east third into the status region. The floorplan chose upright banks. Turned R90, the banks' M4 pins run across the M4 tracks, 96 nm apart in one row and off the track grid, and the router left a marker on every pin (4,832 in all), while the upright banks routed clean with slightly better timing. The run record on bank orientation gives the figures. Every macro has a 2 um halo and a soft blockage over its channel mouth.
 
 Placing the banks against the north and south edges puts their supply current next to the grid's feed points, and leaves the band between the rows for the release path.
 
@@ -330,7 +330,7 @@ The input budgets leave the first cycle short on the west edge. The retire bundl
 Clocking and scan
 -----------------
 
-``core_clk`` enters at the southwest corner, about 150 um from the release logic. A buffered trunk on M5 and M6 with a double-width, double-spacing rule carries it to a root near the centre of the register mass, and the tree builder works from there with a skew bound. The SRAM clock pins, behind their gates, are balanced with the flops rather than left on a separate macro tree, and every clock gate's delay counts in the balance.
+``core_clk`` enters at the southwest corner, about 150 um from the release logic. A buffered trunk on M5 and M6 with a wide, double-spacing rule (0.12 um on M5 and 0.16 um on M6, since the kit's width table has no double width on those layers) carries it to a root near the centre of the register mass, and the tree builder works from there with a skew bound. The SRAM clock pins, behind their gates, are balanced with the flops rather than left on a separate macro tree, and every clock gate's delay counts in the balance.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +348,7 @@ Clocking and scan
 
 This leaves about 45 ps against the 350 ps limit, and the skew bound is kept well below the 80 ps limit so that the corners fit too. Both limits apply at every corner over every ``core_clk`` sink, SRAM pins included.
 
-Clock gates are sized for their loads, because the clock slew limit is 60 ps. An SRAM clock pin is 25 fF, about 30 fF with its wire. ``ICGx1`` drives that at the slow corner with a slew several times the limit and lands the pin well over 100 ps after a free flop on the same leaf. ``ICGx8DC`` drives it in about 37 ps with a slew below 50 ps, so SRAM clocks take ``ICGx8DC``. A status entry's group of about 21 flops (about 15 fF with wire) takes ``ICGx4``, at about 42 ps and 50 ps of slew.
+Clock gates are sized for their loads, because the clock slew limit is 60 ps. An SRAM clock pin is 25 fF, about 30 fF with its wire. ``ICGx1`` drives that at the slow corner with a slew several times the limit and lands the pin well over 100 ps after a free flop on the same leaf. ``ICGx8DC`` drives it in about 37 ps with a slew below 50 ps, so SRAM clocks take ``ICGx8DC``. A status entry's group of about 21 flops (about 15 fF with wire) would take ``ICGx4``, at about 42 ps and 50 ps of slew. This version gates only the bank clocks, and register groups keep their enables as multiplexers (see the run record on the RTL freeze).
 
 Scan is full, in eight balanced ``core_clk`` chains and one ``cfg_clk`` chain on ``scan_in[8:0]`` and ``scan_out[8:0]``, stitched by placement after the first global placement. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` held at 1. The chains hold about 1,170 flops each, so a load takes about 12 us. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
 
@@ -359,7 +359,7 @@ The grid uses M1 rails, horizontal M6 straps and vertical M7 straps, fed at the 
 
 The kit's Liberty gives each bank 4.7 mW with free-running clocks. For IR analysis we add 3 mW to each 64x64 bank and 2 mW to each 32x46 bank, so the macros are budgeted at 6 x 4.7 + 2 x 3 + 4 x 2 = 42 mW (60 mA) until the workload has been measured. Logic takes about 20 mW.
 
-Spread over the die, the logic's current needs only about 1% of M7. The macros' current enters near the feeds but is concentrated in the east third. With a uniform grid of 30% (15% per net), the drop to the inner edge of a 28 um deep 64x64 bank is about 14 mV, plus 3 mV from the release band and 2 to 4 mV into the bank, 19 to 21 mV in all, which is over the limit. A uniform grid would need about 35% of M7. So the M7 straps are denser over the east third (about 45%) and sparser elsewhere (about 22%), which averages (45 + 22 + 22) / 3 = 29.7% over the block. At 45% the strap drop scales to about 14 x 30 / 45 = 9.3 mV, and the total to 14 to 16 mV (2.0 to 2.3%). Banks turned R90 shorten the current path into the bank and cut its share further.
+Spread over the die, the logic's current needs only about 1% of M7. The macros' current enters near the feeds but is concentrated in the east third. With a uniform grid of 30% (15% per net), the drop to the inner edge of a 28 um deep 64x64 bank is about 14 mV, plus 3 mV from the release band and 2 to 4 mV into the bank, 19 to 21 mV in all, which is over the limit. A uniform grid would need about 35% of M7. So the M7 straps are denser over the east third (about 45%) and sparser elsewhere (about 22%), which averages (45 + 22 + 22) / 3 = 29.7% over the block. At 45% the strap drop scales to about 14 x 30 / 45 = 9.3 mV, and the total to 14 to 16 mV (2.0 to 2.3%). Banks turned R90 would have shortened the current path into the bank, but they do not route, so the banks stand upright. The sign-off drop on the workload, with the specification's 3 mW and 2 mW added per bank, is 15.0 mV (2.14%) on the routed block.
 
 The block is one level, so the whole 2.5% is its own. It is measured from the M7 strap ends, and the chip's drop to those points comes on top.
 

@@ -45,4 +45,34 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not routed
      - not routed
      - 7,868
-     - First placement
+     - Filter depth
+   * - r04, banks R90 and upright
+     - 6b24644 and scratch copies
+     - final, extracted
+     - +86 (R90), +152 (upright)
+     - 0
+     - +4.4 (R90), +9.2 (upright)
+     - 0
+     - 4,832 (R90), 0 (upright)
+     - not read
+     - Bank orientation
+   * - full1, sign-off
+     - 53bc4e2 with the banks upright
+     - GDS, whole sign-off
+     - +97.1
+     - 0
+     - +14.2
+     - 0
+     - 0 router, 63 deck (V1.S.3)
+     - 7,531
+     - First sign-off
+   * - full2, sign-off
+     - 58274c0
+     - GDS, whole sign-off
+     - +109.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,282
+     - First sign-off
