@@ -243,7 +243,7 @@ A store entry is granted when all of the following hold in one cycle:
 
 The fence rule: a fence, an ordered store, and in strict fence mode every store, is granted only at the head of the queue and only when no store is outstanding. A store is outstanding from its grant until its acknowledgement. A store after such an entry is not granted in the same cycle. An acknowledgement in cycle ``a`` counts from cycle ``a+1``. A fence makes no L1 request and is never acknowledged.
 
-A store granted in cycle ``g`` is offered to the L1 from cycle ``g+2``, and its entry is returned on ``rob_sq_freed`` in cycle ``g+1``. Fences are returned the same way. The core may reuse a returned entry from the cycle in which it is returned. Without contention a retire bundle in cycle ``r`` gives ``l1s0_valid`` in cycle ``r+4``.
+A store granted in cycle ``g`` is offered to the L1 from cycle ``g+2``, and its entry is returned on ``rob_sq_freed`` in cycle ``g+1``. Fences are returned the same way. The core may reuse a returned entry from the cycle in which it is returned. Without contention a retire bundle of stores alone in cycle ``r`` gives ``l1s0_valid`` in cycle ``r+4``. A bundle that also retires a completed load gives it in cycle ``r+5``, because its stores wait for that load to leave the filter.
 
 The output queue holds six stores, which covers the loop from a grant to the cycle in which the gate sees the slot free again, so two stores per cycle are sustained with the L1 always ready.
 
