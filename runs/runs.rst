@@ -76,3 +76,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,282
      - First sign-off
+   * - full3, sign-off with ``--record``
+     - 58274c0, testbench 084cd0a
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +109.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,282
+     - First sign-off; excerpts in ``signoff_full3.txt`` and ``project_checks_full3.txt``
