@@ -155,6 +155,14 @@ Protocol models
 
 The release ordering, the fence rule and the filter are model-checked in Murphi. One model covers the messages between the core, the block and the L1, and one covers the release and filter pipelines cycle by cycle, at the smallest sizes at which requests collide. Their results, what they leave out and the choices their writer had to make are in the document Jibe-SQ protocol models. Every counterexample that the models find becomes a directed test in the testbench.
 
+The models and the reasoning around them changed this specification in three places:
+
+- A store that waits at the head while more than ``FILTER_DEPTH`` younger loads leave the filter would see its recorded load position aliased, so each entry keeps a sticky loads-done bit (design review DR-9).
+- A store that retired before its address arrived, or fewer than four cycles after it, could let a younger load retire before the search reported it. The core therefore retires a store at least four cycles after its address transfer (DR-10).
+- A snoop's report can name a load that retired after the snoop, and hide a store hit on a younger load behind it. The core takes such a report as a violation of its oldest op in flight and replays from there (DR-11).
+
+With these rules the message model finds no error in 3.6 million states and the pipeline model none in 420,000, each in under two minutes. A queue of five entries, a fence or ordered store granted with stores outstanding, and a search without the same-cycle bypass each fail in the models.
+
 Sizes and margins
 -----------------
 
