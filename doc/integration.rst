@@ -66,7 +66,7 @@ Every ``ready`` output of the block comes from a flop, and every ``ready`` input
 Scan
 ----
 
-Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, of about 1,170 flops each, and one ``cfg_clk`` chain on ``scan_in[8]`` and ``scan_out[8]``. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. There is no separate capture mode. The chains are stitched by placement, so their order is only in the hand-off netlist, and in the RTL ``scan_out`` is tied low. The reset synchronizers are not on any chain, and no chain ends on a synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate.
+Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, of 922 or 923 flops each, and one ``cfg_clk`` chain of 75 flops on ``scan_in[8]`` and ``scan_out[8]``. The kit's scan flop has only an inverting output, so a chain of odd length returns its input inverted. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. There is no separate capture mode. The chains are stitched by placement, so their order is only in the hand-off netlist, and in the RTL ``scan_out`` is tied low. The reset synchronizers are not on any chain, and no chain ends on a synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate, and each scan output passes through an AND gate with ``scan_en``, so the scan outputs read 0 in functional mode.
 
 Hand-off views
 --------------
