@@ -169,7 +169,7 @@ FINAL_CHECK_DIR := $(BUILD_DIR)/checks/final
 project-checks: clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv
 	@echo "project-checks: all passed"
 
-LAYOUT_CHECK = @mkdir -p $(FINAL_CHECK_DIR); openroad -no_init -no_splash -exit $(1) 2>&1 | tee $(FINAL_CHECK_DIR)/$@.log
+LAYOUT_CHECK = @mkdir -p $(FINAL_CHECK_DIR); $(PNR) $(1) 2>&1 | tee $(FINAL_CHECK_DIR)/$@.log
 
 clock-check: $(BUILD_DIR)/6_final.def
 	$(call LAYOUT_CHECK,checks/clock_tree.tcl)
