@@ -54,3 +54,6 @@ The rebuilt block (run full2, commit 58274c0) passed 28 checks and failed only `
      - 234.0 / 28.6
 
 The DRC deck ran on 36 of the die's 160 windows of 10 um, as the command samples a die of this size, so the other windows were not checked in these runs. Figures that rest on the banks' typical-only Liberty (their timing, power and drop) are estimates.
+
+A clean checkout of commit 054933c then ran ``make signoff`` (run clean1, 23 minutes on 10 cores for the sign-off part). The rebuilt block gave the same figures, the ``record`` check passed against ``runs/signoff.csv``, and the verdict was SIGNOFF PASS. Of the project checks, the insertion-and-skew check stopped in OpenROAD with "no network has been linked" after reading the final DEF; run in the layout tool it passed, as did every other project check.
+

@@ -86,3 +86,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,282
      - First sign-off; excerpts in ``signoff_full3.txt`` and ``project_checks_full3.txt``
+   * - clean1, ``make signoff`` from a clean checkout
+     - 054933c, project checks at 4b8a03f
+     - GDS, whole sign-off, SIGNOFF PASS, ``record`` passed
+     - +109.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,282
+     - First sign-off; the clean build repeated every figure of full3
