@@ -326,6 +326,7 @@ module jibe_sq_tb;
   // directed cases
   bit     watch;
   longint granted_at[longint];
+  longint completed_at[longint];
   longint retired_at[longint];
   longint offered_at[longint];
   longint first_ack_at;
@@ -707,6 +708,7 @@ module jibe_sq_tb;
     end
     cld[slot].cp_sent = 1;
     drv_cp_serial[port] = cld[slot].serial;
+    if (watch) completed_at[cld[slot].seq] = cyc;
   endfunction
 
   // Entries eligible for a port, oldest first
@@ -1348,6 +1350,7 @@ module jibe_sq_tb;
   function void watch_start();
     watch = 1;
     granted_at.delete();
+    completed_at.delete();
     retired_at.delete();
     offered_at.delete();
     first_ack_at = -1;
@@ -2029,6 +2032,7 @@ module jibe_sq_tb;
 
     filter_sweep();
     full_filter_rounds(12);
+    wrap_head_sweep();
 
     // random loads with misses against store streams
     pct_store = 40;
@@ -2094,6 +2098,65 @@ module jibe_sq_tb;
       for (int i = 0; i < 3 + 2 * round; i++) void'(push_load(pick_addr(1), rand_mask(), 0, 0));
     end
     drain(1000);
+  endtask
+
+  // Eight stores behind a full filter of incomplete retired loads, at every filter head index with bit 3 set.
+  // Their positions lie 81 to 88 loads ahead, across the wrap at an index up to 7 below the head's, and the last
+  // load before each store completes four cycles after the one before. Every store entry is used at least twice.
+  task automatic wrap_head_sweep();
+    int heads[$];
+    longint stores[8];
+    longint base;
+    longint start;
+    prog_t op;
+    for (int h = 0; h < LOADS; h++)
+      if (h[3]) heads.push_back(h);
+    drain(1000);
+    watch_start();
+    retire_width = 1;
+    foreach (heads[r]) begin
+
+      // filter head to the round's index
+      for (int i = 0; i < (heads[r] - slot_of(lq_free) + LOADS) % LOADS; i++)
+        void'(push_load(pick_addr(1), rand_mask(), 0, 0));
+      if (r % 5 == 4) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+      drain(1000);
+      if (slot_of(lq_free) != heads[r]) bench_fail($sformatf("wrap head sweep: filter head at %0d, wanted %0d",
+                                                            slot_of(lq_free), heads[r]));
+
+      // 81 loads, then stores and gate loads in turn
+      base = lq_alloc;
+      op = blank_op(LOAD);
+      op.cp_abs = 64'h3fff_ffff_ffff_ffff;
+      for (int i = 0; i < LOADS; i++) begin
+        if (i > LOADS - 8) stores[i - (LOADS - 7)] = push_store(0, pick_addr(0), rand_mask(), rand64());
+        op.addr = pick_addr(1);
+        op.mask = rand_mask();
+        void'(push(op));
+      end
+      stores[7] = push_store(0, pick_addr(0), rand_mask(), rand64());
+      while (prog_q.size() > 0 || rob_q.size() > 0) @(posedge core_clk);
+      cycles(12);
+
+      // complete the ungated loads together, then one gate every four cycles
+      start = model.cycle;
+      for (int i = 0; i < LOADS; i++)
+        cld[slot_of(base + i)].cp_at = i < LOADS - 7 ? start : start + 48 + 4 * longint'(i - (LOADS - 7));
+      drain(1000);
+
+      // no store before its gate load has left the filter
+      for (int j = 0; j < 8; j++) begin
+        longint gate;
+        gate = base + longint'(LOADS - 8 + j);
+        if (!granted_at.exists(stores[j]) || !completed_at.exists(gate))
+          bench_fail($sformatf("wrap head sweep, head %0d: store %0d or its gate load never done", heads[r], j));
+        else if (granted_at[stores[j]] < completed_at[gate] + 3)
+          bench_fail($sformatf("wrap head sweep, head %0d: store %0d granted in cycle %0d, its gate load done in %0d",
+                               heads[r], j, granted_at[stores[j]], completed_at[gate]));
+      end
+    end
+    retire_width = 4;
+    watch = 0;
   endtask
 
   // Store S senior at the head without its data while younger loads retire, complete and leave the filter
