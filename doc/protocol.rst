@@ -1,5 +1,5 @@
-Protocol models
-===============
+Jibe-SQ protocol models
+=======================
 
 The release ordering, the fence rule and the load-ordering filter of Jibe-SQ are model-checked in Murphi (the checker is rumur). There are two models in ``proto/``. ``make model`` builds each into ``build/proto/``, runs it on four threads with a 300 s limit, and fails on any error, time-out, crash or a log without "No error found". It runs outside CI.
 
