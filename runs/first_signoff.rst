@@ -57,3 +57,5 @@ The DRC deck ran on 36 of the die's 160 windows of 10 um, as the command samples
 
 A clean checkout of commit 054933c then ran ``make signoff`` (run clean1, 23 minutes on 10 cores for the sign-off part). The rebuilt block gave the same figures, the ``record`` check passed against ``runs/signoff.csv``, and the verdict was SIGNOFF PASS. Of the project checks, the insertion-and-skew check stopped in OpenROAD with "no network has been linked" after reading the final DEF; run in the layout tool it passed, as did every other project check.
 
+The testbench then gained a directed sweep for a mutant of the loads-done compare (commit dd28459), and bench, coverage, mutants and gate-level simulation passed again with it (run func4). Last, ``make signoff`` at commit 9f6a34a (run full4) reused the routed block, whose inputs had not changed, and gave SIGNOFF PASS with 29 checks passed, ``lock`` and ``record`` among them, and every project check passed.
+

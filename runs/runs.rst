@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full3 and scaled down. ``signoff.csv`` is written by ``signoff run --record`` in run full3, and the two ``.txt`` files are lines taken from that run's log and from the project checks' logs.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full3 and scaled down. ``signoff.csv`` is written by ``signoff run --record`` in run full3, and ``signoff_full4.txt`` and ``project_checks_full4.txt`` are lines taken from the log of run full4.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 0
      - 7,282
-     - First sign-off; excerpts in ``signoff_full3.txt`` and ``project_checks_full3.txt``
+     - First sign-off
    * - clean1, ``make signoff`` from a clean checkout
      - 054933c, project checks at 4b8a03f
      - GDS, whole sign-off, SIGNOFF PASS, ``record`` passed
@@ -96,3 +96,23 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,282
      - First sign-off; the clean build repeated every figure of full3
+   * - func4, function checks with the final testbench
+     - dd28459
+     - function checks only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - First sign-off
+   * - full4, ``make signoff``
+     - 9f6a34a
+     - GDS, whole sign-off, SIGNOFF PASS, project checks passed
+     - +109.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 7,282
+     - First sign-off
