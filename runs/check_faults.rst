@@ -1,0 +1,49 @@
+Project checks seen to fail
+===========================
+
+Each check that the project writes was run once on a bad input, in a scratch copy of the build, and failed as it should. The table lists the input and what the check printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - Floorplan rules (``checks/floorplan_rules.tcl``)
+     - Placed DEF with ``sta0_valid`` moved to the east edge; a missing DEF
+     - ``FAIL pin_sides ... sta0_valid on right, not left``, exit 1; exit 2 without a DEF
+   * - Constraints that match nothing (``make ci-flow``)
+     - A false path to ``u_no_such_unit/state_q/D`` added to the functional constraints
+     - ``ci-flow: a constraint matches nothing``, make stops
+   * - Layer set (``flow/layers.tcl``)
+     - Asked to keep ``M10``, or to remove ``M11``
+     - ``layer M10 is not in ...``, exit 1, no output written
+   * - Equivalence (``make equiv``)
+     - The port buffer on ``sta0_ready`` changed to an inverter; one NOR changed to OR inside the filter
+     - NOT-EQUIVALENT, exit 1; no answer within the 300 s budget, exit 2, which fails
+   * - Reset check (``make reset-check``)
+     - Output queue slot valid bits without reset (RTL copy); an undriven input on the gate that drives ``l1s0_valid`` (netlist copy)
+     - 950 unknown samples on ``l1s0_valid`` and ``l1s1_valid``; failure on the netlist
+   * - Scan shift (``make scan-check``)
+     - One SI pin disconnected; one chain flop with its SE tied to 0
+     - The chain trace stops with 954 flops on no chain; 498 mismatches on chain 5
+   * - Insertion and skew (``checks/clock_tree.tcl``)
+     - Skew limit of 20 ps; a placed DEF without a clock tree
+     - FAIL, exit 1; "no tree", exit 2
+   * - SLVT share (``checks/slvt_share.tcl``)
+     - Limit of 1%
+     - FAIL, exit 1
+   * - Grid track share (``checks/grid_tracks.tcl``)
+     - M7 limit of 20%
+     - FAIL, exit 1
+   * - Layers in the GDS (``checks/gds_layers.py``)
+     - A small GDS with shapes on 80/0 and 85/0; a missing file
+     - FAIL, exit 1; exit 2
+   * - Testbench
+     - A scratch wrapper that corrupts one of ten kinds of output (late or dropped violation, wrong age, address and data bits, an L1 valid bubble, ready, register read data, freed count); the core model's retire gap set to three cycles
+     - BENCH FAIL on each; the retire-rule assertion fires
+   * - Protocol models (``make model``)
+     - A fence or ordered store granted with stores outstanding; the same-cycle bypass removed; an output queue of five; a time-out of 5 s
+     - Each model reports the broken property; the time-out makes the target exit 2
+
+The flow's own stage gates (unconstrained endpoints, supply connectivity, banks outside the core or not fixed, overflow after global routing) stop their stage with a message. Of these, only the gate on constraints that match nothing was run on a bad input.
