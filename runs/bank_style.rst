@@ -41,9 +41,9 @@ The plan lets the floorplan stand the six banks upright, with channels of at lea
      - 284.7 / 22.4
 
 .. image:: bank_style.png
-   :alt: Placed block with R90 banks (left, run r04 at commit 6b24644) and with upright banks (right, run full4)
+   :alt: Placed block with R90 banks (left, the 96-entry netlist of run r01) and with upright banks (right, the 88-entry netlist of run full4)
 
-The picture shows both placements, drawn by ``flow/picture.tcl`` from their placed DEFs: R90 banks along the edges on the left, the upright banks with their shared channels on the right.
+The picture shows two placements, drawn by ``flow/picture.tcl`` from their placed DEFs: on the left the R90 banks along the edges, with the 96-entry netlist of run r01, and on the right the upright banks with their shared channels, with the 88-entry netlist of run full4.
 
 The R90 banks do not route. Every marker lies on M4 at a bank pin: one wrong-way marker for each of the 1,024 pins, plus end-of-line and spacing markers. Turned R90, the banks' M4 pins run across the M4 tracks in one row 96 nm apart, and each needs about 83 nm of M4 to meet the layer's minimum area, against 24 nm of spacing to its neighbour. The pin row also lies off the M4 tracks. No router setting cures this, so the floorplan stands the banks upright (``bank_style upright``), a mirrored pair of address banks sharing one channel.
 

@@ -68,3 +68,5 @@ At 96 entries the units came out as follows, against the plan's estimates of 9,3
 Synthesis optimizes across unit borders, so cells are assigned to units by their instance names and the split is approximate. The intake is smaller than planned because its holding register is the port 1 input register itself.
 
 Each entry costs about 200 placed instances, so we took 88 entries (48,126 placed). The core's load queue has the same number of entries, which the interface document states. The clock tree and hold repair will add buffers, so the final count is expected a few hundred above this figure.
+
+The left half of the picture in the run record Bank orientation shows the placement at 96 entries (run r01), with the banks still turned R90.
