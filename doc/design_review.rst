@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again.
 
 .. list-table::
    :header-rows: 1
@@ -50,23 +50,43 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - DR-8
      - Under the workload the six banks draw about 33 mW (42 mW with free-running clocks), 23.6 mA in the north row. With 15% of M7 per net over the east third, the drop to the inner edge of a 28 um deep 64x64 bank is 19 to 21 mV, 2.7 to 3.0% against 2.5%. A uniform grid would need about 35% of M7.
      - serious
-     - M7 straps about 45% over the east third and about 22% elsewhere, 30% over the block. Banks turned R90 where timing allows. The macros are budgeted at 42 mW until the workload is measured.
+     - M7 straps about 45% over the east third and about 22% elsewhere, 30% over the block. The banks stand upright (DR-15). The macros are budgeted at 42 mW until the workload is measured.
      - The sign-off check ``ir`` on the workload, and the project's track-share script on the routed block
    * - DR-9
      - Store S becomes senior and records load position p. The L1 then refuses stores for a long time while younger loads retire, complete and leave the filter. Once the filter head has gone ``FILTER_DEPTH`` positions past p, the 8-bit position compare reads "not reached" again, and S is held until the head moves on, for ever if the core's younger loads wait on S.
      - serious
      - Each entry keeps a sticky loads-done bit, set in the first cycle in which the head has reached its recorded position and cleared when the entry becomes senior. The head can never be a full lap ahead of p when p is recorded, because p is the retire position and the head never passes it.
-     - ``test=loads`` (a store held by L1 back-pressure while more than ``FILTER_DEPTH`` younger loads leave the filter)
+     - ``test=loads`` (a store held by L1 back-pressure while between one and two laps of younger loads leave the filter, after which the core sends no more loads and waits for the store)
    * - DR-10
      - Store S retires before its address arrives. A younger load L to the same bytes executes and retires, and S's address then arrives. The search covers only loads that have not retired, so L is never reported although it read stale data. Likewise, with the address in cycle ``t`` and S and L retiring in cycle ``t+2``, the report in cycle ``t+3`` names a load that can no longer be replayed.
      - serious
      - The core retires a store no earlier than four cycles after its address transfer, so every younger load is still in flight when the search reports. The interface document states this among the core's obligations.
-     - ``test=random`` and every other run, whose core model keeps the rule and asserts it, and the pipeline model in Jibe-SQ protocol models
+     - ``test=search_retire`` (the store and its younger load retiring in cycle ``t+4`` exactly, with the store's address on either port and in a bank conflict), ``test=random`` and every other run, whose core model keeps the rule and asserts it, and the pipeline model in Jibe-SQ protocol models
    * - DR-11
      - Loads L0 and L1 of line A lie on either side of store S. L0 executes in cycle 0. In cycle 1, L1 executes, S sends its address and a snoop of line A arrives. The merged report in cycle 4 names only the oldest hit, L0, which retired in cycle 3. A core that drops reports of retired loads never replays L1, which read stale data.
      - serious
      - The core takes a report that names a retired load as a violation of its oldest op in flight and replays from there. The filter is unchanged.
      - The pipeline model in Jibe-SQ protocol models (reports checked against the coverage rule); the core's replay is outside the block and is not simulated
+   * - DR-12
+     - One retire bundle holds store S (one byte at address A) and then load L (eight bytes covering A). L needs bytes from S and from the L1, so the core cannot forward it and completes it only after S has reached the L1. With two retire counts, S records the load position after the whole bundle, L included, so S waits for L and L waits for S, and neither moves. Tests whose loads complete regardless of the stores pass.
+     - serious
+     - The bundle marks each of its four slots as a store or a load, in program order (``rob_ret_store[3:0]``, ``rob_ret_load[3:0]``). Each store records the load position just before its own slot.
+     - ``test=bundle_order`` (loads that complete only after an older store of their own bundle reaches the L1, in every slot order), ``test=random`` (random slot orders), and the pipeline model in Jibe-SQ protocol models
+   * - DR-13
+     - Store S to address A is granted and its entry is returned on ``rob_sq_freed`` at the grant. The L1 then refuses stores for 50 cycles while S waits in the output queue. The core stops forwarding from the returned entry, and a younger load from A reads the old value from the L1. S searched the filter when its address arrived, before the load executed, so nothing is reported. A testbench that checks only the order and data of the stores at the L1 passes.
+     - serious
+     - A store's entry is returned in the cycle after the L1 takes it, a fence's in the cycle after its grant. The core forwards from an entry until it is returned, and the L1 lets every later load see a store that it has taken.
+     - ``test=freed_late`` (a younger load to the store's bytes while the L1 refuses for 50 cycles), and the core model's assertion in every run that no store entry is returned before the L1 has taken its store
+   * - DR-14
+     - The output queue holds A and B on ports 0 and 1. The L1 takes port 0 and refuses port 1, which its contract allows. The queue pops one entry, so B moves to port 0 and port 1 shows C or nothing, although B was never taken there. An L1 that started B's tag lookup on port 1 can write C with B's lookup result or take B twice. An L1 model that samples only ``valid`` and ``ready`` together passes.
+     - serious
+     - A store stays on its port until it is taken there. After port 0 alone is taken, the queue keeps a hole in slot 0, port 0 is idle and B stays on port 1. No younger store is offered until B is taken.
+     - ``test=port_hold`` (port 0 taken and port 1 refused for one and several cycles, with stores behind), ``test=backpressure``, and the testbench's assertion in every run that each port's ``valid`` and payload hold until taken
+   * - DR-15
+     - The plan lets placed timing and drop choose banks turned R90. ASAP7 is a FinFET process in which fins and gates run one way across the die, so a turned bank has its bit cells across them. The abstracts have no transistor layers, so DRC and LVS pass and the fault shows only when real SRAMs are merged. Turned banks also do not fit: a row of three is 61.6 um long before halos, against a 50 um east third.
+     - serious
+     - Banks are placed R0, R180, MX or MY only, upright with shared channels. The floorplan script stops on any other orientation, and the grid plan takes no credit for shallow banks.
+     - The floorplan script's orientation check, the floorplan check in CI (``bank_orientation``), and the sign-off check ``ir`` with the upright banks
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor

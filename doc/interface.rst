@@ -106,12 +106,12 @@ Retire and flush (west edge)
    * - ``rob_ret_valid``
      - in
      - A retire bundle is present.
-   * - ``rob_ret_stores[2:0]``
+   * - ``rob_ret_store[3:0]``
      - in
-     - Stores in the bundle, 0 to 4. They are the next stores in program order after the senior pointer.
-   * - ``rob_ret_loads[2:0]``
+     - Bit ``k`` is set when slot ``k`` of the bundle is a store. Slot 0 is the oldest. The bundle's stores are the next stores in program order after the senior pointer.
+   * - ``rob_ret_load[3:0]``
      - in
-     - Loads in the bundle, 0 to 4. They are the next loads after the filter's retire pointer.
+     - Bit ``k`` is set when slot ``k`` of the bundle is a load. The bundle's loads are the next loads after the filter's retire pointer.
    * - ``rob_flush_valid``
      - in
      - A flush is present.
@@ -137,7 +137,9 @@ Retire and flush (west edge)
      - out
      - Load entries returned to the core in this cycle, 0 to 4, in program order.
 
-A retire bundle in cycle ``r`` makes its stores senior at the end of cycle ``r+1``. In that same edge every store that it makes senior records the filter's retire position after the bundle's loads, which counts every load of the bundle as older than every store of the bundle. The bundle's loads are retired at that edge too.
+The four slots of a bundle are its ops in program order. A slot is never marked as both a store and a load, and a slot with neither bit set is another kind of op. Both fields are ignored while ``rob_ret_valid`` is low.
+
+A retire bundle in cycle ``r`` makes its stores senior at the end of cycle ``r+1``. At that same edge each of its stores records the filter's retire position after the loads in the slots before its own, and the bundle's loads are retired. A load of the same bundle is therefore older than a store only when it comes first in program order. For example, the bundle (load L, store S, load M), with L at load position 17, makes S record position 18. S waits for L to complete, and not for M, which may itself be waiting for S to reach the L1.
 
 A flush in cycle ``f`` clears, at the end of cycle ``f+1``, every store entry at or after ``rob_flush_sq_pos`` that is not senior, and every load entry at or after ``rob_flush_lq_pos``. A transfer for a flushed entry on any store or load port in cycle ``f`` or earlier that has not yet reached its entry is dropped at the same edge. The core never flushes a senior store or a retired load, and sends nothing for a flushed entry after cycle ``f``. It may reuse a flushed entry from cycle ``f+1`` on.
 
@@ -197,6 +199,8 @@ Every cycle the filter runs up to three searches: one for each store address tra
 
 A store search hits a covered load when the load's line hash equals the store's, their masks share a byte, and the load is younger than the store. A snoop search hits a covered load when the load's line hash equals the snoop's. The hash makes false hits possible. They cost a replay and are not errors. A missed hit is an error.
 
+A store search starts in the cycle of its address transfer, also when the transfer met another on its address bank, because a bank conflict delays only the bank write.
+
 The hits of the three searches that start in one cycle are merged, and the oldest hit in load position order is reported in cycle ``t+3`` with one cycle of ``rob_viol_valid``. Other hits of that cycle are not reported, because the core's flush from the oldest one removes them. A search that starts in cycle ``f`` or ``f-1``, where ``f`` is a flush cycle, reports nothing for a load that the flush removes, so a report in cycle ``f+2`` or later never names a load flushed in cycle ``f``. The report in cycle ``f+1`` may name one, and the core ignores it by its age. A snoop covers loads that retire in the three cycles before its report, so a report can also name a load that has retired by then. Such a report may stand in for a store hit on a younger load of the same cycle, so the core must not drop it (see Obligations of the core and the L1).
 
 Loads leave the filter in order, up to four per cycle, once they have retired and completed. A completion in cycle ``c`` lets its load leave at the end of cycle ``c+2`` at the earliest. The count of loads that left at one edge appears on ``rob_lq_freed`` in the next cycle, and the core may reuse those entries from that cycle on.
@@ -229,7 +233,9 @@ Release to the L1 (east edge)
      - in
      - Stores acknowledged by the L1 in this cycle, 0 to 3, in acceptance order.
 
-Port 0 always offers the oldest store that has been granted and not yet taken, and port 1 the next one. So ``l1s1_valid`` is high only while ``l1s0_valid`` is high, and the L1 sees every store in program order when it reads port 0 before port 1 in each cycle. Once ``l1s0_valid`` rises, port 0's payload and valid hold until the L1 takes it, outside reset. A store offered on port 1 and not taken stays on port 1 while port 0 is refused, and moves to port 0 in the cycle after port 0 alone is taken.
+Port 0 offers the oldest store that has been granted and not yet taken, and port 1 the next one. The L1 therefore sees every store in program order when it reads port 0 before port 1 in each cycle. Outside reset, a store offered on a port stays on that port, with its valid and payload unchanged, until the L1 takes it there. A store never moves from one port to the other.
+
+When the L1 takes port 0 and refuses port 1 in cycle ``a``, the refused store stays on port 1 and port 0 is idle (``l1s0_valid`` low) from cycle ``a+1`` until the L1 takes port 1. No younger store is offered meanwhile, because it would go on port 0 ahead of an older store. In the cycle after port 1 is taken, port 0 offers the next store and port 1 the one after it. This is the only case in which ``l1s1_valid`` is high while ``l1s0_valid`` is low. For example, with stores A, B and C granted, the L1 takes A and refuses B in cycle 10. In cycle 11 port 0 is idle and port 1 still offers B. The L1 takes B in cycle 12, and in cycle 13 port 0 offers C.
 
 A store entry is granted when all of the following hold in one cycle:
 
@@ -243,7 +249,7 @@ A store entry is granted when all of the following hold in one cycle:
 
 The fence rule: a fence, an ordered store, and in strict fence mode every store, is granted only at the head of the queue and only when no store is outstanding. A store is outstanding from its grant until its acknowledgement. A store after such an entry is not granted in the same cycle. An acknowledgement in cycle ``a`` counts from cycle ``a+1``. A fence makes no L1 request and is never acknowledged.
 
-A store granted in cycle ``g`` is offered to the L1 from cycle ``g+2``, and its entry is returned on ``rob_sq_freed`` in cycle ``g+1``. Fences are returned the same way. The core may reuse a returned entry from the cycle in which it is returned. Without contention a retire bundle of stores alone in cycle ``r`` gives ``l1s0_valid`` in cycle ``r+4``. A bundle that also retires a completed load gives it in cycle ``r+5``, because its stores wait for that load to leave the filter.
+A store granted in cycle ``g`` is offered to the L1 from cycle ``g+2``. A store taken by the L1 in cycle ``a`` is returned on ``rob_sq_freed`` in cycle ``a+1``, and a fence granted in cycle ``g`` is returned in cycle ``g+1``. Entries are returned in program order. Until its entry is returned, a store may still be on its way to the L1, so the core must keep forwarding from it to younger loads, or hold them. The core may reuse a returned entry from the cycle in which it is returned. Without contention a retire bundle of stores alone in cycle ``r`` gives ``l1s0_valid`` in cycle ``r+4``. A bundle with a completed load ahead of its first store gives it in cycle ``r+5``, because that store waits for the load to leave the filter.
 
 The output queue holds six stores, which covers the loop from a grant to the cycle in which the gate sees the slot free again, so two stores per cycle are sustained with the L1 always ready.
 
@@ -360,14 +366,23 @@ Where requests meet
      - The fence is granted at the earliest in the next cycle.
    * - A completion and a retire of the same load in the same cycle
      - The load leaves the filter two cycles later at the earliest.
+   * - A load and a store in one retire bundle
+     - The store waits for the load only when the load's slot comes first.
+   * - The L1 takes port 0 and refuses port 1
+     - The refused store stays on port 1 with port 0 idle until it is taken.
+   * - An L1 acceptance and a fence grant
+     - They never meet, because a fence is granted only with nothing outstanding. Each returns its entry in the next cycle.
 
 Obligations of the core and the L1
 ----------------------------------
 
 - The core sends the address and the data of each store once, and reuses a store entry only after ``rob_sq_freed`` has returned it, and a load entry only after ``rob_lq_freed`` has returned it or a flush has removed it.
+- The core forwards from a store entry to younger loads, or holds those loads, until ``rob_sq_freed`` has returned the entry.
+- The core marks each slot of a retire bundle in program order, with at most one of its store and load bits set.
 - The core never has more than 128 stores or ``FILTER_DEPTH`` loads allocated.
 - The core retires a store no earlier than four cycles after its address transfer: an address transfer in cycle ``t`` allows a retire bundle in cycle ``t+4`` at the earliest. Every load younger than the store then retires in cycle ``t+4`` or later, after the search's report in cycle ``t+3``, so a violation always names a load that has not retired and can still be replayed.
 - The core treats a report that names a load it has already retired as a violation of its oldest op that has not retired, and replays from there.
-- The L1 never takes port 1 in a cycle in which it refuses port 0.
+- The L1 never takes port 1 in a cycle in which port 0 offers a store that it refuses.
+- Once the L1 has taken a store, every load that it receives in a later cycle sees that store's bytes.
 - The L1 acknowledges every store it takes, in the order taken, and holds at most 255 stores unacknowledged.
 - The L1 sends no acknowledgement after ``core_rst_n`` for a store taken before it.

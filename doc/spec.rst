@@ -63,9 +63,11 @@ Every address transfer that is not a fence also starts a search of the load-orde
 Retire marking
 ~~~~~~~~~~~~~~
 
-The retire bundle (``rob_ret_valid``, ``rob_ret_stores``, ``rob_ret_loads``) is registered on arrival. In the next cycle the senior pointer ``senior`` advances by the bundle's store count, and the filter's retire pointer by its load count. Stores behind ``senior`` are committable.
+The retire bundle (``rob_ret_valid``, ``rob_ret_store[3:0]``, ``rob_ret_load[3:0]``) marks each of its four slots, in program order, as a store, a load or another op. On arrival it is registered as its store count, its load count and, for each store of the bundle, the number of loads in the slots before it. In the next cycle the senior pointer ``senior`` advances by the store count, and the filter's retire pointer by the load count. Stores behind ``senior`` are committable.
 
-At the same edge, every store that the bundle makes senior records the filter's retire position after all of the bundle's loads. This counts every load of the bundle as older than every store of the bundle, which is safe and costs little. For example, a bundle of load L (load position 17), store S and load M (position 18) makes S record position 19, so S also waits for M, which is younger.
+At the same edge, each store that the bundle makes senior records the filter's retire position after the loads that come before it in the bundle. For example, a bundle of load L (load position 17), store S and load M (position 18) makes S record position 18, so S waits for L and not for M.
+
+A single count of the bundle's loads would not do, because it does not say where the loads lie. Counting all of them as older is not safe. A load that follows store S in the same bundle and needs bytes from both S and the L1 cannot be forwarded, so the core completes it only after S has reached the L1. If S waited for that load, neither would move again (design review DR-12).
 
 Release gate
 ~~~~~~~~~~~~
@@ -85,9 +87,11 @@ Each entry keeps a loads-done bit. It is cleared when the entry becomes senior a
 
 R0 is the critical cycle of the block. To keep it short, ``head`` is one-hot, the ready bit of every entry (present and loads done) is formed in parallel ahead of the select, the bank rows for each of the three possible next heads are precomputed, and every other grant condition (senior, room, nothing outstanding, enables) comes from a flop. Head and ``head+1`` always lie in different address banks and different data banks, so the rows never depend on the grant. R0 therefore ends at the banks' read enables and their clock gates.
 
-In R1 the banks return the granted entries, which enter one in-order output queue (``sq_outq``) of six entries. Its oldest entry drives ``l1s0`` and the next one ``l1s1``. Each cycle it pops the taken prefix, that is 0, 1 or 2 entries from the front. The L1 must never take port 1 in a cycle in which it refuses port 0, which keeps the L1's view in program order.
+In R1 the banks return the granted entries, which enter one in-order output queue (``sq_outq``) of six entries. Its oldest entry drives ``l1s0`` and the next one ``l1s1``. Each cycle it pops the taken prefix, that is 0, 1 or 2 entries from the front. The L1 must never take port 1 in a cycle in which it refuses a store on port 0, which keeps the L1's view in program order.
 
-A granted entry is returned to the core on ``rob_sq_freed`` in the cycle after its grant. The core may then reuse it, because the store itself is in R1 or in the output queue. From its grant until ``l1_ack_count`` returns it, the store counts as outstanding.
+A store stays on its port until the L1 takes it there, as the usual valid and ready rule expects. This matters when the L1 takes port 0 and refuses port 1. Popping one entry would move the refused store to port 0, and an L1 that had started its tag lookup on port 1 could then take it twice or pair it with the next store's lookup. Instead the queue keeps the taken store's slot as an empty hole at the front. Port 0 is then idle and the refused store stays in slot 1 on port 1. When the L1 takes it, the queue pops both the hole and the store. The hole still counts as a used slot for the room flags, which only delays a grant by a cycle under back-pressure.
+
+A store's entry is returned to the core on ``rob_sq_freed`` in the cycle after the L1 takes the store, and a fence's entry in the cycle after its grant. Returning a store at its grant would be too early: the core stops forwarding from an entry once it is returned, so a younger load to the same bytes that executes while the store waits in the output queue would read the old value from the L1, and no search would catch it, because the store's search ran long before (DR-13). A fence is granted only when nothing is outstanding, so its return never meets a store's. From its grant until ``l1_ack_count`` returns it, a store counts as outstanding.
 
 Load-ordering filter
 ~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +148,8 @@ The block trusts the core and the L1 to keep the obligations listed in the inter
 - A transfer for a flushed entry after the flush cycle sets a valid bit on a free entry, and the store that next uses the entry can leave with stale data.
 - More than 128 stores or ``FILTER_DEPTH`` loads allocated, or a retire bundle that names stores the core never allocated, wraps the pointers and corrupts the queue.
 - A flush position before ``senior`` clears senior stores, which are then lost. A flush of a retired load leaves the filter's retire pointer behind the flushed range, and the result is undefined.
-- If the L1 takes port 1 while refusing port 0, the output queue pops nothing, so the block offers the store on port 1 again and the L1 receives it twice.
+- If the L1 takes port 1 while refusing a store on port 0, the output queue pops nothing, so the block offers the store on port 1 again and the L1 receives it twice.
+- If the core stops forwarding from a store entry before ``rob_sq_freed`` returns it, or the L1 lets a later load miss a store that it has taken, a younger load can read the old value, and no search reports it.
 - An acknowledgement for a store that is not outstanding wraps the outstanding count, and fences and ordered stores then wait for ever.
 - A register request whose address or data changes before ``csr_ack`` rises, or a new request before ``csr_ack`` has fallen, gives an undefined access.
 
@@ -227,12 +232,12 @@ The limit is six cycles from the retire bundle at the port to the first L1 reque
    * - ``r+4``
      - ``l1s0_valid`` high
 
-When the same bundle also retires loads, those loads are older than its stores and must leave the filter first. They are marked retired at the end of ``r+1`` and leave at the end of ``r+2`` at the earliest, so the store is granted in ``r+3`` and reaches the port in ``r+5``. Both cases are within the limit. The testbench's latency run reports the figure as ``retire_to_release_cycles``.
+When the same bundle retires a load ahead of the store, that load must leave the filter first. It is marked retired at the end of ``r+1`` and leaves at the end of ``r+2`` at the earliest, so the store is granted in ``r+3`` and reaches the port in ``r+5``. Both cases are within the limit. The testbench's latency run reports the figure as ``retire_to_release_cycles``.
 
 Throughput
 ~~~~~~~~~~
 
-With stores in program order, no fences, both release enables set, older loads complete and an L1 that takes both ports every cycle, each stage handles two stores per cycle. Intake takes two addresses and two data words without a bank conflict, the retire bundle advances ``senior`` by up to four, R0 grants two from different banks, the output queue covers its loop, and ``rob_sq_freed`` returns two entries a cycle to the core. At 850 MHz two stores per cycle are 2 x 0.850 = 1.7 G stores/s.
+With stores in program order, no fences, both release enables set, older loads complete and an L1 that takes both ports every cycle, each stage handles two stores per cycle. Intake takes two addresses and two data words without a bank conflict, the retire bundle advances ``senior`` by up to four, R0 grants two from different banks, the output queue covers its loop, and ``rob_sq_freed`` returns two entries a cycle to the core, two cycles after their grant when the L1 takes them at once. A store entry is held by the block from its address transfer until the cycle after the L1 takes it, so 128 entries leave the core room for the whole pipeline. At 850 MHz two stores per cycle are 2 x 0.850 = 1.7 G stores/s.
 
 The goal is 1.7 G stores/s at the 1.176 ns period, which needs at least 1.9992 stores per cycle. A fill or drain of even four cycles over 10,000 stores costs more than that, so the workload run measures ``stores_per_cycle`` from the cycle of the first L1 request to that of the last.
 
@@ -278,7 +283,9 @@ Placement
 - Centre: the store status flops and the pointers.
 - East third: the six banks, three against the north edge and three against the south edge, each row holding one data bank and two address banks, with their pin edges facing the band between the rows. The release gate sits in that band and the output queue in a strip along the east edge.
 
-Each bank has all its signal pins along one long edge (its west edge when upright), on M4. Upright, a 64x64 bank reaches 28 um into the die and needs a channel at least 14 um wide in front of its pins, because ASAP7 tap cells are not placed in shorter rows. Mirrored pairs share one channel. Turned R90, the banks lie only 6.08 to 8.36 um deep along the edge with their pins facing the band, but a row of three is 28 + 2 x 16.8 = 61.6 um long before halos, which reaches past the east third into the status region. The floorplan chose upright banks. Turned R90, the banks' M4 pins run across the M4 tracks, 96 nm apart in one row and off the track grid, and the router left a marker on every pin (4,832 in all), while the upright banks routed clean with slightly better timing. The run record on bank orientation gives the figures. Every macro has a 2 um halo and a soft blockage over its channel mouth.
+Each bank has all its signal pins along one long edge (its west edge when upright), on M4. The banks are placed upright or mirrored (R0, R180, MX or MY) and never turned by 90 degrees. ASAP7 is a FinFET process whose fins and gates run in one direction across the die, and a turned bank would have its bit cells across that direction. The abstracts carry no transistor layers, so DRC and LVS of this block would still pass and the fault would appear only when the real SRAMs are merged. The floorplan script stops on any other orientation, and the floorplan check in CI tests the placed design again. Turned banks would not fit either: lying 6.08 to 8.36 um deep along the edge, a row of three is 28 + 2 x 16.8 = 61.6 um long before halos, past the 50 um east third.
+
+Upright, a 64x64 bank reaches 28 um into the die and a row of three (8.36 + 2 x 6.08 = 20.5 um wide) fits the east third with its channel. Each bank needs a channel at least 14 um wide in front of its pins, because ASAP7 tap cells are not placed in shorter rows, and mirrored pairs share one channel. An early placement trial with turned banks also left a router marker on every one of their M4 pins (4,832 in all), since the pins then run across the M4 tracks (run record on bank orientation). Every macro has a 2 um halo and a soft blockage over its channel mouth.
 
 Placing the banks against the north and south edges puts their supply current next to the grid's feed points, and leaves the band between the rows for the release path.
 
@@ -367,7 +374,7 @@ The grid uses M1 rails, horizontal M6 straps and vertical M7 straps, fed at the 
 
 The kit's Liberty gives each bank 4.7 mW with free-running clocks. For IR analysis we add 3 mW to each 64x64 bank and 2 mW to each 32x46 bank, so the macros are budgeted at 6 x 4.7 + 2 x 3 + 4 x 2 = 42 mW (60 mA) until the workload has been measured. Logic takes about 20 mW.
 
-Spread over the die, the logic's current needs only about 1% of M7. The macros' current enters near the feeds but is concentrated in the east third. With a uniform grid of 30% (15% per net), the drop to the inner edge of a 28 um deep 64x64 bank is about 14 mV, plus 3 mV from the release band and 2 to 4 mV into the bank, 19 to 21 mV in all, which is over the limit. A uniform grid would need about 35% of M7. So the M7 straps are denser over the east third (about 45%) and sparser elsewhere (about 22%), which averages (45 + 22 + 22) / 3 = 29.7% over the block. At 45% the strap drop scales to about 14 x 30 / 45 = 9.3 mV, and the total to 14 to 16 mV (2.0 to 2.3%). Banks turned R90 would have shortened the current path into the bank, but they do not route, so the banks stand upright. The sign-off drop on the workload, with the specification's 3 mW and 2 mW added per bank, is 15.0 mV (2.14%) on the routed block.
+Spread over the die, the logic's current needs only about 1% of M7. The macros' current enters near the feeds but is concentrated in the east third. With a uniform grid of 30% (15% per net), the drop to the inner edge of a 28 um deep 64x64 bank is about 14 mV, plus 3 mV from the release band and 2 to 4 mV into the bank, 19 to 21 mV in all, which is over the limit. A uniform grid would need about 35% of M7. So the M7 straps are denser over the east third (about 45%) and sparser elsewhere (about 22%), which averages (45 + 22 + 22) / 3 = 29.7% over the block. At 45% the strap drop scales to about 14 x 30 / 45 = 9.3 mV, and the total to 14 to 16 mV (2.0 to 2.3%). The grid plan takes no credit for shallow banks, since turned banks are not allowed. The sign-off drop on the workload, with the specification's 3 mW and 2 mW added per bank, is 15.0 mV (2.14%) on the routed block.
 
 The block is one level, so the whole 2.5% is its own. It is measured from the M7 strap ends, and the chip's drop to those points comes on top.
 
