@@ -51,8 +51,8 @@ module jibe_sq #(
   input  wire [6:0]  ldu_cp1_idx,
 
   input  wire        rob_ret_valid,
-  input  wire [2:0]  rob_ret_stores,
-  input  wire [2:0]  rob_ret_loads,
+  input  wire [3:0]  rob_ret_store,
+  input  wire [3:0]  rob_ret_load,
   input  wire        rob_flush_valid,
   input  wire [7:0]  rob_flush_sq_pos,
   input  wire [7:0]  rob_flush_lq_pos,
@@ -101,9 +101,49 @@ module jibe_sq #(
     .rst_out_n (cfg_rst_sync_n)
   );
 
+  // Retire bundle counts
+  // Each store of the bundle needs the number of loads in the slots before its
+  // own. A load in slot j comes before the store of rank k (0 for the bundle's
+  // first store) when at most k stores lie below slot j.
+  function [1:0] loads_before;
+    input [3:0] store;
+    input [3:0] load;
+    input [1:0] rank;
+    integer     slot;
+    reg   [2:0] stores_below;
+    reg   [1:0] count;
+    begin
+      stores_below = 3'd0;
+      count = 2'd0;
+      for (slot = 0; slot < 4; slot = slot + 1) begin
+        if (load[slot] && stores_below <= {1'b0, rank}) begin
+          count = count + 2'd1;
+        end
+        stores_below = stores_below + {2'd0, store[slot]};
+      end
+      loads_before = count;
+    end
+  endfunction
+
+  wire [3:0] ret_store;
+  wire [3:0] ret_load;
+  wire [2:0] ret_store_count;
+  wire [2:0] ret_load_count;
+  wire [7:0] ret_rank_loads;
+
+  assign ret_store = rob_ret_store & {4{rob_ret_valid}};
+  assign ret_load = rob_ret_load & {4{rob_ret_valid}};
+  assign ret_store_count = {2'd0, ret_store[0]} + {2'd0, ret_store[1]} + {2'd0, ret_store[2]} + {2'd0, ret_store[3]};
+  assign ret_load_count = {2'd0, ret_load[0]} + {2'd0, ret_load[1]} + {2'd0, ret_load[2]} + {2'd0, ret_load[3]};
+  assign ret_rank_loads[1:0] = loads_before(ret_store, ret_load, 2'd0);
+  assign ret_rank_loads[3:2] = loads_before(ret_store, ret_load, 2'd1);
+  assign ret_rank_loads[5:4] = loads_before(ret_store, ret_load, 2'd2);
+  assign ret_rank_loads[7:6] = loads_before(ret_store, ret_load, 2'd3);
+
   // Retire bundle and flush, registered at the port
   reg [2:0] ret_stores_q;
   reg [2:0] ret_loads_q;
+  reg [7:0] ret_rank_loads_q;
   reg       flush_valid_q;
   reg [7:0] flush_sq_pos_q;
   reg [7:0] flush_lq_pos_q;
@@ -114,10 +154,14 @@ module jibe_sq #(
       ret_loads_q <= 3'd0;
       flush_valid_q <= 1'b0;
     end else begin
-      ret_stores_q <= rob_ret_valid ? rob_ret_stores : 3'd0;
-      ret_loads_q <= rob_ret_valid ? rob_ret_loads : 3'd0;
+      ret_stores_q <= ret_store_count;
+      ret_loads_q <= ret_load_count;
       flush_valid_q <= rob_flush_valid;
     end
+  end
+
+  always @(posedge core_clk) begin
+    ret_rank_loads_q <= ret_rank_loads;
   end
 
   always @(posedge core_clk) begin
@@ -168,7 +212,7 @@ module jibe_sq #(
 
   // Filter to release gate
   wire [7:0] lq_head_pos;
-  wire [7:0] lq_ret_pos_after;
+  wire [31:0] lq_store_pos;
 
   // Registers and events
   wire [1:0] rel_en;
@@ -304,7 +348,7 @@ module jibe_sq #(
     .set_data_valid   (set_data_valid),
     .set_data_idx     (set_data_idx),
     .ret_stores_q     (ret_stores_q),
-    .lq_ret_pos_after (lq_ret_pos_after),
+    .lq_store_pos     (lq_store_pos),
     .lq_head_pos      (lq_head_pos),
     .flush_valid_q    (flush_valid_q),
     .flush_sq_pos_q   (flush_sq_pos_q),
@@ -363,6 +407,7 @@ module jibe_sq #(
     .srch_mask        (srch_mask),
     .srch_age         (srch_age),
     .ret_loads_q      (ret_loads_q),
+    .ret_rank_loads_q (ret_rank_loads_q),
     .flush_valid_q    (flush_valid_q),
     .flush_lq_pos_q   (flush_lq_pos_q),
     .rob_viol_valid   (viol_valid_flop),
@@ -370,7 +415,7 @@ module jibe_sq #(
     .rob_viol_age     (rob_viol_age),
     .rob_lq_freed     (lq_freed_flop),
     .lq_head_pos      (lq_head_pos),
-    .lq_ret_pos_after (lq_ret_pos_after),
+    .lq_store_pos     (lq_store_pos),
     .ev_snoop_hit     (ev_snoop_hit)
   );
 

@@ -33,6 +33,7 @@ module sq_filter #(
   input  wire [17:0] srch_age,
 
   input  wire [2:0]  ret_loads_q,
+  input  wire [7:0]  ret_rank_loads_q,
   input  wire        flush_valid_q,
   input  wire [7:0]  flush_lq_pos_q,
 
@@ -41,7 +42,7 @@ module sq_filter #(
   output reg  [8:0]  rob_viol_age,
   output reg  [2:0]  rob_lq_freed,
   output wire [7:0]  lq_head_pos,
-  output wire [7:0]  lq_ret_pos_after,
+  output wire [31:0] lq_store_pos,
   output reg         ev_snoop_hit
 );
 
@@ -172,12 +173,19 @@ module sq_filter #(
   reg  [7:0] head_pos;
   reg  [7:0] retire_pos;
   wire [7:0] head_next;
+  wire [7:0] retire_next;
 
   wire retire_same_wrap = head_pos[7] == retire_pos[7];
   wire flush_same_wrap = head_pos[7] == flush_lq_pos_q[7];
 
   assign lq_head_pos = head_pos;
-  assign lq_ret_pos_after = advance(retire_pos, ret_loads_q);
+  assign retire_next = advance(retire_pos, ret_loads_q);
+
+  // Position recorded by each store of the bundle, by its rank in the bundle
+  assign lq_store_pos[7:0] = advance(retire_pos, {1'b0, ret_rank_loads_q[1:0]});
+  assign lq_store_pos[15:8] = advance(retire_pos, {1'b0, ret_rank_loads_q[3:2]});
+  assign lq_store_pos[23:16] = advance(retire_pos, {1'b0, ret_rank_loads_q[5:4]});
+  assign lq_store_pos[31:24] = advance(retire_pos, {1'b0, ret_rank_loads_q[7:6]});
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -185,7 +193,7 @@ module sq_filter #(
       retire_pos <= 8'd0;
     end else begin
       head_pos <= head_next;
-      retire_pos <= lq_ret_pos_after;
+      retire_pos <= retire_next;
     end
   end
 

@@ -1,8 +1,10 @@
 // Output queue in front of the L1 store ports
 // Six stores are held in program order and shift towards slot 0, so port 0
 // shows the oldest and port 1 the next, both from flops. We build the next
-// state for zero, one and two stores taken, and the late L1 ready inputs only
-// pick one of them.
+// state for zero, one and two slots popped, and the late L1 ready inputs only
+// pick one of them. A store refused on port 1 while port 0 is taken must stay
+// on port 1, so slot 0 is then kept as a hole and port 0 is idle until the L1
+// takes port 1, when the hole and the store pop together.
 module sq_outq (
   input  wire         clk,
   input  wire         rst_n,
@@ -16,7 +18,8 @@ module sq_outq (
   input  wire         l1s1_ready,
 
   output wire [2:0]   used,
-  output wire [1:0]   taken,
+  output wire [1:0]   popped,
+  output wire [1:0]   accepted,
 
   output wire         l1s0_valid,
   output wire [45:0]  l1s0_addr,
@@ -31,14 +34,19 @@ module sq_outq (
   localparam DEPTH = 6;
   localparam WIDTH = 118;
 
-  // Slot valid bits are a thermometer from slot 0
+  // Slot valid bits are a thermometer from slot 0, and a hole counts as valid
   reg  [DEPTH-1:0]         valid;
   reg  [DEPTH*WIDTH-1:0]   slot;
+  reg                      hole;
+  reg                      offer0;
 
   wire [WIDTH-1:0]         push0;
   wire [WIDTH-1:0]         push1;
   wire                     take0;
   wire                     take1;
+  wire                     pop1;
+  wire                     pop2;
+  wire                     hole_next;
 
   wire [3*DEPTH-1:0]       next_valid;
   wire [3*DEPTH*WIDTH-1:0] next_slot;
@@ -89,29 +97,41 @@ module sq_outq (
     end
   endgenerate
 
-  // Stores taken
-  // The L1 never takes port 1 while it refuses port 0, so a lone port 1
-  // acceptance is not counted.
-  assign take0 = valid[0] & l1s0_ready;
-  assign take1 = take0 & valid[1] & l1s1_ready;
-  assign taken = {take1, take0 & ~take1};
+  // Stores taken and slots popped
+  // The L1 never takes port 1 while it refuses a store on port 0, so a port 1
+  // acceptance counts only beside a port 0 acceptance or behind a hole.
+  assign take0 = offer0 & l1s0_ready;
+  assign take1 = valid[1] & l1s1_ready & (hole | take0);
+  assign pop2 = take1;
+  assign pop1 = take0 & ~valid[1];
+  assign hole_next = hole ? ~take1 : (take0 & valid[1] & ~take1);
+  assign popped = {pop2, pop1};
+  assign accepted = {take0 & take1, take0 ^ take1};
 
   always @(posedge clk) begin
     if (!rst_n) begin
       valid <= {DEPTH{1'b0}};
-    end else if (take1) begin
+      hole <= 1'b0;
+      offer0 <= 1'b0;
+    end else if (pop2) begin
       valid <= next_valid[2*DEPTH +: DEPTH];
-    end else if (take0) begin
+      hole <= 1'b0;
+      offer0 <= next_valid[2*DEPTH];
+    end else if (pop1) begin
       valid <= next_valid[DEPTH +: DEPTH];
+      hole <= 1'b0;
+      offer0 <= next_valid[DEPTH];
     end else begin
       valid <= next_valid[0 +: DEPTH];
+      hole <= hole_next;
+      offer0 <= next_valid[0] & ~hole_next;
     end
   end
 
   always @(posedge clk) begin
-    if (take1) begin
+    if (pop2) begin
       slot <= next_slot[2*DEPTH*WIDTH +: DEPTH*WIDTH];
-    end else if (take0) begin
+    end else if (pop1) begin
       slot <= next_slot[DEPTH*WIDTH +: DEPTH*WIDTH];
     end else begin
       slot <= next_slot[0 +: DEPTH*WIDTH];
@@ -127,7 +147,7 @@ module sq_outq (
               : 3'd0;
 
   // Ports
-  assign l1s0_valid = valid[0];
+  assign l1s0_valid = offer0;
   assign l1s0_addr = slot[45:0];
   assign l1s0_data = slot[109:46];
   assign l1s0_mask = slot[117:110];

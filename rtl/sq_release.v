@@ -15,7 +15,7 @@ module sq_release (
   input  wire [13:0]    set_data_idx,
 
   input  wire [2:0]     ret_stores_q,
-  input  wire [7:0]     lq_ret_pos_after,
+  input  wire [31:0]    lq_store_pos,
   input  wire [7:0]     lq_head_pos,
   input  wire           flush_valid_q,
   input  wire [7:0]     flush_sq_pos_q,
@@ -63,7 +63,8 @@ module sq_release (
   reg          none_outstanding;
   reg          room_one;
   reg          room_two;
-  reg  [1:0]   freed_count;
+  reg  [1:0]   granted_count;
+  reg  [1:0]   returned_count;
 
   reg  [1:0]   r1_valid;
   reg  [1:0]   r1_abank;
@@ -80,7 +81,8 @@ module sq_release (
   wire [7:0]   next_mask;
 
   wire [2:0]   queue_used;
-  wire [1:0]   queue_taken;
+  wire [1:0]   queue_popped;
+  wire [1:0]   queue_accepted;
 
   // Status array
   sq_status u_status (
@@ -93,13 +95,13 @@ module sq_release (
     .set_data_valid   (set_data_valid),
     .set_data_idx     (set_data_idx),
     .ret_stores_q     (ret_stores_q),
-    .lq_ret_pos_after (lq_ret_pos_after),
+    .lq_store_pos     (lq_store_pos),
     .lq_head_pos      (lq_head_pos),
     .flush_valid_q    (flush_valid_q),
     .flush_sq_pos_q   (flush_sq_pos_q),
     .head_onehot      (head_onehot),
     .head_pos         (head_pos),
-    .freed_count      (freed_count),
+    .granted_count    (granted_count),
     .head_present     (head_present),
     .head_ready       (head_ready),
     .head_fence       (head_fence),
@@ -254,7 +256,7 @@ module sq_release (
   // Room counts the stores in the queue and those granted in R0 and R1, so a
   // slot freed by the L1 is seen by the grant two cycles later. The L1 ready
   // inputs arrive late, so we compare the held count for each number of
-  // stores taken and let the take count and then the grant pick the flag.
+  // slots popped and let the pop count and then the grant pick the flag.
   wire [1:0]   r1_count;
   wire [2:0]   queue_held;
   wire [6:2]   held_at_most;
@@ -274,7 +276,7 @@ module sq_release (
 
   // Bit 2 is for no store granted this cycle, bit 0 for two
   always @* begin
-    case (queue_taken)
+    case (queue_popped)
       2'd2: begin
         room_one_after = {1'b1, held_at_most[6:5]};
         room_two_after = held_at_most[6:4];
@@ -306,16 +308,21 @@ module sq_release (
     end
   end
 
-  // Entries returned to the core
+  // Entries granted and returned
+  // A store's entry goes back to the core only once the L1 has taken the
+  // store, because the core forwards from the entry until then. A fence is
+  // granted with nothing outstanding, so its return never meets a store's.
   always @(posedge clk) begin
     if (!rst_n) begin
-      freed_count <= 2'd0;
+      granted_count <= 2'd0;
+      returned_count <= 2'd0;
     end else begin
-      freed_count <= grant_count;
+      granted_count <= grant_count;
+      returned_count <= queue_accepted + {1'b0, grant_head & head_fence};
     end
   end
 
-  assign rob_sq_freed = freed_count;
+  assign rob_sq_freed = returned_count;
 
   // R1
   always @(posedge clk) begin
@@ -372,7 +379,8 @@ module sq_release (
     .l1s0_ready (l1s0_ready),
     .l1s1_ready (l1s1_ready),
     .used       (queue_used),
-    .taken      (queue_taken),
+    .popped     (queue_popped),
+    .accepted   (queue_accepted),
     .l1s0_valid (l1s0_valid),
     .l1s0_addr  (l1s0_addr),
     .l1s0_data  (l1s0_data),

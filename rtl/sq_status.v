@@ -1,6 +1,6 @@
 // Store entry status array and senior pointer
 // Each entry keeps its valid bits, attributes, byte mask and the load position
-// it recorded when it became senior. We compare every recorded position with
+// it recorded when it became senior, which depends on its rank in the bundle. We compare every recorded position with
 // the filter head each cycle, so the release gate only selects the ready bits
 // of the head and the entry after it. A sticky bit keeps an entry's loads done
 // once the head has passed, because a head far ahead would alias in the compare.
@@ -16,14 +16,14 @@ module sq_status (
   input  wire [13:0]    set_data_idx,
 
   input  wire [2:0]     ret_stores_q,
-  input  wire [7:0]     lq_ret_pos_after,
+  input  wire [31:0]    lq_store_pos,
   input  wire [7:0]     lq_head_pos,
   input  wire           flush_valid_q,
   input  wire [7:0]     flush_sq_pos_q,
 
   input  wire [127:0]   head_onehot,
   input  wire [7:0]     head_pos,
-  input  wire [1:0]     freed_count,
+  input  wire [1:0]     granted_count,
 
   output wire           head_present,
   output wire           head_ready,
@@ -87,6 +87,8 @@ module sq_status (
       localparam integer AHEAD1 = (e + 1) % 128;
       localparam integer AHEAD2 = (e + 2) % 128;
 
+      wire [3:0] rank_hit;
+      wire [7:0] rank_pos;
       wire       addr_hit0;
       wire       addr_hit1;
       wire       data_hit0;
@@ -102,14 +104,19 @@ module sq_status (
       assign addr_set[e] = addr_hit0 | addr_hit1;
       assign data_set[e] = data_hit0 | data_hit1;
 
-      assign made_senior[e] = (ret_stores_q >= 3'd1) & senior_onehot[e]
-                            | (ret_stores_q >= 3'd2) & senior_onehot[BEHIND1]
-                            | (ret_stores_q >= 3'd3) & senior_onehot[BEHIND2]
-                            | (ret_stores_q >= 3'd4) & senior_onehot[BEHIND3];
+      assign rank_hit[0] = (ret_stores_q >= 3'd1) & senior_onehot[e];
+      assign rank_hit[1] = (ret_stores_q >= 3'd2) & senior_onehot[BEHIND1];
+      assign rank_hit[2] = (ret_stores_q >= 3'd3) & senior_onehot[BEHIND2];
+      assign rank_hit[3] = (ret_stores_q >= 3'd4) & senior_onehot[BEHIND3];
+      assign made_senior[e] = |rank_hit;
+      assign rank_pos = {8{rank_hit[0]}} & lq_store_pos[7:0]
+                      | {8{rank_hit[1]}} & lq_store_pos[15:8]
+                      | {8{rank_hit[2]}} & lq_store_pos[23:16]
+                      | {8{rank_hit[3]}} & lq_store_pos[31:24];
 
       // Entries granted last cycle lie just behind the head
-      assign released[e] = (freed_count != 2'd0) & head_onehot[AHEAD1]
-                         | freed_count[1] & head_onehot[AHEAD2];
+      assign released[e] = (granted_count != 2'd0) & head_onehot[AHEAD1]
+                         | granted_count[1] & head_onehot[AHEAD2];
 
       assign in_flush_range = flush_wraps ? (at_or_after_flush[e] | before_head[e]) : (at_or_after_flush[e] & before_head[e]);
       assign flushed[e] = flush_valid_q & (flush_all | in_flush_range);
@@ -135,7 +142,7 @@ module sq_status (
         end
 
         if (made_senior[e]) begin
-          load_pos[e*8 +: 8] <= lq_ret_pos_after;
+          load_pos[e*8 +: 8] <= rank_pos;
         end
 
         loads_done[e] <= ~made_senior[e] & (loads_done[e] | reached[e]);

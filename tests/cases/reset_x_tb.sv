@@ -57,8 +57,8 @@ module reset_x_tb;
   logic [6:0]  ldu_cp1_idx = '0;
 
   logic        rob_ret_valid = 1'b0;
-  logic [2:0]  rob_ret_stores = '0;
-  logic [2:0]  rob_ret_loads = '0;
+  logic [3:0]  rob_ret_store = '0;
+  logic [3:0]  rob_ret_load = '0;
   logic        rob_flush_valid = 1'b0;
   logic [7:0]  rob_flush_sq_pos = '0;
   logic [7:0]  rob_flush_lq_pos = '0;
@@ -114,7 +114,7 @@ module reset_x_tb;
     ldu_ex1_addr <= {$urandom, $urandom};
     ldu_cp0_idx <= $urandom;
     ldu_cp1_idx <= $urandom;
-    {rob_ret_stores, rob_ret_loads, rob_flush_sq_pos, rob_flush_lq_pos} <= $urandom;
+    {rob_ret_store, rob_ret_load, rob_flush_sq_pos, rob_flush_lq_pos} <= $urandom;
     snp_addr <= {$urandom, $urandom};
   end
 
