@@ -1,6 +1,6 @@
 // Store entry status array and senior pointer
 // Each entry keeps its valid bits, attributes, byte mask and the load position
-// it recorded when it became senior, which depends on its rank in the bundle. We compare every recorded position with
+// it recorded when it became senior. We compare every recorded position with
 // the filter head each cycle, so the release gate only selects the ready bits
 // of the head and the entry after it. A sticky bit keeps an entry's loads done
 // once the head has passed, because a head far ahead would alias in the compare.
@@ -55,6 +55,32 @@ module sq_status (
   wire [127:0]  released;
   wire [127:0]  flushed;
 
+  // Recorded positions by entry lane
+  // The stores of one bundle take consecutive entries from the senior pointer,
+  // so the store of rank k lands in entry lane (senior + k) mod 4. We rotate
+  // the four positions once here, and each entry then reads its own lane.
+  wire [1:0]    senior_lane;
+  wire [31:0]   lane_pos;
+
+  genvar t;
+  genvar j;
+  generate
+    for (j = 0; j < 2; j = j + 1) begin : senior_lane_bit
+      wire [127:0] lane_mask;
+      for (t = 0; t < 128; t = t + 1) begin : lane_mask_bit
+        assign lane_mask[t] = ((t >> j) & 1) == 1;
+      end
+      assign senior_lane[j] = |(senior_onehot & lane_mask);
+    end
+
+    for (j = 0; j < 4; j = j + 1) begin : lane
+      localparam [1:0] LANE = j;
+      wire [1:0] rank;
+      assign rank = LANE - senior_lane;
+      assign lane_pos[j*8 +: 8] = lq_store_pos[rank*8 +: 8];
+    end
+  endgenerate
+
   // Flush range
   // Entries from the flush position up to the head are cleared. The wrap bits
   // matter only when the indices are equal. Equal positions clear every entry,
@@ -67,7 +93,6 @@ module sq_status (
   assign flush_all = (flush_sq_pos_q == head_pos);
   assign flush_wraps = (flush_sq_pos_q[6:0] > head_pos[6:0]);
 
-  genvar t;
   generate
     for (t = 0; t < 128; t = t + 1) begin : threshold
       localparam [7:0] INDEX = t;
@@ -87,8 +112,6 @@ module sq_status (
       localparam integer AHEAD1 = (e + 1) % 128;
       localparam integer AHEAD2 = (e + 2) % 128;
 
-      wire [3:0] rank_hit;
-      wire [7:0] rank_pos;
       wire       addr_hit0;
       wire       addr_hit1;
       wire       data_hit0;
@@ -104,15 +127,10 @@ module sq_status (
       assign addr_set[e] = addr_hit0 | addr_hit1;
       assign data_set[e] = data_hit0 | data_hit1;
 
-      assign rank_hit[0] = (ret_stores_q >= 3'd1) & senior_onehot[e];
-      assign rank_hit[1] = (ret_stores_q >= 3'd2) & senior_onehot[BEHIND1];
-      assign rank_hit[2] = (ret_stores_q >= 3'd3) & senior_onehot[BEHIND2];
-      assign rank_hit[3] = (ret_stores_q >= 3'd4) & senior_onehot[BEHIND3];
-      assign made_senior[e] = |rank_hit;
-      assign rank_pos = {8{rank_hit[0]}} & lq_store_pos[7:0]
-                      | {8{rank_hit[1]}} & lq_store_pos[15:8]
-                      | {8{rank_hit[2]}} & lq_store_pos[23:16]
-                      | {8{rank_hit[3]}} & lq_store_pos[31:24];
+      assign made_senior[e] = (ret_stores_q >= 3'd1) & senior_onehot[e]
+                            | (ret_stores_q >= 3'd2) & senior_onehot[BEHIND1]
+                            | (ret_stores_q >= 3'd3) & senior_onehot[BEHIND2]
+                            | (ret_stores_q >= 3'd4) & senior_onehot[BEHIND3];
 
       // Entries granted last cycle lie just behind the head
       assign released[e] = (granted_count != 2'd0) & head_onehot[AHEAD1]
@@ -142,7 +160,7 @@ module sq_status (
         end
 
         if (made_senior[e]) begin
-          load_pos[e*8 +: 8] <= rank_pos;
+          load_pos[e*8 +: 8] <= lane_pos[(e % 4)*8 +: 8];
         end
 
         loads_done[e] <= ~made_senior[e] & (loads_done[e] | reached[e]);
