@@ -141,35 +141,18 @@ if {[catch {
     [format "%d banks, %d against the north edge, %d against the south, from x %.1f um, east strip %.1f um" \
       [llength $banks] [llength [dict get $rows north]] [llength [dict get $rows south]] $west_edge $strip]
 
-  # banks: orientation and pin faces
+  # banks: orientation
   set wrong {}
   dict for {row members} $rows {
     foreach inst $members {
       set orient [$inst getOrient]
-      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-      if {$bank_style eq "r90"} {
-        set expected [expr {$row eq "north" ? "R90" : "R270"}]
-        set face [expr {$row eq "north" ? $y0 : $y1}]
-        foreach iterm [$inst getITerms] {
-          if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-            continue
-          }
-          lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
-          if {$py0 > $face + 0.05 || $py1 < $face - 0.05} {
-            lappend wrong "[$inst getName] pin [[$iterm getMTerm] getName] off its face"
-            break
-          }
-        }
-      } else {
-        set expected {R0 MY}
-      }
-      if {$orient ni $expected} {
+      if {$orient ni {R0 MY}} {
         lappend wrong "[$inst getName] is $orient"
       }
     }
   }
   rule bank_orientation [expr {[llength $wrong] == 0}] \
-    [expr {[llength $wrong] ? [join $wrong ", "] : "$bank_style banks, pins facing the band"}]
+    [expr {[llength $wrong] ? [join $wrong ", "] : "upright banks, R0 or MY"}]
 
   # banks: keep-outs and halos
   set problems {}

@@ -131,35 +131,19 @@ foreach {row masters} $bank_rows {
     lappend members [lindex $candidates $index]
     dict set used $master [expr {$index + 1}]
   }
-  if {$bank_style eq "r90"} {
-    # Pins face the band: R90 puts them south, R270 north.
-    set orient [expr {$row eq "north" ? "R90" : "R270"}]
-    set length 0.0
-    foreach inst $members {
-      set length [expr {$length + double([[$inst getMaster] getHeight]) / $dbu + $bank_gap}]
-    }
-    set x [expr {$core_x1 - $east_strip - $length + $bank_gap}]
-    foreach inst $members {
-      set depth [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-      set y [expr {$row eq "north" ? $core_y1 - $depth : $core_y0}]
-      place_bank $inst $x $y $orient [expr {$row eq "north" ? -1 : 1}]
-      set x [expr {$x + double([[$inst getMaster] getHeight]) / $dbu + $bank_gap}]
-    }
-  } else {
-    # Upright banks: the first two face each other across a shared channel,
-    # the third faces east into the output queue strip.
-    set channel [expr {$upright_channel + 2 * $bank_halo}]
-    set widths {}
-    foreach inst $members {
-      lappend widths [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-    }
-    set x [expr {$core_x1 - $east_strip - [::tcl::mathop::+ {*}$widths] - $channel}]
-    foreach inst $members width $widths orient {MY R0 MY} {
-      set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-      set y [expr {$row eq "north" ? $core_y1 - $height : $core_y0}]
-      place_bank $inst $x $y $orient [expr {$row eq "north" ? -1 : 1}]
-      set x [expr {$x + $width + ($orient eq "MY" && $inst eq [lindex $members 0] ? $channel : 0)}]
-    }
+  # The first two face each other across a shared channel, the third faces
+  # east into the output queue strip.
+  set channel [expr {$upright_channel + 2 * $bank_halo}]
+  set widths {}
+  foreach inst $members {
+    lappend widths [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+  set x [expr {$core_x1 - $east_strip - [::tcl::mathop::+ {*}$widths] - $channel}]
+  foreach inst $members width $widths orient {MY R0 MY} {
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    set y [expr {$row eq "north" ? $core_y1 - $height : $core_y0}]
+    place_bank $inst $x $y $orient [expr {$row eq "north" ? -1 : 1}]
+    set x [expr {$x + $width + ($orient eq "MY" && $inst eq [lindex $members 0] ? $channel : 0)}]
   }
   dict set placed_banks $row $members
   foreach inst $members {
@@ -170,9 +154,21 @@ foreach {row masters} $bank_rows {
   }
 }
 
+# macro orientation
+# ASAP7 fins and gates run one way across the die, so an SRAM turned by 90
+# degrees cannot be built, although its abstract passes DRC and LVS here.
+set turned {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst getOrient] ni {R0 R180 MX MY}} {
+    lappend turned "[$inst getName] [$inst getOrient]"
+  }
+}
+if {[llength $turned]} {
+  puts "floorplan: macros turned by 90 degrees: [join $turned {, }]"
+  exit 1
+}
+
 # soft blockages over channel mouths
-# With R90 banks the mouth is the strip in front of each row's pin faces, where
-# the routes leave the banks. Upright banks keep their channel free instead.
 foreach row {north south} {
   set members [dict get $placed_banks $row]
   set x0 [expr {double([[[lindex $members 0] getBBox] xMin]) / $dbu}]
@@ -184,15 +180,11 @@ foreach row {north south} {
     set face_y [tcl::mathfunc::max {*}[lmap inst $members {expr {double([[$inst getBBox] yMax]) / $dbu}}]]
     set mouth [list [expr {$face_y + $bank_halo}] [expr {$face_y + $bank_halo + $pin_face_blockage}]]
   }
-  if {$bank_style eq "r90"} {
-    create_blockage -region [list $x0 [lindex $mouth 0] $x1 [lindex $mouth 1]] -soft
-  } else {
-    set left [expr {double([[[lindex $members 0] getBBox] xMax]) / $dbu + $bank_halo}]
-    set right [expr {double([[[lindex $members 1] getBBox] xMin]) / $dbu - $bank_halo}]
-    set y0 [expr {$row eq "north" ? [lindex $mouth 0] : $core_y0}]
-    set y1 [expr {$row eq "north" ? $core_y1 : [lindex $mouth 1]}]
-    create_blockage -region [list $left $y0 $right $y1] -soft
-  }
+  set left [expr {double([[[lindex $members 0] getBBox] xMax]) / $dbu + $bank_halo}]
+  set right [expr {double([[[lindex $members 1] getBBox] xMin]) / $dbu - $bank_halo}]
+  set y0 [expr {$row eq "north" ? [lindex $mouth 0] : $core_y0}]
+  set y1 [expr {$row eq "north" ? $core_y1 : [lindex $mouth 1]}]
+  create_blockage -region [list $left $y0 $right $y1] -soft
 }
 
 # pins
@@ -274,15 +266,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
-# R90 banks have their M4 pins across the rows, so M6 stripes over each bank
-# take them up to the M7 straps. Upright banks join M6 through M5 stripes.
-define_pdn_grid -name banks_turned -voltage_domains CORE -macro \
-  -orient {R90 R270 MXR90 MYR90} -halo [lrepeat 4 $bank_grid_halo] -grid_over_boundary -default
-add_pdn_stripe -grid banks_turned -layer M6 -width $m6_bank_width -spacing $m6_bank_spacing \
-  -pitch $m6_bank_pitch -offset [expr {$m6_bank_pitch / 4}]
-add_pdn_connect -grid banks_turned -layers {M4 M6}
-add_pdn_connect -grid banks_turned -layers {M6 M7} -cut_pitch $v6_cut_pitch
-
+# Banks join M6 through M5 stripes over their M4 pins
 define_pdn_grid -name banks_upright -voltage_domains CORE -macro \
   -orient {R0 R180 MX MY} -halo [lrepeat 4 $bank_grid_halo] -grid_over_boundary -default
 add_pdn_stripe -grid banks_upright -layer M5 -width $m5_bank_width -spacing $m5_bank_spacing \

@@ -29,12 +29,9 @@ set core_margin 2.16
 
 # floorplan: banks
 # Banks stand upright against the north and south edges, a mirrored pair
-# sharing one channel in front of their pins. The style r90 lays them 6 to
-# 8.4 um deep along the edges instead, but their M4 pins then run across the
-# M4 tracks, 96 nm apart, and the router leaves markers on every pin.
-set bank_style upright
+# sharing one channel in front of their pins. They are never turned by 90
+# degrees, which the FinFET bit cells would not allow.
 set bank_halo 2.0
-set bank_gap 0.1
 set bank_rows {
   north {fakeregfile_32x46 fakeregfile_32x46 fakeregfile_64x64}
   south {fakeregfile_32x46 fakeregfile_32x46 fakeregfile_64x64}
@@ -76,9 +73,6 @@ set bank_grid_halo 0.5
 set m5_bank_width 0.12
 set m5_bank_spacing 0.072
 set m5_bank_pitch 1.6
-set m6_bank_width 0.288
-set m6_bank_spacing 0.096
-set m6_bank_pitch 2.0
 set feed_pin_length 1.0
 set v6_cut_pitch 0.078
 
