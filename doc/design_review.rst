@@ -71,7 +71,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - One retire bundle holds store S (one byte at address A) and then load L (eight bytes covering A). L needs bytes from S and from the L1, so the core cannot forward it and completes it only after S has reached the L1. With two retire counts, S records the load position after the whole bundle, L included, so S waits for L and L waits for S, and neither moves. Tests whose loads complete regardless of the stores pass.
      - serious
      - The bundle marks each of its four slots as a store or a load, in program order (``rob_ret_store[3:0]``, ``rob_ret_load[3:0]``). Each store records the load position just before its own slot.
-     - ``test=bundle_order`` (loads that complete only after an older store of their own bundle reaches the L1, in every slot order), ``test=random`` (random slot orders), and the pipeline model in Jibe-SQ protocol models
+     - ``test=bundle_order`` (loads that complete only after an older store of their own bundle reaches the L1, in every slot order), ``test=random`` (random slot orders), and the message model in Jibe-SQ protocol models
    * - DR-13
      - Store S to address A is granted and its entry is returned on ``rob_sq_freed`` at the grant. The L1 then refuses stores for 50 cycles while S waits in the output queue. The core stops forwarding from the returned entry, and a younger load from A reads the old value from the L1. S searched the filter when its address arrived, before the load executed, so nothing is reported. A testbench that checks only the order and data of the stores at the L1 passes.
      - serious

@@ -160,13 +160,16 @@ Protocol models
 
 The release ordering, the fence rule and the filter are model-checked in Murphi. One model covers the messages between the core, the block and the L1, and one covers the release and filter pipelines cycle by cycle, at the smallest sizes at which requests collide. Their results, what they leave out and the choices their writer had to make are in the document Jibe-SQ protocol models. Every counterexample that the models find becomes a directed test in the testbench.
 
-The models and the reasoning around them changed this specification in three places:
+The models and the reasoning around them changed this specification in these places:
 
 - A store that waits at the head while more than ``FILTER_DEPTH`` younger loads leave the filter would see its recorded load position aliased, so each entry keeps a sticky loads-done bit (design review DR-9).
 - A store that retired before its address arrived, or fewer than four cycles after it, could let a younger load retire before the search reported it. The core therefore retires a store at least four cycles after its address transfer (DR-10).
 - A snoop's report can name a load that retired after the snoop, and hide a store hit on a younger load behind it. The core takes such a report as a violation of its oldest op in flight and replays from there (DR-11).
+- A store that waited for every load of its retire bundle deadlocked with a younger load of that bundle that needs the store's bytes from the L1, so the bundle marks its slots in program order (DR-12).
+- A store entry returned at its grant let a younger load read the L1 while the store was still in the output queue, so an entry is returned once the L1 has taken its store (DR-13).
+- A store refused on port 1 moved to port 0, so the output queue now holds it on port 1 behind a hole (DR-14).
 
-With these rules the message model finds no error in 3.6 million states and the pipeline model none in 420,000, each in under two minutes. A queue of five entries, a fence or ordered store granted with stores outstanding, and a search without the same-cycle bypass each fail in the models.
+With these rules the message model finds no error in 2.7 million states and the pipeline model none in 424,000, each in under two minutes. A queue of five entries, a fence or ordered store granted with stores outstanding, a search without the same-cycle bypass, and each of the three earlier rules of DR-12 to DR-14 fail in the models.
 
 Sizes and margins
 -----------------

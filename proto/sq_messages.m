@@ -31,6 +31,8 @@ type
   CoreLoad: record
     executed: boolean;
     completed: boolean;
+    waits_for_store: boolean;
+    store_idx: SqIdx;
   end;
 
   Entry: record
@@ -119,6 +121,11 @@ begin
   return exists d: 0..LQ_DEPTH-1 do
     d < lq_dist(core_lq_free, core_lq_alloc) & lq_add(core_lq_free, d) % LQ_DEPTH = l
   end;
+end;
+
+function core_holds_tag(t: Tag): boolean;
+begin
+  return core_holds_store(t % SQ_DEPTH) & core_store[t % SQ_DEPTH].tag = t;
 end;
 
 function senior(i: SqIdx): boolean;
@@ -227,18 +234,29 @@ ruleset attr: Kind do
   end;
 end;
 
-rule "core allocates a load"
-  !draining & rob_count < ROB_DEPTH & lq_dist(core_lq_free, core_lq_alloc) < LQ_DEPTH
-==>
-var
-  l: LqIdx;
-begin
-  l := core_lq_alloc % LQ_DEPTH;
-  core_load[l].executed := false;
-  core_load[l].completed := false;
-  core_lq_alloc := lq_add(core_lq_alloc, 1);
-  rob[rob_count] := LOAD_OP;
-  rob_count := rob_count + 1;
+-- A load that needs bytes from an older store and from the L1 cannot be
+-- forwarded, so the core may choose to complete it only after the L1 has
+-- taken that store. The store may be in the load's own retire bundle.
+ruleset store: 0..SQ_DEPTH do
+  rule "core allocates a load"
+    !draining & rob_count < ROB_DEPTH & lq_dist(core_lq_free, core_lq_alloc) < LQ_DEPTH
+    & (store = SQ_DEPTH | (core_holds_store(store) & core_store[store].attr != FENCE))
+  ==>
+  var
+    l: LqIdx;
+  begin
+    l := core_lq_alloc % LQ_DEPTH;
+    core_load[l].executed := false;
+    core_load[l].completed := false;
+    core_load[l].waits_for_store := store != SQ_DEPTH;
+    undefine core_load[l].store_idx;
+    if store != SQ_DEPTH then
+      core_load[l].store_idx := store;
+    end;
+    core_lq_alloc := lq_add(core_lq_alloc, 1);
+    rob[rob_count] := LOAD_OP;
+    rob_count := rob_count + 1;
+  end;
 end;
 
 rule "core stops allocating"
@@ -271,17 +289,21 @@ ruleset i: SqIdx do
 end;
 
 ruleset l: LqIdx do
+  -- Every load is taken to overlap every older store, so a retired store
+  -- that is not yet in the L1 must still be held by the core for forwarding.
   rule "core executes a load"
     core_holds_load(l) & !core_load[l].executed
   ==>
   begin
     assert !filter[l].executed "execute update for an executed load";
+    assert forall t: Tag do !l1_owed[t] | core_holds_tag(t) end "load read the L1 while an older store was neither in the L1 nor held by the core";
     filter[l].executed := true;
     core_load[l].executed := true;
   end;
 
   rule "core completes a load"
     core_holds_load(l) & core_load[l].executed & !core_load[l].completed
+    & !core_load[l].waits_for_store
   ==>
   begin
     assert filter[l].executed & !filter[l].completed "completion for a load not executed";
@@ -324,9 +346,9 @@ begin
   return true;
 end;
 
--- The block takes the bundle in the same step. Every store of the bundle
--- records the retire position after all of its loads and starts with its
--- loads-done bit clear.
+-- The block takes the bundle in the same step. The slots are the ops in
+-- program order, and each store records the retire position after the
+-- loads in the slots before its own.
 ruleset n: 1..BUNDLE_MAX do
   rule "core retires a bundle"
     bundle_allowed(n)
@@ -350,6 +372,9 @@ ruleset n: 1..BUNDLE_MAX do
             assert !l1_owed[core_store[i].tag] "store tags alias";
             l1_owed[core_store[i].tag] := true;
           end;
+          i := sq_add(sq_senior, stores) % SQ_DEPTH;
+          entry[i].load_pos := lq_add(lq_retired, loads);
+          entry[i].loads_done := false;
           stores := stores + 1;
         else
           loads := loads + 1;
@@ -371,13 +396,6 @@ ruleset n: 1..BUNDLE_MAX do
     assert lq_dist(lq_head, lq_retired) + loads <= LQ_DEPTH "load retire past the filter";
     assert sq_dist(sq_head, sq_senior) + stores <= SQ_DEPTH "store retire past the queue";
     lq_retired := lq_add(lq_retired, loads);
-    for d: 0..BUNDLE_MAX-1 do
-      if d < stores then
-        i := sq_add(sq_senior, d) % SQ_DEPTH;
-        entry[i].load_pos := lq_retired;
-        entry[i].loads_done := false;
-      end;
-    end;
     sq_senior := sq_add(sq_senior, stores);
   end;
 end;
@@ -452,6 +470,7 @@ procedure return_store(i: SqIdx);
 begin
   assert core_sq_free != core_sq_retire "store entry returned before it retired";
   assert core_sq_free % SQ_DEPTH = i "store entry returned out of order";
+  assert core_store[i].attr = FENCE | !l1_owed[core_store[i].tag] "store entry returned before the L1 took its store";
   undefine core_store[i];
   core_sq_free := sq_add(core_sq_free, 1);
 end;
@@ -488,6 +507,7 @@ end;
 
 -- block: release gate
 
+-- A fence's entry is returned at its grant, a store's when the L1 takes it.
 rule "block grants the head store"
   sq_head != sq_senior
   & entry[sq_head % SQ_DEPTH].addr_valid
@@ -508,9 +528,13 @@ begin
     oq[oq_count].barrier := core_store[i].barrier;
     oq_count := oq_count + 1;
     outstanding := outstanding + 1;
+    undefine core_store[i].barrier;
+    undefine core_store[i].older;
   end;
   clear_entry(i);
-  return_store(i);
+  if core_store[i].attr = FENCE then
+    return_store(i);
+  end;
   sq_head := sq_add(sq_head, 1);
 end;
 
@@ -519,6 +543,8 @@ end;
 rule "L1 takes the oldest store"
   oq_count > 0 & l1_unacked < L1_HOLD
 ==>
+var
+  i: SqIdx;
 begin
   assert l1_owed[oq[0].tag] "store at the L1 that never retired";
   assert !(exists t: Tag do l1_owed[t] & retired_age(t) > retired_age(oq[0].tag) end) "store at the L1 out of program order";
@@ -526,6 +552,18 @@ begin
     assert l1_unacked = 0 "store passed a fence or ordered store with an older store unacknowledged";
   end;
   l1_owed[oq[0].tag] := false;
+
+  -- the entry goes back and loads waiting for the store may complete
+  i := oq[0].tag % SQ_DEPTH;
+  for l: LqIdx do
+    if core_holds_load(l) then
+      if core_load[l].waits_for_store & core_load[l].store_idx = i then
+        core_load[l].waits_for_store := false;
+        undefine core_load[l].store_idx;
+      end;
+    end;
+  end;
+  return_store(i);
 
   for k: 0..OQ_DEPTH-2 do
     oq[k] := oq[k+1];

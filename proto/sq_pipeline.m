@@ -54,9 +54,10 @@ var
   r1: array [0..1] of Release;
   r1_count: Grant;
 
-  -- output queue and its room flag
+  -- output queue, its front hole and its room flag
   oq: array [0..OQ_DEPTH-1] of Release;
   oq_count: 0..OQ_DEPTH;
+  hole: boolean;
   room: 0..OQ_DEPTH;
 
   outstanding: 0..OQ_DEPTH+2+L1_HOLD;
@@ -113,6 +114,7 @@ begin
   r1_count := 0;
   undefine oq;
   oq_count := 0;
+  hole := false;
   room := OQ_DEPTH;
   outstanding := 0;
   ack_reg := 0;
@@ -133,6 +135,7 @@ begin
   r1_count := 0;
   undefine oq;
   oq_count := 0;
+  hole := false;
   room := OQ_DEPTH;
   outstanding := 0;
   ack_reg := 0;
@@ -142,15 +145,34 @@ begin
   l1_seq := 0;
 end;
 
-ruleset new0: Kind; new1: Kind; ready: 0..2; ack: 0..2 do
+-- L1 ports: slot 0 drives port 0 unless it is the hole, slot 1 drives port 1
+function port_valid(port: 0..1): boolean;
+begin
+  if port = 0 then
+    return oq_count >= 1 & !hole;
+  end;
+  return oq_count >= 2;
+end;
+
+-- The L1 takes any offered port, except port 1 while it refuses a store on
+-- port 0. In sustained traffic it takes every offered store.
+ruleset new0: Kind; new1: Kind; take0: boolean; take1: boolean; ack: 0..2 do
   rule "release cycle"
     !filter_mode
-    & (!steady | (new0 = PLAIN & new1 = PLAIN & ready = 2 & ack = l1_unacked))
+    & (!take0 | port_valid(0))
+    & (!take1 | port_valid(1))
+    & !(take1 & port_valid(0) & !take0)
+    & l1_unacked + (take0 ? 1 : 0) + (take1 ? 1 : 0) <= L1_HOLD
     & ack <= l1_unacked
+    & (!steady | (new0 = PLAIN & new1 = PLAIN & take0 = port_valid(0) & take1 = port_valid(1) & ack = l1_unacked))
   ==>
   var
     grants: Grant;
+    taken: Grant;
     pops: Grant;
+    take: array [0..1] of boolean;
+    offered: array [0..1] of boolean;
+    offered_seq: array [0..1] of Seq;
     record_out: Release;
     next_window: array [0..1] of Kind;
   begin
@@ -177,26 +199,42 @@ ruleset new0: Kind; new1: Kind; ready: 0..2; ack: 0..2 do
       assert grants = 2 "fewer than two stores granted in sustained traffic";
     end;
 
-    -- L1 side: port 0 is the oldest entry, port 1 the next
-    pops := 0;
-    if oq_count >= 1 & ready >= 1 & l1_unacked < L1_HOLD then
-      pops := 1;
-      if oq_count >= 2 & ready = 2 & l1_unacked + 1 < L1_HOLD then
-        pops := 2;
-      end;
-    end;
+    -- L1 side, port 0 read before port 1
+    take[0] := take0;
+    take[1] := take1;
+    taken := 0;
     for k: 0..1 do
-      if k < pops then
+      offered[k] := port_valid(k);
+      undefine offered_seq[k];
+      if offered[k] then
+        offered_seq[k] := oq[k].seq;
+      end;
+      if take[k] then
         assert oq[k].seq = l1_seq "store at the L1 out of program order";
         if oq[k].barrier then
-          assert l1_unacked = 0 & k = 0 "store passed a fence or ordered store with an older store unacknowledged";
+          assert l1_unacked = 0 & taken = 0 "store passed a fence or ordered store with an older store unacknowledged";
         end;
         l1_seq := (l1_seq + 1) % SEQS;
+        taken := taken + 1;
       end;
     end;
-    l1_unacked := l1_unacked + pops - ack;
+    l1_unacked := l1_unacked + taken - ack;
 
-    -- edge: output queue pops and takes R1
+    -- edge: output queue pops
+    -- A store refused on port 1 while port 0 is taken keeps its slot, and
+    -- slot 0 becomes the hole until port 1 is taken.
+    pops := 0;
+    if take1 then
+      pops := 2;
+      hole := false;
+    elsif take0 then
+      if oq_count >= 2 then
+        hole := true;
+        undefine oq[0];
+      else
+        pops := 1;
+      end;
+    end;
     for k: 0..OQ_DEPTH-1 do
       if k + pops < oq_count then
         oq[k] := oq[k + pops];
@@ -205,11 +243,20 @@ ruleset new0: Kind; new1: Kind; ready: 0..2; ack: 0..2 do
       end;
     end;
     oq_count := oq_count - pops;
+
+    -- edge: the queue takes R1
     for k: 0..1 do
       if k < r1_count then
         assert oq_count < OQ_DEPTH "output queue overflow";
         oq[oq_count] := r1[k];
         oq_count := oq_count + 1;
+      end;
+    end;
+
+    -- a refused store is offered again on the same port
+    for k: 0..1 do
+      if offered[k] & !take[k] then
+        assert port_valid(k) & oq[k].seq = offered_seq[k] "store left its port before the L1 took it there";
       end;
     end;
 
@@ -236,7 +283,7 @@ ruleset new0: Kind; new1: Kind; ready: 0..2; ack: 0..2 do
     outstanding := outstanding - ack_reg;
     ack_reg := ack;
 
-    -- edge: room for the next decision
+    -- edge: room for the next decision, the hole counted as used
     room := OQ_DEPTH - oq_count - r1_count;
 
     -- edge: the window refills behind the granted stores
@@ -259,7 +306,10 @@ ruleset new0: Kind; new1: Kind; ready: 0..2; ack: 0..2 do
 end;
 
 invariant "outstanding covers every store not acknowledged"
-  filter_mode | outstanding = r1_count + oq_count + l1_unacked + ack_reg;
+  filter_mode | outstanding = r1_count + oq_count - (hole ? 1 : 0) + l1_unacked + ack_reg;
+
+invariant "the hole stands only before a store on port 1"
+  filter_mode | !hole | oq_count >= 2;
 
 -- load positions
 
