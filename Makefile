@@ -154,10 +154,12 @@ ci-flow: place
 
 # Sign-off: the sign-off command on the whole block, then the project's own checks of the targets
 # that it does not measure. Both always run; the target fails if either fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_FLAGS ?=
 signoff: gds handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 

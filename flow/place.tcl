@@ -33,6 +33,25 @@ write_def $build_dir/3_1_global_place.def
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Later timing repair may rebuild the logic behind an input buffer into the
+# buffer itself, which leaves the port on a logic gate. The input buffers are
+# kept as repair_design sized them.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] == 0 && [string match BUF* [$master getName]]} {
+      lappend port_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "place: [llength $port_buffers] input buffers kept"
 repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
 detailed_placement
