@@ -5,8 +5,9 @@ import re
 import sys
 
 PORTS = 9
+# Timing repair can put a clock-class inverter (CKINVDC) on a data path too.
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_OUT_GATE = re.compile(r"scan_out\d+_gate")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
