@@ -10,6 +10,7 @@ package sq_ref_pkg;
   localparam longint FREE_SLACK = 4;
   localparam int RELEASE_WAIT = 4;
   localparam bit [4:0] CTRL_RESET = 5'h03;
+  localparam int MAX_BRANCHES = 64;
 
   typedef struct {
     bit             rst_n;
@@ -32,8 +33,8 @@ package sq_ref_pkg;
     bit [1:0]       cp_valid;
     bit [1:0][6:0]  cp_idx;
     bit             ret_valid;
-    bit [2:0]       ret_stores;
-    bit [2:0]       ret_loads;
+    bit [3:0]       ret_store;
+    bit [3:0]       ret_load;
     bit             flush_valid;
     bit [7:0]       flush_sq_pos;
     bit [7:0]       flush_lq_pos;
@@ -66,7 +67,7 @@ package sq_ref_pkg;
   typedef struct {
     longint at;
     int     count;
-    longint rec;
+    longint rec[4];
   } senior_step_t;
 
   typedef struct {
@@ -102,7 +103,9 @@ package sq_ref_pkg;
     hit_t   hits[$];
   } search_t;
 
+  // An output queue slot. A hole is left by a store taken on port 0 while port 1 was refused.
   typedef struct {
+    bit        hole;
     bit [45:0] addr;
     bit [63:0] data;
     bit [7:0]  mask;
@@ -131,6 +134,42 @@ package sq_ref_pkg;
     return d >= 9'd1 && d <= 9'd255;
   endfunction
 
+  // One reading of the release decisions so far. The cycle in which a CTRL write takes effect is not seen at
+  // the ports, so while one is in flight the model follows each value that grants differently, and drops a
+  // reading as soon as rob_sq_freed or the L1 ports contradict it.
+  class sq_release_branch;
+    bit [7:0] head;
+    release_t out_q[$];
+    int       inflight;
+    int       outstanding;
+    int       stores_granted;
+    int       fences_granted;
+    int       stores_taken;
+    bit [4:0] cands[$];
+    string    notes[$];
+
+    function bit offers(int port, longint now);
+      if (out_q.size() <= port) return 0;
+      return !out_q[port].hole && out_q[port].offer <= now;
+    endfunction
+
+    function bit same(sq_release_branch other);
+      if (head != other.head || inflight != other.inflight || outstanding != other.outstanding ||
+          fences_granted != other.fences_granted || stores_taken != other.stores_taken ||
+          out_q.size() != other.out_q.size())
+        return 0;
+      foreach (out_q[i])
+        if (out_q[i] != other.out_q[i]) return 0;
+      return 1;
+    endfunction
+
+    function void add_cand(bit [4:0] value);
+      foreach (cands[i])
+        if (cands[i] == value) return;
+      cands.push_back(value);
+    endfunction
+  endclass
+
   class sq_ref_model;
 
     int        errors;
@@ -149,7 +188,7 @@ package sq_ref_pkg;
     bit [7:0]  st_mask [STORES];
     bit [63:0] st_data [STORES];
     longint    st_rec [STORES];
-    bit [7:0]  head;
+    bit [7:0]  tail;
     bit [7:0]  senior;
     bank_write_t  writes[$];
     senior_step_t seniors_due[$];
@@ -160,12 +199,7 @@ package sq_ref_pkg;
     bit        std_block_next;
 
     // release and L1
-    release_t  out_q[$];
-    int        inflight;
-    int        outstanding;
-    bit        have_pred;
-    bit [4:0]  pred_ctrl[$];
-    int        pred_n[$];
+    sq_release_branch branches[$];
     bit [4:0]  ctrl_cand[$];
 
     // filter
@@ -260,7 +294,7 @@ package sq_ref_pkg;
         ld[i] = '{valid: 0, uid: 0, seq: 0, age: 0, hash: 0, mask: 0, ex_cycle: 0,
                   completed: 0, cp_cycle: 0, retired: 0, ret_cycle: 0};
       end
-      head = 0;
+      tail = 0;
       senior = 0;
       writes.delete();
       seniors_due.delete();
@@ -269,12 +303,7 @@ package sq_ref_pkg;
       std_block = 0;
       sta_block_next = 0;
       std_block_next = 0;
-      out_q.delete();
-      inflight = 0;
-      outstanding = 0;
-      have_pred = 0;
-      pred_ctrl.delete();
-      pred_n.delete();
+      restart_release();
       fhead = 0;
       lret = 0;
       searches.delete();
@@ -331,9 +360,57 @@ package sq_ref_pkg;
     endfunction
 
     function void add_ctrl_cand(bit [4:0] value);
+      foreach (branches[b]) branches[b].add_cand(value);
       foreach (ctrl_cand[i])
         if (ctrl_cand[i] == value) return;
       ctrl_cand.push_back(value);
+    endfunction
+
+    // a single branch, open to every CTRL value still possible
+    function void restart_release();
+      sq_release_branch b;
+      b = new();
+      b.head = tail;
+      b.inflight = 0;
+      b.outstanding = 0;
+      b.stores_granted = 0;
+      b.fences_granted = 0;
+      b.stores_taken = 0;
+      b.cands = ctrl_cand;
+      branches.delete();
+      branches.push_back(b);
+    endfunction
+
+    function void ctrl_to_branches();
+      foreach (branches[b]) branches[b].cands = ctrl_cand;
+    endfunction
+
+    function void ctrl_from_branches();
+      ctrl_cand.delete();
+      foreach (branches[b])
+        foreach (branches[b].cands[i]) begin
+          bit known;
+          known = 0;
+          foreach (ctrl_cand[k])
+            if (ctrl_cand[k] == branches[b].cands[i]) known = 1;
+          if (!known) ctrl_cand.push_back(branches[b].cands[i]);
+        end
+    endfunction
+
+    // A CTRL read settles the value, and drops the branches that did not allow it
+    function void narrow_ctrl(bit [4:0] value);
+      sq_release_branch keep[$];
+      foreach (branches[b]) begin
+        bit allowed;
+        allowed = 0;
+        foreach (branches[b].cands[i])
+          if (branches[b].cands[i] == value) allowed = 1;
+        if (allowed) keep.push_back(branches[b]);
+      end
+      if (keep.size() > 0) branches = keep;
+      ctrl_cand.delete();
+      ctrl_cand.push_back(value);
+      ctrl_to_branches();
     endfunction
 
     function bit fits_any(anchor_t set[$], int k, longint rmin, longint rmax, bit [31:0] v, output int which);
@@ -358,14 +435,10 @@ package sq_ref_pkg;
       csr_busy = 0;
       if (csr_w) begin
         if (csr_a == 0) begin
-          if (csr_over_reset) begin
-            ctrl_cand.delete();
-            ctrl_cand.push_back(CTRL_RESET);
-            add_ctrl_cand(csr_wd[4:0] & 5'h13);
-          end else begin
-            ctrl_cand.delete();
-            ctrl_cand.push_back(csr_wd[4:0] & 5'h13);
-          end
+          ctrl_cand.delete();
+          if (csr_over_reset) ctrl_cand.push_back(CTRL_RESET);
+          add_ctrl_cand(csr_wd[4:0] & 5'h13);
+          ctrl_to_branches();
         end else if (csr_a >= 8 && csr_a <= 15) begin
           k = int'(csr_a) - 8;
           if (csr_over_reset) begin
@@ -385,10 +458,7 @@ package sq_ref_pkg;
           foreach (pre_ctrl[i])
             if (rdata == {27'b0, pre_ctrl[i]}) ok = 1;
         if (!ok) fail($sformatf("CTRL read 0x%08h, expected one of %p", rdata, ctrl_cand));
-        else if (!csr_over_reset && ctrl_cand.size() > 1) begin
-          ctrl_cand.delete();
-          ctrl_cand.push_back(rdata[4:0]);
-        end
+        else if (!csr_over_reset && ctrl_cand.size() > 1) narrow_ctrl(rdata[4:0]);
       end else if (csr_a >= 8 && csr_a <= 15) begin
         k = int'(csr_a) - 8;
         ok = fits_any(anchors[k], k, csr_in_reset ? reset_end : csr_t0, t1, rdata, which);
@@ -429,10 +499,11 @@ package sq_ref_pkg;
       pre_ctrl = ctrl_cand;
       for (int k = 0; k < 8; k++) pre_anchors[k] = anchors[k];
       if (csr_busy && !csr_in_reset) csr_over_reset = 1;
-      clear_state();
       ctrl_cand.delete();
       ctrl_cand.push_back(CTRL_RESET);
-      if (csr_busy && csr_w && csr_a == 0 && csr_over_reset) add_ctrl_cand(csr_wd[4:0] & 5'h13);
+      if (csr_busy && csr_w && csr_a == 0 && csr_over_reset && (csr_wd[4:0] & 5'h13) != CTRL_RESET)
+        ctrl_cand.push_back(csr_wd[4:0] & 5'h13);
+      clear_state();
     endfunction
 
     function void leave_reset();
@@ -470,9 +541,10 @@ package sq_ref_pkg;
       return fhead + distance;
     endfunction
 
-    // Release decision for one CTRL value
+    // Release decision of one branch for one CTRL value
 
-    function int decide(bit [4:0] ctrl, output int fences, output bit [2:0] ev_hi, output bit [2:0] ev_lo);
+    function int decide(sq_release_branch br, bit [4:0] ctrl, output int fences, output bit [2:0] ev_hi,
+                        output bit [2:0] ev_lo);
       int n;
       int nonfence;
       bit first_fencelike;
@@ -488,9 +560,9 @@ package sq_ref_pkg;
       nonfence = 0;
       fences = 0;
       first_fencelike = 0;
-      seniors = senior - head;
+      seniors = senior - br.head;
       for (int k = 0; k < 2; k++) begin
-        e = 7'(head + k);
+        e = 7'(br.head + k);
         fence = st_attr[e][0];
         fencelike = fence || st_attr[e][1] || ctrl[4];
         if (int'(seniors) <= k) break;
@@ -499,22 +571,22 @@ package sq_ref_pkg;
         if (fhead < st_rec[e]) break;
         if (!ctrl[0]) break;
         if (k == 1 && !ctrl[1]) break;
-        if (fencelike && (k == 1 || outstanding != 0)) break;
+        if (fencelike && (k == 1 || br.outstanding != 0)) break;
         if (k == 1 && first_fencelike) break;
-        if (!fence && inflight + nonfence >= OUT_SLOTS) break;
+        if (!fence && br.inflight + nonfence >= OUT_SLOTS) break;
         n++;
         if (fence) fences++;
         else nonfence++;
         if (k == 0) first_fencelike = fencelike;
       end
 
-      e = head[6:0];
+      e = br.head[6:0];
       fence = st_attr[e][0];
       fencelike = fence || st_attr[e][1] || ctrl[4];
       present = seniors >= 1 && st_addr_vis[e] && (fence || st_data_vis[e]);
       loads_ok = fhead >= st_rec[e];
-      hold = fencelike && outstanding != 0;
-      room = fence || inflight < OUT_SLOTS;
+      hold = fencelike && br.outstanding != 0;
+      room = fence || br.inflight < OUT_SLOTS;
       ev_hi[0] = present && !loads_ok;
       ev_lo[0] = ev_hi[0] && ctrl[0] && room && !hold;
       ev_hi[1] = present && loads_ok && hold;
@@ -524,59 +596,187 @@ package sq_ref_pkg;
       return n;
     endfunction
 
-    // Grants of the previous cycle, seen on rob_sq_freed
-
-    function void apply_grants(int n);
+    // Stores granted in this cycle enter the output queue and are offered two cycles later
+    function void grant(sq_release_branch br, int n);
       bit [6:0] e;
-      bit [4:0] keep[$];
-      bit match;
-      int nonfence;
-      int fences;
-      if (have_pred) begin
-        match = 0;
-        foreach (pred_n[i])
-          if (pred_n[i] == n) match = 1;
-        if (!match) begin
-          fail($sformatf("rob_sq_freed %0d, expected %0d (head %0d senior %0d, outstanding %0d, in flight %0d, filter head %0d)",
-                         n, pred_n[0], head, senior, outstanding, inflight, fhead));
-        end else begin
-          keep.delete();
-          foreach (ctrl_cand[c]) begin
-            bit drop;
-            drop = 0;
-            foreach (pred_ctrl[i])
-              if (pred_ctrl[i] == ctrl_cand[c] && pred_n[i] != n) drop = 1;
-            if (csr_busy && csr_w && csr_a == 0 && ctrl_cand[c] == (csr_wd[4:0] & 5'h13)) drop = 0;
-            if (cycle <= abandoned_until && ctrl_cand[c] == abandoned_ctrl) drop = 0;
-            if (!drop) keep.push_back(ctrl_cand[c]);
-          end
-          if (keep.size() > 0) ctrl_cand = keep;
-        end
-      end else if (n != 0) begin
-        fail($sformatf("rob_sq_freed %0d with nothing granted", n));
-      end
-      if (n > 2) fail("rob_sq_freed above 2");
-      nonfence = 0;
-      fences = 0;
-      for (int i = 0; i < n && i < 2; i++) begin
-        e = head[6:0];
+      br.stores_granted = 0;
+      br.fences_granted = 0;
+      for (int i = 0; i < n; i++) begin
+        e = br.head[6:0];
         if (st_attr[e][0]) begin
-          fences++;
+          br.fences_granted++;
         end else begin
-          out_q.push_back('{addr: st_addr[e], data: st_data[e], mask: st_mask[e], offer: cycle + 1});
-          nonfence++;
+          br.out_q.push_back('{hole: 0, addr: st_addr[e], data: st_data[e], mask: st_mask[e], offer: cycle + 2});
+          br.stores_granted++;
         end
-        st_addr_vis[e] = 0;
-        st_data_vis[e] = 0;
-        head++;
+        br.head++;
       end
-      inflight += nonfence;
-      outstanding += nonfence;
-      stat_grants += longint'(nonfence);
-      stat_fences += longint'(fences);
-      lo_future[3'(cycle)][0] += nonfence;
-      lo_future[3'(cycle)][1] += fences;
-      if (inflight > OUT_SLOTS) fail("more than six stores granted and not taken");
+      br.inflight += br.stores_granted;
+      br.outstanding += br.stores_granted;
+    endfunction
+
+    // Each branch splits by the grant counts of its CTRL values. A value whose count differs from the child's
+    // is dropped from it, unless a write of that value may still land.
+    function void release_decision();
+      sq_release_branch next[$];
+      int n_max;
+      int f_max;
+      int n_min;
+      int f_min;
+      bit [2:0] ev_hi_all;
+      bit [2:0] ev_lo_all;
+      n_max = 0;
+      f_max = 0;
+      n_min = 2;
+      f_min = 2;
+      ev_hi_all = 0;
+      ev_lo_all = 3'b111;
+      foreach (branches[b]) begin
+        sq_release_branch br;
+        sq_release_branch children[$];
+        int counts[$];
+        int outcomes[$];
+        br = branches[b];
+        foreach (br.cands[c]) begin
+          int fences;
+          bit [2:0] ev_hi;
+          bit [2:0] ev_lo;
+          bit seen;
+          counts.push_back(decide(br, br.cands[c], fences, ev_hi, ev_lo));
+          if (counts[c] - fences > n_max) n_max = counts[c] - fences;
+          if (fences > f_max) f_max = fences;
+          ev_hi_all |= ev_hi;
+          ev_lo_all &= ev_lo;
+          seen = 0;
+          foreach (outcomes[o])
+            if (outcomes[o] == counts[c]) seen = 1;
+          if (!seen) outcomes.push_back(counts[c]);
+        end
+        foreach (outcomes[o]) begin
+          sq_release_branch child;
+          if (o == 0) child = br;
+          else child = new br;
+          children.push_back(child);
+        end
+        foreach (outcomes[o]) begin
+          grant(children[o], outcomes[o]);
+          if (children[o].stores_granted < n_min) n_min = children[o].stores_granted;
+          if (children[o].fences_granted < f_min) f_min = children[o].fences_granted;
+          next.push_back(children[o]);
+        end
+        // the first child is br itself, so its values are set last
+        for (int o = outcomes.size() - 1; o >= 0; o--) begin
+          bit [4:0] kept[$];
+          foreach (br.cands[c])
+            if (counts[c] == outcomes[o] || (csr_busy && csr_w && csr_a == 0 && br.cands[c] == (csr_wd[4:0] & 5'h13)) ||
+                (cycle <= abandoned_until && br.cands[c] == abandoned_ctrl))
+              kept.push_back(br.cands[c]);
+          children[o].cands = kept;
+        end
+      end
+
+      // merge equal branches
+      branches.delete();
+      foreach (next[i]) begin
+        bit merged;
+        merged = 0;
+        foreach (branches[j])
+          if (!merged && branches[j].same(next[i])) begin
+            foreach (next[i].cands[c]) branches[j].add_cand(next[i].cands[c]);
+            merged = 1;
+          end
+        if (!merged) branches.push_back(next[i]);
+      end
+      if (branches.size() > MAX_BRANCHES) begin
+        fail($sformatf("release decisions left open by a CTRL write: %0d readings", branches.size()));
+        while (branches.size() > 1) void'(branches.pop_back());
+      end
+      ctrl_from_branches();
+
+      // event counters take the widest bounds over all branches
+      cum_hi[0] += longint'(n_max);
+      cum_hi[1] += longint'(f_max);
+      lo_future[3'(cycle + 1)][0] += n_min;
+      lo_future[3'(cycle + 1)][1] += f_min;
+      for (int k = 0; k < 3; k++) count_event(5 + k, int'(ev_hi_all[k]), int'(ev_lo_all[k]), 1);
+    endfunction
+
+    // The outputs of this cycle against each branch. Branches that disagree are dropped. If none agrees, the
+    // first one's differences are reported and it is kept.
+    function void check_release(const ref sq_ports_t p);
+      sq_release_branch keep[$];
+      foreach (branches[b]) begin
+        sq_release_branch br;
+        int expect_freed;
+        br = branches[b];
+        br.notes.delete();
+        expect_freed = br.fences_granted + br.stores_taken;
+        if (int'(p.sq_freed) != expect_freed)
+          br.notes.push_back($sformatf("rob_sq_freed %0d, expected %0d (%0d stores taken and %0d fences granted in the last cycle)",
+                                       p.sq_freed, expect_freed, br.stores_taken, br.fences_granted));
+        for (int port = 0; port < 2; port++) begin
+          bit expect_valid;
+          string held;
+          expect_valid = br.offers(port, cycle);
+          held = "";
+          if (br.out_q.size() > 0 && br.out_q[0].hole) held = ", port 0 held idle";
+          if (p.l1_valid[port] != expect_valid)
+            br.notes.push_back($sformatf("l1s%0d_valid %b, expected %b (%0d stores in the output queue%s)", port,
+                                         p.l1_valid[port], expect_valid, br.inflight, held));
+          else if (expect_valid && (p.l1_addr[port] != br.out_q[port].addr || p.l1_data[port] != br.out_q[port].data ||
+                                    p.l1_mask[port] != br.out_q[port].mask))
+            br.notes.push_back($sformatf("l1s%0d offers %h/%h/%h, expected %h/%h/%h", port, p.l1_addr[port],
+                                         p.l1_data[port], p.l1_mask[port], br.out_q[port].addr, br.out_q[port].data,
+                                         br.out_q[port].mask));
+        end
+        if (int'(p.ack_count) > br.outstanding) br.notes.push_back("L1 acknowledged more stores than are outstanding");
+        if (br.notes.size() == 0) keep.push_back(br);
+      end
+      if (keep.size() == 0) begin
+        foreach (branches[0].notes[i]) fail(branches[0].notes[i]);
+        keep.push_back(branches[0]);
+      end
+      branches = keep;
+      ctrl_from_branches();
+    endfunction
+
+    // L1 acceptances and acknowledgements at the end of the cycle. When the L1 takes port 0 and refuses port 1,
+    // the taken slot stays as a hole, so port 0 is idle until port 1 is taken, and then both slots leave.
+    function void l1_edge(sq_release_branch br, const ref sq_ports_t p);
+      bit [1:0] offer;
+      bit [1:0] take;
+      for (int port = 0; port < 2; port++) begin
+        offer[port] = br.offers(port, cycle);
+        take[port] = offer[port] && p.l1_ready[port];
+      end
+      br.stores_taken = int'(take[0]) + int'(take[1]);
+      if (take[0] && take[1]) begin
+        void'(br.out_q.pop_front());
+        void'(br.out_q.pop_front());
+        br.inflight -= 2;
+      end else if (take[0] && offer[1]) begin
+        br.out_q[0].hole = 1;
+      end else if (take[0]) begin
+        void'(br.out_q.pop_front());
+        br.inflight--;
+      end else if (take[1] && br.out_q[0].hole) begin
+        void'(br.out_q.pop_front());
+        void'(br.out_q.pop_front());
+        br.inflight -= 2;
+      end else if (take[1]) begin
+        br.stores_taken = 0;
+      end
+      if (int'(p.ack_count) <= br.outstanding) br.outstanding -= int'(p.ack_count);
+    endfunction
+
+    // Store entries returned in this cycle, oldest first
+    function void return_entries(int n);
+      if (n > 2) fail("rob_sq_freed above 2");
+      for (int i = 0; i < n; i++) begin
+        st_addr_vis[tail[6:0]] = 0;
+        st_data_vis[tail[6:0]] = 0;
+        tail++;
+      end
     endfunction
 
     // Loads that left the filter at the previous edge, seen on rob_lq_freed
@@ -656,19 +856,10 @@ package sq_ref_pkg;
     function void step(const ref sq_ports_t p);
       bit [1:0] sta_take;
       bit [1:0] std_take;
-      int fences;
-      bit [2:0] ev_hi;
-      bit [2:0] ev_lo;
-      bit [2:0] ev_hi_all;
-      bit [2:0] ev_lo_all;
-      int n;
-      int n_max;
-      int f_max;
       search_t s;
       bit [15:0] due;
       bit flush_now;
       longint flush_seq;
-      bit [1:0] take;
 
       if (!p.rst_n) begin
         if (!in_reset) enter_reset();
@@ -688,8 +879,9 @@ package sq_ref_pkg;
         leave_reset();
       end
 
-      // grants and frees at the previous edge
-      apply_grants(int'(p.sq_freed));
+      // L1 ports, returned entries and freed loads
+      check_release(p);
+      return_entries(int'(p.sq_freed));
       apply_frees(int'(p.lq_freed));
 
       // outputs of this cycle
@@ -697,17 +889,6 @@ package sq_ref_pkg;
         fail($sformatf("sta ready %b, expected %b", p.sta_ready, {2{!sta_block}}));
       if (p.std_ready != {2{!std_block}})
         fail($sformatf("std ready %b, expected %b", p.std_ready, {2{!std_block}}));
-      for (int port = 0; port < 2; port++) begin
-        bit expect_valid;
-        expect_valid = out_q.size() > port && out_q[port].offer <= cycle;
-        if (p.l1_valid[port] != expect_valid)
-          fail($sformatf("l1s%0d_valid %b, expected %b", port, p.l1_valid[port], expect_valid));
-        else if (expect_valid && (p.l1_addr[port] != out_q[port].addr || p.l1_data[port] != out_q[port].data ||
-                                  p.l1_mask[port] != out_q[port].mask))
-          fail($sformatf("l1s%0d offers %h/%h/%h, expected %h/%h/%h", port, p.l1_addr[port], p.l1_data[port],
-                         p.l1_mask[port], out_q[port].addr, out_q[port].data, out_q[port].mask));
-        take[port] = expect_valid && p.l1_ready[port];
-      end
       if (viol_due.exists(cycle)) begin
         due = viol_due[cycle];
         viol_due.delete(cycle);
@@ -794,21 +975,29 @@ package sq_ref_pkg;
         end
       end
 
-      // retire bundle
+      // retire bundle: each store records the retire position after the loads in the slots before it
       if (p.ret_valid) begin
-        if (p.ret_stores + p.ret_loads > 4) fail("retire bundle above four");
-        for (int i = 0; i < p.ret_loads; i++) begin
-          int slot;
-          slot = int'((lret + longint'(i)) % LOAD_SPAN);
-          if (!ld[slot].valid || ld[slot].seq != lret + longint'(i) || ld[slot].retired)
-            fail($sformatf("retire of load position %0d, which has not executed", lret + longint'(i)));
-          else begin
-            ld[slot].retired = 1;
-            ld[slot].ret_cycle = cycle;
+        senior_step_t st;
+        st.at = cycle + 1;
+        st.count = 0;
+        for (int k = 0; k < 4; k++) begin
+          if (p.ret_store[k] && p.ret_load[k]) fail($sformatf("retire slot %0d marked as both a store and a load", k));
+          if (p.ret_store[k]) begin
+            st.rec[st.count] = lret;
+            st.count++;
+          end else if (p.ret_load[k]) begin
+            int slot;
+            slot = int'(lret % LOAD_SPAN);
+            if (!ld[slot].valid || ld[slot].seq != lret || ld[slot].retired)
+              fail($sformatf("retire of load position %0d, which has not executed", lret));
+            else begin
+              ld[slot].retired = 1;
+              ld[slot].ret_cycle = cycle;
+            end
+            lret++;
           end
         end
-        lret += longint'(p.ret_loads);
-        if (p.ret_stores != 0) seniors_due.push_back('{at: cycle + 1, count: int'(p.ret_stores), rec: lret});
+        if (st.count != 0) seniors_due.push_back(st);
       end
       if (flush_now && flush_seq < lret) fail("flush position inside the retired loads");
 
@@ -828,38 +1017,20 @@ package sq_ref_pkg;
       if (s.hits.size() > 0) searches.push_back(s);
 
       // release decision of this cycle
-      pred_ctrl.delete();
-      pred_n.delete();
-      n_max = 0;
-      f_max = 0;
-      ev_hi_all = 0;
-      ev_lo_all = 3'b111;
-      foreach (ctrl_cand[c]) begin
-        n = decide(ctrl_cand[c], fences, ev_hi, ev_lo);
-        pred_ctrl.push_back(ctrl_cand[c]);
-        pred_n.push_back(n);
-        if (n - fences > n_max) n_max = n - fences;
-        if (fences > f_max) f_max = fences;
-        ev_hi_all |= ev_hi;
-        ev_lo_all &= ev_lo;
-      end
-      have_pred = 1;
-      cum_hi[0] += longint'(n_max);
-      cum_hi[1] += longint'(f_max);
-      for (int k = 0; k < 3; k++) count_event(5 + k, int'(ev_hi_all[k]), int'(ev_lo_all[k]), 1);
+      release_decision();
 
       // edge at the end of the cycle
-      if (take[1] && !take[0]) fail("L1 took port 1 while refusing port 0");
-      for (int i = 0; i < int'(take[0]) + int'(take[1]); i++) void'(out_q.pop_front());
-      inflight -= int'(take[0]) + int'(take[1]);
-      if (int'(p.ack_count) > outstanding) fail("L1 acknowledged more stores than are outstanding");
-      else outstanding -= int'(p.ack_count);
+      if (p.l1_valid[0] && !p.l1_ready[0] && p.l1_valid[1] && p.l1_ready[1])
+        fail("L1 took port 1 while refusing a store on port 0");
+      foreach (branches[b]) l1_edge(branches[b], p);
+      stat_grants += longint'(branches[0].stores_taken);
+      stat_fences += longint'(branches[0].fences_granted);
       while (seniors_due.size() > 0 && seniors_due[0].at == cycle) begin
         senior_step_t st;
         st = seniors_due.pop_front();
-        for (int i = 0; i < st.count; i++) st_rec[7'(senior + i)] = st.rec;
+        for (int i = 0; i < st.count; i++) st_rec[7'(senior + i)] = st.rec[i];
         senior += 8'(st.count);
-        if (8'(senior - head) > 8'd128) fail("senior pointer beyond the queue");
+        if (8'(senior - tail) > 8'd128) fail("senior pointer beyond the queue");
       end
       while (flushes_due.size() > 0 && flushes_due[0].at == cycle) begin
         store_flush_t fl;
@@ -867,8 +1038,8 @@ package sq_ref_pkg;
         bit [STORES-1:0] gone;
         bank_write_t kept[$];
         fl = flushes_due.pop_front();
-        count = head + 8'd128 - fl.pos;
-        if (8'(fl.pos - senior) > 8'(head + 8'd128 - senior)) fail("store flush position inside the senior stores");
+        count = tail + 8'd128 - fl.pos;
+        if (8'(fl.pos - senior) > 8'(tail + 8'd128 - senior)) fail("store flush position inside the senior stores");
         gone = 0;
         for (int i = 0; i < count; i++) begin
           if (st_addr_vis[7'(fl.pos + i)] || st_data_vis[7'(fl.pos + i)]) stat_flushed_stores++;
@@ -918,8 +1089,11 @@ package sq_ref_pkg;
     // State for the testbench's end-of-run checks
 
     function bit drained();
-      return out_q.size() == 0 && outstanding == 0 && inflight == 0 && head == senior && searches.size() == 0 &&
-             viol_due.size() == 0;
+      foreach (branches[b])
+        if (branches[b].out_q.size() != 0 || branches[b].outstanding != 0 || branches[b].inflight != 0 ||
+            branches[b].head != senior)
+          return 0;
+      return tail == senior && searches.size() == 0 && viol_due.size() == 0;
     endfunction
 
   endclass

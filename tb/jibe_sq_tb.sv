@@ -58,8 +58,8 @@ module jibe_sq_tb;
   logic [6:0]  ldu_cp1_idx;
 
   logic        rob_ret_valid;
-  logic [2:0]  rob_ret_stores;
-  logic [2:0]  rob_ret_loads;
+  logic [3:0]  rob_ret_store;
+  logic [3:0]  rob_ret_load;
   logic        rob_flush_valid;
   logic [7:0]  rob_flush_sq_pos;
   logic [7:0]  rob_flush_lq_pos;
@@ -144,6 +144,7 @@ module jibe_sq_tb;
   longint cyc;
   longint watchdog;
   string  test_name;
+  string  running;
 
   function void bench_fail(string msg);
     bench_errors++;
@@ -213,6 +214,7 @@ module jibe_sq_tb;
     int        data_port;
     longint    born;
     bit        retired;
+    longint    retired_at;
   } core_store_t;
 
   typedef struct {
@@ -233,6 +235,10 @@ module jibe_sq_tb;
     int        cp_port;
     longint    born;
     bit        retired;
+    bit [63:0] value;
+    bit        has_value;
+    bit [63:0] expect_value;
+    bit        has_expect;
   } core_load_t;
 
   prog_t       prog_q[$];
@@ -314,26 +320,63 @@ module jibe_sq_tb;
   bit [23:0] doomed_seen;
 
   // L1 model
-  int     l1_ready_pct[2];
-  int     ack_lat_min;
-  int     ack_lat_max;
-  int     ack_bunch_pct;
-  bit     ack_hold;
-  int     ack_bunch_left;
-  longint ack_due[$];
-  longint l1_stores;
+  typedef struct {
+    longint    serial;
+    bit [45:0] addr;
+    bit [63:0] data;
+    bit [7:0]  mask;
+  } store_copy_t;
+
+  int          l1_ready_pct[2];
+  int          ack_lat_min;
+  int          ack_lat_max;
+  int          ack_bunch_pct;
+  bit          ack_hold;
+  int          ack_bunch_left;
+  longint      ack_due[$];
+  longint      l1_stores;
+  bit [1:0]    l1_plan[$];
+  store_copy_t l1_expect[$];
+  bit [7:0]    l1_mem [longint];
+  longint      l1_quiet_from;
+  longint      taken_at [longint];
+
+  // memory as the program wrote it, by retired stores in order
+  bit [7:0]    arch_mem [longint];
+  longint      loads_checked;
+  longint      load_waits;
+  longint      port_holds;
 
   // directed cases
-  bit     watch;
-  longint granted_at[longint];
-  longint completed_at[longint];
-  longint retired_at[longint];
-  longint offered_at[longint];
-  longint first_ack_at;
-  bit     log_on;
-  longint log_from;
-  int     grant_log[$];
-  int     take_log[$];
+  typedef struct {
+    longint   at;
+    int       idx;
+    bit [8:0] age;
+  } report_t;
+
+  typedef struct {
+    longint   at;
+    bit [1:0] valid;
+    bit [1:0] take;
+    longint   serial [2];
+  } port_note_t;
+
+  bit         watch;
+  longint     completed_at[longint];
+  longint     retired_at[longint];
+  longint     offered_at[longint];
+  longint     freed_at[longint];
+  longint     addr_taken_at[longint];
+  longint     load_done_at[longint];
+  bit [63:0]  load_read[longint];
+  report_t    reports[$];
+  port_note_t port_log[$];
+  longint     first_ack_at;
+  bit         log_on;
+  longint     log_from;
+  int         free_log[$];
+  int         take_log[$];
+  bit         bundle_seen [81];
 
   // measurement
   longint bundle_cycle;
@@ -398,11 +441,13 @@ module jibe_sq_tb;
     rob_q.delete();
     for (int i = 0; i < 128; i++) begin
       cst[i] = '{busy: 0, serial: -1, age: 0, attr: 0, addr: 0, mask: 0, data: 0, addr_sent: 0, data_sent: 0,
-                 addr_at: 0, data_at: 0, addr_cycle: 0, addr_port: -1, data_port: -1, born: 0, retired: 0};
+                 addr_at: 0, data_at: 0, addr_cycle: 0, addr_port: -1, data_port: -1, born: 0, retired: 0,
+                 retired_at: 0};
     end
     for (int i = 0; i < LOADS; i++) begin
       cld[i] = '{busy: 0, serial: -1, seq: 0, age: 0, addr: 0, mask: 0, ex_sent: 0, ex_cycle: 0, ex_at: 0,
-                 ex_port: -1, cp_lat: 0, cp_abs: 0, cp_sent: 0, cp_at: 0, cp_port: -1, born: 0, retired: 0};
+                 ex_port: -1, cp_lat: 0, cp_abs: 0, cp_sent: 0, cp_at: 0, cp_port: -1, born: 0, retired: 0,
+                 value: 0, has_value: 0, expect_value: 0, has_expect: 0};
     end
     sq_alloc = 0;
     sq_free = 0;
@@ -421,6 +466,9 @@ module jibe_sq_tb;
     drv_cp_serial[1] = -1;
     ack_due.delete();
     ack_bunch_left = 0;
+    l1_expect.delete();
+    l1_quiet_from = 0;
+    arch_mem = l1_mem;
   endfunction
 
   // Addresses
@@ -590,14 +638,16 @@ module jibe_sq_tb;
                                data: op.data, addr_sent: 0, data_sent: op.attr[0],
                                addr_at: (c + 1 + op.addr_delay > op.addr_abs) ? c + 1 + op.addr_delay : op.addr_abs,
                                data_at: (c + 1 + op.data_delay > op.data_abs) ? c + 1 + op.data_delay : op.data_abs,
-                               addr_cycle: 0, addr_port: op.addr_port, data_port: op.data_port, born: c, retired: 0};
+                               addr_cycle: 0, addr_port: op.addr_port, data_port: op.data_port, born: c, retired: 0,
+                               retired_at: 0};
         sq_alloc++;
       end else if (op.kind == LOAD) begin
         cld[slot_of(lq_alloc)] = '{busy: 1, serial: op.serial, seq: lq_alloc, age: r.age, addr: op.addr, mask: op.mask,
                                ex_sent: 0, ex_cycle: 0,
                                ex_at: (c + 1 + op.ex_delay > op.ex_abs) ? c + 1 + op.ex_delay : op.ex_abs,
                                ex_port: op.ex_port, cp_lat: op.cp_lat, cp_abs: op.cp_abs, cp_sent: 0, cp_at: 0,
-                               cp_port: op.cp_port, born: c, retired: 0};
+                               cp_port: op.cp_port, born: c, retired: 0, value: 0, has_value: 0,
+                               expect_value: 0, has_expect: 0};
         lq_alloc++;
       end
       rob_q.push_back(r);
@@ -627,7 +677,7 @@ module jibe_sq_tb;
       {ldu_ex0_idx, ldu_ex0_age, ldu_ex0_addr, ldu_ex0_mask} = 70'({rand64(), rand64()});
       {ldu_ex1_idx, ldu_ex1_age, ldu_ex1_addr, ldu_ex1_mask} = 70'({rand64(), rand64()});
       {ldu_cp0_idx, ldu_cp1_idx} = 14'(rand32());
-      {rob_ret_stores, rob_ret_loads, rob_flush_sq_pos, rob_flush_lq_pos} = 22'(rand32());
+      {rob_ret_store, rob_ret_load, rob_flush_sq_pos, rob_flush_lq_pos} = 24'(rand32());
       snp_addr = 40'({rand32(), rand32()});
     end else begin
       {sta0_idx, sta0_age, sta0_addr, sta0_mask, sta0_attr} = 0;
@@ -637,7 +687,7 @@ module jibe_sq_tb;
       {ldu_ex0_idx, ldu_ex0_age, ldu_ex0_addr, ldu_ex0_mask} = 0;
       {ldu_ex1_idx, ldu_ex1_age, ldu_ex1_addr, ldu_ex1_mask} = 0;
       {ldu_cp0_idx, ldu_cp1_idx} = 0;
-      {rob_ret_stores, rob_ret_loads, rob_flush_sq_pos, rob_flush_lq_pos} = 0;
+      {rob_ret_store, rob_ret_load, rob_flush_sq_pos, rob_flush_lq_pos} = 0;
       snp_addr = 0;
     end
     drv_sta_serial[0] = -1;
@@ -698,7 +748,7 @@ module jibe_sq_tb;
     cld[slot].cp_at = (c + cld[slot].cp_lat > cld[slot].cp_abs) ? c + cld[slot].cp_lat : cld[slot].cp_abs;
   endfunction
 
-  function void drive_cp(int port, int slot);
+  function void drive_cp(int port, int slot, bit [63:0] value);
     if (port == 0) begin
       ldu_cp0_valid = 1;
       ldu_cp0_idx = 7'(slot);
@@ -707,8 +757,78 @@ module jibe_sq_tb;
       ldu_cp1_idx = 7'(slot);
     end
     cld[slot].cp_sent = 1;
+    cld[slot].value = value;
+    cld[slot].has_value = 1;
     drv_cp_serial[port] = cld[slot].serial;
-    if (watch) completed_at[cld[slot].seq] = cyc;
+    if (watch) begin
+      completed_at[cld[slot].seq] = cyc;
+      load_done_at[cld[slot].serial] = cyc;
+      load_read[cld[slot].serial] = value;
+    end
+    check_load(slot);
+  endfunction
+
+  // Memory
+
+  function bit [7:0] initial_byte(longint unsigned address);
+    longint unsigned h;
+    h = address * 64'h9e37_79b9_7f4a_7c15;
+    return h[63:56];
+  endfunction
+
+  function longint byte_address(bit [45:0] addr, int k);
+    return longint'({addr[45:3], 3'(k)});
+  endfunction
+
+  function bit [7:0] l1_byte(longint address);
+    if (l1_mem.exists(address)) return l1_mem[address];
+    return initial_byte(address);
+  endfunction
+
+  function bit [7:0] arch_byte(longint address);
+    if (arch_mem.exists(address)) return arch_mem[address];
+    return initial_byte(address);
+  endfunction
+
+  function bit [63:0] byte_lanes(bit [7:0] mask);
+    bit [63:0] lanes;
+    for (int k = 0; k < 8; k++) lanes[8 * k +: 8] = {8{mask[k]}};
+    return lanes;
+  endfunction
+
+  // The value a load gets now. The core forwards from the youngest older store it still holds whose address
+  // is known and that shares a byte with the load. It cannot forward a store that lacks its data or covers
+  // only part of the load, and then holds the load (returns 0) until that store is returned.
+  function bit load_value(int slot, output bit [63:0] value);
+    int from;
+    value = 0;
+    from = -1;
+    for (bit [7:0] pos = sq_free; pos != sq_alloc; pos++) begin
+      int e;
+      e = int'(pos[6:0]);
+      if (!cst[e].busy || cst[e].serial > cld[slot].serial || cst[e].attr[0] || !cst[e].addr_sent) continue;
+      if (cst[e].addr[45:3] != cld[slot].addr[45:3] || (cst[e].mask & cld[slot].mask) == 0) continue;
+      from = e;
+    end
+    if (from >= 0) begin
+      if (!cst[from].data_sent || (cst[from].mask & cld[slot].mask) != cld[slot].mask) return 0;
+      value = cst[from].data & byte_lanes(cld[slot].mask);
+      return 1;
+    end
+    for (int k = 0; k < 8; k++)
+      if (cld[slot].mask[k]) value[8 * k +: 8] = l1_byte(byte_address(cld[slot].addr, k));
+    return 1;
+  endfunction
+
+  // A load that retires must have read what the program wrote before it
+  function void check_load(int slot);
+    bit [63:0] lanes;
+    if (!cld[slot].has_value || !cld[slot].has_expect) return;
+    lanes = byte_lanes(cld[slot].mask);
+    loads_checked++;
+    if (((cld[slot].value ^ cld[slot].expect_value) & lanes) != 0)
+      bench_fail($sformatf("load op %0d (entry %0d, address %h, mask %h) read %h, expected %h", cld[slot].serial, slot,
+                           cld[slot].addr, cld[slot].mask, cld[slot].value & lanes, cld[slot].expect_value & lanes));
   endfunction
 
   // Entries eligible for a port, oldest first
@@ -799,14 +919,19 @@ module jibe_sq_tb;
       for (longint s = lq_free; s < lq_alloc; s++) begin
         int slot;
         int port;
+        bit [63:0] value;
         slot = slot_of(s);
         if (!cld[slot].busy || !cld[slot].ex_sent || cld[slot].cp_sent || cld[slot].cp_at > c) continue;
         if (!chance(cp_pct)) continue;
         port = cld[slot].cp_port;
         if (port < 0) port = (chosen[0] < 0) ? 0 : 1;
         if (chosen[port] >= 0) continue;
+        if (!load_value(slot, value)) begin
+          load_waits++;
+          continue;
+        end
         chosen[port] = slot;
-        drive_cp(port, slot);
+        drive_cp(port, slot, value);
         if (chosen[0] >= 0 && chosen[1] >= 0) break;
       end
     end
@@ -894,16 +1019,42 @@ module jibe_sq_tb;
     end
   endfunction
 
-  function void drive_retire(longint c);
-    int n;
-    int ns;
-    int nl;
+  function void retire_op(op_t op, longint c);
+    if (op.kind == STORE) begin
+      int e;
+      e = int'(op.sq_pos[6:0]);
+      cst[e].retired = 1;
+      cst[e].retired_at = c;
+      if (watch) retired_at[op.serial] = c;
+      if (!cst[e].attr[0]) begin
+        for (int k = 0; k < 8; k++)
+          if (cst[e].mask[k]) arch_mem[byte_address(cst[e].addr, k)] = cst[e].data[8 * k +: 8];
+        l1_expect.push_back('{serial: op.serial, addr: cst[e].addr, data: cst[e].data, mask: cst[e].mask});
+      end
+    end
+    if (op.kind == LOAD) begin
+      int slot;
+      slot = slot_of(op.lq_seq);
+      cld[slot].retired = 1;
+      if (watch) retired_at[op.serial] = c;
+      for (int k = 0; k < 8; k++)
+        cld[slot].expect_value[8 * k +: 8] = cld[slot].mask[k] ? arch_byte(byte_address(cld[slot].addr, k)) : 8'h00;
+      cld[slot].has_expect = 1;
+      check_load(slot);
+    end
+  endfunction
+
+  function automatic void drive_retire(longint c);
+    op_t bundle[$];
+    int slots[$];
+    int stores;
+    int loads;
+    int pattern;
     op_t op;
-    n = 0;
-    ns = 0;
-    nl = 0;
+    stores = 0;
+    loads = 0;
     if (retire_hold || !chance(retire_pct)) return;
-    while (rob_q.size() > 0 && n < retire_width) begin
+    while (rob_q.size() > 0 && bundle.size() < retire_width) begin
       op = rob_q[0];
       if (op.born >= c || op.retire_abs > c) break;
       if (react_pending && op.serial >= react_serial) break;
@@ -913,33 +1064,38 @@ module jibe_sq_tb;
         int slot;
         slot = slot_of(op.lq_seq);
         if (!cld[slot].ex_sent || cld[slot].ex_cycle > c) break;
+        loads++;
       end
       if (op.kind == STORE) begin
         int e;
         e = int'(op.sq_pos[6:0]);
         if (!cst[e].addr_sent || cst[e].addr_cycle + STORE_RETIRE_GAP > c) break;
         if (retire_needs_data && !cst[e].data_sent) break;
+        stores++;
       end
       void'(rob_q.pop_front());
-      if (op.kind == STORE) begin
-        cst[op.sq_pos[6:0]].retired = 1;
-        if (watch) retired_at[op.serial] = c;
-        ns++;
-      end
-      if (op.kind == LOAD) begin
-        cld[slot_of(op.lq_seq)].retired = 1;
-        nl++;
-      end
-      n++;
+      retire_op(op, c);
+      bundle.push_back(op);
     end
-    if (ns + nl > 0 || (n > 0 && chance(50))) begin
-      rob_ret_valid = 1;
-      rob_ret_stores = 3'(ns);
-      rob_ret_loads = 3'(nl);
-      if (ns > 0 && !lat_armed) begin
-        bundle_cycle = c;
-        lat_armed = 1;
-      end
+    if (bundle.size() == 0) return;
+    if (stores == 0 && loads == 0 && !chance(50)) return;
+
+    // the ops keep program order over the four slots, with unused slots left at random between them
+    for (int k = 0; k < 4; k++) slots.push_back(k);
+    while (slots.size() > bundle.size()) slots.delete(range(0, slots.size() - 1));
+    rob_ret_valid = 1;
+    rob_ret_store = 0;
+    rob_ret_load = 0;
+    foreach (bundle[i]) begin
+      if (bundle[i].kind == STORE) rob_ret_store[slots[i]] = 1;
+      if (bundle[i].kind == LOAD) rob_ret_load[slots[i]] = 1;
+    end
+    pattern = 0;
+    for (int k = 3; k >= 0; k--) pattern = pattern * 3 + (rob_ret_store[k] ? 2 : rob_ret_load[k] ? 1 : 0);
+    bundle_seen[pattern] = 1;
+    if (stores > 0 && !lat_armed) begin
+      bundle_cycle = c;
+      lat_armed = 1;
     end
   endfunction
 
@@ -992,12 +1148,12 @@ module jibe_sq_tb;
       dut_up = 1;
     end
     if (log_on) begin
-      if (grant_log.size() == 0) log_from = cyc;
-      grant_log.push_back(int'(p.sq_freed));
+      if (free_log.size() == 0) log_from = cyc;
+      free_log.push_back(int'(p.sq_freed));
     end
     for (int i = 0; i < p.sq_freed; i++) begin
-      if (!cst[sq_free[6:0]].retired) bench_fail($sformatf("store entry %0d returned before it retired", sq_free[6:0]));
-      if (watch) granted_at[cst[sq_free[6:0]].serial] = cyc - 1;
+      check_return(int'(sq_free[6:0]));
+      if (watch) freed_at[cst[sq_free[6:0]].serial] = cyc;
       cst[sq_free[6:0]].busy = 0;
       sq_free++;
     end
@@ -1010,13 +1166,46 @@ module jibe_sq_tb;
     if (p.viol_valid) begin
       n_viol_seen++;
       slot = int'(p.viol_idx);
-      if (react && slot < LOADS && cld[slot].busy && cld[slot].age == p.viol_age && !cld[slot].retired) begin
-        if (!react_pending || cld[slot].serial < react_serial) begin
+      if (watch) reports.push_back('{at: cyc, idx: slot, age: p.viol_age});
+
+      // a report that names a retired load may stand for a younger one, so the core replays from its oldest op
+      if (react && slot < LOADS && cld[slot].busy && cld[slot].age == p.viol_age) begin
+        longint from;
+        from = -1;
+        if (!cld[slot].retired) from = cld[slot].serial;
+        else if (rob_q.size() > 0) from = rob_q[0].serial;
+        if (from >= 0 && (!react_pending || from < react_serial)) begin
           react_pending = 1;
-          react_serial = cld[slot].serial;
+          react_serial = from;
           react_at = cyc + 1 + longint'(range(0, react_delay_max));
         end
       end
+    end
+  endfunction
+
+  // A store entry comes back only after the L1 has taken its store. A fence comes back in the cycle after its
+  // grant at the earliest, which is two cycles after its retire bundle and one after the last acknowledgement.
+  function void check_return(int e);
+    if (!cst[e].busy || sq_free == sq_alloc) begin
+      bench_fail($sformatf("store entry %0d returned, but the core holds no store there", e));
+      return;
+    end
+    if (!cst[e].retired) begin
+      bench_fail($sformatf("store entry %0d returned before it retired", e));
+      return;
+    end
+    if (cst[e].attr[0]) begin
+      string quiet;
+      if (l1_quiet_from < 0) quiet = "with stores unacknowledged";
+      else quiet = $sformatf("nothing outstanding from cycle %0d", l1_quiet_from);
+      assert (cyc >= cst[e].retired_at + 3 && l1_quiet_from >= 0 && cyc > l1_quiet_from)
+      else bench_fail($sformatf("fence entry %0d returned in cycle %0d, retired in cycle %0d, %s", e, cyc, cst[e].retired_at,
+                                quiet));
+    end else begin
+      assert (taken_at.exists(cst[e].serial) && taken_at[cst[e].serial] < cyc)
+      else bench_fail($sformatf("store entry %0d (op %0d) returned in cycle %0d, before the L1 took its store", e,
+                                cst[e].serial, cyc));
+      if (!watch) taken_at.delete(cst[e].serial);
     end
   endfunction
 
@@ -1026,6 +1215,7 @@ module jibe_sq_tb;
       if (p.sta_valid[port] && p.sta_ready[port] && cst[p.sta_idx[port]].serial == drv_sta_serial[port]) begin
         cst[p.sta_idx[port]].addr_sent = 1;
         cst[p.sta_idx[port]].addr_cycle = cyc;
+        if (watch) addr_taken_at[drv_sta_serial[port]] = cyc;
       end
       if (p.std_valid[port] && p.std_ready[port] && cst[p.std_idx[port]].serial == drv_std_serial[port])
         cst[p.std_idx[port]].data_sent = 1;
@@ -1036,33 +1226,70 @@ module jibe_sq_tb;
 
   function automatic void l1_observe(const ref sq_ports_t p);
     bit [1:0] take;
+    int next;
     if (!p.rst_n) begin
       ack_due.delete();
+      l1_expect.delete();
+      l1_quiet_from = 0;
       return;
     end
     take = p.l1_valid & p.l1_ready;
-    assert (!(take[1] && !take[0])) else bench_fail("L1 model took port 1 while refusing port 0");
+    assert (!(take[1] && p.l1_valid[0] && !p.l1_ready[0]))
+    else bench_fail("L1 model took port 1 while refusing a store on port 0");
     if (log_on) take_log.push_back(int'(take[0]) + int'(take[1]));
-    if (watch)
+
+    // the stores on offer are the oldest untaken ones, port 0 first
+    if (watch) begin
+      port_note_t note;
+      note = '{at: cyc, valid: p.l1_valid, take: take, serial: '{-1, -1}};
+      next = 0;
       for (int port = 0; port < 2; port++)
-        if (p.l1_valid[port] && offered_at.exists(longint'(p.l1_addr[port])) && offered_at[longint'(p.l1_addr[port])] < 0)
-          offered_at[longint'(p.l1_addr[port])] = cyc;
-    for (int port = 0; port < 2; port++) begin
-      if (take[port]) begin
-        ack_due.push_back(cyc + longint'(range(ack_lat_min, ack_lat_max)));
-        l1_stores++;
-        if (lat_armed && first_l1_cycle < 0) first_l1_cycle = cyc;
-        if (cyc >= win_start && cyc < win_end) win_count++;
-      end
+        if (p.l1_valid[port] && next < l1_expect.size()) begin
+          note.serial[port] = l1_expect[next].serial;
+          if (!offered_at.exists(l1_expect[next].serial)) offered_at[l1_expect[next].serial] = cyc;
+          next++;
+        end
+      port_log.push_back(note);
     end
+
+    for (int port = 0; port < 2; port++)
+      if (take[port]) take_store(port, p.l1_addr[port], p.l1_data[port], p.l1_mask[port]);
     if (p.l1_valid[0] && lat_armed && first_l1_cycle < 0) first_l1_cycle = cyc;
     assert (ack_due.size() <= 255) else bench_fail("L1 model holds more than 255 stores unacknowledged");
+    if (ack_due.size() > 0) l1_quiet_from = -1;
+    else if (l1_quiet_from < 0) l1_quiet_from = cyc + 1;
+  endfunction
+
+  // Every store reaches the L1 once, in program order, as the core sent it. Later loads read it.
+  function void take_store(int port, bit [45:0] addr, bit [63:0] data, bit [7:0] mask);
+    if (l1_expect.size() == 0) begin
+      bench_fail($sformatf("L1 took %h/%h/%h on port %0d with no retired store left to take", addr, data, mask, port));
+    end else if (addr != l1_expect[0].addr || data != l1_expect[0].data || mask != l1_expect[0].mask) begin
+      bench_fail($sformatf("L1 took %h/%h/%h on port %0d, expected store op %0d with %h/%h/%h", addr, data, mask, port,
+                           l1_expect[0].serial, l1_expect[0].addr, l1_expect[0].data, l1_expect[0].mask));
+    end else begin
+      taken_at[l1_expect[0].serial] = cyc;
+      void'(l1_expect.pop_front());
+    end
+    for (int k = 0; k < 8; k++)
+      if (mask[k]) l1_mem[byte_address(addr, k)] = data[8 * k +: 8];
+    ack_due.push_back(cyc + longint'(range(ack_lat_min, ack_lat_max)));
+    l1_stores++;
+    if (lat_armed && first_l1_cycle < 0) first_l1_cycle = cyc;
+    if (cyc >= win_start && cyc < win_end) win_count++;
   endfunction
 
   function void l1_drive(longint c);
     int n;
-    l1s0_ready = chance(l1_ready_pct[0]);
-    l1s1_ready = l1s0_ready && chance(l1_ready_pct[1]);
+    if (l1_plan.size() > 0) begin
+      {l1s1_ready, l1s0_ready} = l1_plan.pop_front();
+    end else begin
+      l1s0_ready = chance(l1_ready_pct[0]);
+      l1s1_ready = chance(l1_ready_pct[1]);
+    end
+
+    // port 1 is taken only beside a taken or idle port 0
+    if (l1s0_valid === 1'b1 && !l1s0_ready) l1s1_ready = 0;
     l1_ack_count = 0;
     if (!core_live || !dut_up) return;
     if (ack_bunch_left > 0) begin
@@ -1100,6 +1327,7 @@ module jibe_sq_tb;
   bit [7:0] retire_store_pos;
 
   function automatic void check_retire_gap(const ref sq_ports_t p);
+    int stores;
     if (!p.rst_n) begin
       foreach (sta_taken_at[e]) sta_taken_at[e] = -1;
       retire_store_pos = 0;
@@ -1108,21 +1336,60 @@ module jibe_sq_tb;
     for (int port = 0; port < 2; port++)
       if (p.sta_valid[port] && p.sta_ready[port]) sta_taken_at[p.sta_idx[port]] = cyc;
     if (p.ret_valid) begin
-      for (int i = 0; i < int'(p.ret_stores); i++) begin
-        bit [6:0] e;
-        e = 7'(retire_store_pos + 8'(i));
-        assert (sta_taken_at[e] >= 0 && cyc - sta_taken_at[e] >= STORE_RETIRE_GAP)
-        else begin
-          bench_fail($sformatf("core model retired store entry %0d with its address taken in cycle %0d", e, sta_taken_at[e]));
-          $error("store entry %0d retired in cycle %0d, less than %0d cycles after its address transfer", e, cyc,
-                 STORE_RETIRE_GAP);
+      stores = 0;
+      for (int k = 0; k < 4; k++) begin
+        assert (!(p.ret_store[k] && p.ret_load[k]))
+        else bench_fail($sformatf("core model marked retire slot %0d as both a store and a load", k));
+        if (p.ret_store[k]) begin
+          bit [6:0] e;
+          e = 7'(retire_store_pos + 8'(stores));
+          assert (sta_taken_at[e] >= 0 && cyc - sta_taken_at[e] >= STORE_RETIRE_GAP)
+          else begin
+            bench_fail($sformatf("core model retired store entry %0d with its address taken in cycle %0d", e,
+                                 sta_taken_at[e]));
+            $error("store entry %0d retired in cycle %0d, less than %0d cycles after its address transfer", e, cyc,
+                   STORE_RETIRE_GAP);
+          end
+          sta_taken_at[e] = -1;
+          stores++;
         end
-        sta_taken_at[e] = -1;
       end
-      retire_store_pos += 8'(p.ret_stores);
+      retire_store_pos += 8'(stores);
     end
     if (p.flush_valid)
       for (bit [7:0] pos = p.flush_sq_pos; pos != 8'(retire_store_pos + 8'd128); pos++) sta_taken_at[pos[6:0]] = -1;
+  endfunction
+
+  // L1 port rules. A store offered on a port stays there, unchanged, until the L1 takes it there, and port 0
+  // is idle only while a store refused on port 1 beside a taken port 0 waits to be taken.
+  bit         port_waits[2];
+  bit [117:0] port_payload[2];
+  bit         port0_held;
+
+  function automatic void check_ports(const ref sq_ports_t p);
+    if (!p.rst_n) begin
+      port_waits[0] = 0;
+      port_waits[1] = 0;
+      port0_held = 0;
+      return;
+    end
+    for (int port = 0; port < 2; port++)
+      if (port_waits[port]) begin
+        assert (p.l1_valid[port])
+        else bench_fail($sformatf("l1s%0d_valid fell before the L1 took the store", port));
+        assert (!p.l1_valid[port] || {p.l1_addr[port], p.l1_data[port], p.l1_mask[port]} == port_payload[port])
+        else bench_fail($sformatf("l1s%0d payload changed before the L1 took the store", port));
+      end
+    assert (p.l1_valid[0] || !p.l1_valid[1] || port0_held)
+    else bench_fail("l1s1_valid high with port 0 idle, and no refused store held on port 1");
+    assert (!(port0_held && p.l1_valid[0]))
+    else bench_fail("l1s0 offers a store while the store refused on port 1 waits there");
+    for (int port = 0; port < 2; port++) begin
+      port_waits[port] = p.l1_valid[port] && !p.l1_ready[port];
+      port_payload[port] = {p.l1_addr[port], p.l1_data[port], p.l1_mask[port]};
+    end
+    port0_held = (port0_held || (p.l1_valid[0] && p.l1_ready[0])) && p.l1_valid[1] && !p.l1_ready[1];
+    if (port0_held) port_holds++;
   endfunction
 
   sq_ports_t p;
@@ -1160,8 +1427,8 @@ module jibe_sq_tb;
     p.cp_valid = {ldu_cp1_valid, ldu_cp0_valid};
     p.cp_idx = {ldu_cp1_idx, ldu_cp0_idx};
     p.ret_valid = rob_ret_valid;
-    p.ret_stores = rob_ret_stores;
-    p.ret_loads = rob_ret_loads;
+    p.ret_store = rob_ret_store;
+    p.ret_load = rob_ret_load;
     p.flush_valid = rob_flush_valid;
     p.flush_sq_pos = rob_flush_sq_pos;
     p.flush_lq_pos = rob_flush_lq_pos;
@@ -1191,12 +1458,14 @@ module jibe_sq_tb;
       sample_inputs();
       note_doomed(p);
       check_retire_gap(p);
+      check_ports(p);
       model.step(p);
       core_accept(p);
       l1_observe(p);
       if (cyc > watchdog) begin
-        bench_fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog));
-        end_test();
+        bench_fail($sformatf("watchdog: test %s still running in cycle %0d", running, cyc));
+        $display("RESULT test %s failed: still running in cycle %0d", running, cyc);
+        finish_run();
       end
     end
   end
@@ -1222,10 +1491,10 @@ module jibe_sq_tb;
 
   // Register port
 
-  bit        csr_check_on;
-  bit        csr_prev_ack;
-  bit [31:0] csr_prev_rdata;
-  bit        csr_reading;
+  bit          csr_check_on;
+  bit          csr_prev_ack;
+  logic [31:0] csr_prev_rdata;
+  bit          csr_reading;
 
   task automatic csr_raise(input bit write, input bit [5:0] addr, input bit [31:0] wdata);
     @(negedge cfg_clk);
@@ -1342,17 +1611,34 @@ module jibe_sq_tb;
     if (pending) bench_fail("store transfers not taken in time");
   endtask
 
+  // Grant cycle as the ports show it: a fence's from its return, a store's from its first offer to the L1,
+  // which is exact while the output queue is empty
+  function longint granted_cycle(longint serial);
+    if (offered_at.exists(serial)) return offered_at[serial] - 2;
+    if (freed_at.exists(serial)) return freed_at[serial] - 1;
+    return -1;
+  endfunction
+
   task automatic wait_granted(input longint serial, input int limit);
-    for (int waited = 0; waited < limit && !granted_at.exists(serial); waited++) @(posedge core_clk);
-    if (!granted_at.exists(serial)) bench_fail($sformatf("store op %0d not granted within %0d cycles", serial, limit));
+    for (int waited = 0; waited < limit && granted_cycle(serial) < 0; waited++) @(posedge core_clk);
+    if (granted_cycle(serial) < 0) bench_fail($sformatf("store op %0d not granted within %0d cycles", serial, limit));
+  endtask
+
+  task automatic wait_taken(input longint serial, input int limit);
+    for (int waited = 0; waited < limit && !taken_at.exists(serial); waited++) @(posedge core_clk);
   endtask
 
   function void watch_start();
     watch = 1;
-    granted_at.delete();
     completed_at.delete();
     retired_at.delete();
     offered_at.delete();
+    freed_at.delete();
+    addr_taken_at.delete();
+    load_done_at.delete();
+    load_read.delete();
+    reports.delete();
+    port_log.delete();
     first_ack_at = -1;
   endfunction
 
@@ -1410,20 +1696,16 @@ module jibe_sq_tb;
     while (!dut_up) @(posedge core_clk);
   endtask
 
-  task automatic end_test();
+  function void finish_run();
     if (model.errors == 0 && bench_errors == 0) begin
-      $display("RESULT test %s: %0d cycles, %0d stores to the L1, %0d fences, %0d violations, %0d flushes",
-               test_name, model.cycle, model.stat_grants, model.stat_fences, model.stat_viols, n_flushes);
-      $display("RESULT %0d loads freed, %0d bank conflicts, %0d entries cleared by flushes", model.stat_frees,
-               model.stat_conflicts, model.stat_flushed_stores);
       $display("BENCH PASS");
     end else begin
-      $display("RESULT test %s: %0d model mismatches, %0d bench failures", test_name, model.errors, bench_errors);
+      $display("RESULT %0d model mismatches, %0d bench failures", model.errors, bench_errors);
       $display("BENCH FAIL");
       $error("test %s failed", test_name);
     end
     $finish;
-  endtask
+  endfunction
 
   // Tests
 
@@ -1479,25 +1761,26 @@ module jibe_sq_tb;
       waited++;
     end while (pending && waited < 400);
     if (pending) bench_fail("store queue not filled with sent stores");
-    grant_log.delete();
+    free_log.delete();
     take_log.delete();
     log_on = 1;
     retire_hold = 0;
     drain(3000);
     log_on = 0;
-    check_two_per_cycle("stores granted", grant_log, stores);
+    check_two_per_cycle("store entries returned", free_log, stores);
     check_two_per_cycle("stores taken by the L1", take_log, stores);
   endtask
 
-  task automatic latency_case(string name, int stores, bit with_load, bit [1:0] attr, int odd, inout int worst);
+  task automatic latency_case(string name, int stores, int load_slot, bit [1:0] attr, int odd, inout int worst);
     int lat;
     if (odd != 0) begin
       void'(push_store(0, pick_addr(0), 8'hff, rand64()));
       drain(400);
     end
     retire_hold = 1;
-    if (with_load) void'(push_load(pick_addr(1), 8'hff, 0, 0));
+    if (load_slot == 1) void'(push_load(pick_addr(1), 8'hff, 0, 0));
     for (int i = 0; i < stores; i++) void'(push_store(i == 0 ? attr : 2'b00, pick_addr(0), rand_mask(), rand64()));
+    if (load_slot == 2) void'(push_load(pick_addr(1), 8'hff, 0, 0));
     wait_sent(200);
     cycles(12);
     first_l1_cycle = -1;
@@ -1505,8 +1788,9 @@ module jibe_sq_tb;
     retire_hold = 0;
     drain(400);
     lat = int'(first_l1_cycle - bundle_cycle);
-    $display("latency %s%s: retire bundle in cycle %0d, l1s0_valid in cycle %0d, %0d cycles", name,
-             odd != 0 ? " (odd head)" : "", bundle_cycle, first_l1_cycle, lat);
+    if (odd != 0) name = {name, " (odd head)"};
+    $display("latency %s: retire bundle in cycle %0d, l1s0_valid in cycle %0d, %0d cycles", name, bundle_cycle,
+             first_l1_cycle, lat);
     if (first_l1_cycle < 0) bench_fail($sformatf("latency case %s never reached the L1", name));
     if (lat > worst) worst = lat;
     lat_armed = 1;
@@ -1521,6 +1805,7 @@ module jibe_sq_tb;
       latency_case("one store", 1, 0, 2'b00, odd, worst);
       latency_case("two stores", 2, 0, 2'b00, odd, worst);
       latency_case("store with a completed load", 1, 1, 2'b00, odd, worst);
+      latency_case("store ahead of a completed load", 1, 2, 2'b00, odd, worst);
       latency_case("ordered store", 1, 0, 2'b10, odd, worst);
     end
     $display("FIGURE retire_to_release_cycles %0d", worst);
@@ -1568,8 +1853,9 @@ module jibe_sq_tb;
     longint s0;
     longint x;
     longint s1;
-    bit [45:0] s1_addr;
     longint ack;
+    longint x_grant;
+    longint s1_grant;
     string what;
     if (attr[0]) what = "fence";
     else what = "ordered store";
@@ -1595,9 +1881,7 @@ module jibe_sq_tb;
       retire_hold = 1;
     end
     x = push_store(attr, pick_addr(0), rand_mask(), rand64());
-    s1_addr = pick_addr(0);
-    s1 = push_store(0, s1_addr, 8'hff, rand64());
-    offered_at[longint'(s1_addr)] = -1;
+    s1 = push_store(0, pick_addr(0), 8'hff, rand64());
     wait_sent(200);
     retire_hold = 0;
     for (int waited = 0; waited < 100 && !retired_at.exists(x); waited++) @(posedge core_clk);
@@ -1607,28 +1891,23 @@ module jibe_sq_tb;
     watch = 0;
 
     ack = first_ack_at;
-    if (ack < 0 || !granted_at.exists(s0) || !granted_at.exists(x) || !granted_at.exists(s1) || !retired_at.exists(x) ||
-        offered_at[longint'(s1_addr)] < 0) begin
+    x_grant = granted_cycle(x);
+    s1_grant = granted_cycle(s1);
+    if (ack < 0 || granted_cycle(s0) < 0 || x_grant < 0 || s1_grant < 0 || !retired_at.exists(x)) begin
       bench_fail($sformatf("%s: a store of the case was not retired, granted or offered", what));
       return;
     end
     if (ack < retired_at[x] + 8)
       bench_fail($sformatf("%s: S0 acknowledged in cycle %0d, X retired in cycle %0d, not held long enough", what, ack,
                            retired_at[x]));
-    if (granted_at[x] <= ack)
-      bench_fail($sformatf("%s: X granted in cycle %0d, S0 acknowledged only in cycle %0d", what, granted_at[x], ack));
-    else if (granted_at[x] != ack + 1)
-      bench_fail($sformatf("%s: X granted in cycle %0d, expected %0d", what, granted_at[x], ack + 1));
-    if (granted_at[s1] <= granted_at[x])
-      bench_fail($sformatf("%s: S1 granted in cycle %0d with X granted in cycle %0d", what, granted_at[s1], granted_at[x]));
-    else if (granted_at[s1] != granted_at[x] + 1)
-      bench_fail($sformatf("%s: S1 granted in cycle %0d, expected %0d", what, granted_at[s1], granted_at[x] + 1));
-    if (offered_at[longint'(s1_addr)] <= ack)
-      bench_fail($sformatf("%s: S1 at the L1 in cycle %0d, before S0's acknowledgement in cycle %0d", what,
-                           offered_at[longint'(s1_addr)], ack));
-    else if (offered_at[longint'(s1_addr)] != granted_at[s1] + 2)
-      bench_fail($sformatf("%s: S1 at the L1 in cycle %0d, granted in cycle %0d", what, offered_at[longint'(s1_addr)],
-                           granted_at[s1]));
+    if (x_grant <= ack)
+      bench_fail($sformatf("%s: X granted in cycle %0d, S0 acknowledged only in cycle %0d", what, x_grant, ack));
+    else if (x_grant != ack + 1)
+      bench_fail($sformatf("%s: X granted in cycle %0d, expected %0d", what, x_grant, ack + 1));
+    if (s1_grant <= x_grant)
+      bench_fail($sformatf("%s: S1 granted in cycle %0d with X granted in cycle %0d", what, s1_grant, x_grant));
+    else if (s1_grant != x_grant + 1)
+      bench_fail($sformatf("%s: S1 at the L1 in cycle %0d, expected %0d", what, s1_grant + 2, x_grant + 3));
   endtask
 
   task automatic test_fence();
@@ -1719,7 +1998,8 @@ module jibe_sq_tb;
         0: begin l1_ready_pct[0] = 60; l1_ready_pct[1] = 50; end
         1: begin l1_ready_pct[0] = 90; l1_ready_pct[1] = 20; end
         2: begin l1_ready_pct[0] = 30; l1_ready_pct[1] = 90; end
-        3: begin l1_ready_pct[0] = 100; l1_ready_pct[1] = 0; end
+        // port 1 must be taken in the end, because a store refused there holds port 0 idle
+        3: begin l1_ready_pct[0] = 100; l1_ready_pct[1] = 10; end
         4: begin l1_ready_pct[0] = 10; l1_ready_pct[1] = 100; end
         default: begin l1_ready_pct[0] = 75; l1_ready_pct[1] = 75; ack_bunch_pct = 5; end
       endcase
@@ -2026,7 +2306,13 @@ module jibe_sq_tb;
     l1_ready_pct[1] = 100;
     drain(2000);
 
-    // the same with the store held by its own data, then no more loads
+    // one to two laps of loads past stores held by the L1, then no more loads; the second round starts 61
+    // entries on, so that between them every entry waits behind the output queue
+    l1_held_case(LOADS + 12);
+    for (int i = 0; i < 61; i++) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+    l1_held_case(2 * LOADS - 6);
+
+    // the same with the store held by its own data
     held_head_case(LOADS + 1);
     held_head_case(2 * LOADS - 6);
 
@@ -2148,11 +2434,11 @@ module jibe_sq_tb;
       for (int j = 0; j < 8; j++) begin
         longint gate;
         gate = base + longint'(LOADS - 8 + j);
-        if (!granted_at.exists(stores[j]) || !completed_at.exists(gate))
+        if (granted_cycle(stores[j]) < 0 || !completed_at.exists(gate))
           bench_fail($sformatf("wrap head sweep, head %0d: store %0d or its gate load never done", heads[r], j));
-        else if (granted_at[stores[j]] < completed_at[gate] + 3)
+        else if (granted_cycle(stores[j]) < completed_at[gate] + 3)
           bench_fail($sformatf("wrap head sweep, head %0d: store %0d granted in cycle %0d, its gate load done in %0d",
-                               heads[r], j, granted_at[stores[j]], completed_at[gate]));
+                               heads[r], j, granted_cycle(stores[j]), completed_at[gate]));
       end
     end
     retire_width = 4;
@@ -2180,7 +2466,7 @@ module jibe_sq_tb;
     if (lq_free < start + loads || !retired_at.exists(s))
       bench_fail($sformatf("held store case: store not retired or only %0d of %0d loads left the filter", lq_free - start,
                            loads));
-    if (granted_at.exists(s)) bench_fail("held store case: store granted before its data was sent");
+    if (granted_cycle(s) >= 0) bench_fail("held store case: store granted before its data was sent");
     std_hold = 0;
     retire_needs_data = 1;
     wait_granted(s, 200);
@@ -2441,15 +2727,433 @@ module jibe_sq_tb;
     csr_read(0, value);
   endtask
 
+  // Store S waits behind six older stores that fill the output queue while the L1 refuses every store, with
+  // the rest of the store queue senior behind it. Between one and two laps of younger loads retire, complete
+  // and leave the filter, and then no more loads come, so the filter head rests where the recorded position
+  // of every waiting store reads as not reached. S must leave as soon as the L1 takes stores again, and the
+  // whole queue right after it.
+  task automatic l1_held_case(int loads);
+    longint held[$];
+    longint start;
+    longint ready_at;
+    longint last;
+    int waited;
+    drain(2000);
+    watch_start();
+    l1_ready_pct[0] = 0;
+    l1_ready_pct[1] = 0;
+    for (int i = 0; i < 2; i++) void'(push_load(pick_addr(1), rand_mask(), 0, 0));
+    for (int i = 0; i < 6; i++) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+    for (int i = 0; i < 122; i++) held.push_back(push_store(0, pick_addr(0), 8'hff, rand64()));
+    start = lq_alloc + 2;
+    for (int i = 0; i < loads; i++) void'(push_load(pick_addr(1), rand_mask(), range(0, 2), range(0, 4)));
+    waited = 0;
+    while (lq_free < start + loads && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(10);
+    if (lq_free < start + loads || !retired_at.exists(held[held.size() - 1]))
+      bench_fail($sformatf("L1 held store case: stores not retired or only %0d of %0d loads left the filter",
+                           lq_free - start, loads));
+    if (offered_at.exists(held[0])) bench_fail("L1 held store case: store offered while the output queue was full");
+    ready_at = model.cycle;
+    l1_ready_pct[0] = 100;
+    l1_ready_pct[1] = 100;
+    wait_taken(held[held.size() - 1], 120);
+    if (!taken_at.exists(held[0]))
+      bench_fail($sformatf("L1 held store case, %0d loads: store op %0d not taken within 120 cycles of the L1 taking stores",
+                           loads, held[0]));
+    else if (taken_at[held[0]] > ready_at + 8)
+      bench_fail($sformatf("L1 held store case, %0d loads: store op %0d taken in cycle %0d, the L1 ready from cycle %0d",
+                           loads, held[0], taken_at[held[0]], ready_at));
+    last = ready_at + 8 + held.size() / 2;
+    foreach (held[i])
+      if (!taken_at.exists(held[i]) || taken_at[held[i]] > last) begin
+        bench_fail($sformatf("L1 held store case, %0d loads: store op %0d (%0d of %0d held) not taken by cycle %0d", loads,
+                             held[i], i + 1, held.size(), last));
+        break;
+      end
+    drain(500);
+    watch = 0;
+  endtask
+
+  // What the core still holds, for a message on a stalled case
+  function string stall_report();
+    string text;
+    text = "";
+    for (bit [7:0] pos = sq_free; pos != sq_alloc; pos++) begin
+      int e;
+      e = int'(pos[6:0]);
+      if (!cst[e].busy) continue;
+      text = {text, $sformatf(" store op %0d", cst[e].serial)};
+      if (!cst[e].retired) text = {text, " not retired,"};
+      else if (taken_at.exists(cst[e].serial)) text = {text, " taken by the L1,"};
+      else if (offered_at.exists(cst[e].serial)) text = {text, " offered to the L1,"};
+      else text = {text, " retired and not granted,"};
+    end
+    for (longint q = lq_free; q < lq_alloc; q++) begin
+      int slot;
+      slot = slot_of(q);
+      if (!cld[slot].busy) continue;
+      text = {text, $sformatf(" load op %0d", cld[slot].serial)};
+      if (cld[slot].retired) text = {text, " retired,"};
+      if (cld[slot].cp_sent) text = {text, " complete,"};
+      else text = {text, " waiting for an older store to reach the L1,"};
+    end
+    return text;
+  endfunction
+
+  function bit [7:0] part_mask();
+    case (range(0, 3))
+      0: return 8'h01 << rand32()[2:0];
+      1: return 8'h0f;
+      2: return 8'hf0;
+      default: return 8'h3c;
+    endcase
+  endfunction
+
+  // One retire bundle in the given slot order, all on one word. Each store writes part of the word and each
+  // load reads all of it, so the core completes a load only after every older store of the bundle has
+  // reached the L1, and a store must not wait for a load that follows it.
+  task automatic bundle_case(string order, output bit ok);
+    bit [45:0] word;
+    longint serials[$];
+    longint bundle_at;
+    int waited;
+    ok = 1;
+    drain(1000);
+    watch_start();
+    retire_hold = 1;
+    ex_hold = 1;
+    word = pick_addr(0);
+    for (int i = 0; i < order.len(); i++)
+      case (order[i])
+        "S": serials.push_back(push_store(0, word, part_mask(), rand64()));
+        "L": serials.push_back(push_load(word, 8'hff, 0, range(0, 2)));
+        default: serials.push_back(push_other(0));
+      endcase
+    wait_sent(200);
+    ex_hold = 0;
+    cycles(6);
+    retire_hold = 0;
+    waited = 0;
+    while (!core_empty() && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!core_empty()) begin
+      bench_fail($sformatf("bundle %s deadlocked, no progress for 400 cycles:%s", order, stall_report()));
+      ok = 0;
+      return;
+    end
+
+    // one bundle, and each load complete only after the older stores of its bundle were taken
+    bundle_at = -1;
+    for (int i = 0; i < order.len(); i++) begin
+      if (order[i] == "O") continue;
+      if (!retired_at.exists(serials[i])) begin
+        bench_fail($sformatf("bundle %s: op %0d never retired", order, serials[i]));
+        continue;
+      end
+      if (bundle_at < 0) bundle_at = retired_at[serials[i]];
+      else if (retired_at[serials[i]] != bundle_at)
+        bench_fail($sformatf("bundle %s: op %0d retired in cycle %0d, apart from the bundle in cycle %0d", order,
+                             serials[i], retired_at[serials[i]], bundle_at));
+      if (order[i] != "L") continue;
+      for (int j = 0; j < i; j++)
+        if (order[j] == "S" && (!taken_at.exists(serials[j]) || !load_done_at.exists(serials[i]) ||
+                                load_done_at[serials[i]] <= taken_at[serials[j]]))
+          bench_fail($sformatf("bundle %s: load op %0d complete in cycle %0d, its older store op %0d taken in cycle %0d",
+                               order, serials[i], load_done_at.exists(serials[i]) ? load_done_at[serials[i]] : -1,
+                               serials[j], taken_at.exists(serials[j]) ? taken_at[serials[j]] : -1));
+    end
+    watch = 0;
+  endtask
+
+  task automatic test_bundle_order();
+    string orders[$];
+    bit ok;
+    orders = '{"SL", "LS", "SLS", "LSL", "SOL", "LOS", "SLL", "LLS", "OSLO", "SOOL", "SLSL", "LSLS", "SSLL", "LLSS",
+               "SOLS", "LOSL"};
+    split_hash = 1;
+    for (int round = 0; round < 2; round++)
+      foreach (orders[i]) begin
+        bundle_case(orders[i], ok);
+        if (!ok) return;
+      end
+  endtask
+
+  // Store S is granted, then the L1 refuses it for 50 cycles while a younger load of its word executes. S's
+  // entry must stay with the core, which forwards S to a load that it covers, and holds a load that it covers
+  // only in part until S has reached the L1. Each case runs with S on port 0 and on port 1.
+  task automatic freed_late_case(bit partial, bit on_port1);
+    bit [45:0] word;
+    bit [7:0] store_mask;
+    bit [7:0] load_mask;
+    bit [63:0] data;
+    bit [63:0] lanes;
+    longint s;
+    longint load;
+    longint refused_until;
+    int e;
+    bit returned;
+    returned = 0;
+    drain(1000);
+    watch_start();
+    l1_ready_pct[0] = 0;
+    l1_ready_pct[1] = 0;
+    ex_hold = 1;
+    word = pick_addr(0);
+    store_mask = partial ? 8'h0f : 8'hff;
+    load_mask = 8'h3c;
+    data = rand64();
+    if (on_port1) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+    s = push_store(0, word, store_mask, data);
+    load = push_load(word, load_mask, 0, range(0, 2));
+    cycles(2);
+    e = entry_of(s);
+
+    // S offered two cycles after its grant, then refused for 50 cycles from the grant
+    for (int waited = 0; waited < 200 && !offered_at.exists(s); waited++) @(posedge core_clk);
+    if (!offered_at.exists(s)) bench_fail($sformatf("freed late: store op %0d never offered to the L1", s));
+    refused_until = granted_cycle(s) + 50;
+    ex_hold = 0;
+    while (model.cycle < refused_until) begin
+      if (!returned && (e < 0 || !cst[e].busy || cst[e].serial != s)) begin
+        bench_fail($sformatf("freed late: store op %0d returned by cycle %0d while the L1 refused it", s, model.cycle - 1));
+        returned = 1;
+      end
+      @(posedge core_clk);
+    end
+
+    // by now the load has S's bytes, forwarded, or is still held
+    lanes = byte_lanes(store_mask & load_mask);
+    if (!partial && !load_done_at.exists(load))
+      bench_fail($sformatf("freed late: load op %0d covered by store op %0d not complete during the refusal", load, s));
+    else if (!partial && (load_read[load] & lanes) != (data & lanes))
+      bench_fail($sformatf("freed late: load op %0d read %h, the store's bytes are %h", load, load_read[load] & lanes,
+                           data & lanes));
+    if (partial && load_done_at.exists(load))
+      bench_fail($sformatf("freed late: load op %0d complete in cycle %0d, before its store reached the L1", load,
+                           load_done_at[load]));
+
+    l1_ready_pct[0] = 100;
+    l1_ready_pct[1] = 100;
+    drain(500);
+    if (!taken_at.exists(s) || !freed_at.exists(s))
+      bench_fail($sformatf("freed late: store op %0d never taken or never returned", s));
+    else if (freed_at[s] != taken_at[s] + 1)
+      bench_fail($sformatf("freed late: store op %0d taken in cycle %0d, returned in cycle %0d", s, taken_at[s],
+                           freed_at[s]));
+    if (partial && (!load_done_at.exists(load) || (load_read[load] & lanes) != (data & lanes)))
+      bench_fail($sformatf("freed late: load op %0d did not read the store's bytes %h", load, data & lanes));
+    watch = 0;
+  endtask
+
+  task automatic test_freed_late();
+    split_hash = 1;
+    for (int round = 0; round < 2; round++)
+      for (int port = 0; port < 2; port++) begin
+        freed_late_case(0, port != 0);
+        freed_late_case(1, port != 0);
+      end
+  endtask
+
+  // Store S sends its address in cycle t and retires in t+4, the earliest the core allows, and a younger
+  // load of the same bytes executed before t is due to retire with it. The report must come in t+3 and name
+  // the load, so the core flushes it and S retires alone. Bank conflicts use a store four entries after S,
+  // which meets S's address bank on the other port in cycle t.
+  task automatic search_retire_case(int variant);
+    string what;
+    bit [45:0] word;
+    longint t;
+    longint s;
+    longint load;
+    longint other;
+    int slot;
+    int found;
+    prog_t op;
+    case (variant)
+      0: what = "address on port 0";
+      1: what = "address on port 1";
+      2: what = "address on port 1 beside a bank conflict on port 0";
+      default: what = "address on port 0 beside a bank conflict on port 1";
+    endcase
+    drain(1000);
+    watch_start();
+    t = model.cycle + 30;
+    word = pick_addr(0);
+
+    op = blank_op(STORE);
+    op.addr = word;
+    op.mask = rand_mask();
+    op.data = rand64();
+    op.addr_abs = t;
+    op.addr_port = (variant == 1 || variant == 2) ? 1 : 0;
+    op.retire_abs = t + 4;
+    s = push(op);
+    load = push_load(word, op.mask, 0, 0);
+    prog_q[prog_q.size() - 1].ex_abs = t - 2;
+    prog_q[prog_q.size() - 1].ex_port = 0;
+    prog_q[prog_q.size() - 1].retire_abs = t + 4;
+    other = -1;
+    if (variant >= 2) begin
+      for (int i = 0; i < 3; i++) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
+      op = blank_op(STORE);
+      do op.addr = pick_addr(0);
+      while (op.addr[17:6] == word[17:6]);
+      op.mask = 8'hff;
+      op.data = rand64();
+      op.addr_abs = t;
+      op.addr_port = variant == 2 ? 0 : 1;
+      other = push(op);
+    end
+    cycles(4);
+    slot = -1;
+    for (longint q = lq_free; q < lq_alloc; q++)
+      if (cld[slot_of(q)].busy && cld[slot_of(q)].serial == load) slot = slot_of(q);
+    if (slot < 0 || (other >= 0 && (entry_of(other) < 0 || entry_of(s) < 0 || entry_of(other) % 4 != entry_of(s) % 4))) begin
+      bench_fail($sformatf("search and retire, %s: case not set up", what));
+      return;
+    end
+    while (model.cycle < t + 12) @(posedge core_clk);
+
+    if (!addr_taken_at.exists(s) || addr_taken_at[s] != t)
+      bench_fail($sformatf("search and retire, %s: store address not taken in cycle %0d", what, t));
+    if (other >= 0 && (!addr_taken_at.exists(other) || addr_taken_at[other] != t))
+      bench_fail($sformatf("search and retire, %s: conflicting address not taken in cycle %0d", what, t));
+    found = 0;
+    foreach (reports[i]) begin
+      if (reports[i].at == t + 3 && reports[i].idx == slot && reports[i].age == cld[slot].age) found++;
+      else if (reports[i].at <= t + 3)
+        bench_fail($sformatf("search and retire, %s: report in cycle %0d names entry %0d age %0d", what, reports[i].at,
+                             reports[i].idx, reports[i].age));
+    end
+    if (found != 1)
+      bench_fail($sformatf("search and retire, %s: no report in cycle %0d naming load entry %0d", what, t + 3, slot));
+    if (!retired_at.exists(s) || retired_at[s] != t + 4)
+      bench_fail($sformatf("search and retire, %s: store retired in cycle %0d, planned for %0d", what,
+                           retired_at.exists(s) ? retired_at[s] : -1, t + 4));
+    if (retired_at.exists(load))
+      bench_fail($sformatf("search and retire, %s: load retired in cycle %0d despite the report", what, retired_at[load]));
+    drain(1000);
+    watch = 0;
+  endtask
+
+  task automatic test_search_retire();
+    split_hash = 1;
+    for (int round = 0; round < 3; round++)
+      for (int variant = 0; variant < 4; variant++) search_retire_case(variant);
+  endtask
+
+  // The L1 takes port 0 and refuses port 1 with the output queue full and more stores retired behind it,
+  // then keeps refusing port 1 for a while. Port 0 must stay idle with the refused store held on port 1, and
+  // once that store is taken both ports must carry two stores a cycle in program order.
+  task automatic port_hold_case(int refusals, bit port0_ready);
+    longint stores[$];
+    longint start;
+    longint taken;
+    int first;
+    int total;
+    drain(1000);
+    watch_start();
+    l1_ready_pct[0] = 0;
+    l1_ready_pct[1] = 0;
+    total = 16;
+    for (int i = 0; i < total; i++) stores.push_back(push_store(0, pick_addr(0), 8'hff, rand64()));
+    wait_sent(200);
+    for (int waited = 0; waited < 100 && !retired_at.exists(stores[total - 1]); waited++) @(posedge core_clk);
+    cycles(12);
+    if (!offered_at.exists(stores[0]) || !offered_at.exists(stores[1]) || taken_at.exists(stores[0])) begin
+      bench_fail("port hold: the first two stores are not both waiting on the L1 ports");
+      return;
+    end
+
+    // take port 0 and refuse port 1, with port 0 then idle and ready or not
+    start = model.cycle;
+    l1_plan.push_back(2'b01);
+    for (int i = 1; i < refusals; i++) l1_plan.push_back({1'b0, port0_ready});
+    l1_ready_pct[0] = 100;
+    l1_ready_pct[1] = 100;
+    drain(500);
+
+    first = -1;
+    foreach (port_log[i])
+      if (port_log[i].at == start) first = i;
+    if (first < 0 || first + refusals + 1 >= port_log.size()) begin
+      bench_fail("port hold: port log incomplete");
+      return;
+    end
+    if (port_log[first].take != 2'b01 || port_log[first].serial[0] != stores[0] || port_log[first].serial[1] != stores[1])
+      bench_fail($sformatf("port hold: cycle %0d should take store op %0d on port 0 and refuse op %0d on port 1", start,
+                           stores[0], stores[1]));
+    for (int i = first + 1; i < first + refusals; i++)
+      if (port_log[i].valid != 2'b10 || port_log[i].take != 2'b00)
+        bench_fail($sformatf("port hold: cycle %0d, %0d after the refusal, valid %b taken %b, expected port 0 idle and port 1 held",
+                             port_log[i].at, i - first, port_log[i].valid, port_log[i].take));
+    if (port_log[first + refusals].valid != 2'b10 || port_log[first + refusals].take != 2'b10)
+      bench_fail($sformatf("port hold: cycle %0d, valid %b taken %b, expected port 1 alone taken",
+                           port_log[first + refusals].at, port_log[first + refusals].valid,
+                           port_log[first + refusals].take));
+    if (port_log[first + refusals + 1].serial[0] != stores[2] || port_log[first + refusals + 1].serial[1] != stores[3])
+      bench_fail($sformatf("port hold: cycle %0d should offer store ops %0d and %0d after the held store",
+                           port_log[first + refusals + 1].at, stores[2], stores[3]));
+
+    // both ports at full rate from the cycle after the held store is taken
+    taken = 2;
+    for (int i = first + refusals + 1; i < port_log.size() && total - taken >= 2; i++) begin
+      if (port_log[i].take != 2'b11) begin
+        bench_fail($sformatf("port hold: cycle %0d takes %b with %0d stores left, expected both ports", port_log[i].at,
+                             port_log[i].take, total - taken));
+        break;
+      end
+      taken += 2;
+    end
+    foreach (stores[i])
+      if (!taken_at.exists(stores[i]) || (i > 0 && taken_at.exists(stores[i - 1]) && taken_at[stores[i]] < taken_at[stores[i - 1]]))
+        bench_fail($sformatf("port hold: store op %0d not taken, or taken before the store ahead of it", stores[i]));
+    watch = 0;
+  endtask
+
+  task automatic test_port_hold();
+    split_hash = 1;
+    dispatch_width = 4;
+    port_hold_case(1, 0);
+    port_hold_case(2, 1);
+    port_hold_case(5, 0);
+    port_hold_case(12, 1);
+  endtask
+
+  // Every slot order of store, load and other op in a bundle
+  function void check_bundle_orders();
+    string missing;
+    int count;
+    missing = "";
+    count = 0;
+    for (int pattern = 0; pattern < 81; pattern++) begin
+      if (bundle_seen[pattern]) continue;
+      count++;
+      if (count <= 4) begin
+        int code;
+        string text;
+        code = pattern;
+        text = "";
+        for (int k = 0; k < 4; k++) begin
+          if (code % 3 == 2) text = {text, "S"};
+          else if (code % 3 == 1) text = {text, "L"};
+          else text = {text, "-"};
+          code /= 3;
+        end
+        missing = {missing, " ", text};
+      end
+    end
+    if (count > 0) bench_fail($sformatf("retire bundles: %0d of 81 slot orders never sent, among them%s", count, missing));
+  endfunction
+
   // Run
 
-  initial begin
-    int seed;
-    model = new();
-    bench_errors = 0;
-    bench_shown = 0;
-    bench_on = 0;
-    cyc = 0;
+  function void bench_clear();
     n_flushes = 0;
     n_viol_seen = 0;
     round_f = -10;
@@ -2457,39 +3161,56 @@ module jibe_sq_tb;
     doomed_seen = 0;
     l1_stores = 0;
     last_flush = -10;
-    serial_next = 1;
-    core_live = 0;
-    dut_up = 0;
     bundle_cycle = 0;
     first_l1_cycle = -1;
     lat_armed = 1;
     win_start = -1;
     win_end = -1;
     win_count = 0;
-    csr_check_on = 0;
-    csr_prev_ack = 0;
-    csr_prev_rdata = 0;
-    csr_reading = 0;
-    watchdog = 30000;
     watch = 0;
     first_ack_at = -1;
     log_on = 0;
+    l1_plan.delete();
+    foreach (bundle_seen[i]) bundle_seen[i] = 0;
     stream_addr = 46'h1000;
     load_stream = 46'h2_0000_0000;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    rng = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
-    for (int i = 0; i < test_name.len(); i++) rng = (rng ^ 64'(test_name[i])) * 64'h100_0000_01b3;
-    if (rng == 0) rng = 1;
+  endfunction
+
+  task automatic run_test(string name);
+    int errors;
+    longint start;
+    longint grants;
+    longint fences;
+    longint viols;
+    longint frees;
+    longint conflicts;
+    longint cleared;
+    longint checked;
+    longint waits;
+    longint holds;
+    running = name;
     default_settings();
+    bench_clear();
     make_pool();
+    errors = model.errors + bench_errors;
+    start = model.cycle;
+    grants = model.stat_grants;
+    fences = model.stat_fences;
+    viols = model.stat_viols;
+    frees = model.stat_frees;
+    conflicts = model.stat_conflicts;
+    cleared = model.stat_flushed_stores;
+    checked = loads_checked;
+    waits = load_waits;
+    holds = port_holds;
+    watchdog = start + (name == "random" ? 90000 : 30000);
     start_up();
-    case (test_name)
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "random": begin
-        watchdog = 90000;
         random_traffic(20000);
+        check_bundle_orders();
       end
       "fence": test_fence();
       "backpressure": test_backpressure();
@@ -2499,10 +3220,61 @@ module jibe_sq_tb;
       "core_reset": test_core_reset();
       "cfg_reset": test_cfg_reset();
       "regs": test_regs();
-      default: bench_fail($sformatf("unknown test %s", test_name));
+      "bundle_order": test_bundle_order();
+      "freed_late": test_freed_late();
+      "search_retire": test_search_retire();
+      "port_hold": test_port_hold();
+      default: bench_fail($sformatf("unknown test %s", name));
     endcase
     cycles(10);
-    end_test();
+    if (model.errors + bench_errors == errors) begin
+      $display("RESULT test %s passed: %0d cycles, %0d stores to the L1, %0d fences, %0d violations, %0d flushes",
+               name, model.cycle - start, model.stat_grants - grants, model.stat_fences - fences,
+               model.stat_viols - viols, n_flushes);
+      $display("RESULT %0d loads freed, %0d bank conflicts, %0d entries cleared by flushes", model.stat_frees - frees,
+               model.stat_conflicts - conflicts, model.stat_flushed_stores - cleared);
+      $display("RESULT %0d load values checked, %0d cycles of loads held for an older store, %0d cycles of port 0 held idle",
+               loads_checked - checked, load_waits - waits, port_holds - holds);
+    end else
+      $display("RESULT test %s failed: %0d model mismatches and bench failures", name,
+               model.errors + bench_errors - errors);
+  endtask
+
+  // +test= takes one test or several, separated by commas, each from its own reset
+  initial begin
+    int seed;
+    string names[$];
+    model = new();
+    bench_errors = 0;
+    bench_shown = 0;
+    bench_on = 0;
+    cyc = 0;
+    loads_checked = 0;
+    load_waits = 0;
+    port_holds = 0;
+    serial_next = 1;
+    core_live = 0;
+    dut_up = 0;
+    csr_check_on = 0;
+    csr_prev_ack = 0;
+    csr_prev_rdata = 0;
+    csr_reading = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng = 64'h9e37_79b9_7f4a_7c15 ^ (longint'(seed) * 64'h2545_f491_4f6c_dd1d);
+    for (int i = 0; i < test_name.len(); i++) rng = (rng ^ 64'(test_name[i])) * 64'h100_0000_01b3;
+    if (rng == 0) rng = 1;
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (i > from) names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    foreach (names[i]) run_test(names[i]);
+    finish_run();
   end
 
 endmodule
