@@ -143,12 +143,10 @@ if {[catch {
 
   # banks: orientation
   set wrong {}
-  dict for {row members} $rows {
-    foreach inst $members {
-      set orient [$inst getOrient]
-      if {$orient ni {R0 MY}} {
-        lappend wrong "[$inst getName] is $orient"
-      }
+  foreach inst $banks {
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} {
+      lappend wrong "[$inst getName] is $orient"
     }
   }
   rule bank_orientation [expr {[llength $wrong] == 0}] \

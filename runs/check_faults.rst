@@ -9,9 +9,12 @@ Each check that the project writes was run once on a bad input, in a scratch cop
    * - Check
      - Bad input
      - Result
+   * - Macro orientation in the floorplan script (``flow/floorplan.tcl``)
+     - A copy of the script that turns the middle bank of each row R90
+     - ``floorplan: macros turned by 90 degrees: u_addr_bank1.u_ram R90, u_addr_bank3.u_ram R90``, exit 1
    * - Floorplan rules (``checks/floorplan_rules.tcl``)
-     - Placed DEF with ``sta0_valid`` moved to the east edge; a missing DEF
-     - ``FAIL pin_sides ... sta0_valid on right, not left``, exit 1; exit 2 without a DEF
+     - Placed DEF with ``sta0_valid`` moved to the east edge; a missing DEF; placed DEF with ``u_addr_bank1.u_ram`` turned to ``E`` (R270)
+     - ``FAIL pin_sides ... sta0_valid on right, not left``, exit 1; exit 2 without a DEF; ``FAIL bank_orientation u_addr_bank1.u_ram is R270`` beside ``bank_rows`` and ``bank_keepout``, exit 1. On its first try the orientation rule read only the banks found against an edge, so the turned bank passed it. It now reads every bank
    * - Constraints that match nothing (``make ci-flow``)
      - A false path to ``u_no_such_unit/state_q/D`` added to the functional constraints
      - ``ci-flow: a constraint matches nothing``, make stops
