@@ -295,7 +295,7 @@ Placing the banks against the north and south edges puts their supply current ne
 Pins
 ~~~~
 
-The west edge carries 498 signal pins (store address and data, load updates, ROB), the east edge 242 (two L1 ports of 120 and ``l1_ack_count``) and the south edge 137 (snoop, register port, scan, clocks and resets). At M4's 48 nm pitch the 94 um west edge has 1,958 tracks, so its pins fit at about one track in four. ``core_clk`` enters at the southwest corner. Port drivers are taken as ``BUFx2_ASAP7_75t_L`` and port loads as at least 5 fF.
+The west edge carries 500 signal pins (store address and data, load updates, ROB), the east edge 242 (two L1 ports of 120 and ``l1_ack_count``) and the south edge 137 (snoop, register port, scan, clocks and resets). At M4's 48 nm pitch the 94 um west edge has 1,958 tracks, so its pins fit at about one track in four. ``core_clk`` enters at the southwest corner. Port drivers are taken as ``BUFx2_ASAP7_75t_L`` and port loads as at least 5 fF.
 
 Every ``ready`` output comes from a flop, and every ``ready`` input is registered or used only by the output queue's pop, because the store and L1 ready signals share their interface's budget with the other signals of the port.
 
