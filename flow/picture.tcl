@@ -1,4 +1,6 @@
 # Layout picture of a stage, from its DEF
+# Run it in openroad -gui with QT_QPA_PLATFORM=offscreen and PICTURE_STAGE set.
+# Without -gui the display controls are ignored and every picture shows all layers.
 
 source flow/settings.tcl
 set layout_views_only 1

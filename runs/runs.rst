@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full3 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``signoff.csv`` is written by ``signoff run --record`` in run full3, and ``signoff_full4.txt`` and ``project_checks_full4.txt`` are lines taken from the log of run full4.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full5 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``signoff.csv`` is written by ``signoff run --record`` in run full5, and ``signoff_full5.txt`` and ``project_checks_full5.txt`` are lines taken from the log of run full5.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +116,23 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,282
      - First sign-off
+   * - review1, layout checks after the second plan review
+     - 7c3cd05 to b2a1958
+     - GDS, sign-off layout checks only (``--only``, bench left out)
+     - +80.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,230
+     - Second plan review; ``electrical`` failed on nine unbuffered inputs until b2a1958
+   * - full5, ``make signoff SIGNOFF_FLAGS=--record``
+     - d14fc50, layout of b2a1958
+     - GDS, whole sign-off, SIGNOFF PASS, project checks passed
+     - +80.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,230
+     - Second plan review
