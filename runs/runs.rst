@@ -136,3 +136,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,230
      - Second plan review
+   * - clean5, ``make signoff`` from a clean checkout
+     - 1dc2af6
+     - GDS, whole sign-off, SIGNOFF PASS, ``record`` passed, project checks passed
+     - +80.0
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,230
+     - Second plan review; the clean build repeated every figure of full5 in 35 minutes (``lock`` not applicable outside the project's folder)

@@ -105,6 +105,8 @@ Run full5 is ``make signoff SIGNOFF_FLAGS=--record`` at commit d14fc50, on the l
      - 1 of 30 (default draw)
      - 1 (a bank clock gate's scan enable stuck at 1)
 
+A clean checkout of commit 1dc2af6 repeated every figure with ``make signoff`` (run clean5, ``record`` passed, SIGNOFF PASS). CI (``bash .ci/run``) passed from a fresh clone with an empty ``HOME`` in 6 minutes 22 seconds.
+
 The worst setup path at SS now runs from the release gate's event flop to the top bit of an event counter (+80.0 ps). At TT and FF it is the new bundle count at the retire port, ``rob_ret_valid`` to ``ret_rank_loads_q[5]``. In a mutant run of the testbench before its last revision, a mutant that never sets one entry's loads-done bit survived, because the DR-9 case held only a few entries across the wrap. The case in ``test=loads`` was reworked so that every store entry waits behind a full output queue in both of its rounds, and that mutant is now caught.
 
 Not checked
