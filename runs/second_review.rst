@@ -109,6 +109,11 @@ A clean checkout of commit 1dc2af6 repeated every figure with ``make signoff`` (
 
 The worst setup path at SS now runs from the release gate's event flop to the top bit of an event counter (+80.0 ps). At TT and FF it is the new bundle count at the retire port, ``rob_ret_valid`` to ``ret_rank_loads_q[5]``. In a mutant run of the testbench before its last revision, a mutant that never sets one entry's loads-done bit survived, because the DR-9 case held only a few entries across the wrap. The case in ``test=loads`` was reworked so that every store entry waits behind a full output queue in both of its rounds, and that mutant is now caught.
 
+.. image:: routed.png
+   :alt: The routed block of run full5, banks upright in the east half
+
+The routed block of run full5 is shown above, drawn by ``flow/picture.tcl`` from its final DEF. The floorplan is unchanged from full4.
+
 Not checked
 -----------
 
