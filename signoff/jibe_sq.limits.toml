@@ -97,3 +97,9 @@ min = 1.7
 [[goal]]
 figure = "bench_retire_to_release_cycles"
 max = 6
+
+# outline frozen with the RTL: 1.6:1 at 50% starting utilization, 155.14 x 96.93 um
+[[goal]]
+figure = "die_area_um2"
+min = 14950
+max = 15100
