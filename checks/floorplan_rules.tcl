@@ -93,9 +93,15 @@ if {[catch {
 
   # outline
   set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
-  rule outline [expr {abs($aspect - 1.6) <= 0.02 && $core_utilization == 50 && $outline_aspect == 1.6}] \
-    [format "die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um, starting utilization %s%%" \
-      [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect $core_width $core_height $core_utilization]
+  # The outline is the one fixed at the RTL freeze, whatever the netlist.
+  set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+  set fixed_width [expr {$core_sites * 0.054}]
+  set fixed_height [expr {$core_rows * 0.27}]
+  rule outline [expr {abs($aspect - 1.6) <= 0.02 && abs($core_width - $fixed_width) < 0.001 \
+      && abs($core_height - $fixed_height) < 0.001}] \
+    [format "die %.3f x %.2f um (%.0f um2, %.3f:1), core %.3f x %.2f um, fixed core %.3f x %.2f um" \
+      [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_area $aspect $core_width $core_height \
+      $fixed_width $fixed_height]
 
   # utilization
   set banks {}
@@ -113,7 +119,7 @@ if {[catch {
     }
   }
   set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-  rule utilization [expr {$utilization <= $max_utilization && $utilization >= $core_utilization}] \
+  rule utilization [expr {$utilization <= $max_utilization}] \
     [format "%.1f%% of the core (cells, taps and banks), limit %s%%" $utilization $max_utilization]
 
   # banks: count, rows, east part and strip

@@ -278,6 +278,8 @@ The cells are estimated at about 6,000 um2. The macro areas follow from their LE
 
 At 50% starting utilization, 6,000 + 877 um2 need about 13,750 um2 of core. A landscape outline of 1.6:1 then has a height of sqrt(13,750 / 1.6) = 92.7 um and a width of 148 um. We round to a core of 150 by 94 um (14,100 um2), which is 49% utilized with the macros.
 
+The outline was fixed at the RTL freeze, from the synthesized netlist of that time. Its cells and banks took about 6,980 um2, which at 50% needs 13,970 um2 of core. With the 2.16 um margin on each side and rows of 0.27 um, a 1.6:1 die gives 343 rows (92.61 um) and 2,793 sites of 0.054 um (150.822 um), so the core is 150.822 x 92.61 um and the die 155.142 x 96.93 um (15,038 um2). These are fixed dimensions from then on. A later netlist moves the utilization, not the outline, and the CI floorplan rule reports the utilization that results.
+
 Placement
 ~~~~~~~~~
 

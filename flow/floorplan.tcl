@@ -17,17 +17,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The die is 1.6 times as wide as it is high, and the core inside it holds the
-# synthesized cells and banks at the starting utilization.
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set core_area [expr {$cell_area * 100.0 / $core_utilization}]
-set m $core_margin
-set a $outline_aspect
-set die_height [expr {($m * ($a + 1) + sqrt(pow($m * ($a + 1), 2) - $a * (4 * $m * $m - $core_area))) / $a}]
+# The outline is fixed, so a later netlist moves the utilization, not the die.
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite asap7sc7p5t] ne "NULL"} {
     set site [$lib findSite asap7sc7p5t]
@@ -35,15 +25,22 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_height [expr {round(($die_height - 2 * $m) / $row_height) * $row_height}]
-set core_width [expr {round(($core_area / $core_height) / $site_width) * $site_width}]
+set m $core_margin
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $m}]
 set die_height [expr {$core_height + 2 * $m}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
-puts [format "floorplan: cells and banks %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells and banks %.0f um2, core %.3f x %.2f um (%.1f%% utilized), die %.3f x %.2f um" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
+  $die_width $die_height]
 
 # tracks
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036

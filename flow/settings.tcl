@@ -23,8 +23,10 @@ set thread_count [setting_from_env THREADS 4]
 set hook_file [setting_from_env LAYOUT_HOOKS tools/layout_hooks.tcl]
 
 # floorplan: outline
-set core_utilization 50
-set outline_aspect 1.6
+# Fixed at the RTL freeze (specification, Area and outline): 2,793 sites by
+# 343 rows, 150.822 x 92.61 um of core, in a die of 155.142 x 96.93 um.
+set core_sites 2793
+set core_rows 343
 set core_margin 2.16
 
 # floorplan: banks
