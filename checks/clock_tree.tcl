@@ -1,6 +1,7 @@
 # core_clk insertion delay and skew at each corner, SRAM clock pins included
 
 source flow/settings.tcl
+set timing_corners {slow typical fast}
 source flow/platform.tcl
 
 set layout_def [setting_from_env CHECK_DEF $build_dir/6_final.def]
@@ -23,9 +24,11 @@ if {[catch {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+  # The kit has one set of extraction rules, so the typical corner reads the
+  # slow corner's parasitics.
   if {$parasitics eq "spef"} {
-    foreach corner {slow fast} {
-      read_spef -corner $corner [file rootname $layout_def]_$corner.spef
+    foreach {corner file_corner} {slow slow typical slow fast fast} {
+      read_spef -corner $corner [file rootname $layout_def]_$file_corner.spef
     }
   } elseif {$parasitics eq "estimate"} {
     estimate_parasitics -placement
@@ -75,7 +78,7 @@ if {[catch {
 
   # Latency is the late arrival of the rising edge at each sink, derates
   # included. Skew is the spread of those arrivals, without the OCV window.
-  foreach corner {slow fast} {
+  foreach corner $timing_corners {
     set latest -1e9
     set earliest 1e9
     foreach pin $sinks {

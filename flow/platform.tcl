@@ -35,15 +35,20 @@ if {[info exists layout_views_only] && $layout_views_only} {
 }
 
 # corners
-# The banks have a typical view only, which both corners share.
+# The banks have a typical view only, which every corner shares. The flow
+# repairs at the slow and fast corners, and checks may add the typical one.
 suppress_message STA 1212
 suppress_message STA 1140
-define_corners slow fast
-foreach lib [concat [setting_from_env SLOW_LIB_FILES [kit_libs SS]] $macro_libs] {
-  read_liberty -corner slow $lib
+if {![info exists timing_corners]} {
+  set timing_corners {slow fast}
 }
-foreach lib [concat [setting_from_env FAST_LIB_FILES [kit_libs FF]] $macro_libs] {
-  read_liberty -corner fast $lib
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  set corner_libs [setting_from_env [string toupper $corner]_LIB_FILES [kit_libs $process]]
+  foreach lib [concat $corner_libs $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # cells kept out of repairs
