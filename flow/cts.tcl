@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/platform.tcl
+source flow/scan.tcl
 if {[file exists $hook_file]} {
   source $hook_file
 }
@@ -179,6 +180,9 @@ foreach gate $bank_gates {
   puts [format "cts: %s on %s, %.1f um from its leaf buffer" [$gate getName] [$best getName] \
     [expr {$best_distance / $dbu}]]
 }
+
+# scan chains in the order of the clock nets
+restitch_by_leaf
 
 # The tree builder sets the rule of the net that it starts from, so the trunk
 # gets its own rule only now.

@@ -385,3 +385,171 @@ proc buffer_scan_enable {} {
     incr level
   }
 }
+
+# Chain order by clock leaf
+# Once the tree stands, consecutive flops on different leaves or gates see
+# the skew between them, and at the fast corner that is most of the shift
+# path's hold margin. We order each chain by the net at its flops' clock pins
+# (the gate's output for a gated group), leaves along the serpentine and
+# flops within a leaf by nearest neighbour, so that most links stay on one
+# leaf. Chain heads and tails keep their nets and gates.
+proc chain_head_net {block index} {
+  set net [port_net $block "scan_in\[$index\]"]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc chain_tail_gate {block index} {
+  set gate [$block findInst "scan_out${index}_gate"]
+  if {$gate eq "NULL"} {
+    error "scan: gate scan_out${index}_gate is missing"
+  }
+  return $gate
+}
+
+proc order_by_leaf {units stripe_width} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach unit $units {
+    set inst [$block findInst [lindex $unit 0]]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set box [$inst getBBox]
+    dict lappend leaves $leaf [list $unit [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set stripe [expr {int($x / $stripe_width)}]
+    lappend keyed [list $stripe [expr {$stripe % 2 ? -$y : $y}] $members]
+  }
+  set ordered {}
+  set last_x 0.0
+  set last_y 0.0
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    set members [lindex $item 2]
+    while {[llength $members]} {
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach member $members {
+        set distance [expr {abs([lindex $member 1] - $last_x) + abs([lindex $member 2] - $last_y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set member [lindex $members $best]
+      set members [lreplace $members $best $best]
+      lappend ordered [lindex $member 0]
+      set last_x [lindex $member 1]
+      set last_y [lindex $member 2]
+    }
+  }
+  return [list $ordered [dict size $leaves]]
+}
+
+proc restitch_by_leaf {} {
+  set block [ord::get_db_block]
+  set domains [scan_flop_domains {core_clk cfg_clk}]
+  set stripe [expr {[[$block getCoreArea] dx] / 16}]
+  set chains {}
+  foreach {clock count} [list core_clk $::core_chains cfg_clk $::cfg_chains] {
+    lassign [order_by_leaf [scan_units $domains $clock] $stripe] ordered leaves
+    puts "scan: $clock flops on $leaves clock nets"
+    lappend chains {*}[split_balanced $ordered $count]
+  }
+
+  # Old links go first, so that buffers left driving nothing can be removed.
+  set heads {}
+  set tails {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    lappend heads [chain_head_net $block $index]
+    lappend tails [chain_tail_gate $block $index]
+  }
+  set old_drivers {}
+  dict for {name domain} $domains {
+    set si [[$block findInst $name] findITerm SI]
+    set net [$si getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend old_drivers [$iterm getInst]
+        }
+      }
+      $si disconnect
+    }
+  }
+  foreach gate $tails {
+    [$gate findITerm A] disconnect
+  }
+
+  set index 0
+  set lengths {}
+  set links 0
+  set same_leaf 0
+  foreach chain $chains {
+    set previous [lindex $heads $index]
+    set previous_leaf ""
+    foreach name $chain {
+      set flop [$block findInst $name]
+      [$flop findITerm SI] connect $previous
+      set leaf [[$flop findITerm CLK] getNet]
+      if {$previous_leaf ne ""} {
+        incr links
+        if {$leaf eq $previous_leaf} {
+          incr same_leaf
+        }
+      }
+      set previous_leaf $leaf
+      set previous [output_net $block [$flop findITerm QN]]
+    }
+    [[lindex $tails $index] findITerm A] connect $previous
+    lappend lengths [llength $chain]
+    incr index
+  }
+
+  # Buffers and inverters that fed only old links
+  set removed 0
+  set candidates [lsort -unique $old_drivers]
+  while {[llength $candidates]} {
+    set next {}
+    foreach inst $candidates {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      if {$input ne "NULL"} {
+        foreach iterm [$input getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend next [$iterm getInst]
+          }
+        }
+      }
+    }
+    set candidates [lsort -unique $next]
+  }
+  puts "scan: chains reordered by clock net, lengths $lengths, $same_leaf of $links links on one net, $removed buffers removed"
+}
