@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,26 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - serious
      - Banks are placed R0, R180, MX or MY only, upright with shared channels. The floorplan script stops on any other orientation, and the grid plan takes no credit for shallow banks.
      - The floorplan script's orientation check, the floorplan check in CI (``bank_orientation``), and the sign-off check ``ir`` with the upright banks
+   * - DR-16
+     - Groups were sized at 1 um of wire per flop, but the placed design spreads some of them far wider. An intake address register split into two halves of 42 flops has one half from x = 13 to 98 um (the address near the banks, mask and age in the west), 43 to 46 fF, and 67 to 71 ps of slew on ``ICGx8DC``. The release head's position and bank rows (40 flops) span 46 x 28 um and reach 58 ps at the gate's pin. The flush positions lie 40 um apart and reach 60 ps on ``ICGx4``. An output queue address field of 46 flops spans 63 to 68 um along the east edge and reaches about 60 ps at its far end.
+     - serious
+     - Groups follow where their flops sit. The intake registers are split by field, and spread fields take ``ICGx8DC`` with at most 16 flops. The flush positions get a gate each. The release head's position and bank rows keep their multiplexers. Output queue fields are cut to 16 flops.
+     - Sign-off ``electrical`` (clock slew on every gated net) and the project's insertion and skew check at every corner
+   * - DR-17
+     - The scheme relied on the tree builder to balance gated groups against free flops, but the clock tree script records that it gave each bank gate a branch of its own, some 60 ps early, and an earlier record says it balances gated branches only coarsely. With gate pins balanced as sinks, the gated flops land one gate delay (33 to 51 ps) plus up to 30 ps of wire after the free ones, on top of 18.9 ps of skew: about 100 ps against 80 ps.
+     - serious
+     - The way the register gates join the tree is chosen from a trial tree on the gated netlist, and the insertion and skew are checked at every corner.
+     - Run record Register clock gating (trial tree and final layout), the project's insertion and skew check at every corner, sign-off ``clocks``
+   * - DR-18
+     - The enable of a store entry's address fields was stated as the port transfer, but the fields are written in I1. Two address transfers meet on one bank in cycle t (``sta0_idx`` = 5, ``sta1_idx`` = 9), and entry 9 is written from the holding register at the end of t+2. An enable decoded from the ports is high only in t, so entry 9 keeps the last store's mask and fence bit and leaves with a wrong ``l1s*_mask``, or is taken as a fence.
+     - minor
+     - The enable is the entry's set lane in I1, which also covers the held port 1 transfer, as the RTL decodes it.
+     - ``test=random`` and ``test=search_retire`` (bank conflicts on the address ports, masks checked at the L1 by the scoreboard)
+   * - DR-19
+     - Several figures of the scheme were off: ``ICGx8DC`` reaches 48 ps of slew at about 30 fF (not 33), ``ICGx4`` at 13 fF gives 44 ps of slew and delay, the bank gates' enable slack on the routed block is 157.6 ps (not about 80), and a scan chain holds about 923 flops (a load of 9.2 us, not 12 us).
+     - minor
+     - The specification carries the corrected figures.
+     - None needed beyond the specification's figures
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor

@@ -368,14 +368,148 @@ Clocking and scan
 
 This leaves about 45 ps against the 350 ps limit, and the skew bound is kept well below the 80 ps limit so that the corners fit too. Both limits apply at every corner over every ``core_clk`` sink, SRAM pins included.
 
-Clock gates are sized for their loads, because the clock slew limit is 60 ps. An SRAM clock pin is 25 fF, about 30 fF with its wire. ``ICGx1`` drives that at the slow corner with a slew several times the limit and lands the pin well over 100 ps after a free flop on the same leaf. ``ICGx8DC`` drives it in about 37 ps with a slew below 50 ps, so SRAM clocks take ``ICGx8DC``. A status entry's group of about 21 flops (about 15 fF with wire) would take ``ICGx4``, at about 42 ps and 50 ps of slew. This version gates only the bank clocks, and register groups keep their enables as multiplexers (see the run record on the RTL freeze).
+Clock gates are sized for their loads, because the clock slew limit is 60 ps. An SRAM clock pin is 25 fF, about 30 fF with its wire. ``ICGx1`` drives that at the slow corner with a slew several times the limit and lands the pin well over 100 ps after a free flop on the same leaf. ``ICGx8DC`` drives it in about 37 ps with a slew below 50 ps, so SRAM clocks take ``ICGx8DC``.
 
-Scan is full, in eight balanced ``core_clk`` chains and one ``cfg_clk`` chain on ``scan_in[8:0]`` and ``scan_out[8:0]``, stitched by placement after the first global placement. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` held at 1. The chains hold about 1,170 flops each, so a load takes about 12 us. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register group of eight or more flops that shares one write enable, and whose flops sit close together, is clocked through its own ``sq_clock_gate``. The gate takes the group's enable, and its test enable is ``scan_en``, so a shift clocks every flop. A group whose flops also take a synchronous reset gets the reset in its enable, because a gated flop sees no reset without a clock edge. Groups of fewer than eight flops keep their enables as multiplexers, since a gate would cost more than the multiplexers it saves.
+
+A gate drives its group directly, with no buffers behind it, so the group's size and spread follow from the gate's drive. A scan flop's clock pin is 0.46 fF and clock wire about 0.145 fF/um. The tree builder aims at 4/5 of the 60 ps slew limit, 48 ps, which ``ICGx4`` reaches at about 13 fF and ``ICGx8DC`` at about 30 fF at the slow corner. A compact group of up to 16 flops with about 1 um of wire each (about 10 fF) takes ``ICGx4`` at about 40 ps of slew. A group whose flops are spread along an edge or across the die, such as an output queue field that follows its pins along the east edge over 60 um, takes ``ICGx8DC`` and at most 16 flops (7.4 fF of pins and up to 15 fF of wire, 40 ps of slew). A compact group of up to 32 flops takes ``ICGx8DC`` too. Fields whose flops sit in different places get gates of their own, even with one enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Flops per gate
+     - Gates
+     - Enable
+     - Gate
+   * - Store entry address fields (byte mask, fence, ordered)
+     - ``sq_status``
+     - 10
+     - 128
+     - the entry's address set lane in I1, from either port or the holding register
+     - ``ICGx4``
+   * - Store entry load position
+     - ``sq_status``
+     - 8
+     - 128
+     - entry made senior
+     - ``ICGx4``
+   * - Filter entry (line hash, byte mask, age)
+     - ``sq_filter``
+     - 29
+     - ``FILTER_DEPTH``
+     - the entry's execute update in its input register, on either port
+     - ``ICGx8DC``
+   * - Output queue slot (address in three slices, data in four, mask)
+     - ``sq_outq``
+     - 16, 16, 14; 16 each; 8
+     - 48
+     - a pop, or a push while the slot is empty
+     - ``ICGx8DC``
+   * - Intake address register of each port (index and age; mask, attributes and hash; address in three slices)
+     - ``sq_intake``
+     - 16; 22; 16, 16, 14
+     - 10
+     - address transfer taken
+     - ``ICGx4`` for the first, ``ICGx8DC`` for the rest
+   * - Intake data register of each port (data in four slices)
+     - ``sq_intake``
+     - 16
+     - 8
+     - data transfer taken
+     - ``ICGx8DC``
+   * - Flush positions (store queue, load queue)
+     - ``jibe_sq``
+     - 8, 8
+     - 2
+     - ``rob_flush_valid``
+     - ``ICGx4``
+   * - One-hot release head, in four quarters
+     - ``sq_release``
+     - 32
+     - 4
+     - a grant, or reset
+     - ``ICGx8DC``
+   * - Event counters
+     - ``sq_regs``
+     - 32
+     - 8
+     - a count step, a write of the counter, or reset
+     - ``ICGx8DC``
+   * - Register request captured on ``core_clk``
+     - ``sq_regs``
+     - 39
+     - 1
+     - request seen after the synchronizer
+     - ``ICGx8DC``
+   * - Read data held on ``core_clk``
+     - ``sq_regs``
+     - 32
+     - 1
+     - access done
+     - ``ICGx8DC``
+   * - Register request on ``cfg_clk``
+     - ``sq_regs``
+     - 39
+     - 1
+     - request start
+     - ``ICGx8DC``
+   * - Read data captured on ``cfg_clk``
+     - ``sq_regs``
+     - 32
+     - 1
+     - acknowledge seen after the synchronizer
+     - ``ICGx8DC``
+
+The release head's position and bank rows (40 flops) keep their enable as multiplexers, because their flops sit at the six banks' read pins in both rows, too far apart for one gate, and groups of one bank's row are under eight flops. So do the intake port registers' indices on the data ports (7 flops), the control register (3 flops) and the output queue's valid and hole bits, which change most cycles.
+
+The free flops left are the valid and state bits that change most cycles, the pointers and counts of the release gate, the pipeline registers that take a new value every cycle, and the synchronizers.
+
+An output queue slot keeps its value only while it holds a store and nothing pops, so its enable is a pop, or any push while the slot is empty. An empty slot may then hold a stale store, which no port shows as valid.
+
+The placer puts each gate among its group, since the gate's output net pulls it there, and the gate's enable logic lies next to it. The tree builder must balance the gated groups against the free flops, so that a gated flop lands among the free flops rather than a gate delay after them. The builder counts the delay behind a gate when it is told to build through it, but an earlier trial gave each bank gate a branch of its own, some 60 ps early, which is why the bank gates hang one level above the leaves. The way the register gates join the tree is therefore chosen from a trial tree on the gated netlist, and the run record Register clock gating gives the outcome and the skew at each corner.
+
+A gate's enable must meet the gate's setup at the gate's own clock pin, which is earlier than the group's flops by the gate delay, about 40 ps at the slow corner, and the gate's setup is 45 to 100 ps, longer than a flop's behind a multiplexer. Four enables come late in the cycle: the intake enables start at the store ports (470 ps input delay), the flush position enable at ``rob_flush_valid`` (640 ps), the output queue's pop at the L1 ready inputs (530 ps), and the release head's enable is the grant at the end of R0, which already ends at the bank gates' enables. On the routed netlist before gating, these have about 280, 200, 280 and 230 ps of slack at the slow corner once the earlier clock and the gate's setup are taken off. They are checked again in placed timing on the gated netlist.
+
+The insertion budget stays as above, with the gate's delay in the place of a leaf buffer's, 305 ps at the slow corner against 350 ps. The skew bound of the tree builder stays at 40 ps, which leaves the rest of the 80 ps for routing and the corners.
+
+Scan is full, in eight balanced ``core_clk`` chains and one ``cfg_clk`` chain on ``scan_in[8:0]`` and ``scan_out[8:0]``, stitched by placement after the first global placement. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` held at 1. The chains hold about 923 flops each, so a load takes about 9.2 us. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
 
 Power grid
 ----------
 
-The grid uses M1 rails, horizontal M6 straps and vertical M7 straps, fed at the M7 strap ends on the north and south edges. M5 stripes over each bank join the bank's M4 supply pins to the M6 straps. The grid may take at most 30% of the M7 tracks and 20% of the M6 tracks over the block, and the static drop must stay within 2.5% of the nominal 0.7 V (17.5 mV) on each rail.
+The grid is fed at the M7 strap ends on the north and south edges, and reaches the cells and banks through the layers below. It may take at most 30% of the M7 tracks and 20% of the M6 tracks over the block, and the static drop must stay within 2.5% of the nominal 0.7 V (17.5 mV) on each rail. The grid as built has these layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Why
+   * - M1
+     - rails on every row boundary, 18 nm
+     - the cells' own supply pins
+   * - M2
+     - followpins over the M1 rails, joined to them along their length
+     - Stacks from bare M1 rails left V1 cuts without an M2 end cap, and the router's V1 cuts beside them broke the deck's corner-to-corner rule V1.S.3 (63 markers in the first full sign-off run, run record First sign-off). The kit's own grid has the same followpins.
+   * - M5 over the logic
+     - vertical stripe pairs, 0.12 um wide at a 5.4 um pitch, about 6% of the M5 tracks
+     - The M2 rails and the M6 straps both run east to west, so they never cross and need a vertical layer between them. Stacks from the rails straight to M7 would cross every M6 strap.
+   * - M5 over the banks
+     - stripe pairs, 0.12 um wide at a 1.6 um pitch, inside each bank's outline
+     - join each bank's M4 supply pins to the M6 straps
+   * - M6
+     - horizontal strap pairs, 0.288 um wide at a 4.32 um pitch
+     - carry the current between the M7 straps and the layers below
+   * - M7
+     - vertical strap pairs, 0.544 um wide at a 6.4 um pitch, with a second set over the east third
+     - carry the current from the feed points on the north and south edges. The east set follows the drop estimate below (finding DR-8 of the design review).
+
+The M6 and M7 straps are joined with a via pitch of 0.078 um, since the tool's default cut arrays break the V6 spacing rule. On the routed block of run full5 the grid took 16.6% of the M6 tracks and 26.4% of the M7 tracks (project track report).
 
 The kit's Liberty gives each bank 4.7 mW with free-running clocks. For IR analysis we add 3 mW to each 64x64 bank and 2 mW to each 32x46 bank, so the macros are budgeted at 6 x 4.7 + 2 x 3 + 4 x 2 = 42 mW (60 mA) until the workload has been measured. Logic takes about 20 mW.
 
