@@ -164,11 +164,30 @@ module jibe_sq #(
     ret_rank_loads_q <= ret_rank_loads;
   end
 
-  always @(posedge core_clk) begin
-    if (rob_flush_valid) begin
-      flush_sq_pos_q <= rob_flush_sq_pos;
-      flush_lq_pos_q <= rob_flush_lq_pos;
-    end
+  // Flush positions on gated clocks, one for each queue's position
+  wire flush_sq_clk;
+  wire flush_lq_clk;
+
+  sq_clock_gate #(.DRIVE(4)) u_flush_sq_gate (
+    .clk       (core_clk),
+    .enable    (rob_flush_valid),
+    .scan_en   (scan_en),
+    .gated_clk (flush_sq_clk)
+  );
+
+  sq_clock_gate #(.DRIVE(4)) u_flush_lq_gate (
+    .clk       (core_clk),
+    .enable    (rob_flush_valid),
+    .scan_en   (scan_en),
+    .gated_clk (flush_lq_clk)
+  );
+
+  always @(posedge flush_sq_clk) begin
+    flush_sq_pos_q <= rob_flush_sq_pos;
+  end
+
+  always @(posedge flush_lq_clk) begin
+    flush_lq_pos_q <= rob_flush_lq_pos;
   end
 
   // Unit outputs before the reset gating
@@ -227,6 +246,7 @@ module jibe_sq #(
   sq_intake u_intake (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .sta0_valid     (sta0_valid),
     .sta0_idx       (sta0_idx),
     .sta0_age       (sta0_age),
@@ -341,6 +361,7 @@ module jibe_sq #(
   sq_release u_release (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .set_addr_valid   (set_addr_valid),
     .set_addr_idx     (set_addr_idx),
     .set_addr_mask    (set_addr_mask),
@@ -386,6 +407,7 @@ module jibe_sq #(
   ) u_filter (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .ldu_ex0_valid    (ldu_ex0_valid),
     .ldu_ex0_idx      (ldu_ex0_idx),
     .ldu_ex0_age      (ldu_ex0_age),
@@ -425,6 +447,7 @@ module jibe_sq #(
     .cfg_rst_n      (cfg_rst_sync_n),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_sync_n),
+    .scan_en        (scan_en),
     .csr_req        (csr_req),
     .csr_write      (csr_write),
     .csr_addr       (csr_addr),

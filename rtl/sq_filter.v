@@ -8,6 +8,7 @@ module sq_filter #(
 ) (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   input  wire        ldu_ex0_valid,
   input  wire [6:0]  ldu_ex0_idx,
@@ -255,13 +256,22 @@ module sq_filter #(
       assign snoop_hit[e] = (live & snoop_match | bypass_snoop) & ~flush_kill[e];
       assign search_hit[e] = (live & store_hit | bypass_store) & ~flush_kill[e] | snoop_hit[e];
 
-      // Load update
-      always @(posedge clk) begin
+      // Load update on a gated clock
+      wire entry_clk;
+
+      sq_clock_gate #(.DRIVE(8)) u_entry_gate (
+        .clk       (clk),
+        .enable    (ex0_here | ex1_here),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
         if (ex0_here) begin
           hash <= l0_ex0_hash;
           mask <= l0_ex0_mask;
           age <= l0_ex0_age;
-        end else if (ex1_here) begin
+        end else begin
           hash <= l0_ex1_hash;
           mask <= l0_ex1_mask;
           age <= l0_ex1_age;

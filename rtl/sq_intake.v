@@ -7,6 +7,7 @@
 module sq_intake (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
 
   input  wire          sta0_valid,
   input  wire [6:0]    sta0_idx,
@@ -107,7 +108,7 @@ module sq_intake (
   reg        addr0_search;
   reg [6:0]  addr0_idx;
   reg [8:0]  addr0_age;
-  reg [45:0] addr0_addr;
+  wire [45:0] addr0_addr;
   reg [7:0]  addr0_mask;
   reg [1:0]  addr0_attr;
   reg [11:0] addr0_hash;
@@ -116,7 +117,7 @@ module sq_intake (
   reg        addr1_search;
   reg [6:0]  addr1_idx;
   reg [8:0]  addr1_age;
-  reg [45:0] addr1_addr;
+  wire [45:0] addr1_addr;
   reg [7:0]  addr1_mask;
   reg [1:0]  addr1_attr;
   reg [11:0] addr1_hash;
@@ -124,11 +125,11 @@ module sq_intake (
   // I0 data registers
   reg        data0_valid;
   reg [6:0]  data0_idx;
-  reg [63:0] data0_data;
+  wire [63:0] data0_data;
 
   reg        data1_valid;
   reg [6:0]  data1_idx;
-  reg [63:0] data1_data;
+  wire [63:0] data1_data;
 
   // Flush test on the I0 entries
   wire [7:0] flush_limit = flush_sq_pos_q - sq_head_pos;
@@ -163,41 +164,169 @@ module sq_intake (
   end
 
   // I0 payload
-  always @(posedge clk) begin
-    if (addr_take0) begin
-      addr0_idx <= sta0_idx;
-      addr0_age <= sta0_age;
-      addr0_addr <= sta0_addr;
-      addr0_mask <= sta0_mask;
-      addr0_attr <= sta0_attr;
-      addr0_hash <= sta0_hash;
-    end
+  // Each payload register is clocked only when its port's transfer is taken,
+  // through gates of at most 16 flops that follow where the fields are used.
+  genvar slice;
+
+  // Address payload of port 0: tag fields, key fields and the address in three slices
+  wire       addr0_tag_clk;
+  wire       addr0_key_clk;
+  wire [2:0] addr0_slice_clk;
+
+  sq_clock_gate #(.DRIVE(4)) u_addr0_tag_gate (
+    .clk       (clk),
+    .enable    (addr_take0),
+    .scan_en   (scan_en),
+    .gated_clk (addr0_tag_clk)
+  );
+
+  sq_clock_gate #(.DRIVE(8)) u_addr0_key_gate (
+    .clk       (clk),
+    .enable    (addr_take0),
+    .scan_en   (scan_en),
+    .gated_clk (addr0_key_clk)
+  );
+
+  always @(posedge addr0_tag_clk) begin
+    addr0_idx <= sta0_idx;
+    addr0_age <= sta0_age;
   end
 
-  always @(posedge clk) begin
-    if (addr_take1) begin
-      addr1_idx <= sta1_idx;
-      addr1_age <= sta1_age;
-      addr1_addr <= sta1_addr;
-      addr1_mask <= sta1_mask;
-      addr1_attr <= sta1_attr;
-      addr1_hash <= sta1_hash;
-    end
+  always @(posedge addr0_key_clk) begin
+    addr0_mask <= sta0_mask;
+    addr0_attr <= sta0_attr;
+    addr0_hash <= sta0_hash;
   end
+
+  generate
+    for (slice = 0; slice < 3; slice = slice + 1) begin : addr0_slice
+      localparam LOW = slice * 16;
+      localparam WIDTH = (slice == 2) ? 14 : 16;
+
+      sq_clock_gate #(.DRIVE(8)) u_gate (
+        .clk       (clk),
+        .enable    (addr_take0),
+        .scan_en   (scan_en),
+        .gated_clk (addr0_slice_clk[slice])
+      );
+
+      reg [WIDTH-1:0] part;
+
+      always @(posedge addr0_slice_clk[slice]) begin
+        part <= sta0_addr[LOW +: WIDTH];
+      end
+
+      assign addr0_addr[LOW +: WIDTH] = part;
+    end
+  endgenerate
+
+  // Address payload of port 1: tag fields, key fields and the address in three slices
+  wire       addr1_tag_clk;
+  wire       addr1_key_clk;
+  wire [2:0] addr1_slice_clk;
+
+  sq_clock_gate #(.DRIVE(4)) u_addr1_tag_gate (
+    .clk       (clk),
+    .enable    (addr_take1),
+    .scan_en   (scan_en),
+    .gated_clk (addr1_tag_clk)
+  );
+
+  sq_clock_gate #(.DRIVE(8)) u_addr1_key_gate (
+    .clk       (clk),
+    .enable    (addr_take1),
+    .scan_en   (scan_en),
+    .gated_clk (addr1_key_clk)
+  );
+
+  always @(posedge addr1_tag_clk) begin
+    addr1_idx <= sta1_idx;
+    addr1_age <= sta1_age;
+  end
+
+  always @(posedge addr1_key_clk) begin
+    addr1_mask <= sta1_mask;
+    addr1_attr <= sta1_attr;
+    addr1_hash <= sta1_hash;
+  end
+
+  generate
+    for (slice = 0; slice < 3; slice = slice + 1) begin : addr1_slice
+      localparam LOW = slice * 16;
+      localparam WIDTH = (slice == 2) ? 14 : 16;
+
+      sq_clock_gate #(.DRIVE(8)) u_gate (
+        .clk       (clk),
+        .enable    (addr_take1),
+        .scan_en   (scan_en),
+        .gated_clk (addr1_slice_clk[slice])
+      );
+
+      reg [WIDTH-1:0] part;
+
+      always @(posedge addr1_slice_clk[slice]) begin
+        part <= sta1_addr[LOW +: WIDTH];
+      end
+
+      assign addr1_addr[LOW +: WIDTH] = part;
+    end
+  endgenerate
+
+  // Data payload of port 0: the index behind its enable, the data in four slices
+  wire [3:0] data0_slice_clk;
 
   always @(posedge clk) begin
     if (data_take0) begin
       data0_idx <= std0_idx;
-      data0_data <= std0_data;
     end
   end
+
+  generate
+    for (slice = 0; slice < 4; slice = slice + 1) begin : data0_slice
+      sq_clock_gate #(.DRIVE(8)) u_gate (
+        .clk       (clk),
+        .enable    (data_take0),
+        .scan_en   (scan_en),
+        .gated_clk (data0_slice_clk[slice])
+      );
+
+      reg [15:0] part;
+
+      always @(posedge data0_slice_clk[slice]) begin
+        part <= std0_data[slice*16 +: 16];
+      end
+
+      assign data0_data[slice*16 +: 16] = part;
+    end
+  endgenerate
+
+  // Data payload of port 1: the index behind its enable, the data in four slices
+  wire [3:0] data1_slice_clk;
 
   always @(posedge clk) begin
     if (data_take1) begin
       data1_idx <= std1_idx;
-      data1_data <= std1_data;
     end
   end
+
+  generate
+    for (slice = 0; slice < 4; slice = slice + 1) begin : data1_slice
+      sq_clock_gate #(.DRIVE(8)) u_gate (
+        .clk       (clk),
+        .enable    (data_take1),
+        .scan_en   (scan_en),
+        .gated_clk (data1_slice_clk[slice])
+      );
+
+      reg [15:0] part;
+
+      always @(posedge data1_slice_clk[slice]) begin
+        part <= std1_data[slice*16 +: 16];
+      end
+
+      assign data1_data[slice*16 +: 16] = part;
+    end
+  endgenerate
 
   // I1 writes
   wire addr1_write = addr1_valid & ~addr1_wait;

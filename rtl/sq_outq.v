@@ -8,6 +8,7 @@
 module sq_outq (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire [1:0]   push_valid,
   input  wire [91:0]  push_addr,
@@ -36,7 +37,7 @@ module sq_outq (
 
   // Slot valid bits are a thermometer from slot 0, and a hole counts as valid
   reg  [DEPTH-1:0]         valid;
-  reg  [DEPTH*WIDTH-1:0]   slot;
+  wire [DEPTH*WIDTH-1:0]   slot;
   reg                      hole;
   reg                      offer0;
 
@@ -128,15 +129,46 @@ module sq_outq (
     end
   end
 
-  always @(posedge clk) begin
-    if (pop2) begin
-      slot <= next_slot[2*DEPTH*WIDTH +: DEPTH*WIDTH];
-    end else if (pop1) begin
-      slot <= next_slot[DEPTH*WIDTH +: DEPTH*WIDTH];
-    end else begin
-      slot <= next_slot[0 +: DEPTH*WIDTH];
+  // Slots on gated clocks
+  // A slot changes only when the queue pops, or when a push may land in it
+  // while it is empty. An empty slot can keep a stale store, which no port
+  // shows as valid. Each slot has eight gates of at most 16 flops: the
+  // address in three slices, the data in four and the mask, because the
+  // queue's bits are spread along the east edge by their pins.
+  wire [DEPTH*WIDTH-1:0] slot_next;
+  wire [DEPTH-1:0]       slot_enable;
+
+  assign slot_next = pop2 ? next_slot[2*DEPTH*WIDTH +: DEPTH*WIDTH]
+                   : pop1 ? next_slot[DEPTH*WIDTH +: DEPTH*WIDTH]
+                   : next_slot[0 +: DEPTH*WIDTH];
+
+  genvar lane;
+  generate
+    for (i = 0; i < DEPTH; i = i + 1) begin : slot_gates
+      assign slot_enable[i] = pop1 | pop2 | ~valid[i] & (push_valid[0] | push_valid[1]);
+
+      for (lane = 0; lane < 8; lane = lane + 1) begin : lane_gate
+        localparam LOW = (lane < 3) ? lane * 16 : (lane < 7) ? 46 + (lane - 3) * 16 : 110;
+        localparam SIZE = (lane == 2) ? 14 : (lane == 7) ? 8 : 16;
+        wire lane_clk;
+
+        sq_clock_gate #(.DRIVE(8)) u_gate (
+          .clk       (clk),
+          .enable    (slot_enable[i]),
+          .scan_en   (scan_en),
+          .gated_clk (lane_clk)
+        );
+
+        reg  [SIZE-1:0] lane_value;
+
+        always @(posedge lane_clk) begin
+          lane_value <= slot_next[i*WIDTH + LOW +: SIZE];
+        end
+
+        assign slot[i*WIDTH + LOW +: SIZE] = lane_value;
+      end
     end
-  end
+  endgenerate
 
   assign used = valid[5] ? 3'd6
               : valid[4] ? 3'd5

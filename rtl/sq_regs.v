@@ -8,6 +8,7 @@ module sq_regs (
   input  wire        cfg_rst_n,
   input  wire        core_clk,
   input  wire        core_rst_n,
+  input  wire        scan_en,
 
   input  wire        csr_req,
   input  wire        csr_write,
@@ -55,18 +56,32 @@ module sq_regs (
     end
   end
 
-  always @(posedge cfg_clk) begin
-    if (cfg_start) begin
-      cfg_write_q <= csr_write;
-      cfg_addr_q <= csr_addr;
-      cfg_wdata_q <= csr_wdata;
-    end
+  // Request fields and read data on gated clocks
+  wire cfg_request_clk;
+  wire cfg_rdata_clk;
+
+  sq_clock_gate #(.DRIVE(8)) u_cfg_request_gate (
+    .clk       (cfg_clk),
+    .enable    (cfg_start),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_request_clk)
+  );
+
+  sq_clock_gate #(.DRIVE(8)) u_cfg_rdata_gate (
+    .clk       (cfg_clk),
+    .enable    (cfg_take_rdata),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_rdata_clk)
+  );
+
+  always @(posedge cfg_request_clk) begin
+    cfg_write_q <= csr_write;
+    cfg_addr_q <= csr_addr;
+    cfg_wdata_q <= csr_wdata;
   end
 
-  always @(posedge cfg_clk) begin
-    if (cfg_take_rdata) begin
-      cfg_rdata_q <= core_rdata_q;
-    end
+  always @(posedge cfg_rdata_clk) begin
+    cfg_rdata_q <= core_rdata_q;
   end
 
   assign csr_ack = cfg_ack_q;
@@ -104,12 +119,19 @@ module sq_regs (
     core_ack_q <= core_req_sync & (core_ack_q | core_access);
   end
 
-  always @(posedge core_clk) begin
-    if (core_capture) begin
-      core_write_q <= cfg_write_q;
-      core_addr_q <= cfg_addr_q;
-      core_wdata_q <= cfg_wdata_q;
-    end
+  wire core_request_clk;
+
+  sq_clock_gate #(.DRIVE(8)) u_core_request_gate (
+    .clk       (core_clk),
+    .enable    (core_capture),
+    .scan_en   (scan_en),
+    .gated_clk (core_request_clk)
+  );
+
+  always @(posedge core_request_clk) begin
+    core_write_q <= cfg_write_q;
+    core_addr_q <= cfg_addr_q;
+    core_wdata_q <= cfg_wdata_q;
   end
 
   // Register decode
@@ -151,22 +173,36 @@ module sq_regs (
   endgenerate
 
   // Event counters, EVENT0 in bits 31:0
-  reg [255:0] event_count;
+  // Each counter is clocked only in a cycle that resets, writes or counts it.
+  wire [255:0] event_count;
 
-  integer n;
-  always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      event_count <= 256'd0;
-    end else begin
-      for (n = 0; n < 8; n = n + 1) begin
-        if (event_write[n]) begin
-          event_count[n*32 +: 32] <= core_wdata_q;
+  genvar n;
+  generate
+    for (n = 0; n < 8; n = n + 1) begin : counter
+      wire counter_clk;
+
+      sq_clock_gate #(.DRIVE(8)) u_gate (
+        .clk       (core_clk),
+        .enable    (~core_rst_n | event_write[n] | (event_step[n*2 +: 2] != 2'd0)),
+        .scan_en   (scan_en),
+        .gated_clk (counter_clk)
+      );
+
+      reg [31:0] count;
+
+      always @(posedge counter_clk) begin
+        if (!core_rst_n) begin
+          count <= 32'd0;
+        end else if (event_write[n]) begin
+          count <= core_wdata_q;
         end else begin
-          event_count[n*32 +: 32] <= event_count[n*32 +: 32] + {30'd0, event_step[n*2 +: 2]};
+          count <= count + {30'd0, event_step[n*2 +: 2]};
         end
       end
+
+      assign event_count[n*32 +: 32] = count;
     end
-  end
+  endgenerate
 
   // Read data, held until the next access
   reg [31:0] read_value;
@@ -180,10 +216,17 @@ module sq_regs (
     end
   end
 
-  always @(posedge core_clk) begin
-    if (core_access) begin
-      core_rdata_q <= read_value;
-    end
+  wire core_rdata_clk;
+
+  sq_clock_gate #(.DRIVE(8)) u_core_rdata_gate (
+    .clk       (core_clk),
+    .enable    (core_access),
+    .scan_en   (scan_en),
+    .gated_clk (core_rdata_clk)
+  );
+
+  always @(posedge core_rdata_clk) begin
+    core_rdata_q <= read_value;
   end
 
 endmodule

@@ -6,6 +6,7 @@
 module sq_release (
   input  wire           clk,
   input  wire           rst_n,
+  input  wire           scan_en,
 
   input  wire [1:0]     set_addr_valid,
   input  wire [13:0]    set_addr_idx,
@@ -52,7 +53,7 @@ module sq_release (
   output reg            ev_stall_l1
 );
 
-  reg  [127:0] head_onehot;
+  wire [127:0] head_onehot;
   reg  [7:0]   head_pos;
   reg  [19:0]  abank_row;
   reg  [11:0]  dbank_row;
@@ -88,6 +89,7 @@ module sq_release (
   sq_status u_status (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .set_addr_valid   (set_addr_valid),
     .set_addr_idx     (set_addr_idx),
     .set_addr_mask    (set_addr_mask),
@@ -182,19 +184,46 @@ module sq_release (
   assign dbank_row_plus1 = dbank_rows(head_plus1[6:0]);
   assign dbank_row_plus2 = dbank_rows(head_plus2[6:0]);
 
+  // One-hot head on gated clocks, in four quarters of 32
+  // The head position and the bank rows keep their enable as multiplexers,
+  // because their flops sit at the six banks' pins, too far apart for one gate.
+  wire [127:0] head_onehot_next;
+  wire [3:0]   head_quarter_clk;
+
+  assign head_onehot_next = !rst_n ? 128'd1
+                          : grant_next ? {head_onehot[125:0], head_onehot[127:126]}
+                          : {head_onehot[126:0], head_onehot[127]};
+
+  genvar quarter;
+  generate
+    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : head_quarter
+      sq_clock_gate #(.DRIVE(8)) u_gate (
+        .clk       (clk),
+        .enable    (grant_head | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (head_quarter_clk[quarter])
+      );
+
+      reg [31:0] part;
+
+      always @(posedge head_quarter_clk[quarter]) begin
+        part <= head_onehot_next[quarter*32 +: 32];
+      end
+
+      assign head_onehot[quarter*32 +: 32] = part;
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (!rst_n) begin
-      head_onehot <= 128'd1;
       head_pos <= 8'd0;
       abank_row <= 20'd0;
       dbank_row <= 12'd0;
     end else if (grant_next) begin
-      head_onehot <= {head_onehot[125:0], head_onehot[127:126]};
       head_pos <= head_plus2;
       abank_row <= abank_row_plus2;
       dbank_row <= dbank_row_plus2;
     end else if (grant_head) begin
-      head_onehot <= {head_onehot[126:0], head_onehot[127]};
       head_pos <= head_plus1;
       abank_row <= abank_row_plus1;
       dbank_row <= dbank_row_plus1;
@@ -372,6 +401,7 @@ module sq_release (
   sq_outq u_outq (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push_valid (r1_valid),
     .push_addr  ({r1_addr1, r1_addr0}),
     .push_data  ({r1_data1, r1_data0}),

@@ -7,6 +7,7 @@
 module sq_status (
   input  wire           clk,
   input  wire           rst_n,
+  input  wire           scan_en,
 
   input  wire [1:0]     set_addr_valid,
   input  wire [13:0]    set_addr_idx,
@@ -37,10 +38,10 @@ module sq_status (
 
   reg  [127:0]  addr_valid;
   reg  [127:0]  data_valid;
-  reg  [127:0]  fence;
-  reg  [127:0]  ordered;
-  reg  [1023:0] mask;
-  reg  [1023:0] load_pos;
+  wire [127:0]  fence;
+  wire [127:0]  ordered;
+  wire [1023:0] mask;
+  wire [1023:0] load_pos;
   reg  [127:0]  loads_done;
   reg  [127:0]  senior_onehot;
 
@@ -148,21 +149,51 @@ module sq_status (
       assign ready[e] = present[e] & (loads_done[e] | reached[e]);
       assign held_in_order[e] = fence[e] | ordered[e];
 
-      always @(posedge clk) begin
+      // Address fields and load position on gated clocks
+      wire address_clk;
+      wire position_clk;
+
+      sq_clock_gate #(.DRIVE(4)) u_address_gate (
+        .clk       (clk),
+        .enable    (addr_set[e]),
+        .scan_en   (scan_en),
+        .gated_clk (address_clk)
+      );
+
+      sq_clock_gate #(.DRIVE(4)) u_position_gate (
+        .clk       (clk),
+        .enable    (made_senior[e]),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk)
+      );
+
+      reg [7:0] entry_mask;
+      reg       entry_fence;
+      reg       entry_ordered;
+      reg [7:0] entry_load_pos;
+
+      always @(posedge address_clk) begin
         if (addr_hit0) begin
-          mask[e*8 +: 8] <= set_addr_mask[7:0];
-          fence[e] <= set_addr_attr[0];
-          ordered[e] <= set_addr_attr[1];
-        end else if (addr_hit1) begin
-          mask[e*8 +: 8] <= set_addr_mask[15:8];
-          fence[e] <= set_addr_attr[2];
-          ordered[e] <= set_addr_attr[3];
+          entry_mask <= set_addr_mask[7:0];
+          entry_fence <= set_addr_attr[0];
+          entry_ordered <= set_addr_attr[1];
+        end else begin
+          entry_mask <= set_addr_mask[15:8];
+          entry_fence <= set_addr_attr[2];
+          entry_ordered <= set_addr_attr[3];
         end
+      end
 
-        if (made_senior[e]) begin
-          load_pos[e*8 +: 8] <= lane_pos[(e % 4)*8 +: 8];
-        end
+      always @(posedge position_clk) begin
+        entry_load_pos <= lane_pos[(e % 4)*8 +: 8];
+      end
 
+      assign mask[e*8 +: 8] = entry_mask;
+      assign fence[e] = entry_fence;
+      assign ordered[e] = entry_ordered;
+      assign load_pos[e*8 +: 8] = entry_load_pos;
+
+      always @(posedge clk) begin
         loads_done[e] <= ~made_senior[e] & (loads_done[e] | reached[e]);
       end
     end
