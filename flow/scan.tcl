@@ -178,6 +178,11 @@ proc scan_units {domains clock} {
         lappend next $load
       }
     }
+    # A capture register of a handshake also samples the other clock, but
+    # feeds logic rather than a second stage, and travels alone.
+    if {[llength $next] == 0} {
+      continue
+    }
     if {[llength $next] != 1} {
       error "synchronizer $name has [llength $next] second stages"
     }
