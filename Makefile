@@ -26,6 +26,7 @@ lib_files = $(foreach vt,$(THRESHOLDS),$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
 SLOW_LIB_FILES := $(call lib_files,SS)
 FAST_LIB_FILES := $(call lib_files,FF)
+TYPICAL_LIB_FILES := $(call lib_files,TT)
 SC_LEF_FILES := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
@@ -49,12 +50,12 @@ SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/$(DESIGN_NAME)_common.sdc
 
 # Layout settings, platform views and hooks that every layout stage reads
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl final.tcl)
-SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
+SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/handoff.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
 	$(wildcard tools/layout_hooks.tcl)
 
 export DESIGN_NAME BUILD_DIR KIT_DIR LOG_DIR THREADS
 export PLATFORM_DIR PLATFORM_TECH_LEF SC_LEF_FILES MACRO_LEF_FILES GDS_FILES
-export SLOW_LIB_FILES FAST_LIB_FILES MACRO_LIB_FILES
+export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES MACRO_LIB_FILES
 export RTL_FILES SDC_FILE SHIFT_SDC_FILE
 
 # Settings that every stage's stamp holds beside its files
@@ -124,15 +125,72 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
 	$(KLAYOUT) -zz -r flow/gds.py 2>&1 | tee $(LOG_DIR)/6_final_gds.log
 
 # Hand-off views
-# The final stage writes the LEF, netlist, SPEF and SDC. Each corner's Liberty
-# model is written in a session of its own, with that corner alone loaded.
+# Every view is written from the final database. The layout views come from one session, the
+# constraints of each mode from one more, and each corner's Liberty model from a session of its own
+# with that corner alone loaded. The kit's typical Liberty is not read by the flow, so the typical
+# model is timed only here.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/6_final.odb
-	MODEL_CORNER=$* $(PNR) flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_model_$*.log
+MODEL_CORNERS := slow fast typical
+HANDOFF_MODES := func shift
+HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_NAME)
+HANDOFF_SPEF_FILES := $(MODEL_CORNERS:%=$(HANDOFF_BASE)_%.spef)
+HANDOFF_LAYOUT_VIEWS := $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE)_tracks.rpt $(HANDOFF_SPEF_FILES)
+HANDOFF_FILES := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_BASE)_%.sdc) \
+	$(MODEL_CORNERS:%=$(HANDOFF_BASE)_%.lib) $(HANDOFF_BASE).gds $(HANDOFF_BASE)_layers.tcl
+export MODEL_CORNERS
+
+$(eval $(call stamp,handoff,flow/handoff.tcl $(BUILD_DIR)/6_final.odb $(SETTINGS_FILES) $(PLATFORM_TECH_LEF),\
+	$(SETTINGS) $(MODEL_CORNERS) $(PNR)))
+$(HANDOFF_LAYOUT_VIEWS) &: $(STAMP_DIR)/handoff.sha
+	@mkdir -p $(LOG_DIR)
+	$(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff.log
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stamp,handoff_$(mode),flow/handoff.tcl $(BUILD_DIR)/6_final.odb \
+	$(SDC_FILES) $(SETTINGS_FILES) $(HANDOFF_BASE)_slow.spef $(HANDOFF_BASE)_fast.spef,$(SETTINGS) $(PNR))))
+$(HANDOFF_BASE)_%.sdc: $(STAMP_DIR)/handoff_%.sha
+	HANDOFF_MODE=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_$*.log
+
+$(foreach corner,$(MODEL_CORNERS),$(eval $(call stamp,model_$(corner),flow/handoff.tcl $(BUILD_DIR)/6_final.odb \
+	$(SETTINGS_FILES) $(HANDOFF_BASE)_func.sdc $(HANDOFF_BASE)_$(corner).spef $(MACRO_LIB_FILES),$(SETTINGS) $(PNR))))
+$(HANDOFF_BASE)_%.lib: $(STAMP_DIR)/model_%.sha
+	MODEL_CORNER=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/7_model_$*.log
+
+$(HANDOFF_BASE).gds: $(BUILD_DIR)/6_final.gds
+	cp $< $@
+
+$(HANDOFF_BASE)_layers.tcl: flow/layers.tcl
+	@mkdir -p $(@D)
+	cp $< $@
 
 .PHONY: handoff
-handoff: $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+handoff: $(HANDOFF_FILES)
+
+# Checks of the hand-off views: the abstract against the layout and the netlist, each corner's model
+# against the flat block, the constraints against the netlist, and the GDS above M7.
+HANDOFF_CHECK_DIR := $(BUILD_DIR)/checks/handoff
+# $(call HANDOFF_CHECK,SCRIPT,LOG,ENVIRONMENT)
+HANDOFF_CHECK = @mkdir -p $(HANDOFF_CHECK_DIR); $(3) $(PNR) $(1) 2>&1 | tee $(HANDOFF_CHECK_DIR)/$(2).log
+
+.PHONY: handoff-check handoff-lef-check handoff-model-check handoff-sdc-check handoff-gds-check
+handoff-check: handoff-lef-check handoff-model-check handoff-sdc-check handoff-gds-check
+	@echo "handoff-check: all passed"
+
+handoff-lef-check: $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(BUILD_DIR)/6_final.def
+	$(call HANDOFF_CHECK,checks/handoff_lef.tcl,lef)
+
+# Each corner takes two sessions: the flat block, then the model in a wrapper.
+handoff-model-check: $(MODEL_CORNERS:%=handoff-model-check-%)
+handoff-model-check-%: $(HANDOFF_BASE)_%.lib $(HANDOFF_BASE).lef $(HANDOFF_BASE)_%.spef
+	$(call HANDOFF_CHECK,checks/model_arcs.tcl,model_$*_block,CHECK_CORNER=$* CHECK_SIDE=block)
+	$(call HANDOFF_CHECK,checks/model_arcs.tcl,model_$*_wrapper,CHECK_CORNER=$* CHECK_SIDE=wrapper)
+
+handoff-sdc-check: $(HANDOFF_MODES:%=handoff-sdc-check-%)
+handoff-sdc-check-%: $(HANDOFF_BASE)_%.sdc $(HANDOFF_BASE).v
+	$(call HANDOFF_CHECK,checks/handoff_sdc.tcl,sdc_$*,CHECK_SDC=$<)
+
+handoff-gds-check: $(HANDOFF_BASE).gds
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(PYTHON) checks/gds_layers.py $< 2>&1 | tee $(HANDOFF_CHECK_DIR)/gds.log
 
 # Targets
 .PHONY: synth floorplan place cts route final gds flow ci-flow signoff model clean
@@ -168,7 +226,8 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 FINAL_CHECK_DIR := $(BUILD_DIR)/checks/final
 
 .PHONY: project-checks clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv
-project-checks: clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv
+project-checks: clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv \
+	handoff-check
 	@echo "project-checks: all passed"
 
 LAYOUT_CHECK = @mkdir -p $(FINAL_CHECK_DIR); $(PNR) $(1) 2>&1 | tee $(FINAL_CHECK_DIR)/$@.log

@@ -73,7 +73,7 @@ Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout and writes them to ``build/jibe_sq/handoff/``.
+``make handoff`` writes every view from the block's final database to ``build/jibe_sq/handoff/``, and ``make handoff-check`` checks them.
 
 .. list-table::
    :header-rows: 1
@@ -84,16 +84,24 @@ Hand-off views
      - ``jibe_sq.gds``
    * - Abstract
      - ``jibe_sq.lef``
-   * - Timing, slow and fast corners
-     - ``jibe_sq_slow.lib``, ``jibe_sq_fast.lib``
-   * - Netlist, with scan stitched
+   * - Timing models, slow, fast and typical corners
+     - ``jibe_sq_slow.lib``, ``jibe_sq_fast.lib``, ``jibe_sq_typical.lib``
+   * - Parasitics, one file a corner
+     - ``jibe_sq_slow.spef``, ``jibe_sq_fast.spef``, ``jibe_sq_typical.spef``
+   * - Netlist, with scan stitched and without fillers
      - ``jibe_sq.v``
-   * - Parasitics
-     - ``jibe_sq.spef``
-   * - Constraints, mode ``func``
-     - ``jibe_sq.sdc``
+   * - Constraints, modes ``func`` and ``shift``
+     - ``jibe_sq_func.sdc``, ``jibe_sq_shift.sdc``
+   * - Layer set and routing tracks on M1 to M7
+     - ``jibe_sq_layers.tcl``, ``jibe_sq_tracks.rpt``
 
-The abstract carries the pins on M4 (west and east edges) and M5 (south edge), and the power grid's M7 straps, which the chip's grid feeds at their ends on the north and south edges. The block's static drop of at most 2.5% per rail is measured from those strap ends, so the chip's own drop to them comes on top.
+The abstract carries the pins on M4 (west and east edges) and M5 (south edge), and the power grid's M7 straps, which the chip's grid feeds at their ends on the north and south edges. Every strap end has a pin of 0.544 by 1 um. The block's static drop of at most 2.5% per rail is measured from those strap ends, so the chip's own drop to them comes on top. The obstructions cover the whole block on M1 to M7 and on no other layer.
+
+Each timing model is written with its corner alone loaded, from mode ``func`` without the port driver and without derates. The chip derates the model's arcs as it does its own cells, because the block was closed with 5% on cells and nets and 10% on the banks, and the models carry neither. The block's clock insertion comes as clock-tree arcs of ``core_clk`` and ``cfg_clk``, which count only when the chip propagates its clocks. The models leave out the path exceptions that name an end point (the bounds between the two clocks and from ``scan_en`` to ``scan_out[8]``), so those paths are tighter in a model than in the block.
+
+The constraints of each mode stand alone. The common constraints are written into each file, and so is the reference register of each clock's port budgets (the register nearest the mean clock arrival of the routed block), so that neither file reads anything outside the folder. They keep the port driver, to time the netlist with the parasitics. The kit has one set of extraction rules, so the three parasitic files hold the same extraction under each corner's name.
+
+``jibe_sq_layers.tcl`` derives the seven-layer technology LEF from the kit's own, as described under Layers, and ``jibe_sq_tracks.rpt`` lists the block's routing tracks on M1 to M7.
 
 Layers
 ------

@@ -1,47 +1,6 @@
-# Final database of jibe_sq: extracted timing at both corners and the hand-off views
+# Final database of jibe_sq and its extracted timing at both corners
 
 source flow/settings.tcl
-set model_corner [setting_from_env MODEL_CORNER ""]
-set handoff_dir $build_dir/handoff
-file mkdir $handoff_dir
-
-# Liberty model, one corner a session
-# With MODEL_CORNER set to slow or fast, the script writes only that corner's
-# model, because with both corners loaded the fast model takes the slow
-# clock-to-output times. The port drivers are left out of the constraints, or
-# every arc of the model would carry the driver's delay on top of the
-# instance that uses it.
-if {$model_corner ne ""} {
-  set layout_views_only 1
-  source flow/platform.tcl
-  set_thread_count $thread_count
-  set process [dict get {slow SS fast FF} $model_corner]
-  set corner_libs [setting_from_env [string toupper $model_corner]_LIB_FILES [kit_libs $process]]
-  foreach lib [concat $corner_libs $macro_libs] {
-    read_liberty $lib
-  }
-  read_db $build_dir/6_final.odb
-
-  set model_sdc_dir $build_dir/model_sdc
-  file mkdir $model_sdc_dir
-  foreach sdc [glob [file dirname $sdc_file]/*.sdc] {
-    set channel [open $sdc]
-    set text [read $channel]
-    close $channel
-    regsub -all -line {^\s*set_driving_cell\s.*$} $text "" text
-    set channel [open $model_sdc_dir/[file tail $sdc] w]
-    puts -nonewline $channel $text
-    close $channel
-  }
-  set ::clock_tree_built 1
-  read_sdc $model_sdc_dir/[file tail $sdc_file]
-  set_propagated_clock [all_clocks]
-  read_spef $build_dir/6_final_$model_corner.spef
-  write_timing_model -library_name ${design}_$model_corner -cell_name $design \
-    $handoff_dir/${design}_$model_corner.lib
-  exit
-}
-
 source flow/platform.tcl
 if {[file exists $hook_file]} {
   source $hook_file
@@ -62,9 +21,6 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 write_verilog -remove_cells $fillers $build_dir/6_final.v
-write_verilog -remove_cells $fillers $handoff_dir/$design.v
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
-write_sdc $handoff_dir/$design.sdc
 
 # parasitics
 # The kit has one set of extraction rules, so both corners get the same
@@ -76,7 +32,6 @@ foreach corner {slow fast} {
   write_spef $build_dir/6_final_$corner.spef
   read_spef -corner $corner $build_dir/6_final_$corner.spef
 }
-file copy -force $build_dir/6_final_slow.spef $handoff_dir/$design.spef
 
 # reports at both corners
 proc report_stage_timing {stage} {
