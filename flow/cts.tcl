@@ -88,8 +88,8 @@ set root_net [$block findNet $net]
 
 # bank clock gates
 # Each ICGx8DC moves beside the clock pin of its bank, so that the gate drives
-# the 25 fF pin over a short wire. Its clock input leaves the net for now: the
-# tree builder would give each gate a branch of its own, some 60 ps early.
+# the 25 fF pin over a short wire. The tree builder then balances the bank
+# gates with the register gates, counting the delay behind each gate.
 set gate_offset [expr {$bank_halo + 0.5}]
 set bank_gates {}
 foreach iterm [$root_net getITerms] {
@@ -122,7 +122,6 @@ foreach iterm [$root_net getITerms] {
   }
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  [$gate findITerm CLK] disconnect
   lappend bank_gates $gate
 }
 puts "cts: [llength $bank_gates] bank clock gates moved to their pins"
@@ -130,56 +129,15 @@ detailed_placement
 
 # tree
 # The skew bound leaves room for the fast corner and for routing under the
-# specification's 80 ps.
+# specification's 80 ps. With the register gates in the tree, a bound of 40 ps
+# left 60 ps between the registers at the slow corner, and 20 ps left 48 ps.
 set tree_buffer BUFx12_ASAP7_75t_L
-set tree_max_skew 40
+set tree_max_skew 20
 set tree_ndr root_only
 run_hook before_cts
 set cfg_net [get_full_name [get_nets -of_objects [get_ports cfg_clk]]]
 clock_tree_synthesis -clk_nets [list [$root_net getName] $cfg_net] -root_buf $tree_buffer \
   -buf_list $tree_buffer -max_skew $tree_max_skew -apply_ndr $tree_ndr
-
-# The gates join the tree one level above the leaves. An ICGx8DC takes about
-# as long to drive its bank pin as a leaf buffer takes to drive its flops, so
-# the bank pins then land among the flops rather than a gate delay after them.
-set leaf_feeds {}
-set nets [list $root_net]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [[$inst getMaster] getName] ne $tree_buffer} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      lappend next $output
-      foreach load [$output getITerms] {
-        if {![$load isOutputSignal] && [[[$load getInst] getMaster] getName] ne $tree_buffer} {
-          lappend leaf_feeds [list $net {*}[$inst getLocation]]
-          break
-        }
-      }
-    }
-  }
-  set nets $next
-}
-foreach gate $bank_gates {
-  lassign [$gate getLocation] x y
-  set best ""
-  set best_distance 1e12
-  foreach leaf $leaf_feeds {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  [$gate findITerm CLK] connect $best
-  puts [format "cts: %s on %s, %.1f um from its leaf buffer" [$gate getName] [$best getName] \
-    [expr {$best_distance / $dbu}]]
-}
 
 # scan chains in the order of the clock nets
 restitch_by_leaf
