@@ -10,7 +10,7 @@ Every port, register and cycle rule is in the interface document (Jibe-SQ interf
 
 - The core reuses a store entry only after ``rob_sq_freed`` has returned it, and a load entry only after ``rob_lq_freed`` or a flush has. It forwards from a store entry to younger loads, or holds them, until the entry is returned, which happens only after the L1 has taken the store.
 - The ROB marks each slot of a retire bundle as a store or a load in program order (``rob_ret_store[3:0]``, ``rob_ret_load[3:0]``), so that a store never waits for a younger load of its own bundle.
-- The core's load queue has ``FILTER_DEPTH`` entries (88), the same value as the block's, because the block indexes its filter by the core's load index.
+- The core's load queue has ``FILTER_DEPTH`` entries (104), the same value as the block's, because the block indexes its filter by the core's load index.
 - The core sends nothing for a flushed entry after the flush cycle, and never flushes a senior store or a retired load.
 - The L1 never takes port 1 in a cycle in which it refuses a store on port 0, acknowledges every store in the order taken, and holds at most 255 stores unacknowledged. A store stays on its port until taken there, so port 1 can offer a store while port 0 is idle, and the L1 must be able to take it then.
 - Once the L1 has taken a store, every load that it receives in a later cycle sees that store's bytes.

@@ -41,7 +41,7 @@ Ages and positions
 
 Ages are 9-bit ROB tags. The ROB holds at most 256 ops, so for two ops that have not retired, op ``b`` is younger than op ``a`` when ``(b - a) mod 512`` lies in 1 to 255. Ages are only compared between ops that have not retired.
 
-A store position is 8 bits, ``{wrap, index[6:0]}``, and counts modulo 256. A load position is 8 bits, ``{wrap, index[6:0]}`` with the index below ``FILTER_DEPTH`` (88 in this block), and the wrap bit toggles when the index passes from ``FILTER_DEPTH-1`` to 0. Both queues start at position 0 after reset.
+A store position is 8 bits, ``{wrap, index[6:0]}``, and counts modulo 256. A load position is 8 bits, ``{wrap, index[6:0]}`` with the index below ``FILTER_DEPTH`` (104 in this block), and the wrap bit toggles when the index passes from ``FILTER_DEPTH-1`` to 0. Both queues start at position 0 after reset.
 
 The line hash of a 46-bit address is the 12-bit XOR fold of ``addr[45:6]``:
 

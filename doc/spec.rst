@@ -30,7 +30,7 @@ Data flows from west to east. Store addresses, store data, load updates and the 
      - 1,800
      - 7,000
    * - ``sq_filter``
-     - Load-ordering filter, ``FILTER_DEPTH`` = 96 entries as planned, 88 as built
+     - Load-ordering filter, ``FILTER_DEPTH`` = 96 entries as planned, 104 as built
      - 3,400
      - 22,000
    * - ``sq_regs``
@@ -42,7 +42,7 @@ Data flows from west to east. Store addresses, store data, load updates and the 
      - 9,350
      - 45,500 synthesized, about 48,000 placed
 
-The filter depth is the one free size. The first synthesis, at the planned 96 entries, gave 46,146 cells and 49,727 placed instances (taps left out, banks counted). One filter entry costs about 200 placed instances, so we placed 92 and 88 entries as well and took 88, whose 48,126 placed instances lie nearest the planned 48,000. Each count is from a placement with ideal clocks, before the clock tree and hold repair add their buffers. The run record on the filter depth gives the figures.
+The filter depth is the one free size. The first synthesis, at the planned 96 entries, gave 46,146 cells and 49,727 placed instances (taps left out, banks counted), and 88 entries then came nearest the plan. Register clock gating later removed about 6,900 cells, so the depth was set again on the final layout, where one entry costs about 276 placed instances: 100 entries gave 46,974, 104 gave 48,033 and 108 gave 49,606. We took 104. The run record on the filter depth gives the figures.
 
 The SRAMs, clock gates and synchronizers sit behind wrappers. ``sq_addr_bank`` wraps ``fakeregfile_32x46`` and ``sq_data_bank`` wraps ``fakeregfile_64x64``. Each bank wrapper gates its read clock with the read enable and its write clock with the write enable, and ties the write mask high. ``sq_clock_gate`` wraps an ASAP7 ICG cell whose test enable is ``scan_en``. ``sq_sync`` is the two-flop synchronizer and ``sq_reset_sync`` the reset synchronizer. The kit's behavioural models of the two macros have the wrong ports, so we keep our own models beside the macros, outside the RTL file list.
 
@@ -184,7 +184,7 @@ Positions
 
 Store positions are 8 bits, ``{wrap, index[6:0]}``, counting modulo 256. The wrap bit tells a full queue from an empty one and a full queue with nothing flushed from one flushed at its head. With ``head`` at position 0 and 128 stores allocated, the core's allocation position is 128 (wrap 1, index 0). A flush with ``rob_flush_sq_pos`` = 128 clears nothing, and one with position 0 would clear every entry that is not senior. With a 7-bit index both would read 0, and a flush that should clear nothing would clear up to 123 good stores. The flush range is found from the offset of each entry from ``head``, ``(e - head) mod 128``, which is cleared when it is at least ``(rob_flush_sq_pos - head) mod 256``.
 
-Load positions are 8 bits too, ``{wrap, index[6:0]}`` with the index below ``FILTER_DEPTH``, and the wrap bit toggles when the index passes from ``FILTER_DEPTH-1`` to 0. Position ``a`` is at or after ``b`` when their wrap bits are equal and ``index(a) >= index(b)``, or their wrap bits differ and ``index(a) < index(b)``. This holds only while the two lie less than one lap (``FILTER_DEPTH`` loads) apart. A store that is not yet loads-done is always within one lap of the filter head, because its recorded position is at most the retire pointer and the filter never holds more than ``FILTER_DEPTH`` loads. A store that is already loads-done is not, since the filter head can pass its position by any distance while the store waits for the L1. For example, with 88 entries, a store that recorded position 10 and waits while 92 further loads leave sees the head at index 14 with the opposite wrap bit, which the compare reads as 84 loads before it. The loads-done bit keeps the answer once it has been reached.
+Load positions are 8 bits too, ``{wrap, index[6:0]}`` with the index below ``FILTER_DEPTH``, and the wrap bit toggles when the index passes from ``FILTER_DEPTH-1`` to 0. Position ``a`` is at or after ``b`` when their wrap bits are equal and ``index(a) >= index(b)``, or their wrap bits differ and ``index(a) < index(b)``. This holds only while the two lie less than one lap (``FILTER_DEPTH`` loads) apart. A store that is not yet loads-done is always within one lap of the filter head, because its recorded position is at most the retire pointer and the filter never holds more than ``FILTER_DEPTH`` loads. A store that is already loads-done is not, since the filter head can pass its position by any distance while the store waits for the L1. For example, with 104 entries, a store that recorded position 10 and waits while 108 further loads leave sees the head at index 14 with the opposite wrap bit, which the compare reads as 100 loads before it. The loads-done bit keeps the answer once it has been reached.
 
 Ages are 9-bit ROB tags with a wrap bit. The ROB holds at most 256 ops, so for two ops that have not retired the difference modulo 512 tells their order. Ages are used only inside the filter's search, between a resolving store and executed, unretired loads.
 
@@ -343,7 +343,7 @@ R0 runs from the filter head's position flops and the status flops through the p
 
 Against the 1.176 ns period this leaves about 250 ps. Note that the true endpoint is the clock gate's enable, not the bank's ``ren_in`` pin (50 ps setup plus the 10% derate, 55 ps), because the gate sits ahead of the SRAM pin on the clock path and has the larger setup. The head and room updates, which also take the grant count, run in parallel and end at ordinary flops.
 
-R1 starts at the bank's clock. The SRAM read takes 218 ps in the kit's typical Liberty, 240 ps with the 10% derate, and the output queue's write select, the 30 um to the east edge and the flop setup add about 300 ps more, which leaves R1 half the period. The filter's F1 (key fan-out to 88 entries, 20-bit compare, age compare) is estimated near 0.7 ns and F2 (merge, oldest hit from the head, index and age select) near 0.85 ns. Critical paths may use SLVT cells, up to 32% of all cells.
+R1 starts at the bank's clock. The SRAM read takes 218 ps in the kit's typical Liberty, 240 ps with the 10% derate, and the output queue's write select, the 30 um to the east edge and the flop setup add about 300 ps more, which leaves R1 half the period. The filter's F1 (key fan-out to 104 entries, 20-bit compare, age compare) is estimated near 0.7 ns and F2 (merge, oldest hit from the head, index and age select) near 0.85 ns. Critical paths may use SLVT cells, up to 32% of all cells.
 
 The input budgets leave the first cycle short on the west edge. The retire bundle arrives 640 ps after the clock, so only 1.176 - 0.640 - 0.035 = 0.50 ns remain, and it is registered before any use. The violation report has 640 ps of output delay and is driven straight from its F2 register.
 
@@ -410,12 +410,12 @@ A gate drives its group directly, with no buffers behind it, so the group's size
      - 48
      - a pop, or a push while the slot is empty
      - ``ICGx8DC``
-   * - Intake address register of each port (index and age; mask, attributes and hash; address in three slices)
+   * - Intake address register of each port, the address in three slices
      - ``sq_intake``
-     - 16; 22; 16, 16, 14
-     - 10
+     - 16, 16, 14
+     - 6
      - address transfer taken
-     - ``ICGx4`` for the first, ``ICGx8DC`` for the rest
+     - ``ICGx8DC``
    * - Intake data register of each port (data in four slices)
      - ``sq_intake``
      - 16
@@ -465,7 +465,7 @@ A gate drives its group directly, with no buffers behind it, so the group's size
      - acknowledge seen after the synchronizer
      - ``ICGx8DC``
 
-The release head's position and bank rows (40 flops) keep their enable as multiplexers, because their flops sit at the six banks' read pins in both rows, too far apart for one gate, and groups of one bank's row are under eight flops. So do the intake port registers' indices on the data ports (7 flops), the control register (3 flops) and the output queue's valid and hole bits, which change most cycles.
+The release head's position and bank rows (40 flops) keep their enable as multiplexers, because their flops sit at the six banks' read pins in both rows, too far apart for one gate, and groups of one bank's row are under eight flops. So do the intake address registers' tag and key fields (index, age, byte mask, attributes and line hash, 38 flops a port), whose flops sit at their pins along the west edge and at their users in the status array and the filter, and whose trial gates landed 30 to 40 ps apart across their own flops. So do the data ports' indices (7 flops), the control register (3 flops) and the output queue's valid and hole bits, which change most cycles.
 
 The free flops left are the valid and state bits that change most cycles, the pointers and counts of the release gate, the pipeline registers that take a new value every cycle, and the synchronizers.
 

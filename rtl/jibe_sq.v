@@ -1,6 +1,6 @@
 // Senior store queue and memory-ordering release gate
 module jibe_sq #(
-  parameter FILTER_DEPTH = 88
+  parameter FILTER_DEPTH = 104
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,

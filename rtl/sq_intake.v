@@ -164,38 +164,23 @@ module sq_intake (
   end
 
   // I0 payload
-  // Each payload register is clocked only when its port's transfer is taken,
-  // through gates of at most 16 flops that follow where the fields are used.
+  // The address and data words are clocked only when their port's transfer is
+  // taken, through gates of at most 16 flops.
   genvar slice;
 
-  // Address payload of port 0: tag fields, key fields and the address in three slices
-  wire       addr0_tag_clk;
-  wire       addr0_key_clk;
+  // Address payload of port 0: tag and key fields behind their enable, the address in three slices
+  // The tag and key flops sit at their pins along the west edge and at their
+  // users in the status array and the filter, too far apart for one gate.
   wire [2:0] addr0_slice_clk;
 
-  sq_clock_gate #(.DRIVE(4)) u_addr0_tag_gate (
-    .clk       (clk),
-    .enable    (addr_take0),
-    .scan_en   (scan_en),
-    .gated_clk (addr0_tag_clk)
-  );
-
-  sq_clock_gate #(.DRIVE(8)) u_addr0_key_gate (
-    .clk       (clk),
-    .enable    (addr_take0),
-    .scan_en   (scan_en),
-    .gated_clk (addr0_key_clk)
-  );
-
-  always @(posedge addr0_tag_clk) begin
-    addr0_idx <= sta0_idx;
-    addr0_age <= sta0_age;
-  end
-
-  always @(posedge addr0_key_clk) begin
-    addr0_mask <= sta0_mask;
-    addr0_attr <= sta0_attr;
-    addr0_hash <= sta0_hash;
+  always @(posedge clk) begin
+    if (addr_take0) begin
+      addr0_idx <= sta0_idx;
+      addr0_age <= sta0_age;
+      addr0_mask <= sta0_mask;
+      addr0_attr <= sta0_attr;
+      addr0_hash <= sta0_hash;
+    end
   end
 
   generate
@@ -220,34 +205,19 @@ module sq_intake (
     end
   endgenerate
 
-  // Address payload of port 1: tag fields, key fields and the address in three slices
-  wire       addr1_tag_clk;
-  wire       addr1_key_clk;
+  // Address payload of port 1: tag and key fields behind their enable, the address in three slices
+  // The tag and key flops sit at their pins along the west edge and at their
+  // users in the status array and the filter, too far apart for one gate.
   wire [2:0] addr1_slice_clk;
 
-  sq_clock_gate #(.DRIVE(4)) u_addr1_tag_gate (
-    .clk       (clk),
-    .enable    (addr_take1),
-    .scan_en   (scan_en),
-    .gated_clk (addr1_tag_clk)
-  );
-
-  sq_clock_gate #(.DRIVE(8)) u_addr1_key_gate (
-    .clk       (clk),
-    .enable    (addr_take1),
-    .scan_en   (scan_en),
-    .gated_clk (addr1_key_clk)
-  );
-
-  always @(posedge addr1_tag_clk) begin
-    addr1_idx <= sta1_idx;
-    addr1_age <= sta1_age;
-  end
-
-  always @(posedge addr1_key_clk) begin
-    addr1_mask <= sta1_mask;
-    addr1_attr <= sta1_attr;
-    addr1_hash <= sta1_hash;
+  always @(posedge clk) begin
+    if (addr_take1) begin
+      addr1_idx <= sta1_idx;
+      addr1_age <= sta1_age;
+      addr1_mask <= sta1_mask;
+      addr1_attr <= sta1_attr;
+      addr1_hash <= sta1_hash;
+    end
   end
 
   generate
