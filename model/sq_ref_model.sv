@@ -4,7 +4,8 @@
 package sq_ref_pkg;
 
   localparam int STORES = 128;
-  localparam int LOADS = 88;
+  // design's FILTER_DEPTH, set by hand
+  localparam int LOADS = 104;
   localparam longint LOAD_SPAN = LOADS;
   localparam int OUT_SLOTS = 6;
   localparam longint FREE_SLACK = 4;

@@ -8,6 +8,9 @@ module jibe_sq_tb;
 
   import sq_ref_pkg::*;
 
+  // Load queue size of the core. The testbench cannot read the design's FILTER_DEPTH, so this must follow it.
+  localparam int FILTER_DEPTH = 104;
+
   // Ports
 
   logic        core_clk;
@@ -244,7 +247,7 @@ module jibe_sq_tb;
   prog_t       prog_q[$];
   op_t         rob_q[$];
   core_store_t cst [128];
-  core_load_t  cld [LOADS];
+  core_load_t  cld [FILTER_DEPTH];
   bit [7:0]    sq_alloc;
   bit [7:0]    sq_free;
   longint      lq_alloc;
@@ -444,7 +447,7 @@ module jibe_sq_tb;
                  addr_at: 0, data_at: 0, addr_cycle: 0, addr_port: -1, data_port: -1, born: 0, retired: 0,
                  retired_at: 0};
     end
-    for (int i = 0; i < LOADS; i++) begin
+    for (int i = 0; i < FILTER_DEPTH; i++) begin
       cld[i] = '{busy: 0, serial: -1, seq: 0, age: 0, addr: 0, mask: 0, ex_sent: 0, ex_cycle: 0, ex_at: 0,
                  ex_port: -1, cp_lat: 0, cp_abs: 0, cp_sent: 0, cp_at: 0, cp_port: -1, born: 0, retired: 0,
                  value: 0, has_value: 0, expect_value: 0, has_expect: 0};
@@ -622,7 +625,7 @@ module jibe_sq_tb;
       op = prog_q[0];
       if (rob_q.size() >= 256) break;
       if (op.kind == STORE && 8'(sq_alloc - sq_free) >= 8'd128) break;
-      if (op.kind == LOAD && lq_alloc - lq_free >= LOADS) break;
+      if (op.kind == LOAD && lq_alloc - lq_free >= FILTER_DEPTH) break;
       void'(prog_q.pop_front());
       r.kind = op.kind;
       r.serial = op.serial;
@@ -938,11 +941,11 @@ module jibe_sq_tb;
   endfunction
 
   function int slot_of(longint seq);
-    return int'(seq % LOADS);
+    return int'(seq % FILTER_DEPTH);
   endfunction
 
   function bit [7:0] load_pos(longint seq);
-    return {1'((seq / LOADS) % 2), 7'(seq % LOADS)};
+    return {1'((seq / FILTER_DEPTH) % 2), 7'(seq % FILTER_DEPTH)};
   endfunction
 
   function int rob_find(longint serial);
@@ -1169,7 +1172,7 @@ module jibe_sq_tb;
       if (watch) reports.push_back('{at: cyc, idx: slot, age: p.viol_age});
 
       // a report that names a retired load may stand for a younger one, so the core replays from its oldest op
-      if (react && slot < LOADS && cld[slot].busy && cld[slot].age == p.viol_age) begin
+      if (react && slot < FILTER_DEPTH && cld[slot].busy && cld[slot].age == p.viol_age) begin
         longint from;
         from = -1;
         if (!cld[slot].retired) from = cld[slot].serial;
@@ -2076,7 +2079,7 @@ module jibe_sq_tb;
     l1_ready_pct[0] = 0;
     l1_ready_pct[1] = 0;
     cp_hold = 1;
-    for (int i = 0; i < LOADS; i++) void'(push_load(pick_addr(1), rand_mask(), range(0, 4), range(0, 30)));
+    for (int i = 0; i < FILTER_DEPTH; i++) void'(push_load(pick_addr(1), rand_mask(), range(0, 4), range(0, 30)));
     for (int i = 0; i < 128; i++) void'(push_store(i % 17 == 5 ? 2'b10 : 2'b00, pick_addr(0), rand_mask(), rand64()));
 
     // flush at the full queue that removes nothing: its positions are the heads plus 128 and the filter depth
@@ -2084,7 +2087,7 @@ module jibe_sq_tb;
     flush_req_at = model.cycle + 250;
     flush_req = 1;
     cycles(200);
-    if (8'(sq_alloc - sq_free) != 128 || lq_alloc - lq_free != LOADS || rob_q.size() != 1)
+    if (8'(sq_alloc - sq_free) != 128 || lq_alloc - lq_free != FILTER_DEPTH || rob_q.size() != 1)
       bench_fail($sformatf("queues not full: %0d stores, %0d loads, %0d ops unretired", 8'(sq_alloc - sq_free),
                            lq_alloc - lq_free, rob_q.size()));
     cycles(60);
@@ -2100,7 +2103,7 @@ module jibe_sq_tb;
 
     // 128 stores and a full filter, none retired, then flush all of it
     retire_hold = 1;
-    for (int i = 0; i < LOADS; i++) void'(push_load(pick_addr(1), rand_mask(), 0, 400));
+    for (int i = 0; i < FILTER_DEPTH; i++) void'(push_load(pick_addr(1), rand_mask(), 0, 400));
     for (int i = 0; i < 128; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
     cycles(150);
     if (8'(sq_alloc - sq_free) != 128) bench_fail("store queue not full before the second flush");
@@ -2119,14 +2122,14 @@ module jibe_sq_tb;
     cycles(80);
     retire_hold = 1;
     first_load = push_load(pick_addr(1), 8'hff, 0, 0);
-    for (int i = 0; i < 88; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
+    for (int i = 0; i < 128 - 40; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
     cycles(120);
     flush_req_serial = first_load;
     flush_req_at = model.cycle + 3;
     flush_req = 1;
     cycles(10);
     retire_hold = 0;
-    for (int i = 0; i < 88; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
+    for (int i = 0; i < 128 - 40; i++) void'(push_store(0, pick_addr(0), rand_mask(), rand64()));
     cycles(50);
     l1_ready_pct[0] = 100;
     l1_ready_pct[1] = 100;
@@ -2308,13 +2311,13 @@ module jibe_sq_tb;
 
     // one to two laps of loads past stores held by the L1, then no more loads; the second round starts 61
     // entries on, so that between them every entry waits behind the output queue
-    l1_held_case(LOADS + 12);
+    l1_held_case(FILTER_DEPTH + 12);
     for (int i = 0; i < 61; i++) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
-    l1_held_case(2 * LOADS - 6);
+    l1_held_case(2 * FILTER_DEPTH - 6);
 
     // the same with the store held by its own data
-    held_head_case(LOADS + 1);
-    held_head_case(2 * LOADS - 6);
+    held_head_case(FILTER_DEPTH + 1);
+    held_head_case(2 * FILTER_DEPTH - 6);
 
     filter_sweep();
     full_filter_rounds(12);
@@ -2346,7 +2349,7 @@ module jibe_sq_tb;
       mask[lap] = lap % 2 == 0 ? 8'h0f : 8'hf0;
     end
     for (int lap = 0; lap < 5; lap++) begin
-      for (int i = 0; i < LOADS; i++) begin
+      for (int i = 0; i < FILTER_DEPTH; i++) begin
         int e;
         bit hash_case;
         e = slot_of(lq_alloc + longint'(prog_q.size() / 2));
@@ -2375,7 +2378,7 @@ module jibe_sq_tb;
     for (int round = 0; round < rounds; round++) begin
       drain(1000);
       cp_hold = 1;
-      for (int i = 0; i < LOADS - round % 8; i++) void'(push_load(pick_addr(1), rand_mask(), 0, 0));
+      for (int i = 0; i < FILTER_DEPTH - round % 8; i++) void'(push_load(pick_addr(1), rand_mask(), 0, 0));
       void'(push_store(0, pick_addr(0), 8'hff, rand64()));
       while (prog_q.size() > 0 || rob_q.size() > 0) @(posedge core_clk);
       cycles(12);
@@ -2387,15 +2390,16 @@ module jibe_sq_tb;
   endtask
 
   // Eight stores behind a full filter of incomplete retired loads, at every filter head index with bit 3 set.
-  // Their positions lie 81 to 88 loads ahead, across the wrap at an index up to 7 below the head's, and the last
-  // load before each store completes four cycles after the one before. Every store entry is used at least twice.
+  // Their positions lie FILTER_DEPTH-7 to FILTER_DEPTH loads ahead, across the wrap at an index up to 7 below the
+  // head's, and the last load before each store completes four cycles after the one before. Every store entry is
+  // used at least twice.
   task automatic wrap_head_sweep();
     int heads[$];
     longint stores[8];
     longint base;
     longint start;
     prog_t op;
-    for (int h = 0; h < LOADS; h++)
+    for (int h = 0; h < FILTER_DEPTH; h++)
       if (h[3]) heads.push_back(h);
     drain(1000);
     watch_start();
@@ -2403,19 +2407,19 @@ module jibe_sq_tb;
     foreach (heads[r]) begin
 
       // filter head to the round's index
-      for (int i = 0; i < (heads[r] - slot_of(lq_free) + LOADS) % LOADS; i++)
+      for (int i = 0; i < (heads[r] - slot_of(lq_free) + FILTER_DEPTH) % FILTER_DEPTH; i++)
         void'(push_load(pick_addr(1), rand_mask(), 0, 0));
       if (r % 5 == 4) void'(push_store(0, pick_addr(0), 8'hff, rand64()));
       drain(1000);
       if (slot_of(lq_free) != heads[r]) bench_fail($sformatf("wrap head sweep: filter head at %0d, wanted %0d",
                                                             slot_of(lq_free), heads[r]));
 
-      // 81 loads, then stores and gate loads in turn
+      // FILTER_DEPTH-7 loads, then stores and gate loads in turn
       base = lq_alloc;
       op = blank_op(LOAD);
       op.cp_abs = 64'h3fff_ffff_ffff_ffff;
-      for (int i = 0; i < LOADS; i++) begin
-        if (i > LOADS - 8) stores[i - (LOADS - 7)] = push_store(0, pick_addr(0), rand_mask(), rand64());
+      for (int i = 0; i < FILTER_DEPTH; i++) begin
+        if (i > FILTER_DEPTH - 8) stores[i - (FILTER_DEPTH - 7)] = push_store(0, pick_addr(0), rand_mask(), rand64());
         op.addr = pick_addr(1);
         op.mask = rand_mask();
         void'(push(op));
@@ -2426,14 +2430,14 @@ module jibe_sq_tb;
 
       // complete the ungated loads together, then one gate every four cycles
       start = model.cycle;
-      for (int i = 0; i < LOADS; i++)
-        cld[slot_of(base + i)].cp_at = i < LOADS - 7 ? start : start + 48 + 4 * longint'(i - (LOADS - 7));
+      for (int i = 0; i < FILTER_DEPTH; i++)
+        cld[slot_of(base + i)].cp_at = i < FILTER_DEPTH - 7 ? start : start + 48 + 4 * longint'(i - (FILTER_DEPTH - 7));
       drain(1000);
 
       // no store before its gate load has left the filter
       for (int j = 0; j < 8; j++) begin
         longint gate;
-        gate = base + longint'(LOADS - 8 + j);
+        gate = base + longint'(FILTER_DEPTH - 8 + j);
         if (granted_cycle(stores[j]) < 0 || !completed_at.exists(gate))
           bench_fail($sformatf("wrap head sweep, head %0d: store %0d or its gate load never done", heads[r], j));
         else if (granted_cycle(stores[j]) < completed_at[gate] + 3)
@@ -3273,7 +3277,10 @@ module jibe_sq_tb;
           from = i + 1;
         end
     end
-    foreach (names[i]) run_test(names[i]);
+    if (FILTER_DEPTH != LOADS)
+      bench_fail($sformatf("filter depth %0d in the testbench, %0d in the reference model", FILTER_DEPTH, LOADS));
+    else
+      foreach (names[i]) run_test(names[i]);
     finish_run();
   end
 
