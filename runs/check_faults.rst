@@ -31,8 +31,23 @@ Each check that the project writes was run once on a bad input, in a scratch cop
      - One SI pin disconnected; one chain flop with its SE tied to 0
      - The chain trace stops with 954 flops on no chain; 498 mismatches on chain 5
    * - Insertion and skew (``checks/clock_tree.tcl``)
-     - Skew limit of 20 ps; a placed DEF without a clock tree
-     - FAIL, exit 1; "no tree", exit 2
+     - Skew limit of 20 ps; a placed DEF without a clock tree; since it reads the typical corner too, on the full5 layout an insertion limit of 200 ps and an empty file as the typical Liberty
+     - FAIL, exit 1; "no tree", exit 2; ``FAIL insertion_delay_typical 203.5 ps, limit 200 ps`` beside the slow corner's line, exit 1; the Liberty reader's syntax error, exit 1
+   * - Fixed outline in the floorplan rules (``checks/floorplan_rules.tcl``)
+     - The placed DEF of run full5, whose die (155.20 um) is 1 site wider than the fixed outline
+     - ``FAIL outline``, exit 1
+   * - Hand-off abstract (``checks/handoff_lef.tcl``)
+     - An abstract with ``sta0_valid`` removed and ``l1s0_valid`` moved from the east to the west edge; an abstract with an LVTN obstruction added
+     - three failures, exit 1; the obstruction line fails
+   * - Hand-off timing models (``checks/model_arcs.tcl``)
+     - The fast corner's model timed at the slow corner
+     - all nine arcs fail, exit 1
+   * - Hand-off constraints (``checks/handoff_sdc.tcl``)
+     - The project's own functional constraints, which source a file outside the hand-off folder; a hand-off SDC with the port pattern ``stb0_*``
+     - the sourcing line is flagged; warning STA-0366 is caught, exit 1
+   * - Hand-off GDS (``checks/gds_layers.py`` on the hand-off copy)
+     - A small GDS with one M8 shape
+     - FAIL, exit 1
    * - SLVT share (``checks/slvt_share.tcl``)
      - Limit of 1%
      - FAIL, exit 1

@@ -70,3 +70,56 @@ Synthesis optimizes across unit borders, so cells are assigned to units by their
 Each entry costs about 200 placed instances, so we took 88 entries (48,126 placed). The core's load queue has the same number of entries, which the interface document states. The clock tree and hold repair will add buffers, so the final count is expected a few hundred above this figure.
 
 The left half of the picture in the run record Bank orientation shows the placement at 96 entries (run r01), with the banks still turned R90.
+
+Depth after register clock gating
+---------------------------------
+
+Register clock gating removed the enable multiplexers of about 6,300 flops, and synthesis at 88 entries fell from 44,744 to 37,889 cells. The run full5 had also shown that the tree and hold repair add far more than a few hundred cells, so this time the depth was set by counting on the final layout, with taps, end caps and fillers left out and the six banks counted. Each depth was run from synthesis to the final stage with nothing else changed, on the commits named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FILTER_DEPTH``
+     - Commit
+     - Synthesized cells
+     - Flops
+     - Placed instances, final
+     - Hold buffers
+     - Setup WNS, SS (ps)
+   * - 88
+     - 079b452
+     - 37,889
+     - 7,471
+     - 43,948
+     - 2,086
+     - +62.5
+   * - 100
+     - 82fef21 with the depth changed
+     - 40,354
+     - 7,855
+     - 46,974
+     - 2,095
+     - +43.2
+   * - 104
+     - 82fef21
+     - 41,413
+     - 7,983
+     - 48,033
+     - 2,266
+     - +56.7
+   * - 108
+     - 82fef21 with the depth changed
+     - 42,336
+     - 8,111
+     - 49,606
+     - 2,024
+     - +58.2
+   * - 120
+     - 079b452 with the depth changed
+     - 45,757
+     - 8,495
+     - 52,773
+     - 2,580
+     - +59.4
+
+The runs at 88 and 120 still had the intake's tag and key fields behind gates and the earlier tree settings, so they only set the scale, about 276 placed instances an entry. We took 104 entries, 33 instances above the plan. The setup figures are the flow's own at the final stage, not sign-off's.
