@@ -32,6 +32,10 @@ model = ["macros/fakeregfile_32x46.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# clock gates with their pulse check
+[sim]
+models = ["tb/clock_gate_cells.v"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
