@@ -2616,6 +2616,79 @@ module jibe_sq_tb;
     dispatch_in_reset = 0;
     drain(4000);
     csr_read(0, value);
+
+    counters_over_reset();
+  endtask
+
+  // Traffic makes every counter nonzero, core_clk alone is reset while stores still arrive, and the first reads
+  // after the reset must give 0. A counter whose gate has lost its reset term is still cleared when its own
+  // event pulses at the first edge of the reset, so we pause the counted events just before it (releases off,
+  // no snoops or flushes, disjoint line hashes for loads and stores) while transfers and retires go on.
+  task automatic counters_over_reset();
+    bit [31:0] value;
+    bit [31:0] counted[8];
+    int held;
+    int busy;
+    split_hash = 0;
+    line_pool = 10;
+    pct_fence = 4;
+    pct_ordered = 4;
+    flush_pct = 1;
+    miss_pct = 5;
+    snoop_pct = 10;
+    snoop_hit_pct = 30;
+    l1_ready_pct[0] = 60;
+    l1_ready_pct[1] = 50;
+    ack_lat_min = 2;
+    ack_lat_max = 12;
+
+    // traffic in strict and normal fence mode
+    gen_left = 100000;
+    csr_write_reg(0, 32'h13);
+    cycles(250);
+    csr_write_reg(0, 32'h03);
+    cycles(250);
+    for (int k = 0; k < 8; k++) begin
+      csr_read(6'(8 + k), counted[k]);
+      if (counted[k] == 0) bench_fail($sformatf("EVENT%0d still 0 after traffic, before the core reset", k));
+    end
+
+    // pause the counted events, keep the ports busy
+    csr_write_reg(0, 32'h00);
+    snoop_pct = 0;
+    flush_pct = 0;
+    split_hash = 1;
+    busy = 0;
+    for (int i = 0; i < 80; i++) begin
+      @(posedge core_clk);
+      if (i >= 60 && (sta0_valid | sta1_valid | std0_valid | std1_valid | ldu_ex0_valid | ldu_ex1_valid)) busy++;
+    end
+    held = int'(8'(sq_alloc - sq_free));
+    if (held == 0 || busy == 0)
+      bench_fail($sformatf("no traffic before the counter reset (%0d stores held, %0d busy cycles)", held, busy));
+
+    // reset alone, no traffic after it
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 0;
+    gen_left = 0;
+    prog_q.delete();
+    cycles(4);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    while (!dut_up) @(posedge core_clk);
+
+    for (int k = 0; k < 8; k++) begin
+      csr_read(6'(8 + k), value);
+      if (value != 0) bench_fail($sformatf("EVENT%0d read %0d after a core reset, expected 0", k, value));
+    end
+    csr_read(0, value);
+    if (value != 32'h03) bench_fail($sformatf("CTRL read 0x%08h after a core reset, expected 0x03", value));
+    $display("RESULT counters %0d %0d %0d %0d %0d %0d %0d %0d cleared by a core reset with %0d stores held",
+             counted[0], counted[1], counted[2], counted[3], counted[4], counted[5], counted[6], counted[7], held);
+
+    split_hash = 0;
+    drain(2000);
   endtask
 
   task automatic test_cfg_reset();
