@@ -1,7 +1,43 @@
 Jibe-SQ integration notes
 =========================
 
-Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7, about 150 by 94 um of core, that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core.
+Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of run full6 unless a section says otherwise (run table in ``runs/``).
+
+Outline and pins
+----------------
+
+The die is 155.142 by 96.93 um (15,038 um2), with a core of 150.822 by 92.61 um inside a 2.16 um margin. The outline was fixed at the RTL freeze and does not move with the netlist. The block has 879 signal ports, and the abstract has one pin for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+   * - West
+     - M4
+     - 500
+     - ``sta0_*``, ``sta1_*``, ``std0_*``, ``std1_*``, ``ldu_*``, ``rob_*``
+   * - East
+     - M4
+     - 242
+     - ``l1s0_*``, ``l1s1_*``, ``l1_ack_count``
+   * - South
+     - M5
+     - 137
+     - ``snp_*``, ``csr_*``, ``scan_*``, ``core_clk``, ``cfg_clk``, ``core_rst_n``, ``cfg_rst_n``
+   * - North
+     - none
+     - 0
+     -
+
+``core_clk`` is the westmost pin of the south edge, at the southwest corner.
+
+Supply
+------
+
+VDD and VSS each have 64 pins on M7, one at each end of the block's 32 vertical M7 straps of each net, 32 on the north edge and 32 on the south edge, each 0.544 by 1 um. The chip's grid feeds the block only there. On the workload (two stores per cycle), the block draws 45.6 mW at 0.7 V, about 65 mA, of which 32.0 mW are the six banks with the specification's allowance of 3 mW per 64x64 bank and 2 mW per 32x46 bank. The static drop from the strap ends was 2.10% (14.7 mV) on VDD and 2.19% (15.3 mV) on VSS, against the block's share of 2.5% on each rail. The chip's own drop to the strap ends comes on top, so the chip must budget its share of the total with that in mind.
 
 Core and L1
 -----------
@@ -21,9 +57,27 @@ Breaking any of these corrupts stores or stalls the queue, as the specification 
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 850 MHz (1.176 ns) and enters at the southwest corner, where the block expects it from the core's spine. The block's own tree takes at most 350 ps of insertion delay from that pin, with at most 80 ps of skew. ``cfg_clk`` runs at 100 MHz, is asynchronous to ``core_clk``, and enters on the south edge. It clocks only the register port's handshake, and the registers themselves are on ``core_clk``.
+``core_clk`` runs at 850 MHz (1.176 ns) and enters at the southwest corner, where the block expects it from the core's spine. The block's own tree, with its 452 clock gates, takes the clock from that pin to every register and bank clock pin. The chip balances its tree to the block's insertion delay:
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each is synchronized inside the block, in its own domain, so the chip can drive them from any source. Either may be asserted alone, with the outcome given in the interface document, section Resets of one domain.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay, latest sink
+     - Skew over all sinks
+   * - Slow (SS, 0.63 V, 100 C)
+     - 318.0 ps
+     - 30.1 ps
+   * - Typical (TT)
+     - 235.0 ps
+     - 23.1 ps
+   * - Fast (FF)
+     - 187.7 ps
+     - 19.8 ps
+
+The timing models carry the same latency as clock-tree arcs. ``cfg_clk`` runs at 100 MHz, is asynchronous to ``core_clk``, and enters on the south edge. It clocks only the register port's handshake, and the registers themselves are on ``core_clk``.
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each passes a two-flop synchronizer in its own domain, built from flops with an asynchronous clear, so it is asserted inside the block at once and released on the second rising edge of its clock after the pin rises. The chip can drive them from any source, and the release needs no timing at the top beyond the bound in the constraints. Either may be asserted alone, with the outcome given in the interface document, section Resets of one domain. While ``core_rst_n`` is low, every ``ready`` and ``valid`` output of the ``core_clk`` domain is low.
 
 Port budgets count from the mean clock arrival at the block's registers, with minimum delays of 0. Port drivers are taken as ``BUFx2_ASAP7_75t_L`` and port loads as at least 5 fF.
 
@@ -68,7 +122,7 @@ Every ``ready`` output of the block comes from a flop, and every ``ready`` input
 Scan
 ----
 
-Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, of 922 or 923 flops each, and one ``cfg_clk`` chain of 75 flops on ``scan_in[8]`` and ``scan_out[8]``. The kit's scan flop has only an inverting output, so a chain of odd length returns its input inverted. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. There is no separate capture mode. The chains are stitched by placement, so their order is only in the hand-off netlist, and in the RTL ``scan_out`` is tied low. The reset synchronizers are not on any chain, and no chain ends on a synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate, and each scan output passes through an AND gate with ``scan_en``, so the scan outputs read 0 in functional mode.
+Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, of 988 flops each, and one ``cfg_clk`` chain of 75 flops on ``scan_in[8]`` and ``scan_out[8]``. The chains are ordered by the clock net of their flops after the tree is built. The kit's scan flop has only an inverting output, so a chain of odd length returns its input inverted. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. There is no separate capture mode. The chains are stitched by placement, so their order is only in the hand-off netlist, and in the RTL ``scan_out`` is tied low. The reset synchronizers are not on any chain, and no chain ends on a synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate, and each scan output passes through an AND gate with ``scan_en``, so the scan outputs read 0 in functional mode.
 
 Hand-off views
 --------------
@@ -111,4 +165,6 @@ The block uses M1 to M7 and has no geometry on V7, M8, V8 or M9. Signals and clo
 Estimates
 ---------
 
-The macros (``fakeregfile_64x64`` and ``fakeregfile_32x46``) have a typical Liberty only. Their timing takes a 10% derate at every corner, and their power for IR analysis takes 3 mW per 64x64 bank and 2 mW per 32x46 bank on top of their Liberty power. Every timing, power and IR figure of the block that rests on them, including the block's own Liberty, is therefore an estimate.
+The macros (``fakeregfile_64x64`` and ``fakeregfile_32x46``) have a typical Liberty only. Their timing takes a 10% derate at every corner, and their power for IR analysis takes 3 mW per 64x64 bank and 2 mW per 32x46 bank on top of their Liberty power. Every timing, power and IR figure of the block that rests on them, including the block's own Liberty, is therefore an estimate. So are the supply current and the drop above.
+
+What was not checked: the abstract and the netlist were read back into the layout tool and compared with the layout, and each timing model was timed in a wrapper against the flat block at its own corner, but no chip-level run has used them. The typical parasitics are the same extraction as the slow and fast ones. The DRC deck ran on a sample of the die's windows (run records in ``runs/``), and the banks are black boxes in DRC and LVS.

@@ -509,11 +509,11 @@ The grid is fed at the M7 strap ends on the north and south edges, and reaches t
      - vertical strap pairs, 0.544 um wide at a 6.4 um pitch, with a second set over the east third
      - carry the current from the feed points on the north and south edges. The east set follows the drop estimate below (finding DR-8 of the design review).
 
-The M6 and M7 straps are joined with a via pitch of 0.078 um, since the tool's default cut arrays break the V6 spacing rule. On the routed block of run full5 the grid took 16.6% of the M6 tracks and 26.4% of the M7 tracks (project track report).
+The M6 and M7 straps are joined with a via pitch of 0.078 um, since the tool's default cut arrays break the V6 spacing rule. On the routed block of run full6 the grid took 16.6% of the M6 tracks and 26.4% of the M7 tracks (project track report).
 
 The kit's Liberty gives each bank 4.7 mW with free-running clocks. For IR analysis we add 3 mW to each 64x64 bank and 2 mW to each 32x46 bank, so the macros are budgeted at 6 x 4.7 + 2 x 3 + 4 x 2 = 42 mW (60 mA) until the workload has been measured. Logic takes about 20 mW.
 
-Spread over the die, the logic's current needs only about 1% of M7. The macros' current enters near the feeds but is concentrated in the east third. With a uniform grid of 30% (15% per net), the drop to the inner edge of a 28 um deep 64x64 bank is about 14 mV, plus 3 mV from the release band and 2 to 4 mV into the bank, 19 to 21 mV in all, which is over the limit. A uniform grid would need about 35% of M7. So the M7 straps are denser over the east third (about 45%) and sparser elsewhere (about 22%), which averages (45 + 22 + 22) / 3 = 29.7% over the block. At 45% the strap drop scales to about 14 x 30 / 45 = 9.3 mV, and the total to 14 to 16 mV (2.0 to 2.3%). The grid plan takes no credit for shallow banks, since turned banks are not allowed. The sign-off drop on the workload, with the specification's 3 mW and 2 mW added per bank, is 14.3 mV (2.04%) on the routed block of run full5.
+Spread over the die, the logic's current needs only about 1% of M7. The macros' current enters near the feeds but is concentrated in the east third. With a uniform grid of 30% (15% per net), the drop to the inner edge of a 28 um deep 64x64 bank is about 14 mV, plus 3 mV from the release band and 2 to 4 mV into the bank, 19 to 21 mV in all, which is over the limit. A uniform grid would need about 35% of M7. So the M7 straps are denser over the east third (about 45%) and sparser elsewhere (about 22%), which averages (45 + 22 + 22) / 3 = 29.7% over the block. At 45% the strap drop scales to about 14 x 30 / 45 = 9.3 mV, and the total to 14 to 16 mV (2.0 to 2.3%). The grid plan takes no credit for shallow banks, since turned banks are not allowed. The sign-off drop on the workload, with the specification's 3 mW and 2 mW added per bank, is 14.7 mV (2.10%) on VDD and 15.3 mV (2.19%) on VSS on the routed block of run full6.
 
 The block is one level, so the whole 2.5% is its own. It is measured from the M7 strap ends, and the chip's drop to those points comes on top.
 

@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full5 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``signoff.csv`` is written by ``signoff run --record`` in run full5, and ``signoff_full5.txt`` and ``project_checks_full5.txt`` are lines taken from the log of run full5.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``signoff.csv`` is written by ``signoff run --record`` in run full6, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,103 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,230
      - Second plan review; the clean build repeated every figure of full5 in 35 minutes (``lock`` not applicable outside the project's folder)
+   * - holdA, chains as placed, fixed outline
+     - 640695a
+     - final stage of the flow
+     - +76.5
+     - 0
+     - +8.5
+     - 0
+     - not read
+     - not read
+     - Hold buffers
+   * - holdB, chains reordered by clock net
+     - a1100e2
+     - final stage of the flow
+     - +86.2
+     - 0
+     - +8.3
+     - 0
+     - not read
+     - not read
+     - Hold buffers
+   * - g88, register gates, ``FILTER_DEPTH`` 88
+     - 079b452
+     - final stage of the flow
+     - +62.5
+     - 0
+     - +9.4
+     - 0
+     - not read
+     - not read
+     - Register clock gating; Filter depth
+   * - g120, ``FILTER_DEPTH`` 120
+     - 079b452 with the depth changed
+     - final stage of the flow
+     - +59.4
+     - 0
+     - +7.5
+     - 0
+     - not read
+     - not read
+     - Filter depth
+   * - tree trials on the placement of g88
+     - 79a40e7 and three earlier tree settings
+     - clock tree only
+     - +45.2 to +70.4
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - not read
+     - Register clock gating
+   * - f100, ``FILTER_DEPTH`` 100
+     - 82fef21 with the depth changed
+     - final stage of the flow
+     - +43.2
+     - 0
+     - +8.0
+     - 0
+     - not read
+     - not read
+     - Filter depth
+   * - f104, ``FILTER_DEPTH`` 104
+     - 82fef21
+     - GDS, sign-off layout checks only (``--only``), project checks passed
+     - +86.9
+     - 0
+     - +6.4
+     - 0
+     - not run
+     - not read
+     - Register clock gating; Filter depth
+   * - f108, ``FILTER_DEPTH`` 108
+     - 82fef21 with the depth changed
+     - final stage of the flow
+     - +58.2
+     - 0
+     - +8.5
+     - 0
+     - not read
+     - not read
+     - Filter depth
+   * - power of the full5 layout, measured again
+     - 3d2eb18, layout of b2a1958
+     - sign-off ``power`` only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7,230
+     - Register clock gating
+   * - full6, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+     - 2dc7dae
+     - GDS, whole sign-off, SIGNOFF PASS, ``record`` written, project checks passed
+     - +86.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,460
+     - Register clock gating; the final DEF is identical to that of f104
