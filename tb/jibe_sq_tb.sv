@@ -305,6 +305,7 @@ module jibe_sq_tb;
   bit  split_hash;
 
   bit [45:6] pool [32];
+  bit [45:6] snoop_q[$];
   bit [45:0] stream_addr;
   bit [45:0] load_stream;
 
@@ -1104,6 +1105,11 @@ module jibe_sq_tb;
 
   function void drive_snoop();
     int live[$];
+    if (snoop_q.size() > 0) begin
+      snp_valid = 1;
+      snp_addr = snoop_q.pop_front();
+      return;
+    end
     if (!chance(snoop_pct)) return;
     snp_valid = 1;
     live.delete();
@@ -2322,6 +2328,8 @@ module jibe_sq_tb;
     filter_sweep();
     full_filter_rounds(12);
     wrap_head_sweep();
+    wrap_jump_sweep();
+    freed_entry_sweep();
 
     // random loads with misses against store streams
     pct_store = 40;
@@ -2447,6 +2455,115 @@ module jibe_sq_tb;
     end
     retire_width = 4;
     watch = 0;
+  endtask
+
+  // Stores whose recorded position the filter head passes across the wrap in one step, so that the head never
+  // rests at or after their position within the same lap. The head waits at index head on an incomplete
+  // load while the next jump-1 loads are retired and complete, and a group of stores sits before each of
+  // those loads that lies below the wrap. Completing the first load then moves the head by jump at once.
+  task automatic wrap_jump_case(int head, int jump);
+    longint stores[$];
+    int position[$];
+    longint base;
+    int per_position;
+    prog_t op;
+
+    // filter head to the index
+    drain(1000);
+    for (int i = 0; i < (head - slot_of(lq_free) + FILTER_DEPTH) % FILTER_DEPTH; i++)
+      void'(push_load(pick_addr(1), rand_mask(), 0, 0));
+    drain(1000);
+    if (slot_of(lq_free) != head)
+      bench_fail($sformatf("wrap jump case: filter head at %0d, wanted %0d", slot_of(lq_free), head));
+    watch_start();
+
+    // held load, then stores and complete loads in turn
+    base = lq_alloc;
+    op = blank_op(LOAD);
+    op.addr = pick_addr(1);
+    op.mask = rand_mask();
+    op.cp_abs = 64'h3fff_ffff_ffff_ffff;
+    void'(push(op));
+    per_position = 24 / (FILTER_DEPTH - 1 - head);
+    for (int i = 1; i < jump; i++) begin
+      if (head + i < FILTER_DEPTH)
+        for (int k = 0; k < per_position; k++) begin
+          stores.push_back(push_store(0, pick_addr(0), rand_mask(), rand64()));
+          position.push_back(head + i);
+        end
+      void'(push_load(pick_addr(1), rand_mask(), 0, 0));
+    end
+    while (prog_q.size() > 0 || rob_q.size() > 0) @(posedge core_clk);
+    cycles(12);
+    foreach (stores[k])
+      if (granted_cycle(stores[k]) >= 0)
+        bench_fail($sformatf("wrap jump case, head %0d: store op %0d granted before its older load completed", head,
+                             stores[k]));
+    if (lq_free != base)
+      bench_fail($sformatf("wrap jump case, head %0d: filter head moved before the held load completed", head));
+
+    // release the held load
+    cld[slot_of(base)].cp_at = model.cycle;
+    for (int waited = 0; waited < 20 && lq_free == base; waited++) @(posedge core_clk);
+    if (lq_free - base != longint'(jump))
+      bench_fail($sformatf("wrap jump case, head %0d: filter head moved by %0d, wanted %0d in one step", head,
+                           lq_free - base, jump));
+    foreach (stores[k]) begin
+      for (int waited = 0; waited < 200 && granted_cycle(stores[k]) < 0; waited++) @(posedge core_clk);
+      if (granted_cycle(stores[k]) < 0) begin
+        bench_fail($sformatf("wrap jump case, head %0d by %0d: store op %0d (entry %0d, index %0d) not granted",
+                             head, jump, stores[k], entry_of(stores[k]), position[k]));
+        break;
+      end
+    end
+    drain(1000);
+    watch = 0;
+  endtask
+
+  // Every head index and jump that crosses the wrap past a store position, twice and in reverse order the
+  // second time, so each pair is seen from both wrap values. Six cases of 24 stores use every store entry.
+  task automatic wrap_jump_sweep();
+    int below[6];
+    int jumps[6];
+    below = '{4, 3, 3, 2, 2, 2};
+    jumps = '{4, 3, 4, 2, 3, 4};
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < 6; k++) begin
+        int c;
+        c = round == 0 ? k : 5 - k;
+        wrap_jump_case(FILTER_DEPTH - below[c], jumps[c]);
+      end
+  endtask
+
+  // A full lap of loads leaves the filter, then searches to their lines and bytes arrive before any entry is
+  // reused, stores in the first lap and snoops in the second. A freed entry must not hit. The stores are 384
+  // ops younger than the loads, so their 9-bit ages read as older and only the freed state stops the hit.
+  task automatic freed_entry_sweep();
+    bit [45:0] addr [FILTER_DEPTH];
+    bit [7:0]  mask [FILTER_DEPTH];
+    for (int lap = 0; lap < 2; lap++) begin
+      drain(1000);
+      watch_start();
+      for (int i = 0; i < FILTER_DEPTH; i++) begin
+        addr[i] = addr_with_hash(12'(rand32()), 28'({rand32(), rand32()}), 3'(rand32()));
+        mask[i] = rand_mask();
+        void'(push_load(addr[i], mask[i], range(0, 2), range(0, 3)));
+      end
+      drain(1000);
+      if (lap == 0) begin
+        for (int i = 0; i < 384 - FILTER_DEPTH; i++) void'(push_other(0));
+        for (int i = 0; i < FILTER_DEPTH; i++) void'(push_store(0, addr[i], mask[i], rand64()));
+      end else begin
+        for (int i = 0; i < FILTER_DEPTH; i++) snoop_q.push_back(addr[i][45:6]);
+        while (snoop_q.size() > 0) @(posedge core_clk);
+      end
+      drain(2000);
+      cycles(4);
+      foreach (reports[k])
+        bench_fail($sformatf("freed entry sweep: %s hit freed load entry %0d (age %0d) in cycle %0d",
+                             lap == 0 ? "store" : "snoop", reports[k].idx, reports[k].age, reports[k].at));
+      watch = 0;
+    end
   endtask
 
   // Store S senior at the head without its data while younger loads retire, complete and leave the filter
@@ -3248,6 +3365,7 @@ module jibe_sq_tb;
     first_ack_at = -1;
     log_on = 0;
     l1_plan.delete();
+    snoop_q.delete();
     foreach (bundle_seen[i]) bundle_seen[i] = 0;
     stream_addr = 46'h1000;
     load_stream = 46'h2_0000_0000;
