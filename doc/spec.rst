@@ -498,7 +498,7 @@ The grid is fed at the M7 strap ends on the north and south edges, and reaches t
      - Stacks from bare M1 rails left V1 cuts without an M2 end cap, and the router's V1 cuts beside them broke the deck's corner-to-corner rule V1.S.3 (63 markers in the first full sign-off run, run record First sign-off). The kit's own grid has the same followpins.
    * - M5 over the logic
      - vertical stripe pairs, 0.12 um wide at a 5.4 um pitch, about 6% of the M5 tracks
-     - The M2 rails and the M6 straps both run east to west, so they never cross and need a vertical layer between them. Stacks from the rails straight to M7 would cross every M6 strap.
+     - The M2 rails and the M6 straps both run east to west, so they never cross and need a vertical layer between them. Stacks from the rails straight to M7 would cross every M6 strap. The via stacks from the M2 rails up to these stripes leave short M3 pads (34 nm wide) at each crossing, which the floorplan check lists as grid on M3.
    * - M5 over the banks
      - stripe pairs, 0.12 um wide at a 1.6 um pitch, inside each bank's outline
      - join each bank's M4 supply pins to the M6 straps
