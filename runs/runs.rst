@@ -246,3 +246,43 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,460
      - Register clock gating; the final DEF is identical to that of f104
+   * - rel1, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - 1ab15b7
+     - GDS, whole sign-off, SIGNOFF PASS, ``record`` passed, project checks passed
+     - +86.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,460
+     - Release 1.0
+   * - rel1 second draw, ``--only drc,mutants --seed 2``
+     - 1ab15b7, layout of full6
+     - DRC and mutants only, three surviving mutants
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not read
+     - Release 1.0; survivors 17 and 18 got tests in 78848fc
+   * - rel2, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+     - 735b9ee (v1.0)
+     - GDS, whole sign-off, SIGNOFF PASS, ``record`` passed, project checks passed
+     - +86.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,460
+     - Release 1.0
+   * - rel2 second draw, ``--only drc,mutants --seed 2``
+     - 735b9ee, layout of full6
+     - DRC and mutants only, one surviving mutant
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not read
+     - Release 1.0
