@@ -471,11 +471,11 @@ The free flops left are the valid and state bits that change most cycles, the po
 
 An output queue slot keeps its value only while it holds a store and nothing pops, so its enable is a pop, or any push while the slot is empty. An empty slot may then hold a stale store, which no port shows as valid.
 
-The placer puts each gate among its group, since the gate's output net pulls it there, and the gate's enable logic lies next to it. The tree builder must balance the gated groups against the free flops, so that a gated flop lands among the free flops rather than a gate delay after them. The builder counts the delay behind a gate when it is told to build through it, but an earlier trial gave each bank gate a branch of its own, some 60 ps early, which is why the bank gates hang one level above the leaves. The way the register gates join the tree is therefore chosen from a trial tree on the gated netlist, and the run record Register clock gating gives the outcome and the skew at each corner.
+The placer puts each gate among its group, since the gate's output net pulls it there, and the gate's enable logic lies next to it. The tree builder must balance the gated groups against the free flops, so that a gated flop lands among the free flops rather than a gate delay after them. It counts the delay behind each gate when it balances, so every gate, the bank gates included, stands in the tree as a sink, and the nets behind the gates get no buffers of their own. Trial trees chose this (run record Register clock gating): hanging the bank gates by hand one level above the leaves, as before the register gates came, left the bank pins at both ends of a 71 ps spread, while the builder's own balance with a 20 ps bound gave 30.1 ps at the slow corner on the routed block. Each bank gate still moves beside its bank's clock pin before the tree is built.
 
 A gate's enable must meet the gate's setup at the gate's own clock pin, which is earlier than the group's flops by the gate delay, about 40 ps at the slow corner, and the gate's setup is 45 to 100 ps, longer than a flop's behind a multiplexer. Four enables come late in the cycle: the intake enables start at the store ports (470 ps input delay), the flush position enable at ``rob_flush_valid`` (640 ps), the output queue's pop at the L1 ready inputs (530 ps), and the release head's enable is the grant at the end of R0, which already ends at the bank gates' enables. On the routed netlist before gating, these have about 280, 200, 280 and 230 ps of slack at the slow corner once the earlier clock and the gate's setup are taken off. They are checked again in placed timing on the gated netlist.
 
-The insertion budget stays as above, with the gate's delay in the place of a leaf buffer's, 305 ps at the slow corner against 350 ps. The skew bound of the tree builder stays at 40 ps, which leaves the rest of the 80 ps for routing and the corners.
+The insertion budget stays as above, with the gate's delay in the place of a leaf buffer's, 305 ps at the slow corner against 350 ps, and the routed block came to 318.0 ps. The skew bound of the tree builder is 20 ps, which leaves the rest of the 80 ps for routing and the corners.
 
 Scan is full, in eight balanced ``core_clk`` chains and one ``cfg_clk`` chain on ``scan_in[8:0]`` and ``scan_out[8:0]``, stitched by placement after the first global placement. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` held at 1. The chains hold about 923 flops each, so a load takes about 9.2 us. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
 
