@@ -286,3 +286,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - not read
      - Release 1.0
+   * - ci2, ``bash .ci/run`` from a fresh clone with an empty HOME
+     - 983d735
+     - function checks, flow through placement, equivalence, early sign-off, floorplan rules: ``ci: 4 passed, 0 failed``
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.0; 4 minutes 22 seconds
