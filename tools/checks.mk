@@ -1,6 +1,8 @@
 # Scan shift and reset simulations: make scan-check, make reset-check
 
-CHECK_DIR := $(BUILD_DIR)/checks
+# CHECK_BASE is the build folder of the layout under check.
+CHECK_BASE ?= $(BUILD_DIR)
+CHECK_DIR := $(CHECK_BASE)/checks
 CHECK_SEED ?= 1
 
 # Cell models

@@ -11,7 +11,11 @@ EQUIV_NETLIST ?= $(BUILD_DIR)/1_synth.v
 else
 $(error EQUIV_STAGE is place or synth, not $(EQUIV_STAGE))
 endif
-EQUIV_DIR := $(BUILD_DIR)/equiv
+# EQUIV_BASE is the build folder of the layout under check, and EQUIV_RTL_FILES the RTL it is
+# compared with (the patched RTL for an ECO's layout).
+EQUIV_BASE ?= $(BUILD_DIR)
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+EQUIV_DIR := $(EQUIV_BASE)/equiv
 EQUIV_WALL_S ?= 300
 
 $(BUILD_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb checks/place_netlist.tcl
@@ -32,16 +36,16 @@ EQUIV_LIB_LIST := $(subst ' ','$(comma) ',$(patsubst %,'%',$(EQUIV_LIBS)))
 # runs in the real build folder and reads its inputs from equiv/ and synth_stages/ below it. Its
 # own wall budget ends an open proof with exit 2, and timeout guards against a hang.
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv_job.yaml tools/remove_port.py
+equiv: $(EQUIV_NETLIST) $(EQUIV_RTL_FILES) tools/equiv_job.yaml tools/remove_port.py
 	@rm -rf $(EQUIV_DIR)
 	@mkdir -p $(EQUIV_DIR) $(LOG_DIR)
 	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(EQUIV_DIR)/reference.findings --threads $(THREADS) \
-		-o $(EQUIV_DIR)/reference.v $(RTL_FILES) 2>&1 | tee $(LOG_DIR)/equiv_reference.log
+		-o $(EQUIV_DIR)/reference.v $(EQUIV_RTL_FILES) 2>&1 | tee $(EQUIV_DIR)/reference.log
 	python3 tools/remove_port.py scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist.v
 	sed -e "s|@TOP@|$(DESIGN_NAME)|g" -e "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
 		tools/equiv_job.yaml > $(EQUIV_DIR)/job.yaml
 	echo '$(EQUIV_JOB_THREADS)' >> $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(BUILD_DIR))" && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV) equiv/job.yaml 2>&1 \
+	cd "$$(realpath $(EQUIV_BASE))" && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV) equiv/job.yaml 2>&1 \
 		| tee equiv/equiv.log
 	@echo "equiv: $(EQUIV_NETLIST) is equivalent to the RTL"
