@@ -214,9 +214,12 @@ Release to the L1 (east edge)
    * - Port
      - Direction
      - Description
-   * - ``l1s0_valid``, ``l1s1_valid``
+   * - ``l1s0_valid``
      - out
-     - A store is offered on this port. Driven from a flop.
+     - A store is offered on port 0. Driven from a flop.
+   * - ``l1s1_valid``
+     - out
+     - A store is offered on port 1. From release 1.1 it is not driven straight from a flop: it is the AND of flops and a compare of the two ports' address flops, and it can glitch before it settles within the cycle. In release 1.0 it is driven from a flop.
    * - ``l1s0_addr[45:0]``, ``l1s1_addr[45:0]``
      - out
      - Store address, as taken on ``sta*_addr``.
@@ -233,9 +236,13 @@ Release to the L1 (east edge)
      - in
      - Stores acknowledged by the L1 in this cycle, 0 to 3, in acceptance order.
 
-Port 0 offers the oldest store that has been granted and not yet taken, and port 1 the next one. The L1 therefore sees every store in program order when it reads port 0 before port 1 in each cycle. Outside reset, a store offered on a port stays on that port, with its valid and payload unchanged, until the L1 takes it there. A store never moves from one port to the other.
+Port 0 offers the oldest store that has been granted and not yet taken, and port 1 the next one, unless the next one is held back as described below. The L1 therefore sees every store in program order when it reads port 0 before port 1 in each cycle. Outside reset, a store offered on a port stays on that port, with its valid and payload unchanged, until the L1 takes it there. An offered store never moves from one port to the other.
 
-When the L1 takes port 0 and refuses port 1 in cycle ``a``, the refused store stays on port 1 and port 0 is idle (``l1s0_valid`` low) from cycle ``a+1`` until the L1 takes port 1. No younger store is offered meanwhile, because it would go on port 0 ahead of an older store. In the cycle after port 1 is taken, port 0 offers the next store and port 1 the one after it. This is the only case in which ``l1s1_valid`` is high while ``l1s0_valid`` is low. For example, with stores A, B and C granted, the L1 takes A and refuses B in cycle 10. In cycle 11 port 0 is idle and port 1 still offers B. The L1 takes B in cycle 12, and in cycle 13 port 0 offers C.
+From release 1.1 the block never offers two stores to the same 8-byte word in one cycle, because the L1 writes its data array through one write port per bank and cannot order them. While port 0 offers a store and ``CTRL.SPLIT_WORD`` is 1, port 1 holds back the next store if its ``addr[45:3]`` equals port 0's: ``l1s1_valid`` stays low, although ``l1s1_addr``, ``l1s1_data`` and ``l1s1_mask`` already show the held store. When the L1 takes port 0, the held store moves to port 0 in the next cycle and the store behind it appears on port 1. Stores to different words still go out two a cycle. A held store was never offered, so the L1 must not take it: ``l1s1_ready`` is ignored while ``l1s1_valid`` is low. For example, with A and B in word W0 and C in word W1, the L1 takes A in cycle 10 while port 1 holds B back. In cycle 11 port 0 offers B and port 1 offers C, and the L1 takes both.
+
+A stream of 4-byte stores in program order, two to each word, loses only the first cycle and then runs at two stores a cycle, since the pairs on the ports then fall across words. A pattern that puts a same-word pair on the two ports every time costs a cycle each time (a 4-byte pair followed by one 8-byte store, repeated, runs at 1.5 stores a cycle).
+
+When the L1 takes port 0 and refuses a store offered on port 1 in cycle ``a``, the refused store stays on port 1 and port 0 is idle (``l1s0_valid`` low) from cycle ``a+1`` until the L1 takes port 1. No younger store is offered meanwhile, because it would go on port 0 ahead of an older store. In the cycle after port 1 is taken, port 0 offers the next store and port 1 the one after it. This is the only case in which ``l1s1_valid`` is high while ``l1s0_valid`` is low. For example, with stores A, B and C granted, the L1 takes A and refuses B in cycle 10. In cycle 11 port 0 is idle and port 1 still offers B. The L1 takes B in cycle 12, and in cycle 13 port 0 offers C.
 
 A store entry is granted when all of the following hold in one cycle:
 
@@ -252,6 +259,8 @@ The fence rule: a fence, an ordered store, and in strict fence mode every store,
 A store granted in cycle ``g`` is offered to the L1 from cycle ``g+2``. A store taken by the L1 in cycle ``a`` is returned on ``rob_sq_freed`` in cycle ``a+1``, and a fence granted in cycle ``g`` is returned in cycle ``g+1``. Entries are returned in program order. Until its entry is returned, a store may still be on its way to the L1, so the core must keep forwarding from it to younger loads, or hold them. The core may reuse a returned entry from the cycle in which it is returned. Without contention a retire bundle of stores alone in cycle ``r`` gives ``l1s0_valid`` in cycle ``r+4``. A bundle with a completed load ahead of its first store gives it in cycle ``r+5``, because that store waits for the load to leave the filter.
 
 The output queue holds six stores, which covers the loop from a grant to the cycle in which the gate sees the slot free again, so two stores per cycle are sustained with the L1 always ready.
+
+``l1s1_valid`` is timed like any output against the 530 ps budget. Its path runs from the address flops of the two front slots of the output queue through a 43-bit compare and from ``CTRL.SPLIT_WORD``, and the timing models of the hand-off carry it as a clock-to-output arc.
 
 Register port (south edge, ``cfg_clk``)
 ---------------------------------------
@@ -294,8 +303,8 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdat
    * - 0
      - ``CTRL``
      - read/write
-     - ``0x00000003``
-     - bit 0 ``REL_EN0``, bit 1 ``REL_EN1``, bit 4 ``FENCE_STRICT``; other bits read 0
+     - ``0x00000023`` (``0x00000003`` in release 1.0)
+     - bit 0 ``REL_EN0``, bit 1 ``REL_EN1``, bit 4 ``FENCE_STRICT``, bit 5 ``SPLIT_WORD`` (from release 1.1); other bits read 0
    * - 8 to 15
      - ``EVENT0`` to ``EVENT7``
      - read/write
@@ -329,7 +338,9 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdat
    * - ``EVENT7``
      - cycles in which the head entry is held only because the output queue is full
 
-A write to ``CTRL`` takes effect at the first release decision after the write, and never splits two stores granted in one cycle. A counter written in the same cycle as an event takes the written value.
+A write to ``REL_EN0``, ``REL_EN1`` or ``FENCE_STRICT`` takes effect at the first release decision after the write, and never splits two stores granted in one cycle. A counter written in the same cycle as an event takes the written value.
+
+``SPLIT_WORD`` acts on the L1 ports, not on the grant. A write made in ``core_clk`` cycle ``w`` sets the rule for port 1 from cycle ``w+1`` on. A store that port 1 offers in cycle ``w`` stays offered until it is taken, whatever the new value, so after a write of 1 a same-word pair that was already offered in cycle ``w`` may still be taken in one cycle. To avoid that, set ``SPLIT_WORD`` with ``REL_EN0`` cleared and every granted store returned on ``rob_sq_freed``. A write of 0 lets a held store be offered on port 1 from cycle ``w+1``. With ``SPLIT_WORD`` at 0 the ports behave as in release 1.0 from cycle ``w+1`` on. Software that writes whole values to ``CTRL`` clears ``SPLIT_WORD`` unless it writes bit 5 as 1, so an L1 that needs the split calls for read-modify-write of ``CTRL``. A ``core_clk`` reset sets the field to 1 again.
 
 Resets of one domain
 --------------------
@@ -360,6 +371,8 @@ Where requests meet
      - Both act. The flushed positions lie after the bundle's stores and loads.
    * - A register write and a release decision
      - The decision in the write's cycle uses the old value.
+   * - A write of ``SPLIT_WORD`` and a store waiting on port 1
+     - A store offered in the write's cycle stays offered. A held store follows the new value from the next cycle.
    * - A counter write and an event in the same cycle
      - The written value is kept and the event is lost.
    * - An acknowledgement and a fence at the head in the same cycle
@@ -368,8 +381,12 @@ Where requests meet
      - The load leaves the filter two cycles later at the earliest.
    * - A load and a store in one retire bundle
      - The store waits for the load only when the load's slot comes first.
-   * - The L1 takes port 0 and refuses port 1
+   * - The L1 takes port 0 and refuses a store offered on port 1
      - The refused store stays on port 1 with port 0 idle until it is taken.
+   * - The L1 takes port 0 while port 1 holds back a store to the same word
+     - The held store moves to port 0 in the next cycle, and the store behind it appears on port 1.
+   * - The L1 raises ``l1s1_ready`` while ``l1s1_valid`` is low
+     - Nothing is taken on port 1.
    * - An L1 acceptance and a fence grant
      - They never meet, because a fence is granted only with nothing outstanding. Each returns its entry in the next cycle.
 
@@ -383,6 +400,7 @@ Obligations of the core and the L1
 - The core retires a store no earlier than four cycles after its address transfer: an address transfer in cycle ``t`` allows a retire bundle in cycle ``t+4`` at the earliest. Every load younger than the store then retires in cycle ``t+4`` or later, after the search's report in cycle ``t+3``, so a violation always names a load that has not retired and can still be replayed.
 - The core treats a report that names a load it has already retired as a violation of its oldest op that has not retired, and replays from there.
 - The L1 never takes port 1 in a cycle in which port 0 offers a store that it refuses.
+- From release 1.1, with ``SPLIT_WORD`` at 1, the L1 may rely on never being offered two stores to one 8-byte word in a cycle, apart from a pair already offered when the field was set (see Register port).
 - Once the L1 has taken a store, every load that it receives in a later cycle sees that store's bytes.
 - The L1 acknowledges every store it takes, in the order taken, and holds at most 255 stores unacknowledged.
 - The L1 sends no acknowledgement after ``core_rst_n`` for a store taken before it.

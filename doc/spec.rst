@@ -91,6 +91,8 @@ In R1 the banks return the granted entries, which enter one in-order output queu
 
 A store stays on its port until the L1 takes it there, as the usual valid and ready rule expects. This matters when the L1 takes port 0 and refuses port 1. Popping one entry would move the refused store to port 0, and an L1 that had started its tag lookup on port 1 could then take it twice or pair it with the next store's lookup. Instead the queue keeps the taken store's slot as an empty hole at the front. Port 0 is then idle and the refused store stays in slot 1 on port 1. When the L1 takes it, the queue pops both the hole and the store. The hole still counts as a used slot for the room flags, which only delays a grant by a cycle under back-pressure.
 
+From release 1.1 port 1 also holds back a store to the same 8-byte word as the store on port 0 (``addr[45:3]`` equal), because the L1 writes its data array through one write port per bank and cannot order two such stores taken in one cycle. ``l1s1_valid`` is then low while slot 1 already holds the store. When the L1 takes port 0, the held store moves to slot 0, since it was never offered, and the store behind it moves to slot 1. A store that port 1 has offered is never held back afterwards, so an offer is never withdrawn, also when ``CTRL.SPLIT_WORD`` is set while the store waits. One flop (``offered1``) remembers that port 1 offered in the cycle before. ``l1s1_valid`` is therefore the AND of slot 1's valid bit and the negated hold condition, which compares the two front slots' ``addr[45:3]`` and reads ``SPLIT_WORD``, ``offer0`` and ``offered1``. It is not driven straight from a flop, and its output path is timed against the 530 ps budget (section Changes after the RTL freeze).
+
 A store's entry is returned to the core on ``rob_sq_freed`` in the cycle after the L1 takes the store, and a fence's entry in the cycle after its grant. Returning a store at its grant would be too early: the core stops forwarding from an entry once it is returned, so a younger load to the same bytes that executes while the store waits in the output queue would read the old value from the L1, and no search would catch it, because the store's search ran long before (DR-13). A fence is granted only when nothing is outstanding, so its return never meets a store's. From its grant until ``l1_ack_count`` returns it, a store counts as outstanding.
 
 Load-ordering filter
@@ -107,7 +109,7 @@ Loads leave the filter in order from its head, up to four a cycle, once they are
 Register port
 ~~~~~~~~~~~~~
 
-The registers and counters live in the ``core_clk`` domain, so the release gate and the event sources need no crossing. ``csr_req`` passes ``sq_sync`` into ``core_clk``, where the access is made and the read data is held in a register. The acknowledge passes a second ``sq_sync`` back, and the ``cfg_clk`` side registers the read data when it sees the acknowledge. The read data has then been stable for at least two ``cfg_clk`` edges, so it needs no synchronizer of its own. The registers are ``CTRL`` (two release enables and the fence mode) and eight 32-bit event counters. Their numbers, fields and reset values are in the interface document, section Register port.
+The registers and counters live in the ``core_clk`` domain, so the release gate and the event sources need no crossing. ``csr_req`` passes ``sq_sync`` into ``core_clk``, where the access is made and the read data is held in a register. The acknowledge passes a second ``sq_sync`` back, and the ``cfg_clk`` side registers the read data when it sees the acknowledge. The read data has then been stable for at least two ``cfg_clk`` edges, so it needs no synchronizer of its own. The registers are ``CTRL`` (two release enables, the fence mode and, from release 1.1, ``SPLIT_WORD``) and eight 32-bit event counters. Their numbers, fields and reset values are in the interface document, section Register port.
 
 Flush
 -----
@@ -207,7 +209,7 @@ The gate reserves a queue slot at its grant in R0, using room flags from flops. 
    * - ``g+3``
      - seen free by the room flags, granted again
 
-A slot is busy for three cycles, and the gate grants two a cycle, so six slots sustain two stores per cycle with an L1 that is always ready. Each room flag is computed for the three possible grant counts of the cycle and selected by the grant, to keep the grant off the flag's path. Two queues, one per port, would break program order when the L1 refuses one port, and with two slots each they would sustain only 2 stores in 3 cycles per port (1.33 a cycle).
+A slot is busy for three cycles, and the gate grants two a cycle, so six slots sustain two stores per cycle with an L1 that is always ready. A store that port 1 holds back stays a cycle longer, so a same-word pair on the two ports costs one grant. Each room flag is computed for the three possible grant counts of the cycle and selected by the grant, to keep the grant off the flag's path. Two queues, one per port, would break program order when the L1 refuses one port, and with two slots each they would sustain only 2 stores in 3 cycles per port (1.33 a cycle).
 
 Outstanding count
 ~~~~~~~~~~~~~~~~~
@@ -241,6 +243,8 @@ Throughput
 ~~~~~~~~~~
 
 With stores in program order, no fences, both release enables set, older loads complete and an L1 that takes both ports every cycle, each stage handles two stores per cycle. Intake takes two addresses and two data words without a bank conflict, the retire bundle advances ``senior`` by up to four, R0 grants two from different banks, the output queue covers its loop, and ``rob_sq_freed`` returns two entries a cycle to the core, two cycles after their grant when the L1 takes them at once. A store entry is held by the block from its address transfer until the cycle after the L1 takes it, so 128 entries leave the core room for the whole pipeline. At 850 MHz two stores per cycle are 2 x 0.850 = 1.7 G stores/s.
+
+From release 1.1 a same-word pair on the two ports costs a cycle. A stream of 4-byte stores, two to each word, loses only its first cycle: the first store goes alone, and from then on the pairs on the ports straddle two words, so the stream runs at two stores a cycle. A pattern that brings a same-word pair to the ports every time runs slower, for example a 4-byte pair followed by one 8-byte store, repeated, at 1.5 stores a cycle. The word-pair run of the testbench measures the 4-byte stream as ``word_pair_stores_per_cycle``, against a goal of 1.9 in the release 1.1 sign-off configuration.
 
 The goal is 1.7 G stores/s at the 1.176 ns period, which needs at least 1.9992 stores per cycle. A fill or drain of even four cycles over 10,000 stores costs more than that, so the workload run measures ``stores_per_cycle`` from the cycle of the first L1 request to that of the last.
 
@@ -522,6 +526,27 @@ Layers
 
 Signals and clocks route on M2 to M7. A build-time script reads the kit's technology LEF and writes a copy without V7, M8, V8, M9, V9 and Pad, which the flow and sign-off use. It only removes layers, so the kit's rule decks still apply. The same script's track report gives the grid's share of the M6 and M7 tracks on the routed block.
 
+Changes after the RTL freeze
+----------------------------
+
+A change after the freeze is made as an ECO, so that ``make`` still rebuilds the frozen database exactly. The frozen RTL, testbench, model and scripts stay as they are. The change stands as patches in ``eco/``, which ``make`` applies to a copy under ``build/jibe_sq_eco1/src``, and as a stage script that edits the frozen final database. Each ECO has its own sign-off configuration, a variant of ``jibe_sq`` with the same limits, a ``[frozen]`` table and goals of its own.
+
+ECO 1 (release 1.1): same-word split at the L1 ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch (``eco/split_word_rtl.patch``) adds the hold rule of section Release gate to ``sq_outq``, ``SPLIT_WORD`` to ``CTRL`` in ``sq_regs``, and the wire between them. ``eco/split_word_bench.patch`` brings the model and the testbench to release 1.1. The sign-off configuration is ``signoff/jibe_sq_eco1.toml`` (``jibe_sq-eco1``), whose design is the patched RTL and whose reference netlist is the patched RTL's synthesis.
+
+The stage, ``flow/eco_split_word.tcl``, works on release 1.0's ``6_final.odb``. The 1.0 netlist computes take, pop and hole from ``valid[1]``. We found its gates by simulating the 1.0 netlist against a synthesis of the patched RTL, and the stage then makes these edits:
+
+- It builds the compare of the two front slots' ``addr[45:3]`` (43 XOR gates and an OR tree), the hold and offer gates, and the two new flops, ``offered1`` and ``SPLIT_WORD``.
+- It moves the five gate inputs that read ``valid[1]`` as port 1's offer (take1, the two copies of the complement of pop1, the ``l1s1_valid`` port gate, and the complement beside ``offer0`` that feeds the pop count) to the new offer.
+- It puts a two-way select in front of every bit of slot 0 and slot 1, and in front of ``offer0`` and ``valid[0]``. A pop of one slot never met a full slot 1 in release 1.0, so the 1.0 logic has no path from slot 1 to slot 0. When a held store moves, slot 0 takes slot 1 and slot 1 takes slot 2, or the first push (which the 1.0 logic then offers to slot 0).
+- It adds bit 5 to the read data of ``CTRL`` and the next-state gate of ``SPLIT_WORD``, from the write decode of ``REL_EN0``.
+
+Each new flop is a scan flop that hangs on the leaf of the nearest ungated ``core_clk`` flop and enters the scan chain just before that flop, so the new scan link stays on one leaf. New cells start beside the flop they feed, or at the mean place of the cells they connect to, and are legalized while every frozen cell is locked, so no frozen cell moves. Repair runs with every untouched frozen cell and net marked don't-touch, so it buffers and sizes only new cells and the nets they share with the frozen ones. Only nets whose pins changed lose their wires, and the router connects them again incrementally before the rows are filled. The stage writes its own database, DEF, netlist, parasitics and reports into ``build/jibe_sq_eco1``, and ``make eco`` adds the GDS.
+
+The ECO netlist is proved equal to the patched RTL by the project's equivalence check and by sign-off (``equiv`` against the patched synthesis, ``rtl`` against the patched RTL). The count of the patch before the first run gave about 310 cells and 900 nets to route again, and the configuration bounds them with goals (``cells_added``, ``cells_moved`` at 0, ``nets_rerouted``). The figures of the run are in the run record ECO 1.
+
 Targets
 -------
 
@@ -580,5 +605,9 @@ Targets
      - at least 1.7 G stores/s
      - 2 stores per cycle, 1.7 G stores/s
      - ``test=workload``
+   * - 4-byte stores, two to each word, from release 1.1
+     - at least 1.9 stores per cycle (goal of the ECO's configuration)
+     - 2 stores per cycle after the first
+     - ``test=word_stream``
 
 Every figure here that rests on the macros' timing or power is an estimate, because the macros' Liberty is typical only. Their timing takes a 10% derate at every corner.
