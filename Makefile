@@ -8,6 +8,8 @@ SHELL := bash
 
 DESIGN_NAME := jibe_sq
 BUILD_DIR := build/$(DESIGN_NAME)
+ECO_NAME := $(DESIGN_NAME)_eco1
+ECO_DIR := build/$(ECO_NAME)
 KIT_DIR := build/kit
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
@@ -50,7 +52,7 @@ SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/$(DESIGN_NAME)_common.sdc
 
 # Layout settings, platform views and hooks that every layout stage reads
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl final.tcl)
-SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/handoff.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
+SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/handoff.tcl flow/eco_%.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
 	$(wildcard tools/layout_hooks.tcl)
 
 export DESIGN_NAME BUILD_DIR KIT_DIR LOG_DIR THREADS
@@ -129,7 +131,11 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
 # constraints of each mode from one more, and each corner's Liberty model from a session of its own
 # with that corner alone loaded. The kit's typical Liberty is not read by the flow, so the typical
 # model is timed only here.
-HANDOFF_DIR := $(BUILD_DIR)/handoff
+# VIEW_DIR is the build folder whose final database gives the views: release 1.1's ECO layout by
+# default, and release 1.0's with VIEW_DIR=$(BUILD_DIR).
+VIEW_DIR ?= $(ECO_DIR)
+VIEW_NAME := $(notdir $(VIEW_DIR))
+HANDOFF_DIR := $(VIEW_DIR)/handoff
 MODEL_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 HANDOFF_BASE := $(HANDOFF_DIR)/$(DESIGN_NAME)
@@ -139,23 +145,23 @@ HANDOFF_FILES := $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_MODES:%=$(HANDOFF_BASE)_%.sdc
 	$(MODEL_CORNERS:%=$(HANDOFF_BASE)_%.lib) $(HANDOFF_BASE).gds $(HANDOFF_BASE)_layers.tcl
 export MODEL_CORNERS
 
-$(eval $(call stamp,handoff,flow/handoff.tcl $(BUILD_DIR)/6_final.odb $(SETTINGS_FILES) $(PLATFORM_TECH_LEF),\
+$(eval $(call stamp,$(VIEW_NAME)_handoff,flow/handoff.tcl $(VIEW_DIR)/6_final.odb $(SETTINGS_FILES) $(PLATFORM_TECH_LEF),\
 	$(SETTINGS) $(MODEL_CORNERS) $(PNR)))
-$(HANDOFF_LAYOUT_VIEWS) &: $(STAMP_DIR)/handoff.sha
-	@mkdir -p $(LOG_DIR)
-	$(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff.log
+$(HANDOFF_LAYOUT_VIEWS) &: $(STAMP_DIR)/$(VIEW_NAME)_handoff.sha
+	@mkdir -p $(HANDOFF_DIR)
+	BUILD_DIR=$(VIEW_DIR) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/7_handoff.log
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call stamp,handoff_$(mode),flow/handoff.tcl $(BUILD_DIR)/6_final.odb \
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call stamp,$(VIEW_NAME)_handoff_$(mode),flow/handoff.tcl $(VIEW_DIR)/6_final.odb \
 	$(SDC_FILES) $(SETTINGS_FILES) $(HANDOFF_BASE)_slow.spef $(HANDOFF_BASE)_fast.spef,$(SETTINGS) $(PNR))))
-$(HANDOFF_BASE)_%.sdc: $(STAMP_DIR)/handoff_%.sha
-	HANDOFF_MODE=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff_$*.log
+$(HANDOFF_BASE)_%.sdc: $(STAMP_DIR)/$(VIEW_NAME)_handoff_%.sha
+	BUILD_DIR=$(VIEW_DIR) HANDOFF_MODE=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/7_handoff_$*.log
 
-$(foreach corner,$(MODEL_CORNERS),$(eval $(call stamp,model_$(corner),flow/handoff.tcl $(BUILD_DIR)/6_final.odb \
+$(foreach corner,$(MODEL_CORNERS),$(eval $(call stamp,$(VIEW_NAME)_model_$(corner),flow/handoff.tcl $(VIEW_DIR)/6_final.odb \
 	$(SETTINGS_FILES) $(HANDOFF_BASE)_func.sdc $(HANDOFF_BASE)_$(corner).spef $(MACRO_LIB_FILES),$(SETTINGS) $(PNR))))
-$(HANDOFF_BASE)_%.lib: $(STAMP_DIR)/model_%.sha
-	MODEL_CORNER=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(LOG_DIR)/7_model_$*.log
+$(HANDOFF_BASE)_%.lib: $(STAMP_DIR)/$(VIEW_NAME)_model_%.sha
+	BUILD_DIR=$(VIEW_DIR) MODEL_CORNER=$* $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/7_model_$*.log
 
-$(HANDOFF_BASE).gds: $(BUILD_DIR)/6_final.gds
+$(HANDOFF_BASE).gds: $(VIEW_DIR)/6_final.gds
 	cp $< $@
 
 $(HANDOFF_BASE)_layers.tcl: flow/layers.tcl
@@ -167,15 +173,15 @@ handoff: $(HANDOFF_FILES)
 
 # Checks of the hand-off views: the abstract against the layout and the netlist, each corner's model
 # against the flat block, the constraints against the netlist, and the GDS above M7.
-HANDOFF_CHECK_DIR := $(BUILD_DIR)/checks/handoff
+HANDOFF_CHECK_DIR := $(VIEW_DIR)/checks/handoff
 # $(call HANDOFF_CHECK,SCRIPT,LOG,ENVIRONMENT)
-HANDOFF_CHECK = @mkdir -p $(HANDOFF_CHECK_DIR); $(3) $(PNR) $(1) 2>&1 | tee $(HANDOFF_CHECK_DIR)/$(2).log
+HANDOFF_CHECK = @mkdir -p $(HANDOFF_CHECK_DIR); BUILD_DIR=$(VIEW_DIR) $(3) $(PNR) $(1) 2>&1 | tee $(HANDOFF_CHECK_DIR)/$(2).log
 
 .PHONY: handoff-check handoff-lef-check handoff-model-check handoff-sdc-check handoff-gds-check
 handoff-check: handoff-lef-check handoff-model-check handoff-sdc-check handoff-gds-check
 	@echo "handoff-check: all passed"
 
-handoff-lef-check: $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(BUILD_DIR)/6_final.def
+handoff-lef-check: $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(VIEW_DIR)/6_final.def
 	$(call HANDOFF_CHECK,checks/handoff_lef.tcl,lef)
 
 # Each corner takes two sessions: the flat block, then the model in a wrapper.
@@ -210,49 +216,105 @@ ci-flow: place
 		echo "ci-flow: a constraint matches nothing" >&2; exit 1; fi
 	@echo "ci-flow: every constraint matches"
 
-# Sign-off: the sign-off command on the whole block, then the project's own checks of the targets
-# that it does not measure. Both always run; the target fails if either fails.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# ECO 1: release 1.1, port 1 holds back a store to port 0's word
+# Release 1.0's RTL, testbench and scripts stay as they are, so the flow above still rebuilds its
+# database. The change is a patch of the RTL, model and testbench, applied to a copy, and a stage
+# on 1.0's final database. The patched RTL's synthesis is the reference that the ECO netlist is
+# proved against.
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SRC)/%)
+ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv tb/*.v model/*.sv)
+
+$(eval $(call stamp,eco_src,$(ECO_SOURCES) $(ECO_PATCHES),))
+$(ECO_SRC)/applied: $(STAMP_DIR)/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch_file in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch_file; done
+	touch $@
+$(ECO_RTL_FILES): $(ECO_SRC)/applied
+
+ECO_SYNTH_INPUTS := tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) $(PLATFORM_TECH_LEF) \
+	$(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+$(eval $(call stamp,eco_synth,$(ECO_SYNTH_INPUTS),$(SETTINGS) $(SYNTH)))
+$(ECO_DIR)/1_synth.v: $(STAMP_DIR)/eco_synth.sha
+	@mkdir -p $(ECO_DIR)/logs
+	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH) 2>&1 | tee $(ECO_DIR)/logs/1_synth.log
+
+$(eval $(call stamp,eco,flow/eco_split_word.tcl $(BUILD_DIR)/6_final.odb $(LAYOUT_INPUTS),$(SETTINGS) $(PNR)))
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(STAMP_DIR)/eco.sha
+	@mkdir -p $(ECO_DIR)/logs
+	ECO_START=$(BUILD_DIR)/6_final.odb ECO_BUILD_DIR=$(ECO_DIR) $(PNR) flow/eco_split_word.tcl 2>&1 \
+		| tee $(ECO_DIR)/logs/6_eco.log
+
+$(eval $(call stamp,eco_gds,flow/gds.py $(ECO_DIR)/6_final.def $(PLATFORM_TECH_LEF) $(GDS_FILES),$(SETTINGS)))
+$(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco_gds.sha
+	BUILD_DIR=$(ECO_DIR) $(KLAYOUT) -zz -r flow/gds.py 2>&1 | tee $(ECO_DIR)/logs/6_final_gds.log
+
+.PHONY: eco eco-src
+eco-src: $(ECO_SRC)/applied
+eco: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds
+
+# Sign-off: the sign-off command on release 1.0's layout and on the ECO's, then the project's own
+# checks of the targets that it does not measure, on both layouts. Every step runs; the target fails
+# if any fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+SIGNOFF_ECO_OUT ?= build/signoff/$(ECO_NAME)
 SIGNOFF_FLAGS ?=
-signoff: gds handoff
+signoff: gds eco
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
-# Project checks on the final layout
+# Project checks on both final layouts
+# layout-checks takes the layout's build folder as LAYOUT_DIR, the RTL it was built from as
+# LAYOUT_RTL_FILES, and builds and checks the hand-off views of that layout.
+.PHONY: project-checks project-checks-1.0 project-checks-1.1
+project-checks: project-checks-1.0 project-checks-1.1
+	@echo "project-checks: all passed on both layouts"
+
+project-checks-1.0: gds
+	$(MAKE) -k layout-checks LAYOUT_DIR=$(BUILD_DIR) VIEW_DIR=$(BUILD_DIR)
+
+project-checks-1.1: eco
+	$(MAKE) -k layout-checks LAYOUT_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_DIR) LAYOUT_RTL_FILES="$(ECO_RTL_FILES)"
+
 PYTHON ?= $(or $(PYTHON_EXE),python3)
-FINAL_CHECK_DIR := $(BUILD_DIR)/checks/final
+LAYOUT_DIR ?= $(BUILD_DIR)
+LAYOUT_RTL_FILES ?= $(RTL_FILES)
+FINAL_CHECK_DIR := $(LAYOUT_DIR)/checks/final
 
-.PHONY: project-checks clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv
-project-checks: clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv \
-	handoff-check
-	@echo "project-checks: all passed"
+.PHONY: layout-checks clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv
+layout-checks: clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv \
+	handoff handoff-check
+	@echo "layout-checks: all passed on $(LAYOUT_DIR)"
 
-LAYOUT_CHECK = @mkdir -p $(FINAL_CHECK_DIR); $(PNR) $(1) 2>&1 | tee $(FINAL_CHECK_DIR)/$@.log
+LAYOUT_CHECK = @mkdir -p $(FINAL_CHECK_DIR); BUILD_DIR=$(LAYOUT_DIR) $(PNR) $(1) 2>&1 | tee $(FINAL_CHECK_DIR)/$@.log
 
-clock-check: $(BUILD_DIR)/6_final.def
+clock-check: $(LAYOUT_DIR)/6_final.def
 	$(call LAYOUT_CHECK,checks/clock_tree.tcl)
 
-slvt-check: $(BUILD_DIR)/6_final.def
+slvt-check: $(LAYOUT_DIR)/6_final.def
 	$(call LAYOUT_CHECK,checks/slvt_share.tcl)
 
-grid-check: $(BUILD_DIR)/6_final.def
+grid-check: $(LAYOUT_DIR)/6_final.def
 	$(call LAYOUT_CHECK,checks/grid_tracks.tcl)
 
-gds-check: $(BUILD_DIR)/6_final.gds
+gds-check: $(LAYOUT_DIR)/6_final.gds
 	@mkdir -p $(FINAL_CHECK_DIR)
 	$(PYTHON) checks/gds_layers.py $< 2>&1 | tee $(FINAL_CHECK_DIR)/$@.log
 
-final-scan-check: $(BUILD_DIR)/6_final.v
-	$(MAKE) scan-check SCAN_NETLIST=$<
+final-scan-check: $(LAYOUT_DIR)/6_final.v
+	$(MAKE) scan-check SCAN_NETLIST=$< CHECK_BASE=$(LAYOUT_DIR)
 
-final-reset-check: $(BUILD_DIR)/6_final.v
-	$(MAKE) reset-check-place RESET_PLACED_NETLIST=$<
+final-reset-check: $(LAYOUT_DIR)/6_final.v
+	$(MAKE) reset-check-place RESET_PLACED_NETLIST=$< CHECK_BASE=$(LAYOUT_DIR)
 
-final-equiv: $(BUILD_DIR)/6_final.v
-	$(MAKE) equiv EQUIV_NETLIST=$<
+final-equiv: $(LAYOUT_DIR)/6_final.v
+	$(MAKE) equiv EQUIV_NETLIST=$< EQUIV_BASE=$(LAYOUT_DIR) EQUIV_RTL_FILES="$(LAYOUT_RTL_FILES)"
 
 # Equivalence, scan shift and reset simulations
 include tools/equiv.mk tools/checks.mk
@@ -267,22 +329,28 @@ model:
 endif
 
 clean:
-	rm -rf $(BUILD_DIR) $(KIT_DIR)
+	rm -rf $(BUILD_DIR) $(ECO_DIR) $(KIT_DIR)
 
 # Continuous integration
 # The function checks run beside the flow; each sign-off run has its own folder.
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci ci-function ci-layout ci-checks
-ci: ci-function ci-layout ci-checks
+.PHONY: ci ci-function ci-function-eco ci-layout ci-checks
+ci: ci-function ci-function-eco ci-layout ci-checks
 	@echo "ci: all steps passed"
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
 
 ci-function:
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function 2>&1 | tee $(CI_DIR)/function.log
+
+# The ECO's function checks run on the patched RTL and testbench.
+ci-function-eco: eco-src
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(CI_DIR)/function_eco 2>&1 | tee $(CI_DIR)/function_eco.log
 
 ci-checks: ci-flow
 	$(MAKE) equiv reset-check scan-check
