@@ -21,6 +21,8 @@ set tolerance [setting_from_env MODEL_TOLERANCE 10]
 set arcs {
   l1s0_valid output max
   l1s0_valid output min
+  l1s1_valid output max
+  l1s1_valid output min
   l1s0_data[0] output max
   rob_viol_valid output max
   sta0_valid input max
@@ -189,13 +191,16 @@ if {[catch {
       set path [worst_path $port $direction $delay]
       set model_value [arc_figure $path $direction $delay $period]
       set difference [expr {$model_value - $block_value}]
-      set passed [expr {abs($difference) <= $tolerance}]
+      # The model must also meet the port's own budget in the wrapper, where the port delay is the
+      # block's budget and nothing is derated.
+      set model_slack [get_property $path slack]
+      set passed [expr {abs($difference) <= $tolerance && $model_slack >= 0}]
       if {!$passed} {
         incr failed
       }
-      puts [format "%s %s %s: block %.1f ps, model %.1f ps, difference %+.1f ps, limit %s ps%s" \
+      puts [format "%s %s %s: block %.1f ps, model %.1f ps, difference %+.1f ps, limit %s ps, model slack %.1f ps at a port delay of %.1f ps%s" \
         [expr {$passed ? "PASS" : "FAIL"}] $corner [arc_name $port $direction $delay] $block_value $model_value \
-        $difference $tolerance [expr {$estimate ? " (estimate: through a bank)" : ""}]]
+        $difference $tolerance $model_slack $port_delay [expr {$estimate ? " (estimate: through a bank)" : ""}]]
     }
   }
 } message]} {

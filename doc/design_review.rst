@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -107,10 +107,37 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - minor
      - The specification carries the corrected figures.
      - None needed beyond the specification's figures
+   * - DR-20
+     - ``SPLIT_WORD`` is 0 and A and B, both in word W0, are offered on both ports. The L1 refuses both in cycle w, in which a write sets ``SPLIT_WORD`` to 1. B was already offered, so it stays offered, and the L1 can take the pair together in w+1 although ``SPLIT_WORD`` is 1. The rule that an offer is never withdrawn and the rule that no same-word pair is offered meet here.
+     - minor
+     - The offer stands. The interface document states the exception and a safe way to set the field (``REL_EN0`` cleared and every granted store returned).
+     - ``test=regs,split_word`` (the case with both readies low across the write), and the testbench's check in every run that no same-word pair is offered with ``SPLIT_WORD`` at 1 apart from such a pair
+   * - DR-21
+     - Software written for release 1.0 writes whole values to ``CTRL`` (0x3 to restart release), which clears ``SPLIT_WORD``. An L1 that needs the split then takes a same-word pair in one cycle and keeps a wrong value, and nothing reports it. A ``core_clk`` reset sets the field to 1 again, and a write abandoned by a ``cfg_clk`` reset leaves it unknown.
+     - minor
+     - The encoding stays as asked (reset 1, 0 turns the split off). The interface document calls for read-modify-write of ``CTRL`` and states both reset rules.
+     - ``test=regs,split_word`` (reset value 0x23, a 1.0-style write of 0x3 and its readback)
+   * - DR-22
+     - ``l1s1_valid`` now runs from two slots' address flops through a 43-bit compare and from ``SPLIT_WORD`` to the port. An estimate from the specification's figures left about 80 ps of the 530 ps output budget at SS with OCV, inside the estimate's error, and ``SPLIT_WORD`` sits by the register port on the south edge. The timing models of the hand-off carry no derates, so they alone cannot show the arc fits.
+     - minor
+     - The output stays combinational, as the change allows, and is closed in block sign-off at SS with 5% OCV against the 530 ps budget. The hand-off models carry the arc, and the interface document and integration notes say that ``l1s1_valid`` is not driven from a flop.
+     - Sign-off ``slack`` on ``l1s1_valid`` in the release 1.1 configuration, and the clock-to-output arc in the hand-off models (run record ECO 1)
+   * - DR-23
+     - The change left the documents at odds with release 1.1: the ``CTRL`` reset value (now 0x23), "port 1 offers the next one" and "a store never moves from one port to the other", the ``CTRL`` text that a write never splits a granted pair, the three-cycle slot of the queue depth table, and the throughput of same-word pairs.
+     - minor
+     - The interface document and the specification carry release 1.1 in each of these places.
+     - ``test=regs,split_word`` (reset value and fields), and the documents as changed
+   * - DR-24
+     - The change named no test. A testbench port-hold check that followed stores by payload would flag the held store moving to port 0, and the protocol model's check of two grants a cycle in sustained traffic would fail on same-word pairs.
+     - minor
+     - The model and testbench patches follow the hold rule, with directed cases for every worked case, and the word-pair stream run. The protocol models are not extended to the split (listed as open).
+     - ``test=regs,split_word``, ``test=workload,word_stream`` (``word_pair_stores_per_cycle``), and the mutants of the release 1.1 configuration
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor
      - The specification and the interface document state that the core is built with the same ``FILTER_DEPTH``.
      - ``test=full`` (fills the filter to ``FILTER_DEPTH`` loads)
 
-The review also recomputed these and found them sound: four cycles from the retire bundle to ``l1s0_valid``, no bank port conflict for stores in program order, no read of a row in the cycle it is written, the pin counts against the edges (498 west, 242 east, 137 south), a core near 150 by 94 um at 49% with the macros, R0 near 1.0 ns of the 1.176 ns period at SS with derates, F1 near 0.7 ns and F2 near 0.85 ns.
+The review of the release 1.1 change worked its cases through by hand and over 3,000 random runs of a cycle model of the queue, and found these sound: a same-word pair with both ports ready, port 0 refused, port 1 refused (the hole), a same-word store behind a hole, ``SPLIT_WORD`` written 0 and 1 while a store waits on port 1 (DR-20 aside), a reset of either clock in mid-traffic and the first cycle after each, the queue full with a held store, no offer withdrawn, program order at the L1, ``l1s1_ready`` with ``l1s1_valid`` low taking nothing, four cycles from the retire bundle to the first request, 2.000 stores per cycle for stores to different words and 1.9996 for the 4-byte stream.
+
+The review of the plan also recomputed these and found them sound: four cycles from the retire bundle to ``l1s0_valid``, no bank port conflict for stores in program order, no read of a row in the cycle it is written, the pin counts against the edges (498 west, 242 east, 137 south), a core near 150 by 94 um at 49% with the macros, R0 near 1.0 ns of the 1.176 ns period at SS with derates, F1 near 0.7 ns and F2 near 0.85 ns.

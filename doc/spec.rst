@@ -173,6 +173,8 @@ The models and the reasoning around them changed this specification in these pla
 
 With these rules the message model finds no error in 2.7 million states and the pipeline model none in 424,000, each in under two minutes. A queue of five entries, a fence or ordered store granted with stores outstanding, a search without the same-cycle bypass, and each of the three earlier rules of DR-12 to DR-14 fail in the models.
 
+The models describe release 1.0. The release 1.1 hold rule on port 1 (DR-20 to DR-24) is not in them: the pipeline model has no addresses, and its check of two grants a cycle would need relaxing for same-word pairs. The rule rests on the review's cycle model, the directed cases of the testbench and the mutants of the release 1.1 configuration.
+
 Sizes and margins
 -----------------
 
