@@ -252,9 +252,13 @@ $(eval $(call stamp,eco_gds,flow/gds.py $(ECO_DIR)/6_final.def $(PLATFORM_TECH_L
 $(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco_gds.sha
 	BUILD_DIR=$(ECO_DIR) $(KLAYOUT) -zz -r flow/gds.py 2>&1 | tee $(ECO_DIR)/logs/6_final_gds.log
 
-.PHONY: eco eco-src
+.PHONY: eco eco-src eco-picture
 eco-src: $(ECO_SRC)/applied
 eco: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds
+
+# The ECO's added cells highlighted on its layout
+eco-picture: $(ECO_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/eco_picture.tcl
 
 # Sign-off: the sign-off command on release 1.0's layout and on the ECO's, then the project's own
 # checks of the targets that it does not measure, on both layouts. Every step runs; the target fails

@@ -1,10 +1,4 @@
-# ECO 1 on the routed release 1.0 database: port 1 holds back a store to port 0's word
-#
-# The frozen netlist already computes take, pop and hole from valid[1]. Release 1.1 replaces
-# valid[1] there by port 1's offer, which is low while a store to port 0's word is held back,
-# and adds the one move that 1.0 never makes: a held store shifting from slot 1 to slot 0 when
-# port 0 is taken. The gates below were found by comparing the 1.0 netlist with a synthesis of
-# the patched RTL, and the result is proved equal to the patched RTL after the stage.
+# ECO 1 on release 1.0's routed database: port 1 holds back a store to port 0's word
 
 source flow/settings.tcl
 source flow/platform.tcl
