@@ -1,7 +1,42 @@
 Jibe-SQ integration notes
 =========================
 
-Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of run full6 unless a section says otherwise (run table in ``runs/``).
+Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 changes that layout by an ECO, and the next section lists what changed for the chip.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout with ECO 1 (specification, section Changes after the RTL freeze). The outline, pins, supply pins, clock entry and power grid are unchanged, and no cell of release 1.0 moved. The ECO added 322 cells, two of them flops, and routed 905 nets again. These are the changes that the chip sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Same-word stores on the L1 ports
+     - may be offered in one cycle
+     - port 1 holds back a store to port 0's 8-byte word while ``CTRL.SPLIT_WORD`` is 1
+   * - ``l1s1_valid``
+     - driven from a flop
+     - the AND of flops and a 43-bit compare of two slots' address flops. At SS with OCV it leaves 88 ps of the 530 ps budget in the ECO stage's own timing report, and sign-off's output checks passed at every corner. The slow model's clock-to-output arc is 750.7 ps (block 750.2 ps), against 610.1 ps for ``l1s0_valid``
+   * - ``l1s1_ready``
+     - takes the store on port 1
+     - ignored while ``l1s1_valid`` is low
+   * - ``CTRL``
+     - reset ``0x00000003``
+     - reset ``0x00000023``, bit 5 ``SPLIT_WORD``. Software writes ``CTRL`` by read-modify-write, or it clears the split
+   * - Scan chains
+     - eight of 988 flops, one of 75
+     - chains 4 and 6 have 989 flops and return their input inverted, the others are unchanged
+   * - Power on the workload, static drop
+     - 45.6 mW, VDD 2.10%, VSS 2.19%
+     - 45.7 mW, VDD 2.14% (15.0 mV), VSS 2.21% (15.5 mV)
+   * - ``core_clk`` insertion and skew, slow, typical and fast
+     - 318.0 and 30.1 ps, 235.0 and 23.1 ps, 187.7 and 19.8 ps
+     - 317.9 and 29.5 ps, 235.0 and 23.0 ps, 187.7 and 19.8 ps
+
+The interface document carries both releases, marked where they differ. Release 1.1's figures are from run rec11 (``signoff run --record`` on the ECO's configuration) and the project checks on the same layout.
 
 Outline and pins
 ----------------
@@ -48,7 +83,7 @@ Every port, register and cycle rule is in the interface document (Jibe-SQ interf
 - The ROB marks each slot of a retire bundle as a store or a load in program order (``rob_ret_store[3:0]``, ``rob_ret_load[3:0]``), so that a store never waits for a younger load of its own bundle.
 - The core's load queue has ``FILTER_DEPTH`` entries (104), the same value as the block's, because the block indexes its filter by the core's load index.
 - The core sends nothing for a flushed entry after the flush cycle, and never flushes a senior store or a retired load.
-- The L1 never takes port 1 in a cycle in which it refuses a store on port 0, acknowledges every store in the order taken, and holds at most 255 stores unacknowledged. A store stays on its port until taken there, so port 1 can offer a store while port 0 is idle, and the L1 must be able to take it then.
+- The L1 never takes port 1 in a cycle in which it refuses a store on port 0, acknowledges every store in the order taken, and holds at most 255 stores unacknowledged. From release 1.1 it may rely on never being offered two stores to one 8-byte word in a cycle while ``CTRL.SPLIT_WORD`` is 1, apart from a pair already offered when the field was set. A store stays on its port until taken there, so port 1 can offer a store while port 0 is idle, and the L1 must be able to take it then.
 - Once the L1 has taken a store, every load that it receives in a later cycle sees that store's bytes.
 - The L1 and the ROB are reset by the same ``core_rst_n`` as the block, and the L1 sends no acknowledgement after that reset for a store taken before it.
 
@@ -122,12 +157,12 @@ Every ``ready`` output of the block comes from a flop, and every ``ready`` input
 Scan
 ----
 
-Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, of 988 flops each, and one ``cfg_clk`` chain of 75 flops on ``scan_in[8]`` and ``scan_out[8]``. The chains are ordered by the clock net of their flops after the tree is built. The kit's scan flop has only an inverting output, so a chain of odd length returns its input inverted. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. There is no separate capture mode. The chains are stitched by placement, so their order is only in the hand-off netlist, and in the RTL ``scan_out`` is tied low. The reset synchronizers are not on any chain, and no chain ends on a synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate, and each scan output passes through an AND gate with ``scan_en``, so the scan outputs read 0 in functional mode.
+Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, of 988 flops each (chains 4 and 6 have 989 in release 1.1, which added a flop to each), and one ``cfg_clk`` chain of 75 flops on ``scan_in[8]`` and ``scan_out[8]``. The chains are ordered by the clock net of their flops after the tree is built. The kit's scan flop has only an inverting output, so a chain of odd length returns its input inverted. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. There is no separate capture mode. The chains are stitched by placement, so their order is only in the hand-off netlist, and in the RTL ``scan_out`` is tied low. The reset synchronizers are not on any chain, and no chain ends on a synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate, and each scan output passes through an AND gate with ``scan_en``, so the scan outputs read 0 in functional mode.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the block's final database to ``build/jibe_sq/handoff/``, and ``make handoff-check`` checks them.
+``make handoff`` writes every view of release 1.1 from the ECO's final database to ``build/jibe_sq_eco1/handoff/``, and ``make handoff-check`` checks them. ``make handoff VIEW_DIR=build/jibe_sq`` and ``make handoff-check VIEW_DIR=build/jibe_sq`` do the same for release 1.0's database, into ``build/jibe_sq/handoff/``. Both come from one checkout, since release 1.0's RTL and scripts are unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -52,13 +52,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload,word_stream",
+      "+test=workload",
       "+test=latency,bundle_order,freed_late,search_retire,port_hold",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=fence",
       "+test=backpressure",
-      "+test=full",
+      "+test=full,word_stream",
       "+test=flush",
       "+test=loads",
       "+test=core_reset",

@@ -42,6 +42,12 @@ Each check that the project writes was run once on a bad input, in a scratch cop
    * - Hand-off timing models (``checks/model_arcs.tcl``)
      - The fast corner's model timed at the slow corner
      - all nine arcs fail, exit 1
+   * - Hand-off timing models, release 1.1 (``checks/model_arcs.tcl`` with the port budget)
+     - Release 1.1's slow model with 400 ps added to every clock-to-``l1s1_valid`` arc
+     - both ``l1s1_valid`` arcs fail (difference +400.5 ps, model slack -237.6 ps against the 530 ps budget), exit 1
+   * - Release 1.1 testbench (``eco/split_word_bench.patch``)
+     - Scratch copies of the patched RTL: the hold ignoring a store already offered, port 1 taking a held store, the held store not moved to port 0, ``SPLIT_WORD`` reset to 0, the compare on the 64-byte line, ``offered1`` not cleared on a take, ``CTRL`` bit 5 reading 1; the release 1.0 RTL
+     - each fails a run (offer hold, return count, model, register or same-word check)
    * - Hand-off constraints (``checks/handoff_sdc.tcl``)
      - The project's own functional constraints, which source a file outside the hand-off folder; a hand-off SDC with the port pattern ``stb0_*``
      - the sourcing line is flagged; warning STA-0366 is caught, exit 1

@@ -15,3 +15,20 @@ jibe_sq,store_rate_gsps,1.70068
 jibe_sq,synth_cells,41407
 jibe_sq,timed_endpoints,42651
 jibe_sq,wire_length_um,403492
+jibe_sq-eco1,bench_retire_to_release_cycles,5
+jibe_sq-eco1,bench_stores_per_cycle,2
+jibe_sq-eco1,bench_word_pair_stores_per_cycle,2
+jibe_sq-eco1,cell_area_um2,7508.36
+jibe_sq-eco1,core_area_um2,13967.6
+jibe_sq-eco1,die_area_um2,15037.9
+jibe_sq-eco1,excepted_endpoints,465
+jibe_sq-eco1,exceptions,9
+jibe_sq-eco1,hold_slack_ns,0.006397
+jibe_sq-eco1,max_delays_ns,11.176
+jibe_sq-eco1,period_ns,1.176
+jibe_sq-eco1,power_mw,45.7128
+jibe_sq-eco1,setup_slack_ns,0.084402
+jibe_sq-eco1,store_rate_gsps,1.70068
+jibe_sq-eco1,synth_cells,41627
+jibe_sq-eco1,timed_endpoints,42661
+jibe_sq-eco1,wire_length_um,407002
