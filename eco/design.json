@@ -53,7 +53,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency,bundle_order,freed_late,search_retire,port_hold",
+      "+test=latency,bundle_order,freed_late,search_retire,port_hold,senior_sweep",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=fence",
