@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``signoff.csv`` is written by ``signoff run --record`` in run full6, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +296,73 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not routed
      - not read
      - README, Release 1.0; 4 minutes 22 seconds
+   * - eco-a, ECO 1 as first written (new cells at the mean place of their neighbours)
+     - working copy before 0fc10c6, on the layout of full6
+     - ECO stage, routed
+     - -14.8 (four slot bits)
+     - not read
+     - +6.3
+     - 0
+     - 0
+     - not read
+     - ECO 1
+   * - eco-b, cells that feed a flop start beside it
+     - working copy before 0fc10c6
+     - ECO stage, routed
+     - 0 (no endpoint under +20)
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - not read
+     - ECO 1
+   * - eco-c, distinct cell and net names; sign-off ``--only`` logic, layout and timing checks
+     - working copy before 0fc10c6
+     - ECO stage and ten sign-off checks, all passed
+     - +83.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,508
+     - ECO 1 (``nets_rerouted`` 955 against the goal of 950)
+   * - eco1-full, compare on slot 1's value; whole sign-off of ``jibe_sq-eco1``
+     - 0fc10c6
+     - SIGNOFF PASS, 29 checks; workload run then also held the word-pair stream
+     - +84.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,508
+     - ECO 1
+   * - eco-mut2, ``--only mutants --seed 2`` on ``jibe_sq-eco1``
+     - 88af838 with the workload run alone
+     - mutants 29 of 30 and 19 of 20; survivors: a bank's ``wen_in`` tied high (as in release 1.0) and an entry's senior mark for bundles of two stores
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - ECO 1
+   * - rec11, ``signoff run --record`` on ``jibe_sq-eco1``, then the project checks of release 1.1
+     - 88af838 with the run list that 8b361e9 commits (the stage's DEF is the same on every run)
+     - SIGNOFF PASS, 29 checks, ``signoff.csv`` rows for ``jibe_sq-eco1``; every project check passed
+     - +84.4
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,508
+     - ECO 1
+   * - rel11, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout, both configurations
+     - 23354df (``v1.1``)
+     - SIGNOFF PASS for ``jibe_sq`` (29 checks) and ``jibe_sq-eco1`` (30 checks, record and goals among them); every project check passed on both layouts; 79 minutes
+     - +84.4 (1.1), +86.9 (1.0)
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 7,508 (1.1), 7,460 (1.0)
+     - README, Release 1.1; ECO 1
