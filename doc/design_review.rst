@@ -131,7 +131,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - The change named no test. A testbench port-hold check that followed stores by payload would flag the held store moving to port 0, and the protocol model's check of two grants a cycle in sustained traffic would fail on same-word pairs.
      - minor
      - The model and testbench patches follow the hold rule, with directed cases for every worked case, and the word-pair stream run. The protocol models are not extended to the split (listed as open).
-     - ``test=regs,split_word``, ``test=workload,word_stream`` (``word_pair_stores_per_cycle``), and the mutants of the release 1.1 configuration
+     - ``test=regs,split_word``, ``test=full,word_stream`` (``word_pair_stores_per_cycle``), and the mutants of the release 1.1 configuration
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor

@@ -366,3 +366,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,508 (1.1), 7,460 (1.0)
      - README, Release 1.1; ECO 1
+   * - ci3, ``bash .ci/run`` from a fresh clone with an empty HOME
+     - 65e4c22
+     - function checks of both configurations, flow through placement, equivalence, early sign-off, floorplan rules: ``ci: 5 passed, 0 failed``
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.1; 7 minutes 32 seconds
