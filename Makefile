@@ -53,12 +53,12 @@ SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/$(DESIGN_NAME)_common.sdc
 # Layout settings, platform views and hooks that every layout stage reads
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl final.tcl)
 SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/handoff.tcl flow/eco_%.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
-	$(wildcard tools/layout_hooks.tcl)
+	$(wildcard tools/layout_hooks.tcl) $(LAYOUT_SETTINGS)
 
 export DESIGN_NAME BUILD_DIR KIT_DIR LOG_DIR THREADS
 export PLATFORM_DIR PLATFORM_TECH_LEF SC_LEF_FILES MACRO_LEF_FILES GDS_FILES
 export SLOW_LIB_FILES FAST_LIB_FILES TYPICAL_LIB_FILES MACRO_LIB_FILES
-export RTL_FILES SDC_FILE SHIFT_SDC_FILE
+export RTL_FILES SDC_FILE SHIFT_SDC_FILE LAYOUT_SETTINGS
 
 # Settings that every stage's stamp holds beside its files
 SETTINGS := $(DESIGN_NAME) $(THREADS) $(PLATFORM_DIR) $(THRESHOLDS) $(MACROS)
@@ -260,6 +260,24 @@ eco: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds
 eco-picture: $(ECO_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/eco_picture.tcl
 
+# Release 1.2: the 950 MHz grade
+# A second layout of release 1.1's RTL, from the patched copy, at a core_clk period of 1.052 ns. It
+# runs the same stages in a build folder of its own, with its own constraints and the few settings
+# in grade950/settings.tcl. make grade-STAGE runs the grade's flow up to STAGE.
+GRADE_NAME := $(DESIGN_NAME)_950mhz
+GRADE_DIR := build/$(GRADE_NAME)
+GRADE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("grade950/design.json"))["files"]))')
+GRADE_SDC_FILE := constraints/$(GRADE_NAME)_func.sdc
+GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" SDC_FILE=$(GRADE_SDC_FILE) \
+	LAYOUT_SETTINGS=grade950/settings.tcl
+
+.PHONY: grade
+grade: eco-src
+	$(GRADE_MAKE) gds
+
+grade-%: eco-src
+	$(GRADE_MAKE) $*
+
 # Sign-off: the sign-off command on release 1.0's layout and on the ECO's, then the project's own
 # checks of the targets that it does not measure, on both layouts. Every step runs; the target fails
 # if any fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -290,6 +308,19 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_DIR ?= $(BUILD_DIR)
 LAYOUT_RTL_FILES ?= $(RTL_FILES)
 FINAL_CHECK_DIR := $(LAYOUT_DIR)/checks/final
+
+# Setup and hold by path class on a routed layout, one session per corner and mode, for the run records
+# of the grade: make timing-classes LAYOUT_DIR=build/jibe_sq_eco1 CLASS_SDC=$(GRADE_SDC_FILE)
+CLASS_SDC ?= $(SDC_FILE)
+CLASS_DIR = $(LAYOUT_DIR)/reports/classes
+.PHONY: timing-classes
+timing-classes: $(foreach corner,slow typical fast,$(foreach mode,func shift,timing-classes-$(mode)-$(corner)))
+timing-classes-%: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(CLASS_DIR)
+	mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	sdc=$$( [ $$mode = func ] && echo $(CLASS_SDC) || echo $(SHIFT_SDC_FILE) ); \
+	BUILD_DIR=$(LAYOUT_DIR) CHECK_CORNER=$$corner CHECK_SDC=$$sdc CHECK_REPORT=$(CLASS_DIR)/$*.rpt \
+		$(PNR) checks/timing_classes.tcl > $(CLASS_DIR)/$*.log 2>&1
 
 .PHONY: layout-checks clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv
 layout-checks: clock-check slvt-check grid-check gds-check final-scan-check final-reset-check final-equiv \

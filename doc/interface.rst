@@ -14,7 +14,7 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - 850 MHz (1.176 ns) in mode ``func``, 100 MHz in mode ``shift``. Enters at the southwest corner.
+     - 850 MHz (1.176 ns) in mode ``func``, 100 MHz in mode ``shift``. Enters at the southwest corner. The 950 MHz grade (release 1.2) runs it at 950 MHz (1.052 ns) in mode ``func``.
    * - ``core_rst_n``
      - in
      - Active-low reset of the ``core_clk`` domain, asserted asynchronously, released through a two-flop synchronizer.
@@ -35,6 +35,8 @@ Clocks and resets
      - Chain outputs. Low in the RTL, where the chains are not yet stitched.
 
 While the synchronized ``core_clk`` reset is asserted, ``sta*_ready``, ``std*_ready``, ``l1s*_valid`` and ``rob_viol_valid`` are low, and ``rob_sq_freed`` and ``rob_lq_freed`` are zero. These outputs drop as soon as ``core_rst_n`` falls, without waiting for a clock edge. ``sta*_ready`` and ``std*_ready`` rise in the first cycle after the synchronized reset is released, and a transfer in that cycle is taken.
+
+The 950 MHz grade has the ports, pins, registers and behaviour of release 1.1. Only the ``core_clk`` period differs. The budgets of the ports are the same in picoseconds at both clocks (retire bundle and violation report 640 ps, store address and data 470 ps, load updates, snoop and L1 530 ps), counted from the mean clock arrival at the registers, and the register port keeps 4.0 ns on ``cfg_clk``. At two stores per cycle the grade releases 1.9 G stores/s.
 
 Ages and positions
 ------------------

@@ -549,6 +549,212 @@ Each new flop is a scan flop that hangs on the leaf of the nearest ungated ``cor
 
 The ECO netlist is proved equal to the patched RTL by the project's equivalence check and by sign-off (``equiv`` against the patched synthesis, ``rtl`` against the patched RTL). The count of the patch before the first run gave about 310 cells and 900 nets to route again, and the configuration bounds them with goals (``cells_added``, ``cells_moved`` at 0, ``nets_rerouted``). The figures of the run are in the run record ECO 1.
 
+Release 1.2: the 950 MHz grade
+------------------------------
+
+The core's faster product runs ``core_clk`` at 950 MHz. Release 1.2 is a second implementation of release 1.1's function for it, closed at a period of 1.052 ns, with its own synthesis, placement, clock tree and routing. The outline, the pins and their order are release 1.0's, so the grade drops into the same place in the core's floorplan. Every limit of this specification holds unchanged. In particular the port budgets stay in picoseconds, because the wires from the neighbours do not get shorter at the faster clock, so every port path loses the full 124 ps of the shorter period. Releases 1.0 and 1.1 stay as they are.
+
+The grade is configured as ``signoff/jibe_sq_950mhz.toml`` (``jibe_sq-950mhz``) and built in ``build/jibe_sq_950mhz`` by the same flow scripts, with the grade's constraints (``constraints/jibe_sq_950mhz_func.sdc``, where the period is set once) and the few settings of ``grade950/settings.tcl``. Its goals are a period of at most 1.052 ns, at least 1.9 G stores/s on the workload and at least 1.9 stores per cycle on the word-pair stream.
+
+Release 1.1 at 1.052 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed release 1.1's routed layout with the grade's constraints (run record Release 1.1 at 1.052 ns). Setup fails only at the slow corner in mode ``func``, at 178 endpoints in five classes. Hold passes at every corner in both modes (SS +17.9 ps, TT +9.9 ps, FF +6.3 ps), and mode ``shift`` is untouched by the period. The table gives the worst slack of each class at SS with OCV, and the endpoints within 300 ps of failing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints (failing)
+     - WNS ps
+     - TNS ps
+     - Worst path
+   * - L1 ready inputs
+     - 772 (160)
+     - -47.4
+     - -3,082
+     - ``l1s0_ready`` to a slot 1 bit of the output queue
+   * - ``l1s1_valid``
+     - 1 (1)
+     - -35.9
+     - -35.9
+     - slot 1 address flop through the 43-bit compare
+   * - Filter search and oldest hit
+     - 341 (12)
+     - -31.6
+     - -304
+     - filter head to ``rob_viol_age``
+   * - ROB inputs
+     - 33 (4)
+     - -20.4
+     - -46
+     - ``rob_ret_valid`` to the load rank of the bundle
+   * - Release head
+     - 195 (1)
+     - -4.7
+     - -4.7
+     - filter head to the outstanding count
+   * - Violation report
+     - 17 (0)
+     - +15.4
+     -
+     - synchronized reset to ``rob_viol_valid``
+   * - Bank write
+     - 84 (0)
+     - +25.5
+     -
+     - intake index to an address bank's write data
+   * - Clock-gate enables
+     - 138 (0)
+     - +31.2
+     -
+     - filter head to a data bank's read gate
+   * - Scan and reset ports
+     - 8,440 (0)
+     - +31.9
+     -
+     - ``scan_en`` to ``scan_out[3]``
+   * - ROB freed outputs
+     - 5 (0)
+     - +36.6
+     -
+     - synchronized reset to ``rob_lq_freed``
+   * - Bank read address
+     - 6 (0)
+     - +48.2
+     -
+     - filter head to an address bank's read enable
+   * - Store status
+     - 1,709 (0)
+     - +64.7
+     -
+     - head pointer to an entry's address valid bit
+   * - Store inputs
+     - 108 (0)
+     - +96.7
+     -
+     - ``sta0_valid`` to the search request
+   * - Register port
+     - 46 (0)
+     - +104.1
+     -
+     - event count to a counter
+   * - Other L1 outputs
+     - 105 (0)
+     - +111.7
+     -
+     - synchronized reset to ``l1s0_valid``
+   * - Load and snoop inputs
+     - 99 (0)
+     - +151.2
+     -
+     - ``snp_addr`` to the snoop hash
+
+Two of the five failing classes are release 1.1's own. The ECO built the same-word compare from single-drive XOR gates and 5-input OR gates placed beside their neighbours, and put a two-way select behind the 1.0 output queue's next-state logic, so ``l1s0_ready`` now passes through that logic, three buffer levels for a fanout of 240, and the select. A synthesis of the release 1.1 RTL at 1.052 ns merges the select into the slot logic and builds the compare as a balanced tree. The filter's oldest-hit reduction and the ROB's load rank are as in release 1.0, and lose the 124 ps directly.
+
+Plan by class
+~~~~~~~~~~~~~
+
+- Everything: synthesis at the grade's period, and the flow's repair at 1.052 ns. Release 1.0 was synthesized and repaired against 1.176 ns, so its netlist stops improving at +87 ps. This is the main fix of every class.
+- L1 ready inputs and ``l1s1_valid``: the output queue and the compare stay in the strip along the east edge, next to the L1 pins, as in release 1.0. Their paths get SLVT cells by the flow's threshold step (below). If ``l1s1_valid`` still fails after that, the RTL change is a compare that is registered one cycle early, from the slots' next values, which leaves only an AND gate between the flops and the port.
+- Filter oldest hit and ROB inputs: SLVT on their paths. The ROB's input flops are already in the west strip next to their pins.
+- Release head: synthesis and repair only. Its worst path has 68 ps in hand into the head flops, and the outstanding count fails by 5 ps.
+- Violation report, bank write, clock-gate enables, scan and reset ports, and the ROB freed outputs pass at 1.052 ns with 15 to 37 ps. They are left to the flow's repair and watched in every run.
+- Floorplan, banks and clock: unchanged. No failing class runs through a bank, the bank read and write classes pass, and the clock tree's insertion delay and skew do not depend on the period. We use no useful skew, so the port registers stay within the clocks check's window around the mean arrival as in release 1.0.
+- Scan chains, the register clock gating and hold repair are release 1.0's.
+
+The threshold step runs after the tree's timing repair and again after the repair on global routes. It takes the named classes (L1 ready inputs, ``l1s1_valid``, the filter's oldest hit and the ROB inputs), and swaps every LVT cell on their paths with less than 20 ps of slack at the slow corner to its SLVT twin, which has the same footprint, so nothing moves. Hold repair runs after each swap. The step prints how many cells it swapped and the SLVT share, which is counted against the 32% limit. A blanket swap is not used.
+
+Timing budget at 1.052 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release head at SS with OCV, stage by stage, as placed and routed in release 1.1 (filter head position to a head pointer flop, which is release 1.1's worst release-head path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ps
+   * - Clock arrival at the filter head flop
+     - 309
+   * - Clock to output
+     - 59
+   * - Position fan-out to 128 compares, three buffers
+     - 146
+   * - Per-entry compare with wrap bits, and ready bit
+     - 260
+   * - 128-entry select and grant
+     - 276
+   * - Head pointer update, fan-out of 37
+     - 141
+   * - Data arrival
+     - 1,191
+   * - Period plus the capture flop's clock arrival, behind its register clock gate
+     - 1,052 + 253
+   * - Setup uncertainty, OCV pessimism removed, library setup
+     - -35 + 12.5 - 23
+   * - Slack
+     - +68
+
+Every port class against its budget. A port's budget is the time outside the block, so the block keeps the period less the budget and the 35 ps uncertainty, counted from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget ps
+     - Left in the block at 1.052 ns, ps
+     - Release 1.1's worst slack at 1.052 ns, ps
+   * - ``rob_ret_*``, ``rob_flush_*`` in
+     - 640
+     - 377
+     - -20.4
+   * - ``sta*``, ``std*`` in
+     - 470
+     - 547
+     - +96.7
+   * - ``ldu_*``, ``snp_*`` in
+     - 530
+     - 487
+     - +151.2
+   * - ``l1s*_ready``, ``l1_ack_count`` in
+     - 530
+     - 487
+     - -47.4
+   * - ``l1s0_*``, ``l1s1_addr``, ``l1s1_data``, ``l1s1_mask`` out
+     - 530
+     - 487
+     - +111.7
+   * - ``l1s1_valid`` out
+     - 530
+     - 487
+     - -35.9
+   * - ``rob_viol_*``, ``rob_*_freed`` out
+     - 640
+     - 377
+     - +15.4
+   * - ``sta*_ready``, ``std*_ready`` out
+     - 470
+     - 547
+     - +167.8
+   * - ``csr_*`` (``cfg_clk``)
+     - 4,000
+     - 5,965
+     - unchanged
+   * - ``scan_*``, resets
+     - 40% of the period (421)
+     - 596
+     - +31.9
+
+The clock trunk and tree are release 1.0's. From the southwest pin the trunk runs north on M5 and east on M6 to the root, about 120 um, and the tree spreads from there to the east banks. Release 1.1's insertion delay is 317.9 ps at SS (limit 350) and its skew 29.5 ps (limit 80). Neither depends on the period, so the grade plans the same figures. The east banks' gates are the last sinks, and the 32 ps left at SS is the margin for the grade's own tree.
+
+Power and drop at 950 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 takes 45.7 mW on the workload at 850 MHz: 13.7 mW in the logic (0.9 mW of it leakage) and 32.0 mW in the banks, of which 14 mW are the specification's allowances. Switching power scales with the clock, by 950 / 850 = 1.118. Sign-off uses the allowances as locked (3 and 2 mW per bank), which gives about 15.2 + 20.1 + 14.0 = 49.3 mW. A bank's own power scales with its clock too, so we also give the drop with the allowances scaled to 3.35 and 2.24 mW, about 51.0 mW. Drop scales with current. From release 1.1's 2.21% on VSS, sign-off's drop is estimated at 2.38% and the scaled one at 2.47%, both under 2.5% with little in hand.
+
+The worst drop lies at the east edge half way between the bank rows (152.6, 43.7 um in release 1.1), which is the point furthest from the M7 strap ends on the north and south edges. The flow's own grid analysis gives the scaled figure on the grade's routed layout, and the run record and the README carry it as an estimate. If it is over 2.5%, the M7 straps over the east strip are made wider, since M7 stands at 26.4% of its tracks against the limit of 30% and M6 at 16.6% against 20%.
+
 Targets
 -------
 

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/platform.tcl
+source flow/path_classes.tcl
 source flow/scan.tcl
 if {[file exists $hook_file]} {
   source $hook_file
@@ -167,6 +168,9 @@ repair_design
 set setup_margin 10
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $slvt_classes]} {
+  swap_class_paths_to_slvt $slvt_classes $slvt_margin $slvt_passes
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/platform.tcl
+source flow/path_classes.tcl
 if {[file exists $hook_file]} {
   source $hook_file
 }
@@ -57,6 +58,9 @@ set hold_margin 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $slvt_classes]} {
+  swap_class_paths_to_slvt $slvt_classes $slvt_margin $slvt_passes
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

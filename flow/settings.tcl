@@ -106,3 +106,16 @@ set tie_separation 2.0
 # limits held by the floorplan rules
 set max_utilization 65
 set max_chain_spread 2
+
+# timing repair: threshold step
+# Path classes whose slow paths take SLVT cells after each timing repair; none
+# in release 1.0.
+set slvt_classes {}
+set slvt_margin 20
+set slvt_passes 3
+
+# settings of another build of the same flow, such as a speed grade
+set layout_settings [setting_from_env LAYOUT_SETTINGS ""]
+if {$layout_settings ne ""} {
+  source $layout_settings
+}

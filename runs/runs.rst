@@ -376,3 +376,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not routed
      - not read
      - README, Release 1.1; 7 minutes 32 seconds
+   * - t11, release 1.1's routed layout timed at 1.052 ns by path class, every corner and mode
+     - 23354df layout, constraints of the 950 MHz grade
+     - timing only
+     - -47.4 (SS); TT +71.9, FF +94.6
+     - -3,473
+     - +6.3 (FF)
+     - as rel11
+     - as rel11
+     - as rel11
+     - Release 1.1 at 1.052 ns

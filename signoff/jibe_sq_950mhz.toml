@@ -1,0 +1,97 @@
+# Release 1.2: the 950 MHz grade of release 1.1, a layout of its own on release 1.0's outline and pins
+include = "signoff/jibe_sq.limits.toml"
+name = "jibe_sq-950mhz"
+design = "grade950/design.json"
+
+[files]
+synth = "build/jibe_sq_950mhz/1_synth.v"
+def = "build/jibe_sq_950mhz/6_final.def"
+gds = "build/jibe_sq_950mhz/6_final.gds"
+
+# same place in the core's floorplan as releases 1.0 and 1.1
+[frozen]
+start = "build/jibe_sq/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade drops into the place of release 1.0 in the core's floorplan; placement, banks and the clock tree are its own"
+
+# own targets of the grade
+[[goal]]
+figure = "period_ns"
+max = 1.052
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "store_rate_950mhz_gsps"
+value = "bench_stores_per_cycle / period_ns"
+min = 1.9
+
+[[goal]]
+figure = "bench_word_pair_stores_per_cycle"
+min = 1.9
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/jibe_sq_950mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jibe_sq_shift.sdc"]
+
+# seven-layer stack from the layer-set script
+[platform]
+lef = [
+  "build/kit/asap7_tech_m7.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+# register-file banks
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+# clock gates with their pulse check
+[sim]
+models = ["build/jibe_sq_eco1/src/tb/clock_gate_cells.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement"
+
+# load addresses below the line
+[[allow]]
+what = "unread_input"
+names = ["ldu_ex0_addr[0]", "ldu_ex0_addr[1]", "ldu_ex0_addr[2]", "ldu_ex0_addr[3]", "ldu_ex0_addr[4]", "ldu_ex0_addr[5]",
+         "ldu_ex1_addr[0]", "ldu_ex1_addr[1]", "ldu_ex1_addr[2]", "ldu_ex1_addr[3]", "ldu_ex1_addr[4]", "ldu_ex1_addr[5]"]
+reason = "the filter keeps only the line hash of addr[45:6]; the offset within the line is part of the port for the core's convenience"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cfg_req_q", "u_regs.core_ack_q"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_write_q", "u_regs.cfg_addr_q", "u_regs.cfg_wdata_q", "u_regs.core_rdata_q"]
+reason = "request fields and read data are held stable by the handshake and sampled only after the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "asynchronous resets, asserted at once and released through each domain's two-flop reset synchronizer"
