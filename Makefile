@@ -278,16 +278,18 @@ grade: eco-src
 grade-%: eco-src
 	$(GRADE_MAKE) $*
 
-# Sign-off: the sign-off command on release 1.0's layout and on the ECO's, then the project's own
-# checks of the targets that it does not measure, on both layouts. Every step runs; the target fails
+# Sign-off: the sign-off command on release 1.0's layout, the ECO's and the grade's, then the
+# project's own checks of the targets that it does not measure, on all three layouts. Every step runs; the target fails
 # if any fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_ECO_OUT ?= build/signoff/$(ECO_NAME)
 SIGNOFF_FLAGS ?=
-signoff: gds eco
+SIGNOFF_GRADE_OUT ?= build/signoff/$(GRADE_NAME)
+signoff: gds eco grade
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
@@ -295,14 +297,18 @@ signoff: gds eco
 # layout-checks takes the layout's build folder as LAYOUT_DIR, the RTL it was built from as
 # LAYOUT_RTL_FILES, and builds and checks the hand-off views of that layout.
 .PHONY: project-checks project-checks-1.0 project-checks-1.1
-project-checks: project-checks-1.0 project-checks-1.1
-	@echo "project-checks: all passed on both layouts"
+project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2
+	@echo "project-checks: all passed on the three layouts"
 
 project-checks-1.0: gds
 	$(MAKE) -k layout-checks LAYOUT_DIR=$(BUILD_DIR) VIEW_DIR=$(BUILD_DIR)
 
 project-checks-1.1: eco
 	$(MAKE) -k layout-checks LAYOUT_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_DIR) LAYOUT_RTL_FILES="$(ECO_RTL_FILES)"
+
+# The grade's checks and views take its constraints, so its timing models are at 950 MHz.
+project-checks-1.2: grade
+	$(GRADE_MAKE) -k layout-checks LAYOUT_DIR=$(GRADE_DIR) VIEW_DIR=$(GRADE_DIR) LAYOUT_RTL_FILES="$(GRADE_RTL_FILES)"
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_DIR ?= $(BUILD_DIR)
@@ -371,10 +377,11 @@ clean:
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci ci-function ci-function-eco ci-layout ci-checks
-ci: ci-function ci-function-eco ci-layout ci-checks
+.PHONY: ci ci-function ci-function-eco ci-function-grade ci-layout ci-checks
+CI_STEPS := ci-function ci-function-eco ci-function-grade ci-layout ci-checks ci-layout-grade ci-checks-grade
+ci: $(CI_STEPS)
 	@echo "ci: all steps passed"
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
 	@mkdir -p $(CI_DIR)
@@ -387,8 +394,27 @@ ci-function-eco: eco-src
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_eco 2>&1 | tee $(CI_DIR)/function_eco.log
 
+# The grade's function checks, on the patched copy like the ECO's
+ci-function-grade: eco-src
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(CI_DIR)/function_grade 2>&1 | tee $(CI_DIR)/function_grade.log
+
 ci-checks: ci-flow
 	$(MAKE) equiv reset-check scan-check
+
+# The grade's flow through placement, its floorplan rules, early sign-off run and equivalence
+.PHONY: ci-layout-grade ci-checks-grade
+ci-layout-grade: eco-src
+	@mkdir -p $(CI_DIR)
+	$(GRADE_MAKE) ci-flow
+	BUILD_DIR=$(GRADE_DIR) LAYOUT_SETTINGS=grade950/settings.tcl openroad -no_init -no_splash -exit \
+		checks/floorplan_rules.tcl 2>&1 | tee $(CI_DIR)/floorplan_rules_grade.log
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_JOBS) --early $(GRADE_DIR)/3_place.def \
+		--out $(CI_DIR)/early_grade 2>&1 | tee $(CI_DIR)/early_grade.log
+
+ci-checks-grade: ci-layout-grade
+	$(GRADE_MAKE) equiv
 
 ci-layout: ci-flow
 	@mkdir -p $(CI_DIR)

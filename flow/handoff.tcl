@@ -61,7 +61,8 @@ if {$handoff_mode ne ""} {
     read_spef -corner $corner $handoff_dir/${design}_$corner.spef
   }
   set constraints_dir [file dirname $sdc_file]
-  set mode_file $constraints_dir/${design}_$handoff_mode.sdc
+  set mode_file [dict get [list func $sdc_file shift [setting_from_env SHIFT_SDC_FILE $constraints_dir/${design}_shift.sdc]] \
+    $handoff_mode]
   set common_file $constraints_dir/${design}_common.sdc
   set ::clock_tree_built 1
   read_sdc $mode_file
