@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings. The plan of the 950 MHz grade (specification, Release 1.2) was reviewed before the grade's first layout, from the plan, the specification, the interface document and the timing of release 1.1's layout at 1.052 ns by path class, and DR-25 to DR-30 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +132,36 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - minor
      - The model and testbench patches follow the hold rule, with directed cases for every worked case, and the word-pair stream run. The protocol models are not extended to the split (listed as open).
      - ``test=regs,split_word``, ``test=full,word_stream`` (``word_pair_stores_per_cycle``), and the mutants of the release 1.1 configuration
+   * - DR-25
+     - The plan's fallback for ``l1s1_valid`` registers the same-word compare from the slots' next values. Those are the ends of the L1 ready paths, which reach slot 1 at -47.4 ps on release 1.1's layout, so a balanced SLVT compare behind them (about 97 ps) lands near -144 ps, and -72 ps even after the threshold step. The slots are clock-gated, so matching release 1.1 cycle for cycle needs one more select on the same path.
+     - serious
+     - Dropped. ``l1s1_valid`` takes SLVT on its path through the threshold step, which brought it to about +23 ps in a trial on release 1.1's layout. Should it still fail, the change is a compare of present values for each outcome of the pop, registered, chosen by the pop count.
+     - Sign-off ``slack`` on ``l1s1_valid`` in ``jibe_sq-950mhz`` at every corner, the class report of each grade run, and ``test=workload`` and ``test=full,word_stream`` on the unchanged release 1.1 RTL
+   * - DR-26
+     - The plan's release-head table ends at a head flop with +68 ps, but R0 ends at a bank's read-gate enable, captured at the gate's own clock pin with 65 ps of setup: +31.1 ps on release 1.1's layout for a data path of 867 ps, 110 ps over the R0 estimate. The outstanding count fails by 4.7 ps, and neither endpoint was in the threshold step's classes.
+     - minor
+     - The specification gives R0 at the gate enable and the outstanding count. The release head and the clock-gate enables are named classes of the threshold step.
+     - Class report of each grade run (``release_head``, ``clock_gate_enable``), and sign-off ``slack``
+   * - DR-27
+     - The port table's "left in the block" (period less budget less uncertainty) leaves out the late reference clock against the early capture clock and the flop's setup: ``l1s0_ready`` to slot 1 has 418 ps, not 487, ``rob_ret_valid`` 314, not 377, and ``l1s1_valid`` 462, not 487. The interface paragraph listed four budget groups of seven.
+     - minor
+     - The specification states what the column leaves out, with the worked cases, and the interface document lists every budget group of the grade.
+     - Class report of each grade run (input and output classes), and sign-off ``slack`` on the port paths
+   * - DR-28
+     - Hold buffers worth 118 ps sit on three of the five failing paths (``ret_rank_loads_q[0]``, ``outstanding[0]``, the ``l1s0_ready`` fan-out), where the routed layout keeps 33 to 41 ps of hold slack through them at FF. The plan ran hold repair last, after each swap, and the threshold step would have made those buffers faster too.
+     - minor
+     - The threshold step leaves hold buffers alone. In the grade, the repair on global routes runs setup repair once more after hold repair, and hold repair again after it.
+     - Class report of each grade run, and sign-off ``slack`` (setup at SS, hold at SS and FF) in ``jibe_sq-950mhz``
+   * - DR-29
+     - The clock plan named the east banks as the last sinks, but the latest are the intake registers in the west strip at every corner. It quoted an insertion delay (317.9 ps) and a skew (29.5 ps) without saying which measure, while a derated report gives 71 ps of skew at SS, and it called the tree release 1.0's while the grade builds its own.
+     - minor
+     - The specification states the project check's measure (late arrivals at each corner, bank pins included), names the latest sinks, and says that the grade builds its own tree with release 1.0's trunk and settings.
+     - The project's clock check on the grade's layout at SS, TT and FF, and sign-off ``clocks``
+   * - DR-30
+     - Some constraints do change with the period: the register port's crossing bound and the ``core_rst_n`` bound fall to 1,052 ps, and the scan and reset ports' 40% falls to 421 ps (74 ps less, not 124). All pass on release 1.1's layout (+140.6, +916.6 and +270.3 ps).
+     - minor
+     - The specification's port table carries these rows.
+     - Sign-off ``slack`` and ``constrained`` in ``jibe_sq-950mhz``
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor
@@ -139,5 +169,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - ``test=full`` (fills the filter to ``FILTER_DEPTH`` loads)
 
 The review of the release 1.1 change worked its cases through by hand and over 3,000 random runs of a cycle model of the queue, and found these sound: a same-word pair with both ports ready, port 0 refused, port 1 refused (the hole), a same-word store behind a hole, ``SPLIT_WORD`` written 0 and 1 while a store waits on port 1 (DR-20 aside), a reset of either clock in mid-traffic and the first cycle after each, the queue full with a held store, no offer withdrawn, program order at the L1, ``l1s1_ready`` with ``l1s1_valid`` low taking nothing, four cycles from the retire bundle to the first request, 2.000 stores per cycle for stores to different words and 1.9996 for the 4-byte stream.
+
+The review of the 950 MHz plan found these sound: the release-head table's sum (+68 ps, and at least +53 with the capture clock anywhere in release 1.1's spread), the port table's arithmetic and its 178 failing endpoints, the threshold step on release 1.1's layout (965 cells, every named class at least +15 ps, SLVT from 2.4% to 4.4%, FF hold unchanged at +6.3 ps), insertion and skew at every corner, the port registers within 15.6 ps of the mean arrival, the drop estimates of 2.38% and 2.47% and their linear scaling, a wider M7 grid in the east third as the fix should they exceed 2.5%, the crossings and mode ``shift``, and 1.9 G stores/s at 1.052 ns from release 1.1's two stores per cycle.
 
 The review of the plan also recomputed these and found them sound: four cycles from the retire bundle to ``l1s0_valid``, no bank port conflict for stores in program order, no read of a row in the cycle it is written, the pin counts against the edges (498 west, 242 east, 137 south), a core near 150 by 94 um at 49% with the macros, R0 near 1.0 ns of the 1.176 ns period at SS with derates, F1 near 0.7 ns and F2 near 0.85 ns.

@@ -36,7 +36,7 @@ Clocks and resets
 
 While the synchronized ``core_clk`` reset is asserted, ``sta*_ready``, ``std*_ready``, ``l1s*_valid`` and ``rob_viol_valid`` are low, and ``rob_sq_freed`` and ``rob_lq_freed`` are zero. These outputs drop as soon as ``core_rst_n`` falls, without waiting for a clock edge. ``sta*_ready`` and ``std*_ready`` rise in the first cycle after the synchronized reset is released, and a transfer in that cycle is taken.
 
-The 950 MHz grade has the ports, pins, registers and behaviour of release 1.1. Only the ``core_clk`` period differs. The budgets of the ports are the same in picoseconds at both clocks (retire bundle and violation report 640 ps, store address and data 470 ps, load updates, snoop and L1 530 ps), counted from the mean clock arrival at the registers, and the register port keeps 4.0 ns on ``cfg_clk``. At two stores per cycle the grade releases 1.9 G stores/s.
+The 950 MHz grade has the ports, pins, registers and behaviour of release 1.1. Only the ``core_clk`` period differs. The budgets of the ports are the same in picoseconds at both clocks, counted from the mean clock arrival at the registers: 640 ps for the ROB's ports (``rob_ret_*``, ``rob_flush_*``, ``rob_viol_*``, ``rob_sq_freed``, ``rob_lq_freed``), 470 ps for the store address and data ports with their ``ready`` outputs, and 530 ps for the load updates, the snoop and the L1 ports (``l1s*``, ``l1_ack_count``). The register port keeps 4.0 ns on ``cfg_clk``. The scan and reset ports have 40% of the period, which is 421 ps in mode ``func`` at 950 MHz, and the register port's crossings are bounded by the ``core_clk`` period. At two stores per cycle the grade releases 1.9 G stores/s.
 
 Ages and positions
 ------------------

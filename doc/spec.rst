@@ -656,19 +656,21 @@ Plan by class
 ~~~~~~~~~~~~~
 
 - Everything: synthesis at the grade's period, and the flow's repair at 1.052 ns. Release 1.0 was synthesized and repaired against 1.176 ns, so its netlist stops improving at +87 ps. This is the main fix of every class.
-- L1 ready inputs and ``l1s1_valid``: the output queue and the compare stay in the strip along the east edge, next to the L1 pins, as in release 1.0. Their paths get SLVT cells by the flow's threshold step (below). If ``l1s1_valid`` still fails after that, the RTL change is a compare that is registered one cycle early, from the slots' next values, which leaves only an AND gate between the flops and the port.
+- L1 ready inputs and ``l1s1_valid``: the output queue and the compare stay in the strip along the east edge, next to the L1 pins, as in release 1.0. Their paths get SLVT cells by the flow's threshold step (below), which in a trial on release 1.1's layout brought both to about +23 ps. A compare registered one cycle early from the slots' next values is not a fallback, because those next values are the end of the L1 ready paths, so the compare would sit behind the worst input path (DR-25). If the class still fails, the RTL change is a compare of present values for each outcome that the pop can select, registered, with the pop count choosing one of them.
 - Filter oldest hit and ROB inputs: SLVT on their paths. The ROB's input flops are already in the west strip next to their pins.
-- Release head: synthesis and repair only. Its worst path has 68 ps in hand into the head flops, and the outstanding count fails by 5 ps.
-- Violation report, bank write, clock-gate enables, scan and reset ports, and the ROB freed outputs pass at 1.052 ns with 15 to 37 ps. They are left to the flow's repair and watched in every run.
-- Floorplan, banks and clock: unchanged. No failing class runs through a bank, the bank read and write classes pass, and the clock tree's insertion delay and skew do not depend on the period. We use no useful skew, so the port registers stay within the clocks check's window around the mean arrival as in release 1.0.
-- Scan chains, the register clock gating and hold repair are release 1.0's.
+- Release head: synthesis and repair, with the head's endpoints and the banks' read-gate enables in the threshold step too. R0 ends at the read-gate enable of a data bank, which has 31 ps on release 1.1's layout, and the outstanding count fails by 5 ps behind two hold buffers.
+- Violation report, bank write, scan and reset ports, and the ROB freed outputs pass at 1.052 ns with 15 to 37 ps. They are left to the flow's repair and watched in every run.
+- Hold buffers: release 1.0's hold repair left 118 ps of buffers on three of the five failing paths, where the routed layout has 33 to 41 ps of hold slack at FF through them (DR-28). The threshold step leaves hold buffers alone, and in the grade the repair on global routes runs setup repair once more after hold repair, and hold repair after that.
+- Floorplan and banks: unchanged. No failing class runs through a bank, and the bank read and write classes pass.
+- Clock: the grade builds its own tree on its own placement with release 1.0's trunk and tree settings. We use no useful skew, so the port registers stay within the clocks check's window around the mean arrival as in release 1.0.
+- Scan chains and the register clock gating are release 1.0's.
 
-The threshold step runs after the tree's timing repair and again after the repair on global routes. It takes the named classes (L1 ready inputs, ``l1s1_valid``, the filter's oldest hit and the ROB inputs), and swaps every LVT cell on their paths with less than 20 ps of slack at the slow corner to its SLVT twin, which has the same footprint, so nothing moves. Hold repair runs after each swap. The step prints how many cells it swapped and the SLVT share, which is counted against the 32% limit. A blanket swap is not used.
+The threshold step runs after the tree's timing repair and again after the repair on global routes. It takes the named classes (L1 ready inputs, ``l1s1_valid``, the filter's oldest hit, the ROB inputs, the release head and the clock-gate enables), and swaps every LVT logic cell on their paths with less than 20 ps of slack at the slow corner to its SLVT twin, which has the same footprint, so nothing moves. Flops, clock gates, the kept port buffers and hold buffers stay as they are. Hold repair runs after each swap. The step prints how many cells it swapped and the SLVT share, which is counted against the 32% limit. A blanket swap is not used. On release 1.1's layout the same rule swapped 965 cells, brought every named class to at least +15 ps and took SLVT from 2.4% to 4.4%, and FF hold stayed at +6.3 ps.
 
 Timing budget at 1.052 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release head at SS with OCV, stage by stage, as placed and routed in release 1.1 (filter head position to a head pointer flop, which is release 1.1's worst release-head path):
+The release head at SS with OCV, stage by stage, as placed and routed in release 1.1, from the filter head position to a head pointer flop:
 
 .. list-table::
    :header-rows: 1
@@ -696,7 +698,9 @@ The release head at SS with OCV, stage by stage, as placed and routed in release
    * - Slack
      - +68
 
-Every port class against its budget. A port's budget is the time outside the block, so the block keeps the period less the budget and the 35 ps uncertainty, counted from the mean clock arrival at the registers.
+R0's true end is the read-gate enable of a bank, not a head flop. Its worst path, to data bank 0's read gate, has the same start and a data path of 867 ps from the launch clock. The gate's enable is captured at the gate's own clock pin, which sits a gate delay ahead of the registers, and ``ICGx8DC`` takes 65 ps of setup, so this path has +31.1 ps on release 1.1's layout (DR-26). The estimate of section R0 budget, 926 ps with uncertainty, leaves 126 ps at 1.052 ns, and the layout shows 31 ps. The outstanding count, which also takes the grant, fails by 4.7 ps behind two hold buffers of 47 ps.
+
+Every port class against its budget. A port's budget is the time outside the block, so the block keeps the period less the budget and the 35 ps uncertainty, counted from the mean clock arrival at the registers. The path gets less than that column says. An input counts from the reference register's late clock while the capturing flop sees its early clock, and the flop needs its setup, which takes another 50 to 70 ps (``l1s0_ready`` to slot 1 has 418 ps, ``rob_ret_valid`` 314 ps). An output keeps about 25 ps less (``l1s1_valid`` has 462 ps from its flop's clock, clock to output included) (DR-27).
 
 .. list-table::
    :header-rows: 1
@@ -742,11 +746,19 @@ Every port class against its budget. A port's budget is the time outside the blo
      - 5,965
      - unchanged
    * - ``scan_*``, resets
-     - 40% of the period (421)
+     - 40% of the period (421, against 470 at 850 MHz)
      - 596
      - +31.9
+   * - ``core_rst_n`` to its synchronizer, bound of one period (DR-30)
+     - 1,052 (was 1,176), input delay included
+     -
+     - +270.3
+   * - ``cfg_clk`` to ``core_clk`` and back, bound of the faster period
+     - 1,052 (was 1,176)
+     -
+     - +916.6 and +140.6
 
-The clock trunk and tree are release 1.0's. From the southwest pin the trunk runs north on M5 and east on M6 to the root, about 120 um, and the tree spreads from there to the east banks. Release 1.1's insertion delay is 317.9 ps at SS (limit 350) and its skew 29.5 ps (limit 80). Neither depends on the period, so the grade plans the same figures. The east banks' gates are the last sinks, and the 32 ps left at SS is the margin for the grade's own tree.
+The grade builds its own tree with release 1.0's trunk and settings. From the southwest pin the trunk runs north on M5 and east on M6 to the root, about 120 um, and the tree spreads from there. The project's clock check takes every sink's late arrival at each corner, banks' clock pins included, and gives the latest as the insertion delay and the spread as the skew. Release 1.1 has 317.9, 235.0 and 187.7 ps of insertion and 29.5, 23.0 and 19.8 ps of skew at SS, TT and FF (limits 350 and 80). A report of the derated window, early against late, reads 71 ps of skew at SS, still inside 80 (DR-29). Neither depends on the period, so the grade plans the same figures. The latest sinks are the intake registers in the west strip, which the trunk reaches last, not the east banks, whose clock pins arrive 30 ps earlier.
 
 Power and drop at 950 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,9 +49,9 @@ proc timing_path_class {path} {
 # threshold step
 # Every LVT logic cell on a path of the named classes with less than the margin
 # of setup slack at the slow corner takes its SLVT twin, which has the same
-# footprint, so nothing moves. Flops, clock gates, the clock tree and the kept
-# port buffers stay as they are. A few passes catch the paths that come up
-# once the worst ones are faster.
+# footprint, so nothing moves. Flops, clock gates, the clock tree, the kept
+# port buffers and hold repair's buffers stay as they are. A few passes catch
+# the paths that come up once the worst ones are faster.
 proc swap_class_paths_to_slvt {classes margin passes} {
   set swapped 0
   for {set pass 0} {$pass < $passes} {incr pass} {
@@ -70,7 +70,7 @@ proc swap_class_paths_to_slvt {classes margin passes} {
         set db_inst [sta::sta_to_db_inst $inst]
         set master [[$db_inst getMaster] getName]
         if {![string match *_ASAP7_75t_L $master] || [$db_inst isDoNotTouch]
-            || [regexp {^(S?DFF|SDF|ICG|DHL|DLL)} $master]} {
+            || [regexp {^(S?DFF|SDF|ICG|DHL|DLL)} $master] || [string match hold* [$db_inst getName]]} {
           continue
         }
         set twin [get_lib_cells -quiet [regsub {_L$} $master _SL]]

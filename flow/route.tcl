@@ -62,6 +62,10 @@ if {[llength $slvt_classes]} {
   swap_class_paths_to_slvt $slvt_classes $slvt_margin $slvt_passes
 }
 repair_timing -hold -hold_margin $hold_margin
+if {$setup_after_hold} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -113,6 +113,8 @@ set max_chain_spread 2
 set slvt_classes {}
 set slvt_margin 20
 set slvt_passes 3
+# A last setup repair after hold repair on global routes, then hold repair again
+set setup_after_hold 0
 
 # settings of another build of the same flow, such as a speed grade
 set layout_settings [setting_from_env LAYOUT_SETTINGS ""]
