@@ -309,6 +309,7 @@ project-checks-1.1: eco
 # The grade's checks and views take its constraints, so its timing models are at 950 MHz.
 project-checks-1.2: grade
 	$(GRADE_MAKE) -k layout-checks LAYOUT_DIR=$(GRADE_DIR) VIEW_DIR=$(GRADE_DIR) LAYOUT_RTL_FILES="$(GRADE_RTL_FILES)"
+	$(MAKE) filter-mask-check filter-mask-mutant
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_DIR ?= $(BUILD_DIR)
@@ -395,10 +396,12 @@ ci-function-eco: eco-src
 		--out $(CI_DIR)/function_eco 2>&1 | tee $(CI_DIR)/function_eco.log
 
 # The grade's function checks, on the patched copy like the ECO's
+# The filter's mask sweep catches a mutant that the grade's draw leaves alive.
 ci-function-grade: eco-src
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_grade 2>&1 | tee $(CI_DIR)/function_grade.log
+	$(MAKE) filter-mask-check filter-mask-mutant
 
 ci-checks: ci-flow
 	$(MAKE) equiv reset-check scan-check

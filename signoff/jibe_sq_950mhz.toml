@@ -62,6 +62,12 @@ model = ["macros/fakeregfile_32x46.v"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
 
+# byte-mask sweep of the filter, for a mutant that the locked testbench leaves alive
+[[extra_bench]]
+top = "filter_mask_tb"
+files = ["tests/cases/filter_mask_tb.sv"]
+plusargs = [""]
+
 # clock gates with their pulse check
 [sim]
 models = ["build/jibe_sq_eco1/src/tb/clock_gate_cells.v"]
