@@ -48,3 +48,29 @@ reset-check-synth: $(RESET_NETLIST) $(SIM_MODELS)
 reset-check-place: $(RESET_PLACED_NETLIST) $(SIM_MODELS)
 	SIMULATOR="$(call check_simulator,reset_x_tb)" \
 		checks/reset_x.sh $(CHECK_DIR)/reset_x_place $(RESET_PLACED_NETLIST) $(SIM_MODELS)
+
+# Byte-mask sweep of the load-ordering filter on release 1.1's RTL, from which the 950 MHz grade
+# is built, and once more with one mask bit held at 0, which the sweep must report as a lost hit
+FILTER_MASK_FILES = $(GRADE_RTL_FILES) $(MACRO_MODELS) $(ECO_SRC)/tb/clock_gate_cells.v
+FILTER_MASK_DIR = $(GRADE_DIR)/checks/filter_mask
+FILTER_MASK_MUTANT ?= 87:0
+
+# Only the mutant run compiles the bench's forces. The define goes in before the closing -f, which
+# takes the file list.
+FILTER_MASK_SIMULATOR = $(call check_simulator,filter_mask_tb)
+FILTER_MASK_MUTANT_SIMULATOR = $(patsubst -f,-DFILTER_MASK_MUTANT -f,$(FILTER_MASK_SIMULATOR))
+
+.PHONY: filter-mask-check filter-mask-mutant
+filter-mask-check: eco-src
+	SIMULATOR="$(FILTER_MASK_SIMULATOR)" \
+		checks/filter_mask.sh $(FILTER_MASK_DIR) $(FILTER_MASK_FILES)
+
+filter-mask-mutant: eco-src
+	@if SIMULATOR="$(FILTER_MASK_MUTANT_SIMULATOR)" \
+		FILTER_MASK_PLUSARGS=+mutant=$(FILTER_MASK_MUTANT) \
+		checks/filter_mask.sh $(FILTER_MASK_DIR)_mutant $(FILTER_MASK_FILES); then \
+		echo "filter-mask-mutant: mutant $(FILTER_MASK_MUTANT) was not caught" >&2; \
+		exit 1; \
+	fi
+	grep '^filter_mask: failure: .* no report for load entry $(word 1,$(subst :, ,$(FILTER_MASK_MUTANT))) ' \
+		$(FILTER_MASK_DIR)_mutant/simulation.log
