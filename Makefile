@@ -67,20 +67,22 @@ SETTINGS := $(DESIGN_NAME) $(THREADS) $(PLATFORM_DIR) $(THRESHOLDS) $(MACROS)
 # A stage depends on its stamp, the checksum of its input files and settings, which is rewritten
 # only when the checksum changes. A file that is touched or rebuilt without a change of content
 # then rebuilds nothing after it.
-# $(call stamp,NAME,FILES,SETTINGS)
+# $(call stamp,NAME,FILES,SETTINGS[,FOLDER]), in STAMP_DIR unless a folder is given. Each make
+# writes its own temporary file, so that builds side by side can check a shared stamp.
 define stamp
-$(STAMP_DIR)/$(1).sha: $(2) FORCE
+$(or $(4),$(STAMP_DIR))/$(1).sha: $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(strip $(3))'; } | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; { md5sum $(2); echo '$(strip $(3))'; } | md5sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 .PHONY: FORCE
 FORCE:
 
 # Layer set
-$(eval $(call stamp,layers,flow/layers.tcl $(KIT_TECH_LEF),$(SETTINGS)))
-$(PLATFORM_TECH_LEF): $(STAMP_DIR)/layers.sha
+# Every build folder shares it, so its stamp stands beside it.
+$(eval $(call stamp,layers,flow/layers.tcl $(KIT_TECH_LEF),$(SETTINGS),$(KIT_DIR)))
+$(PLATFORM_TECH_LEF): $(KIT_DIR)/layers.sha
 	tclsh flow/layers.tcl $(KIT_TECH_LEF) $@
 
 # Synthesis
@@ -95,7 +97,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth.sha
 # Each stage runs flow/STAGE.tcl on the database of the stage before it.
 LAYOUT_INPUTS := $(SDC_FILES) $(SETTINGS_FILES) $(PLATFORM_TECH_LEF)
 
-$(eval $(call stamp,floorplan,flow/floorplan.tcl $(BUILD_DIR)/1_synth.v $(LAYOUT_INPUTS),$(SETTINGS) $(PNR)))
+$(eval $(call stamp,floorplan,flow/floorplan.tcl $(BUILD_DIR)/1_synth.v $(LAYOUT_INPUTS) $(LAYOUT_REFERENCE),$(SETTINGS) $(PNR)))
 $(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	@mkdir -p $(LOG_DIR)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
@@ -268,14 +270,15 @@ GRADE_NAME := $(DESIGN_NAME)_950mhz
 GRADE_DIR := build/$(GRADE_NAME)
 GRADE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("grade950/design.json"))["files"]))')
 GRADE_SDC_FILE := constraints/$(GRADE_NAME)_func.sdc
+# The grade copies its pins from release 1.0's floorplan.
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" SDC_FILE=$(GRADE_SDC_FILE) \
-	LAYOUT_SETTINGS=grade950/settings.tcl
+	LAYOUT_SETTINGS=grade950/settings.tcl LAYOUT_REFERENCE=$(BUILD_DIR)/2_floorplan.def
 
 .PHONY: grade
-grade: eco-src
+grade: eco-src floorplan
 	$(GRADE_MAKE) gds
 
-grade-%: eco-src
+grade-%: eco-src floorplan
 	$(GRADE_MAKE) $*
 
 # Sign-off: the sign-off command on release 1.0's layout, the ECO's and the grade's, then the
@@ -408,7 +411,7 @@ ci-checks: ci-flow
 
 # The grade's flow through placement, its floorplan rules, early sign-off run and equivalence
 .PHONY: ci-layout-grade ci-checks-grade
-ci-layout-grade: eco-src
+ci-layout-grade: eco-src floorplan
 	@mkdir -p $(CI_DIR)
 	$(GRADE_MAKE) ci-flow
 	BUILD_DIR=$(GRADE_DIR) LAYOUT_SETTINGS=grade950/settings.tcl openroad -no_init -no_splash -exit \

@@ -126,6 +126,37 @@ foreach iterm [$root_net getITerms] {
   lappend bank_gates $gate
 }
 puts "cts: [llength $bank_gates] bank clock gates moved to their pins"
+
+# register clock gates
+# A gate drives its registers without a tree, so where the placer left it far
+# from them, it moves to their mean place.
+if {$register_gates_to_registers} {
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $bank_gates} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isOutputSignal] || [[[$load getInst] getMaster] isBlock]} {
+        continue
+      }
+      set box [[$load getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr loads
+    }
+    if {$loads == 0} {
+      continue
+    }
+    $gate setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+    $gate setPlacementStatus PLACED
+    incr moved
+  }
+  puts "cts: $moved register clock gates moved to the mean place of their registers"
+}
 detailed_placement
 
 # tree

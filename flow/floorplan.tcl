@@ -216,15 +216,64 @@ proc constrain_edge_pins {edge prefixes from to} {
   }
 }
 
+# Another build of the same outline takes every signal pin from a reference
+# layout instead, so that it drops into the same place in the core.
+proc copy_pins_from_def {def_file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> pins]} {
+    error "no PINS section in $def_file"
+  }
+  set copied 0
+  foreach entry [split $pins ";"] {
+    if {![regexp {^\s*- (\S+) \+ NET \S+ .*\+ USE SIGNAL} $entry -> name]} {
+      continue
+    }
+    set pattern {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N}
+    if {![regexp $pattern $entry -> layer x0 y0 x1 y1 status x y]} {
+      error "pin $name of $def_file has no single placed shape"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $def_file is no port of this netlist"
+    }
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    # The database calls DEF's FIXED firm.
+    $pin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr copied
+  }
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr ports
+    }
+  }
+  if {$copied != $ports} {
+    error "$def_file places $copied pins for $ports signal ports"
+  }
+  puts "floorplan: $copied pins copied from $def_file"
+}
+
 set die_width_um [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set die_height_um [expr {double([[$block getDieArea] yMax]) / $dbu}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical \
-  -location [list [expr {$core_x0 + $core_clock_offset}] 0] -force_to_die_boundary
-constrain_edge_pins left $west_pins [expr {$die_height_um - $core_margin}] $core_margin
-constrain_edge_pins right $east_pins [expr {$die_height_um - $core_margin}] $core_margin
-constrain_edge_pins bottom $south_pins [expr {$core_x0 + $core_clock_offset + 1.0}] \
-  [expr {$core_x0 + $south_pin_span * $core_width}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+if {$pin_reference_def ne ""} {
+  copy_pins_from_def $pin_reference_def
+} else {
+  place_pin -pin_name core_clk -layer $pin_layer_vertical \
+    -location [list [expr {$core_x0 + $core_clock_offset}] 0] -force_to_die_boundary
+  constrain_edge_pins left $west_pins [expr {$die_height_um - $core_margin}] $core_margin
+  constrain_edge_pins right $east_pins [expr {$die_height_um - $core_margin}] $core_margin
+  constrain_edge_pins bottom $south_pins [expr {$core_x0 + $core_clock_offset + 1.0}] \
+    [expr {$core_x0 + $south_pin_span * $core_width}]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1.0
+}
 
 # taps
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
@@ -254,6 +303,16 @@ set east_count [expr {int(($core_x1 - $core_x0 - $east_offset - $m7_strap_width 
 if {$m7_dense_share > 0} {
   add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
     -pitch $m7_strap_pitch -offset $east_offset -number_of_straps $east_count -extend_to_boundary
+}
+
+# A third set, half way between the first two, can triple M7 over the east
+# end of the core.
+if {$m7_third_share > 0} {
+  set third_x0 [expr {$core_x1 - $m7_third_share * $core_width}]
+  set third_offset [expr {ceil(($third_x0 - $core_x0) / $m7_strap_pitch) * $m7_strap_pitch + $m7_strap_pitch / 2}]
+  set third_count [expr {int(($core_x1 - $core_x0 - $third_offset - $m7_strap_width * 2) / $m7_strap_pitch) + 1}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_strap_pitch -offset $third_offset -number_of_straps $third_count -extend_to_boundary
 }
 
 # Stacks from the rails straight to M7 would cross every M6 strap, so the rails

@@ -53,6 +53,8 @@ set west_pins {sta0_ sta1_ std0_ std1_ rob_ ldu_}
 set east_pins {l1s0_ l1_ack_ l1s1_}
 set south_pins {scan_ core_rst_n cfg_rst_n cfg_clk snp_ csr_}
 set south_pin_span 0.55
+# A layout whose signal pins this build copies, if any
+set pin_reference_def ""
 
 # floorplan: taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -71,6 +73,7 @@ set m7_strap_spacing 0.096
 set m7_strap_pitch 6.4
 # A second M7 set doubles the straps over this share of the core at its east end.
 set m7_dense_share [expr {1.0 / 3}]
+set m7_third_share 0
 set bank_grid_halo 0.5
 set m5_bank_width 0.12
 set m5_bank_spacing 0.072
@@ -106,6 +109,11 @@ set tie_separation 2.0
 # limits held by the floorplan rules
 set max_utilization 65
 set max_chain_spread 2
+
+# clock tree: register clock gates
+# Whether each register group's gate moves to the mean place of its registers
+# before the tree is built; release 1.0 leaves them where the placer put them.
+set register_gates_to_registers 0
 
 # timing repair: threshold step
 # Path classes whose slow paths take SLVT cells after each timing repair; none
