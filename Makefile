@@ -10,6 +10,8 @@ DESIGN_NAME := jibe_sq
 BUILD_DIR := build/$(DESIGN_NAME)
 ECO_NAME := $(DESIGN_NAME)_eco1
 ECO_DIR := build/$(ECO_NAME)
+GRADE_NAME := $(DESIGN_NAME)_950mhz
+GRADE_DIR := build/$(GRADE_NAME)
 KIT_DIR := build/kit
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
@@ -47,6 +49,11 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error design.json lists no RTL files)
 endif
 SDC_FILE := constraints/$(DESIGN_NAME)_func.sdc
+GRADE_SDC_FILE := constraints/$(GRADE_NAME)_func.sdc
+# The grade's hand-off views are written from its own constraints.
+ifeq ($(VIEW_DIR),$(GRADE_DIR))
+SDC_FILE := $(GRADE_SDC_FILE)
+endif
 SHIFT_SDC_FILE := constraints/$(DESIGN_NAME)_shift.sdc
 SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/$(DESIGN_NAME)_common.sdc
 
@@ -266,10 +273,7 @@ eco-picture: $(ECO_DIR)/6_final.def
 # A second layout of release 1.1's RTL, from the patched copy, at a core_clk period of 1.052 ns. It
 # runs the same stages in a build folder of its own, with its own constraints and the few settings
 # in grade950/settings.tcl. make grade-STAGE runs the grade's flow up to STAGE.
-GRADE_NAME := $(DESIGN_NAME)_950mhz
-GRADE_DIR := build/$(GRADE_NAME)
 GRADE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("grade950/design.json"))["files"]))')
-GRADE_SDC_FILE := constraints/$(GRADE_NAME)_func.sdc
 # The grade copies its pins from release 1.0's floorplan.
 GRADE_MAKE = $(MAKE) BUILD_DIR=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" SDC_FILE=$(GRADE_SDC_FILE) \
 	LAYOUT_SETTINGS=grade950/settings.tcl LAYOUT_REFERENCE=$(BUILD_DIR)/2_floorplan.def
@@ -312,7 +316,25 @@ project-checks-1.1: eco
 # The grade's checks and views take its constraints, so its timing models are at 950 MHz.
 project-checks-1.2: grade
 	$(GRADE_MAKE) -k layout-checks LAYOUT_DIR=$(GRADE_DIR) VIEW_DIR=$(GRADE_DIR) LAYOUT_RTL_FILES="$(GRADE_RTL_FILES)"
-	$(MAKE) filter-mask-check filter-mask-mutant
+	$(MAKE) filter-mask-check filter-mask-mutant grade-drop
+
+# The grade's static drop by the flow's own grid analysis, from sign-off's instance powers on the
+# workload, with the banks' allowances as locked and as scaled to 950 MHz
+GRADE_POWER_TABLE ?= $(SIGNOFF_GRADE_OUT)/power/instances.tsv
+.PHONY: grade-drop
+grade-drop: grade
+	@status=0; \
+	for allowance in locked scaled; do \
+		case $$allowance in \
+			locked) banks="fakeregfile_64x64 3.0 fakeregfile_32x46 2.0" ;; \
+			scaled) banks="fakeregfile_64x64 3.35 fakeregfile_32x46 2.24" ;; \
+		esac; \
+		BUILD_DIR=$(GRADE_DIR) CHECK_POWER=$(GRADE_POWER_TABLE) CHECK_BANK_MW="$$banks" \
+			CHECK_REPORT=$(GRADE_DIR)/reports/grid_drop_$$allowance.rpt \
+			$(PNR) checks/grid_drop.tcl > $(GRADE_DIR)/reports/grid_drop_$$allowance.log 2>&1 || status=1; \
+		tail -n 3 $(GRADE_DIR)/reports/grid_drop_$$allowance.log; \
+	done; \
+	exit $$status
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYOUT_DIR ?= $(BUILD_DIR)

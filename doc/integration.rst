@@ -1,7 +1,7 @@
 Jibe-SQ integration notes
 =========================
 
-Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 changes that layout by an ECO, and the next section lists what changed for the chip.
+Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 changes that layout by an ECO, and release 1.2 is a second layout of release 1.1 for a ``core_clk`` of 950 MHz. The next two sections list what changes for the chip.
 
 Release 1.1
 -----------
@@ -37,6 +37,42 @@ Release 1.1 is release 1.0's routed layout with ECO 1 (specification, section Ch
      - 317.9 and 29.5 ps, 235.0 and 23.0 ps, 187.7 and 19.8 ps
 
 The interface document carries both releases, marked where they differ. Release 1.1's figures are from run rec11 (``signoff run --record`` on the ECO's configuration) and the project checks on the same layout.
+
+Release 1.2: the 950 MHz grade
+------------------------------
+
+Release 1.2 is release 1.1's function laid out again for the core's faster product, closed at a ``core_clk`` period of 1.052 ns (specification, Release 1.2). It has its own synthesis, placement, clock tree, routing and grid, inside the same outline and with the same pins in the same places as releases 1.0 and 1.1, so it drops into the same place in the core's floorplan. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_950mhz``. These are the differences that the chip sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``core_clk`` in mode ``func``
+     - 850 MHz (1.176 ns)
+     - 950 MHz (1.052 ns)
+   * - Port budgets
+     - as in section Clocks and resets
+     - the same in picoseconds, so the chip's side of every port has the same time as at 850 MHz. Scan and reset ports keep 40% of the period (421 ps)
+   * - Pins, port names, registers and behaviour
+     - release 1.1's
+     - unchanged
+   * - Timing models
+     - at 850 MHz
+     - written from the grade's constraints at 950 MHz. The slow model's clock-to-output arc of ``l1s1_valid`` is 638.8 ps (block 638.3 ps), against 750.7 ps in release 1.1
+   * - Power on the workload, static drop
+     - 45.7 mW, VDD 2.14%, VSS 2.21%
+     - 49.1 mW, of which 34.0 mW are the banks with the specification's allowances; drop VDD 2.19%, VSS 2.27% (15.9 mV) from the router's own grid analysis on sign-off's instance powers. With the bank allowances scaled to 950 MHz (3.35 and 2.24 mW) it is 50.7 mW and VDD 2.24%, VSS 2.32% (16.2 mV), an estimate
+   * - Supply pins
+     - 64 on each net, 32 on each of the north and south edges
+     - 70 on each net, 35 on each edge, since the grid has a third set of M7 straps over the east sixth of the core. M7 takes 28.9% of its tracks and M6 16.6%
+   * - ``core_clk`` insertion and skew, slow, typical and fast
+     - 317.9 and 29.5 ps, 235.0 and 23.0 ps, 187.7 and 19.8 ps
+     - 302.4 and 21.1 ps, 225.4 and 17.1 ps, 182.3 and 17.3 ps
+   * - Scan chains
+     - chains 4 and 6 of 989 flops
+     - chains 1 and 5 of 989 flops, the others of 988 and 75, in the grade's own order
 
 Outline and pins
 ----------------

@@ -760,12 +760,51 @@ Every port class against its budget. A port's budget is the time outside the blo
 
 The grade builds its own tree with release 1.0's trunk and settings. From the southwest pin the trunk runs north on M5 and east on M6 to the root, about 120 um, and the tree spreads from there. The project's clock check takes every sink's late arrival at each corner, banks' clock pins included, and gives the latest as the insertion delay and the spread as the skew. Release 1.1 has 317.9, 235.0 and 187.7 ps of insertion and 29.5, 23.0 and 19.8 ps of skew at SS, TT and FF (limits 350 and 80). A report of the derated window, early against late, reads 71 ps of skew at SS, still inside 80 (DR-29). Neither depends on the period, so the grade plans the same figures. The latest sinks are the intake registers in the west strip, which the trunk reaches last, not the east banks, whose clock pins arrive 30 ps earlier.
 
+Settings of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs release 1.0's flow scripts. Its constraints differ only in the period, and ``grade950/settings.tcl`` changes these settings, each for a reason that a run showed (run records 950 MHz grade: first layout and 950 MHz grade: grid):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.0
+     - Grade
+     - Reason
+   * - ``slvt_classes``
+     - none
+     - six classes
+     - The five classes that fail on release 1.1's layout at 1.052 ns, and the gate enables where R0 ends. In the grade's runs no path of these classes came within 20 ps, so the step swapped nothing.
+   * - ``setup_after_hold``
+     - 0
+     - 1
+     - Release 1.0's hold repair left unneeded hold buffers on three failing paths (DR-28).
+   * - ``pin_reference_def``
+     - none
+     - release 1.0's floorplan DEF
+     - The pin placer reads the netlist, and the grade's first layout moved 291 south-edge pins.
+   * - ``register_gates_to_registers``
+     - 0
+     - 1
+     - The grade's placer left two register gates 40 and 55 um from their registers, 73 ps of clock slew at TT against 60.
+   * - ``m5_bank_pitch``
+     - 1.6 um
+     - 0.8 um
+     - The drop with scaled bank power peaked on a data bank's own pins.
+   * - ``m7_third_share``
+     - 0
+     - 1/6
+     - A third M7 set over the east sixth of the core, where the drop then peaked. M7 takes 28.9% of its tracks.
+
 Power and drop at 950 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 takes 45.7 mW on the workload at 850 MHz: 13.7 mW in the logic (0.9 mW of it leakage) and 32.0 mW in the banks, of which 14 mW are the specification's allowances. Switching power scales with the clock, by 950 / 850 = 1.118. Sign-off uses the allowances as locked (3 and 2 mW per bank), which gives about 15.2 + 20.1 + 14.0 = 49.3 mW. A bank's own power scales with its clock too, so we also give the drop with the allowances scaled to 3.35 and 2.24 mW, about 51.0 mW. Drop scales with current. From release 1.1's 2.21% on VSS, sign-off's drop is estimated at 2.38% and the scaled one at 2.47%, both under 2.5% with little in hand.
 
 The worst drop lies at the east edge half way between the bank rows (152.6, 43.7 um in release 1.1), which is the point furthest from the M7 strap ends on the north and south edges. The flow's own grid analysis gives the scaled figure on the grade's routed layout, and the run record and the README carry it as an estimate. If it is over 2.5%, the M7 straps over the east strip are made wider, since M7 stands at 26.4% of its tracks against the limit of 30% and M6 at 16.6% against 20%.
+
+On the grade's first layout the flow's analysis read 2.89% with the scaled allowances, over the limit, and the worst point lay on a data bank's own pins rather than at the east edge. M7 straps cannot be made wider than 0.544 um in this kit, so the grid took denser stripes over the banks and a third set of M7 straps over the east sixth instead (run record 950 MHz grade: grid). On the signed-off layout (run rec12) the block takes 49.1 mW on the workload, sign-off reads a drop of 1.78% (12.4 mV), and the flow's own analysis reads 2.27% with the allowances as locked and 2.32% (16.2 mV, VSS) with them scaled to 950 MHz, an estimate.
 
 Targets
 -------

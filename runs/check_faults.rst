@@ -71,3 +71,15 @@ Each check that the project writes was run once on a bad input, in a scratch cop
      - Each model reports the broken property; the time-out makes the target exit 2
 
 The flow's own stage gates (unconstrained endpoints, supply connectivity, banks outside the core or not fixed, overflow after global routing) stop their stage with a message. Of these, only the gate on constraints that match nothing was run on a bad input.
+   * - Path classes of a routed layout (``checks/timing_classes.tcl``)
+     - The grade's layout with the path count capped at 100
+     - ``timing classes: FAIL 100 paths or more, the count is cut``, exit 2
+   * - Drop estimate of the grid (``checks/grid_drop.tcl``)
+     - No instance power table; the grade's first layout (run g1) with the bank allowances scaled to 950 MHz
+     - ``grid drop: FAIL no instance power table (CHECK_POWER)``, exit 2; ``VSS worst drop 20.26 mV, 2.89% (limit 2.5%)`` and ``grid drop: FAIL over the limit``, exit 1
+   * - Pins copied from a reference layout (``flow/floorplan.tcl`` with ``pin_reference_def``)
+     - Release 1.0's floorplan DEF with the pin ``csr_ack`` taken out
+     - ``... places 878 pins for 879 signal ports``, exit 1
+   * - Filter byte-mask sweep (``make filter-mask-check``)
+     - Mask bit 0 of filter entry 87 held at 0, and bit 5 of entry 3 (``make filter-mask-mutant``)
+     - ``filter_mask: failure: cycle 686: no report for load entry 87 (age 255, byte 0)`` and ``filter_mask: FAIL``; the same for entry 3, byte 5

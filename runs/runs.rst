@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``signoff.csv`` has the grade's rows from run rec12. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +386,43 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - as rel11
      - as rel11
      - Release 1.1 at 1.052 ns
+   * - g1, the 950 MHz grade's first layout (``make grade``), and a full sign-off run
+     - 958e0a2
+     - GDS; sign-off FAIL on ``frozen`` (291 pins moved), ``clocks`` (70.4 ps clock slew at TT) and ``record``
+     - +29.5 (+42.2 at sign-off)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 7,474
+     - 950 MHz grade: first layout
+   * - gx-bank08, gx-m6p36, gx-dense50, gx-cA, gx-cB, gx-cE, gx-cF, gx-cH, gx-cG: the grade with one or two grid changes, in scratch build folders
+     - 958e0a2 with the grid settings changed, and the pins and gates of g2 from gx-cF on
+     - GDS (drop estimate with scaled bank power and track shares only)
+     - +29.5 to +40.7
+     - 0
+     - +9.2 to +10.0 (FF)
+     - 0
+     - 0
+     - not read
+     - 950 MHz grade: grid
+   * - g2, the grade with release 1.0's pins, register gates at their registers and the denser grid
+     - 908114f
+     - GDS
+     - +31.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 7,439
+     - 950 MHz grade: first layout and grid
+   * - rec12, ``signoff run --record`` on ``jibe_sq-950mhz`` with g2's layout, and ``make project-checks-1.2``
+     - 908114f
+     - SIGNOFF PASS, 29 checks passed; every project check passed
+     - +49.8
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 7,439
+     - README, Release 1.2

@@ -15,6 +15,24 @@ jibe_sq,store_rate_gsps,1.70068
 jibe_sq,synth_cells,41407
 jibe_sq,timed_endpoints,42651
 jibe_sq,wire_length_um,403492
+jibe_sq-950mhz,bench_retire_to_release_cycles,5
+jibe_sq-950mhz,bench_stores_per_cycle,2
+jibe_sq-950mhz,bench_word_pair_stores_per_cycle,2
+jibe_sq-950mhz,cell_area_um2,7438.64
+jibe_sq-950mhz,core_area_um2,13967.6
+jibe_sq-950mhz,die_area_um2,15037.9
+jibe_sq-950mhz,excepted_endpoints,465
+jibe_sq-950mhz,exceptions,9
+jibe_sq-950mhz,hold_slack_ns,0.009431
+jibe_sq-950mhz,max_delays_ns,11.052
+jibe_sq-950mhz,period_ns,1.052
+jibe_sq-950mhz,power_mw,49.0701
+jibe_sq-950mhz,setup_slack_ns,0.049833
+jibe_sq-950mhz,store_rate_950mhz_gsps,1.90114
+jibe_sq-950mhz,store_rate_gsps,1.90114
+jibe_sq-950mhz,synth_cells,41580
+jibe_sq-950mhz,timed_endpoints,42661
+jibe_sq-950mhz,wire_length_um,398576
 jibe_sq-eco1,bench_retire_to_release_cycles,5
 jibe_sq-eco1,bench_stores_per_cycle,2
 jibe_sq-eco1,bench_word_pair_stores_per_cycle,2
