@@ -304,8 +304,9 @@ if {[catch {
       set net $next
     }
     if {$last ne ""} {
+      # The source is a port's name where an input drives the flop through buffers.
       set source [source_of [[$last findITerm D] getNet]]
-      if {$source ne "" && [string match SDF* [[$source getMaster] getName]]
+      if {$source ne "" && [$block findBTerm $source] eq "NULL" && [string match SDF* [[$source getMaster] getName]]
           && [dict get $domain [$source getName]] ne $clock} {
         lappend chain_problems "chain $index ends on synchronizer stage [$last getName]"
       }
