@@ -426,3 +426,23 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,439
      - README, Release 1.2
+   * - ci12a, ``bash .ci/run`` from a fresh clone with an empty HOME
+     - 8801107
+     - failed in ``ci-layout-grade``: the floorplan rules stopped on ``invalid command name "csr_wdata[28]"`` (the grade's register-port chain ends on a flop fed from that port)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - the rule was mended in ce6cb8a
+   * - ci12b, ``bash .ci/run`` from a fresh clone with an empty HOME
+     - ce6cb8a
+     - function checks of the three configurations with the filter mask sweep, flow through placement of release 1.0 and of the grade, equivalence of both, floorplan rules and early sign-off of both: ``ci: 7 passed, 0 failed``
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.2; 17 minutes 39 seconds beside run rel12
