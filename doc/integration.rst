@@ -63,7 +63,7 @@ Release 1.2 is release 1.1's function laid out again for the core's faster produ
      - written from the grade's constraints at 950 MHz. The slow model's clock-to-output arc of ``l1s1_valid`` is 638.8 ps (block 638.3 ps), against 750.7 ps in release 1.1
    * - Power on the workload, static drop
      - 45.7 mW, VDD 2.14%, VSS 2.21%
-     - 49.1 mW, of which 34.0 mW are the banks with the specification's allowances; drop VDD 2.19%, VSS 2.27% (15.9 mV) from the router's own grid analysis on sign-off's instance powers. With the bank allowances scaled to 950 MHz (3.35 and 2.24 mW) it is 50.7 mW and VDD 2.24%, VSS 2.32% (16.2 mV), an estimate
+     - 49.1 mW, of which 34.0 mW are the banks with the specification's allowances. Sign-off's drop is 1.78% (12.4 mV), and the flow's own grid analysis reads VDD 2.19% and VSS 2.27% (15.9 mV) on the same powers. With the bank allowances scaled to 950 MHz (3.35 and 2.24 mW) the block takes 50.7 mW, and the flow's analysis reads VDD 2.24% and VSS 2.32% (16.2 mV), an estimate. Figures from run rel12
    * - Supply pins
      - 64 on each net, 32 on each of the north and south edges
      - 70 on each net, 35 on each edge, since the grid has a third set of M7 straps over the east sixth of the core. M7 takes 28.9% of its tracks and M6 16.6%
