@@ -3,7 +3,7 @@
 
 Sign-off judges the drop with the banks' allowances as locked (3 mW per 64x64 bank, 2 mW per 32x46 bank), and the grade's first layout (run g1) passed there at 2.27%. A bank's power scales with its clock, so the grade also holds the drop with the allowances scaled to 950 MHz (3.35 and 2.24 mW) to 2.5%, as given by the flow's own grid analysis (``checks/grid_drop.tcl``). On g1 that read 2.89% (VSS, 20.3 mV), so the grid had to change within 30% of the M7 tracks and 20% of the M6 tracks.
 
-The worst point of g1 lay on the VSS pins of data bank 0 (132.6, 80.7 um), in the middle of the bank, and the east third as a whole stood at 15 to 20 mV against 8 to 10 mV in the west. We tried one change at a time and then pairs, each a full layout of the grade in a scratch build folder (runs gx-*). The instance powers are those of g1's sign-off power report, and the buffers that each layout added on its own take the mean power of their cell type from that report, so the figures compare grids, not netlists.
+The worst point of g1 lay on the VSS pins of data bank 0 (132.6, 80.7 um), in the middle of the bank, and the east third as a whole stood at 15 to 20 mV against 8 to 10 mV in the west. We tried one change at a time and then pairs, each a full layout of the grade in a scratch build folder (runs ``gx-*``). The instance powers are those of g1's sign-off power report, and the buffers that each layout added on its own take the mean power of their cell type from that report, so the figures compare grids, not netlists.
 
 .. list-table::
    :header-rows: 1
