@@ -106,4 +106,4 @@ Power and drop
 
 Sign-off gave 49.36 mW on the workload at 950 MHz (34.0 mW in the banks with the locked allowances) and a drop of 2.27% (15.9 mV), which passes. The flow's own grid analysis (``checks/grid_drop.tcl``, the router's solver with sign-off's instance powers and the feeds at the M7 strap ends) reads higher on the same layout and powers: 2.79% with the locked allowances and 2.89% with the allowances scaled to 950 MHz. On release 1.1 it read 2.70% where sign-off read 2.21%. The two agree within 2% in the west half and part by up to 24% in the east third, and we have not found the cause. The grade holds the scaled figure of the flow's own analysis to 2.5%, so the grid had to change (run record Grade grid).
 
-The picture is ``grade_950mhz.png`` (run g2's layout, which replaced this one).
+The picture of this layout is ``grade_g1.png``, drawn from g1's final DEF rebuilt at commit 958e0a2 in a scratch folder, which gave the same flow figures (+29.5 ps setup and +23.6 ps hold at SS). The released layout is in ``grade_950mhz.png`` (run g2).
