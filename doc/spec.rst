@@ -806,6 +806,187 @@ The worst drop lies at the east edge half way between the bank rows (152.6, 43.7
 
 On the grade's first layout the flow's analysis read 2.89% with the scaled allowances, over the limit, and the worst point lay on a data bank's own pins rather than at the east edge. M7 straps cannot be made wider than 0.544 um in this kit, so the grid took denser stripes over the banks and a third set of M7 straps over the east sixth instead (run record 950 MHz grade: grid). On the signed-off layout (run rec12) the block takes 49.1 mW on the workload, sign-off reads a drop of 1.78% (12.4 mV), and the flow's own analysis reads 2.27% with the allowances as locked and 2.32% (16.2 mV, VSS) with them scaled to 950 MHz, an estimate.
 
+Release 1.3: the compact derivative
+-----------------------------------
+
+The processor carries one Jibe-SQ in each of its 64 cores, so every square micron of the block is paid 64 times. Release 1.0's outline was sized at 50% starting utilization for a first layout on a new stack. Release 1.3 is release 1.1's function at 850 MHz on a smaller outline of the same 1.6:1 shape at 60% starting utilization, with spare cells for metal-only fixes after tape-out. The RTL, model, testbench and constraints are release 1.1's, every limit of this specification holds unchanged, and releases 1.0, 1.1 and 1.2 stay as they are.
+
+The derivative is a design of its own, ``jibe_sq_compact``, with its own limits file, which holds every limit of ``jibe_sq`` together with the new outline and the word-pair throughput of release 1.1. It is configured as ``signoff/jibe_sq_compact.toml`` and built in ``build/jibe_sq_compact`` by the same flow scripts with the settings of ``compact/settings.tcl``. Its goals beside the limits are setup and hold slack of at least 0 and, as its own targets, a workload power of at most release 1.1's 45.7 mW.
+
+Outline
+~~~~~~~
+
+Release 1.1's synthesized netlist (the patched RTL at 1.176 ns) holds 41,633 instances, whose cells and banks take 7,055.4 um2 before the scan flops go in, 876.7 um2 of it in the six banks. At 60% this needs 11,759 um2 of core. With the 2.16 um margins, a 1.6:1 die of that core has a height of 89.2 um, which is 314.5 rows of 0.27 um. We take 315 rows (85.05 um) and the fewest sites of 0.054 um that keep the utilization at or below 60%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 and 1.1
+     - Release 1.3
+   * - Rows x sites
+     - 343 x 2,793
+     - 315 x 2,561
+   * - Core (um)
+     - 150.822 x 92.61
+     - 138.294 x 85.05
+   * - Die (um)
+     - 155.142 x 96.93
+     - 142.614 x 89.37
+   * - Die area (um2)
+     - 15,038
+     - 12,745
+   * - Aspect of the die
+     - 1.601
+     - 1.596
+   * - Starting utilization of release 1.1's netlist
+     - 50.5%
+     - 59.99%
+
+The die is 2,293 um2 (15.2%) smaller, 0.147 mm2 over the 64 cores. Once the scan flops go in, the movable cells fill 71.6% of the core that the banks, their halos and the taps leave free, so the global placement's target density is 0.72 (release 1.0: 0.62). The floorplan rules report the starting utilization from the floorplan stage and the density of the final placement, which must stay at or below 75% of the core with taps and banks.
+
+Banks and regions
+~~~~~~~~~~~~~~~~~
+
+The banks keep release 1.0's arrangement: three upright against the north edge and three against the south edge of the east part, each row a mirrored pair of address banks sharing one 14 um channel and a data bank facing east into the 16.2 um output queue strip. The rows keep their widths (20.5 um of banks, 18 um of channel with halos), so the bank columns move west with the east edge and span x = 85.7 to 124.3 um. The height is what changes. Between the 28 um data banks 85.05 - 2 x 28.0 = 29.05 um remain, 25.05 um without the halos, and between the 16.8 um address banks 51.45 um. The channel mouths' 3 um soft blockages leave 19 um of free rows between the data banks. That band holds the release gate and the read ports' paths, about 250 um2 of logic, so it is about half full at the core's density, and every bank pin keeps its channel.
+
+The release logic stays between the status flops, the banks and the east edge, since the data flow is unchanged. The filter takes the west half as before. In release 1.0's routed layout the filter's cells lie (10th to 90th percentile) in x = 10 to 61 um and y = 12 to 85 um, and its routed wires take 19, 34, 44, 35, 42 and 24% of the M2 to M7 tracks there, besides the grid (whole block: 13, 24, 28, 22, 25 and 14%). The compact outline keeps every net but shrinks lengths by sqrt(1.187) = 1.09, so the demand per unit of area rises by about 9%: 47% on M4, 45% on M6 with the grid's 16.6% beside it (62%), and 26% on M7 beside about 20% of grid there. Every layer keeps at least 30% of its tracks in the filter region, against the 20% that global routing holds in reserve on M4 to M7. The estimate comes from routed lengths on release 1.0's layout, which we measured by region from its final DEF.
+
+Pins
+~~~~
+
+The pins keep their edges and their order. Each interface gets a stretch of its edge in proportion to its pin count, and the pin placer puts its pins in bit order at two tracks (96 nm) apart. The same scripts then give the same order on the smaller edges as on release 1.0's, which the configuration's ``[frozen]`` table holds (ports and pin order against release 1.0's final DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer and tracks
+     - Pitch in an interface
+     - Span used (um)
+   * - West
+     - 500
+     - M4, 48 nm, 1,771 tracks over 85.05 um
+     - 96 nm
+     - 70.6 of 85.05
+   * - East
+     - 242
+     - M4, 48 nm, 1,771 tracks
+     - 96 nm
+     - 23.6 of 85.05
+   * - South
+     - 137
+     - M5, 48 nm, 2,881 tracks over 138.3 um
+     - 96 nm
+     - 69.3 of the 76 um next to the clock
+   * - Southwest corner
+     - ``core_clk``
+     - M5, 1.5 um from the core's west edge
+     -
+     -
+
+At two tracks per pin the west edge's 500 pins need 48 um, so the west edge is a third free and the router reaches every pin from both sides.
+
+Clock
+~~~~~
+
+``core_clk`` still enters at the southwest corner and the trunk runs north on M5 and east on M6 to the root. The root sits at the mean place of the clock sinks, which moves with the outline, and the trunk shortens from 114.8 um to about 106 um, still with two buffers. Ten microns of wide M5/M6 wire are worth about 3 ps at SS, and the tree below the root spans 8% less in each direction, so we plan insertion delay at about 300 ps at SS (release 1.1: 317.9 ps) and skew near release 1.1's 29.5 ps, against limits of 350 and 80 ps. Hold at FF is repaired as in release 1.0, with a margin of 10 ps on global routes. The shorter wires give the fast corner less delay on the short paths, so we expect a few more hold buffers than release 1.1's, not a different method.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid keeps release 1.0's layers, widths and pitches, so it takes the same share of each layer's tracks. The block draws about the same current on 16% less area, so each strap carries about 1.2 times release 1.0's current per unit of its length. The drop along a strap grows with that current and with the square of the distance from its feed, and the die is 8% shorter from north to south (0.85 times the square), so the logic's share of the drop stays about where it was. The banks' current does not shrink with the area and enters at the same distance from the feeds.
+
+Release 1.1 signed off at 2.21% by sign-off's analysis, and the flow's own analysis read 2.70% on the same layout with the banks' allowances, over the 2.5% limit. The flow's analysis reads up to 24% higher than sign-off's in the east third, and the project holds the higher figure. So the compact layout takes the grade's two grid changes, stripes over the banks at 0.8 um and a third set of M7 straps over the east sixth of the core, which brought the flow's analysis from 2.89% to 2.19% on the grade at 49.1 mW with the allowances as locked. Scaled to release 1.1's 45.7 mW, we plan about 1.7% by sign-off and 2.0 to 2.2% by the flow's analysis, and M7 at about 29% of its tracks (limit 30%). The project's drop check runs the flow's analysis with sign-off's instance powers on the workload and the banks' allowances as locked.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix after tape-out should need new masks for the metal layers only. The layout therefore carries spare cells, about 1% of the placed cells, in 40 groups on a grid of 8 columns by 5 rows, 17.3 um apart from east to west and 17.0 um from north to south. Each group sits at the middle of its grid cell, on the nearest free stretch of a row outside the banks' halos and the tap cells, so the groups cover the whole core and not only the space left over. The groups go in after global placement and the placement repairs, fixed in place, and legalization then moves the logic around them. No later step moves, resizes or removes them: they are fixed, every cell but the flop is don't-touch, and the flop has no clock or data net that a repair would see.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use in a fix
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - inversion, a select's complement
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - delay, fanout
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - gating, decode
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - gating, decode
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - and-or terms
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - or-and terms
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - compare, parity
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - two-way select (the kit's 7.5-track library has no multiplexer, so an ``AO22`` with a spare inverter on the select makes one)
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - a state bit
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     - ties the inputs, one for every seven cells
+
+A group is 13 spare cells and 2 tie cells in one row, 5.56 um long, and the 40 groups hold 520 spare cells, 80 tie cells and about 60 um2. Every spare input, the flop's clock and data included, is tied low by its group's tie cells, and every output is open. Names mark them as spares: ``spare_C_R_KIND_N`` for the cells of the group in column C and row R (``spare_3_2_nand2_1``) and ``spare_C_R_tieN`` for its tie cells, whose nets are ``spare_C_R_lowN``.
+
+A metal-only fix leaves the base layers and the cells' own layers as they are and changes only the routing, M1 to M7 with the vias V1 to V6, outside the grid's rails and straps. It cuts a spare's inputs from the tie net, wires them to the logic being fixed and takes the spare's output to its loads. The spare flop joins a ``core_clk`` leaf in such a fix and is then outside the scan chains, like every spare flop before it. The chains are stitched before the spares go in, so no spare flop is on a chain, and the scan rule and the scan shift simulation report the spare flops outside the chains beside the reset synchronizers.
+
+Reach is judged on windows of 10 x 10 um over the core. Every window that holds functional cells must have one group whose centre lies within 30 um of every corner of the window, measured along x plus y. A window between four groups has its far corner 8.7 + 8.5 + 10 = 27.2 um from the nearest centre. Where a group had to move out of a bank's halo, its windows hold only bank or channel area. The densest region, the filter in the west half, has a group every 17 um like the rest, so its windows meet the 30 um with the same 2.8 um in hand. A connection of 30 um on M3 or M4 costs a few picoseconds at SS, which a fix can afford on any path with the slack of release 1.1.
+
+The spare cell check of the project counts the spares by kind, shows that every window in use has a group within reach and every spare input is tied, and compares every spare's place and master on the final layout with the placement stage's.
+
+Settings of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative runs release 1.0's flow scripts and constraints. Scan chains, register clock gating, restitching by clock net and hold repair are release 1.0's. ``compact/settings.tcl`` changes these settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Release 1.0
+     - Release 1.3
+     - Reason
+   * - ``core_rows``, ``core_sites``
+     - 343, 2,793
+     - 315, 2,561
+     - the outline at 60%, above
+   * - ``place_density``
+     - 0.62
+     - 0.72
+     - the movable cells fill 71.6% of the free core, and the placer refuses a target below that
+   * - ``spare_columns``, ``spare_rows``
+     - 0, 0
+     - 8, 5
+     - the spare groups, above
+   * - ``m5_bank_pitch``
+     - 1.6 um
+     - 0.8 um
+     - the drop by the flow's analysis, above
+   * - ``m7_third_share``
+     - 0
+     - 1/6
+     - the drop by the flow's analysis, above
+   * - ``max_utilization``, ``starting_utilization``
+     - 65, none
+     - 75, 59.5 to 60.0
+     - limits of the floorplan rules for the smaller outline
+
 Targets
 -------
 
