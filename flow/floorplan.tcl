@@ -42,6 +42,14 @@ puts [format "floorplan: cells and banks %.0f um2, core %.3f x %.2f um (%.1f%% u
   $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
   $die_width $die_height]
 
+# The starting utilization counts the synthesized cells and banks, before the
+# scan flops go in. The floorplan rules read it from this report.
+file mkdir $build_dir/reports
+set channel [open $build_dir/reports/2_floorplan_area.rpt w]
+puts $channel [format "netlist %s\ncells_and_banks_um2 %.2f\ncore_um2 %.2f\nstarting_utilization_pct %.2f" \
+  $netlist_file $cell_area [expr {$core_width * $core_height}] [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+close $channel
+
 # tracks
 make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
 foreach offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/platform.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 if {[file exists $hook_file]} {
   source $hook_file
 }
@@ -54,6 +55,15 @@ set_dont_touch [get_cells $port_buffers]
 puts "place: [llength $port_buffers] input buffers kept"
 repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
+
+# spare cells
+# They go in after the repairs of this stage, so that no tie or buffer repair
+# takes them for its own, and before legalization, which moves the logic
+# around them.
+if {$spare_columns > 0} {
+  insert_spare_cells
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -224,7 +224,15 @@ proc serpentine {units stripe_width} {
   return $ordered
 }
 
-proc split_balanced {units count} {
+# A flop whose D comes from a flop of the other clock
+proc samples_other_clock {name domains} {
+  set inst [[ord::get_db_block] findInst $name]
+  set source [driving_inst [[$inst findITerm D] getNet]]
+  return [expr {$source ne "" && [dict exists $domains [$source getName]]
+    && [dict get $domains [$source getName]] ne [dict get $domains $name]}]
+}
+
+proc split_balanced {units count domains} {
   set total 0
   foreach unit $units {
     incr total [llength $unit]
@@ -234,7 +242,7 @@ proc split_balanced {units count} {
   set done 0
   set index 0
   foreach unit $units {
-    lappend chain {*}$unit
+    lappend chain $unit
     incr done [llength $unit]
     if {$index < $count - 1 && $done >= round(double($total) * ($index + 1) / $count)} {
       lappend chains $chain
@@ -243,7 +251,26 @@ proc split_balanced {units count} {
     }
   }
   lappend chains $chain
-  return $chains
+
+  # Capture registers of a handshake travel alone and may land last. The
+  # nearest unit before them that samples its own clock then moves to the
+  # end, so that no chain ends on a flop that samples the other clock.
+  set flat {}
+  foreach chain $chains {
+    set last [expr {[llength $chain] - 1}]
+    set keep $last
+    while {$::scan_end_past_capture && $keep > 0 && [llength [lindex $chain $keep]] == 1
+        && [samples_other_clock [lindex $chain $keep 0] $domains]} {
+      incr keep -1
+    }
+    if {$keep < $last} {
+      set unit [lindex $chain $keep]
+      set chain [concat [lreplace $chain $keep $keep] [list $unit]]
+      puts "scan: [lindex $unit end] moved to the end of its chain, past [expr {$last - $keep}] capture registers"
+    }
+    lappend flat [concat {*}$chain]
+  }
+  return $flat
 }
 
 # Drive a scan output from the chain's last QN, dropping the constant that
@@ -308,8 +335,8 @@ proc stitch_scan_chains {} {
     error "scan: $unclocked scan flops are on neither core_clk nor cfg_clk"
   }
   set stripe [expr {[[$block getCoreArea] dx] / 16}]
-  set chains [split_balanced [serpentine [scan_units $domains core_clk] $stripe] $::core_chains]
-  lappend chains {*}[split_balanced [serpentine [scan_units $domains cfg_clk] $stripe] $::cfg_chains]
+  set chains [split_balanced [serpentine [scan_units $domains core_clk] $stripe] $::core_chains $domains]
+  lappend chains {*}[split_balanced [serpentine [scan_units $domains cfg_clk] $stripe] $::cfg_chains $domains]
   set index 0
   set lengths {}
   foreach chain $chains {
@@ -475,7 +502,7 @@ proc restitch_by_leaf {} {
   foreach {clock count} [list core_clk $::core_chains cfg_clk $::cfg_chains] {
     lassign [order_by_leaf [scan_units $domains $clock] $stripe] ordered leaves
     puts "scan: $clock flops on $leaves clock nets"
-    lappend chains {*}[split_balanced $ordered $count]
+    lappend chains {*}[split_balanced $ordered $count $domains]
   }
 
   # Old links go first, so that buffers left driving nothing can be removed.

@@ -105,9 +105,24 @@ set scan_en_fanout 24
 set scan_en_buffer BUFx4_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 set tie_separation 2.0
+# Whether a chain that ends on capture registers of the other clock gets the
+# nearest other unit moved to its end; releases 1.0 to 1.2 leave the order as
+# it falls.
+set scan_end_past_capture 0
+
+# placement: spare cells
+# Groups of spare cells at a regular grid of columns by rows over the core,
+# each with one tie cell for every few cells; none in release 1.0.
+set spare_columns 0
+set spare_rows 0
+set spare_group {INVx1 2 BUFx2 2 NAND2x1 2 NOR2x1 2 AOI21x1 1 OAI21x1 1 XOR2x1 1 AO22x1 1 DFFHQNx1 1}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_cells_per_tie 7
 
 # limits held by the floorplan rules
 set max_utilization 65
+# Starting utilization of the synthesized netlist, as a range in percent, if any
+set starting_utilization {}
 set max_chain_spread 2
 
 # clock tree: register clock gates
