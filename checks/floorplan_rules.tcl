@@ -122,6 +122,19 @@ if {[catch {
   rule utilization [expr {$utilization <= $max_utilization}] \
     [format "%.1f%% of the core (cells, taps and banks), limit %s%%" $utilization $max_utilization]
 
+  # starting utilization, from the floorplan stage's count of the synthesized netlist
+  if {[llength $starting_utilization]} {
+    set area_report $build_dir/reports/2_floorplan_area.rpt
+    set channel [open $area_report]
+    set figures [dict create {*}[read $channel]]
+    close $channel
+    set starting [dict get $figures starting_utilization_pct]
+    lassign $starting_utilization low high
+    rule starting_utilization [expr {$starting >= $low && $starting <= $high}] \
+      [format "%.2f%% of the core (%.1f um2 of cells and banks in %s), range %s%% to %s%%" \
+        $starting [dict get $figures cells_and_banks_um2] [dict get $figures netlist] $low $high]
+  }
+
   # banks: count, rows, east part and strip
   # A bank may sit up to one M4 pitch off the edge, where its pins were moved onto the tracks.
   set rows {north {} south {}}
@@ -326,8 +339,28 @@ if {[catch {
       lappend chain_problems "reset synchronizer [$inst getName] on a chain"
     }
   }
+
+  # Flops off the chains are the reset synchronizers and the spare flops, nothing else.
+  set off_chain {synchronizer 0 spare 0}
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isSequential] || [string match ICG* $master] || [dict exists $on_chain [$inst getName]]} {
+      continue
+    }
+    if {[matches_any [$inst getName] $reset_sync_patterns]} {
+      dict incr off_chain synchronizer
+    } elseif {[string match spare_* [$inst getName]]} {
+      dict incr off_chain spare
+      if {[string match SDF* $master]} {
+        lappend chain_problems "spare flop [$inst getName] is a scan flop"
+      }
+    } else {
+      lappend chain_problems "[$inst getName] ($master) is on no chain"
+    }
+  }
   rule scan_chains [expr {[llength $chain_problems] == 0 && [llength $lengths] == $chain_count}] \
-    [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 4] ", "] : "$chain_count chains of $lengths flops"}]
+    [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 4] ", "] : \
+      "$chain_count chains of $lengths flops; off the chains [dict get $off_chain synchronizer] reset synchronizer and [dict get $off_chain spare] spare flops"}]
 
   # routing layers
   set tech_layers {}

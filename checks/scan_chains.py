@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Trace the scan chains of a flat netlist and write them as a package for the scan shift testbench."""
 
+import fnmatch
 import re
 import sys
+from pathlib import Path
 
 PORTS = 9
 # Timing repair can put a clock-class inverter (CKINVDC) on a data path too.
@@ -12,6 +14,16 @@ SCAN_OUT_GATE = re.compile(r"scan_out\d+_gate")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=]+?)\s*=\s*(\\\S+\s|[^;]+?)\s*$", re.S)
+FLOP = re.compile(r"^(DFF|SDF)")
+SETTINGS = Path(__file__).resolve().parent.parent / "flow" / "settings.tcl"
+
+
+def reset_sync_patterns():
+    """The layout flow's name patterns of the reset synchronizer flops, which stay off the chains."""
+    found = re.search(r"^set reset_sync_patterns \{([^}]*)\}", SETTINGS.read_text(), re.M)
+    if not found or not found.group(1).split():
+        sys.exit(f"scan_chains: no reset_sync_patterns in {SETTINGS}")
+    return found.group(1).split()
 
 
 def read_netlist(path):
@@ -131,6 +143,29 @@ def main():
     if stray:
         failures.append(f"{len(stray)} scan flops are on no chain, first {stray[0]}")
     print(f"scan_chains: {len(chained)} of {len(scan_flops)} scan flops on {PORTS} chains")
+
+    # Flops off the chains
+    # Spare flops and the reset synchronizers are left out of the chains on
+    # purpose. Any other flop off a chain would go untested.
+    patterns = reset_sync_patterns()
+    spares = []
+    synchronizers = []
+    others = []
+    for name, (cell, connections) in instances.items():
+        if not FLOP.match(cell) or name in chained:
+            continue
+        plain = name.lstrip("\\")
+        if plain.startswith("spare_"):
+            spares.append(plain)
+        elif any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns):
+            synchronizers.append(plain)
+        else:
+            others.append(plain)
+    print(f"scan_chains: {len(spares) + len(synchronizers) + len(others)} flops off the chains: "
+          f"{len(spares)} spare, {len(synchronizers)} reset synchronizer, {len(others)} other")
+    if others:
+        failures.append(f"{len(others)} flops are off the chains and neither spares nor reset synchronizers, "
+                        f"first {sorted(others)[0]}")
     if failures:
         for failure in failures:
             print(f"scan_chains: error: {failure}")
