@@ -12,6 +12,8 @@ ECO_NAME := $(DESIGN_NAME)_eco1
 ECO_DIR := build/$(ECO_NAME)
 GRADE_NAME := $(DESIGN_NAME)_950mhz
 GRADE_DIR := build/$(GRADE_NAME)
+COMPACT_NAME := $(DESIGN_NAME)_compact
+COMPACT_DIR := build/$(COMPACT_NAME)
 KIT_DIR := build/kit
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
@@ -59,7 +61,7 @@ SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/$(DESIGN_NAME)_common.sdc
 
 # Layout settings, platform views and hooks that every layout stage reads
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl final.tcl)
-SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/handoff.tcl flow/eco_%.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
+SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/spare_picture.tcl flow/handoff.tcl flow/eco_%.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
 	$(wildcard tools/layout_hooks.tcl) $(LAYOUT_SETTINGS)
 
 export DESIGN_NAME BUILD_DIR KIT_DIR LOG_DIR THREADS
@@ -285,27 +287,50 @@ grade: eco-src floorplan
 grade-%: eco-src floorplan
 	$(GRADE_MAKE) $*
 
-# Sign-off: the sign-off command on release 1.0's layout, the ECO's and the grade's, then the
-# project's own checks of the targets that it does not measure, on all three layouts. Every step runs; the target fails
-# if any fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+# Release 1.3: the compact derivative
+# A layout of release 1.1's RTL, from the patched copy, at 850 MHz on a smaller outline with spare
+# cells. It runs the same stages in a build folder of its own with release 1.0's constraints and the
+# settings in compact/settings.tcl. make compact-STAGE runs its flow up to STAGE.
+COMPACT_MAKE = $(MAKE) BUILD_DIR=$(COMPACT_DIR) RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_SETTINGS=compact/settings.tcl
+
+.PHONY: compact
+compact: eco-src
+	$(COMPACT_MAKE) gds
+
+compact-%: eco-src
+	$(COMPACT_MAKE) $*
+
+# The derivative's layout, and its spare cells highlighted
+.PHONY: compact-picture
+compact-picture: compact
+	BUILD_DIR=$(COMPACT_DIR) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final \
+		openroad -gui -no_init -no_splash -exit flow/picture.tcl
+	BUILD_DIR=$(COMPACT_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/spare_picture.tcl
+
+# Sign-off: the sign-off command on release 1.0's layout, the ECO's, the grade's and the compact
+# derivative's, then the project's own checks of the targets that it does not measure, on all four
+# layouts. Every step runs; the target fails if any fails. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_ECO_OUT ?= build/signoff/$(ECO_NAME)
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE_OUT ?= build/signoff/$(GRADE_NAME)
-signoff: gds eco grade
+SIGNOFF_COMPACT_OUT ?= build/signoff/$(COMPACT_NAME)
+signoff: gds eco grade compact
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_COMPACT_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
-# Project checks on both final layouts
+# Project checks on the final layouts
 # layout-checks takes the layout's build folder as LAYOUT_DIR, the RTL it was built from as
 # LAYOUT_RTL_FILES, and builds and checks the hand-off views of that layout.
-.PHONY: project-checks project-checks-1.0 project-checks-1.1
-project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2
-	@echo "project-checks: all passed on the three layouts"
+.PHONY: project-checks project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3
+project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3
+	@echo "project-checks: all passed on the four layouts"
 
 project-checks-1.0: gds
 	$(MAKE) -k layout-checks LAYOUT_DIR=$(BUILD_DIR) VIEW_DIR=$(BUILD_DIR)
@@ -317,6 +342,34 @@ project-checks-1.1: eco
 project-checks-1.2: grade
 	$(GRADE_MAKE) -k layout-checks LAYOUT_DIR=$(GRADE_DIR) VIEW_DIR=$(GRADE_DIR) LAYOUT_RTL_FILES="$(GRADE_RTL_FILES)"
 	$(MAKE) filter-mask-check filter-mask-mutant grade-drop
+
+# The compact derivative's checks add the floorplan rules on its final layout, its spare cells and
+# its drop by the flow's own grid analysis.
+project-checks-1.3: compact
+	$(COMPACT_MAKE) -k layout-checks LAYOUT_DIR=$(COMPACT_DIR) VIEW_DIR=$(COMPACT_DIR) LAYOUT_RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) -k compact-rules compact-spares compact-drop
+
+COMPACT_CHECK_DIR := $(COMPACT_DIR)/checks/final
+COMPACT_CHECK = @mkdir -p $(COMPACT_CHECK_DIR); BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl $(2) \
+	openroad -no_init -no_splash -exit $(1) 2>&1 | tee $(COMPACT_CHECK_DIR)/$@.log
+
+.PHONY: compact-rules compact-spares compact-drop
+compact-rules: compact
+	$(call COMPACT_CHECK,checks/floorplan_rules.tcl,PLACED_DEF=$(COMPACT_DIR)/6_final.def)
+
+compact-spares: compact
+	@mkdir -p $(COMPACT_CHECK_DIR)
+	BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl SPARE_ODB=$(COMPACT_DIR)/6_final.odb \
+		$(PNR) checks/spare_cells.tcl 2>&1 | tee $(COMPACT_CHECK_DIR)/$@.log
+
+# The drop with the banks' allowances as locked, from sign-off's instance powers on the workload
+COMPACT_POWER_TABLE ?= $(SIGNOFF_COMPACT_OUT)/power/instances.tsv
+compact-drop: compact
+	@mkdir -p $(COMPACT_DIR)/reports
+	BUILD_DIR=$(COMPACT_DIR) CHECK_POWER=$(COMPACT_POWER_TABLE) CHECK_REPORT=$(COMPACT_DIR)/reports/grid_drop_locked.rpt \
+		$(PNR) checks/grid_drop.tcl > $(COMPACT_DIR)/reports/grid_drop_locked.log 2>&1 || \
+		{ tail -n 3 $(COMPACT_DIR)/reports/grid_drop_locked.log; exit 1; }
+	tail -n 3 $(COMPACT_DIR)/reports/grid_drop_locked.log
 
 # The grade's static drop by the flow's own grid analysis, from sign-off's instance powers on the
 # workload, with the banks' allowances as locked and as scaled to 950 MHz
@@ -403,8 +456,9 @@ clean:
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci ci-function ci-function-eco ci-function-grade ci-layout ci-checks
-CI_STEPS := ci-function ci-function-eco ci-function-grade ci-layout ci-checks ci-layout-grade ci-checks-grade
+.PHONY: ci ci-function ci-function-eco ci-function-grade ci-function-compact ci-layout ci-checks
+CI_STEPS := ci-function ci-function-eco ci-function-grade ci-function-compact ci-layout ci-checks \
+	ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact
 ci: $(CI_STEPS)
 	@echo "ci: all steps passed"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -428,6 +482,13 @@ ci-function-grade: eco-src
 		--out $(CI_DIR)/function_grade 2>&1 | tee $(CI_DIR)/function_grade.log
 	$(MAKE) filter-mask-check filter-mask-mutant
 
+# The compact derivative's function checks, on the patched copy with the filter's mask sweep as an
+# extra bench
+ci-function-compact: eco-src
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(CI_DIR)/function_compact 2>&1 | tee $(CI_DIR)/function_compact.log
+
 ci-checks: ci-flow
 	$(MAKE) equiv reset-check scan-check
 
@@ -449,3 +510,17 @@ ci-layout: ci-flow
 	openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 | tee $(CI_DIR)/floorplan_rules.log
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.def \
 		--out $(CI_DIR)/early 2>&1 | tee $(CI_DIR)/early.log
+
+# The compact derivative's flow through placement, its floorplan rules, early sign-off run and
+# equivalence
+.PHONY: ci-layout-compact ci-checks-compact
+ci-layout-compact: eco-src
+	@mkdir -p $(CI_DIR)
+	$(COMPACT_MAKE) ci-flow
+	BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl openroad -no_init -no_splash -exit \
+		checks/floorplan_rules.tcl 2>&1 | tee $(CI_DIR)/floorplan_rules_compact.log
+	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --early $(COMPACT_DIR)/3_place.def \
+		--out $(CI_DIR)/early_compact 2>&1 | tee $(CI_DIR)/early_compact.log
+
+ci-checks-compact: ci-layout-compact
+	$(COMPACT_MAKE) equiv

@@ -1,0 +1,37 @@
+# Layout settings of the compact derivative that differ from release 1.0's
+
+# floorplan: outline
+# 60% starting utilization of release 1.1's synthesized netlist and banks
+# (specification, Release 1.3): 2,561 sites by 315 rows, 138.294 x 85.05 um
+# of core, in a die of 142.614 x 89.37 um.
+set core_sites 2561
+set core_rows 315
+
+# placement: spare cells
+# Eight columns by five rows of groups, about 17 um apart both ways.
+set spare_columns 8
+set spare_rows 5
+
+# placement: scan chains
+# The derivative's first routed layout ended the cfg_clk chain on the
+# register port's read data capture registers, which sample core_clk.
+set scan_end_past_capture 1
+
+# placement
+# After the scan flops go in, the movable cells fill 71.6% of the core left
+# free by the banks, their halos and the taps, above release 1.0's target
+# density of 62%.
+set place_density 0.72
+
+# limits held by the floorplan rules
+set max_utilization 75
+set starting_utilization {59.5 60.0}
+
+# floorplan: power grid
+# Release 1.1's grid read 2.70% of drop by the flow's own analysis with the
+# banks' allowances, over the 2.5% limit, and the compact outline carries the
+# same current on 16% less area. The grade's two changes brought that
+# analysis to 2.19% at 950 MHz: stripes over the banks twice as dense, and a
+# third set of M7 straps over the east sixth of the core.
+set m5_bank_pitch 0.8
+set m7_third_share [expr {1.0 / 6}]
