@@ -19,9 +19,10 @@ set scan_end_past_capture 1
 
 # placement
 # After the scan flops go in, the movable cells fill 71.6% of the core left
-# free by the banks, their halos and the taps, above release 1.0's target
-# density of 62%.
-set place_density 0.72
+# free by the banks, their halos and the taps, and timing-driven sizing adds
+# 4.5% more. At 0.72 the placer found 0.748 the least it could reach and
+# raised its target to 0.754 by itself.
+set place_density 0.76
 
 # limits held by the floorplan rules
 set max_utilization 75
@@ -34,4 +35,6 @@ set starting_utilization {59.5 60.0}
 # analysis to 2.19% at 950 MHz: stripes over the banks twice as dense, and a
 # third set of M7 straps over the east sixth of the core.
 set m5_bank_pitch 0.8
-set m7_third_share [expr {1.0 / 6}]
+# On this core one sixth starts the third set just east of a 6.4 um strap
+# step, so it lost its strap over the data banks. A share of 0.17 keeps it.
+set m7_third_share 0.17

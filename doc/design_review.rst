@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings. The plan of the 950 MHz grade (specification, Release 1.2) was reviewed before the grade's first layout, from the plan, the specification, the interface document and the timing of release 1.1's layout at 1.052 ns by path class, and DR-25 to DR-30 are its findings.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings. The plan of the 950 MHz grade (specification, Release 1.2) was reviewed before the grade's first layout, from the plan, the specification, the interface document and the timing of release 1.1's layout at 1.052 ns by path class, and DR-25 to DR-30 are its findings. The plan of the compact derivative (specification, Release 1.3) was reviewed from the plan, the specification, the interface document and the layouts of releases 1.0 to 1.2. Its first trial layouts (runs c1 to c3) had been run while the plan was written, so the review also read them, and DR-31 to DR-38 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +162,46 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - minor
      - The specification's port table carries these rows.
      - Sign-off ``slack`` and ``constrained`` in ``jibe_sq-950mhz``
+   * - DR-31
+     - Spare groups aimed at the east strip landed far west: the banks split each row into pieces at one height, the placement of a group ranked rows by their distance in y alone, and the west piece came first. ``spare_7_0`` sat at x = 56.5 um instead of 131.8 um, and 11 of 117 windows lay beyond 30 um of every group, the worst at 51.2 um in the output queue strip.
+     - serious
+     - Rows are ranked by the distance in x and y together, so each group takes the nearest free stretch of the nearest piece. The specification states the rule.
+     - Spare cell check, rule ``reach`` (worst window 25.7 um in run c4), also in CI on the placed layout
+   * - DR-32
+     - The third set of M7 straps starts at the first 6.4 um strap step east of the core's last sixth. On the compact core the sixth begins at 117.4 um, 0.05 um past a step, so the set started a whole step later with two straps and none over the data banks (x = 115.9 to 124.3 um). M7 stood at 27.8% and the flow's drop at 2.15% (VDD), worst on the data banks' pins.
+     - minor
+     - A share of 0.17 starts the set one step further west and keeps three straps.
+     - Grid tracks and drop checks on run c6
+   * - DR-33
+     - The plan took the grade's drop by the flow's analysis as 2.19% with the banks' allowances as locked, but that is VDD. VSS read 2.27%, so scaled to 45.7 mW the compact estimate is 2.11% and, with the review's own analysis, 2.13 to 2.24%, the top of the planned 2.0 to 2.2%.
+     - minor
+     - The plan gives the worse rail and 2.0 to 2.3%, with DR-32's third strap for margin.
+     - Drop check of the flow's analysis in ``make signoff``
+   * - DR-34
+     - The plan put the channel mouths' 3 um blockages between the data banks and called the band there about half full. The blockages lie over the address banks' channel (19.0 um free there). Between the data banks 25.02 um remain with no blockage, and their 309 um2 hold 239.5 um2 of cells (77%), mostly status array, on the first trial.
+     - minor
+     - The specification gives the measured gaps and what fills them.
+     - Floorplan rules ``bank_keepout`` and ``row_width``, placement of run c6
+   * - DR-35
+     - ``place_density`` 0.72 was set just above the 71.6% that the movable cells fill. Timing-driven sizing added 4.5% of area, and the placer found 0.748 the least it could reach and raised its target to 0.754 by itself.
+     - minor
+     - The setting is 0.76, and the specification gives the reason.
+     - Placement log of run c6
+   * - DR-36
+     - The plan named the tie nets ``spare_C_R_tieN``, the names of the tie cells. The flow names them ``spare_C_R_lowN``, since a netlist cannot hold a net and a cell of one name (sign-off's crossings check stopped on exactly that in run c3).
+     - minor
+     - The specification gives the flow's names.
+     - Spare cell check, rules ``tied`` and ``scan``
+   * - DR-37
+     - The flow's drop check aborted with a Tcl error instead of its own failure when a placed cell had no power in the table, because it asked a cell's name whether it was a filler.
+     - minor
+     - The check asks the cell's master.
+     - Drop check run on a table with rows removed, which fails with its own message (run record Compact derivative)
+   * - DR-38
+     - The plan says a channel must be 14 um wide so that ASAP7 taps reach its rows. Between the halos the channel is 259 sites (13.986 um), so it holds no rows at all, in release 1.0 as here, and is routing space only.
+     - minor
+     - The specification says so.
+     - Floorplan rule ``row_width`` (every row at least 14 um)
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor
@@ -173,3 +213,5 @@ The review of the release 1.1 change worked its cases through by hand and over 3
 The review of the 950 MHz plan found these sound: the release-head table's sum (+68 ps, and at least +53 with the capture clock anywhere in release 1.1's spread), the port table's arithmetic and its 178 failing endpoints, the threshold step on release 1.1's layout (965 cells, every named class at least +15 ps, SLVT from 2.4% to 4.4%, FF hold unchanged at +6.3 ps), insertion and skew at every corner, the port registers within 15.6 ps of the mean arrival, the drop estimates of 2.38% and 2.47% and their linear scaling, a wider M7 grid in the east third as the fix should they exceed 2.5%, the crossings and mode ``shift``, and 1.9 G stores/s at 1.052 ns from release 1.1's two stores per cycle.
 
 The review of the plan also recomputed these and found them sound: four cycles from the retire bundle to ``l1s0_valid``, no bank port conflict for stores in program order, no read of a row in the cycle it is written, the pin counts against the edges (498 west, 242 east, 137 south), a core near 150 by 94 um at 49% with the macros, R0 near 1.0 ns of the 1.176 ns period at SS with derates, F1 near 0.7 ns and F2 near 0.85 ns.
+
+The review of the compact plan found these sound, with its own figures from the trial layouts: the outline (release 1.1's synthesized netlist byte for byte the same as the derivative's, 7,055.4 um2 of cells and banks, 59.99% of a 138.294 x 85.05 um core, a die of 12,745 um2 at 1.596:1, 2,293 um2 saved per core and 0.147 mm2 per chip), every edge's pins in release 1.0's order at two tracks apart (west 70.56 um of 85.05, east 23.62 um, south 69.31 um), the banks' columns and gaps, the filter region's routed share of M2 to M7 (21.5, 36.8, 45.5, 34.1, 43.2 and 21.9% against 20.1, 34.2, 43.7, 34.5, 41.6 and 23.7% in release 1.0, with no router violation), insertion of 298.8, 220.3 and 177.0 ps and skew of 27.6, 20.3 and 17.0 ps at SS, TT and FF, hold at FF with 2,257 hold buffers against release 1.1's 2,266, the scan chains (988 or 989 flops in each of eight, 75 in the ninth, with 40 spare and 4 synchronizer flops off them), 520 spares as 1.06% of the placed cells (1.22% with their ties), every spare input tied and no output loaded, the reach arithmetic of 27.15 um, no shapes above M7, and 3.2% SLVT.

@@ -843,12 +843,12 @@ Release 1.1's synthesized netlist (the patched RTL at 1.176 ns) holds 41,633 ins
      - 50.5%
      - 59.99%
 
-The die is 2,293 um2 (15.2%) smaller, 0.147 mm2 over the 64 cores. Once the scan flops go in, the movable cells fill 71.6% of the core that the banks, their halos and the taps leave free, so the global placement's target density is 0.72 (release 1.0: 0.62). The floorplan rules report the starting utilization from the floorplan stage and the density of the final placement, which must stay at or below 75% of the core with taps and banks.
+The die is 2,293 um2 (15.2%) smaller, 0.147 mm2 over the 64 cores. Once the scan flops go in, the movable cells fill 71.6% of the core that the banks, their halos and the taps leave free, and timing-driven sizing during global placement adds 4.5% more. At a target of 0.72 the placer found 0.748 the least it could reach and raised its target to 0.754 by itself (DR-35), so the target density is 0.76 (release 1.0: 0.62). The floorplan rules report the starting utilization from the floorplan stage and the density of the final placement, which must stay at or below 75% of the core with taps and banks.
 
 Banks and regions
 ~~~~~~~~~~~~~~~~~
 
-The banks keep release 1.0's arrangement: three upright against the north edge and three against the south edge of the east part, each row a mirrored pair of address banks sharing one 14 um channel and a data bank facing east into the 16.2 um output queue strip. The rows keep their widths (20.5 um of banks, 18 um of channel with halos), so the bank columns move west with the east edge and span x = 85.7 to 124.3 um. The height is what changes. Between the 28 um data banks 85.05 - 2 x 28.0 = 29.05 um remain, 25.05 um without the halos, and between the 16.8 um address banks 51.45 um. The channel mouths' 3 um soft blockages leave 19 um of free rows between the data banks. That band holds the release gate and the read ports' paths, about 250 um2 of logic, so it is about half full at the core's density, and every bank pin keeps its channel.
+The banks keep release 1.0's arrangement: three upright against the north edge and three against the south edge of the east part, each row a mirrored pair of address banks sharing one 14 um channel and a data bank facing east into the 16.2 um output queue strip. The rows keep their widths (20.5 um of banks, 18 um of channel with halos), so the bank columns move west with the east edge and span x = 85.7 to 124.3 um. The height is what changes. Between the 28 um data banks 85.05 - 2 x 28.0 = 29.05 um remain, 25.02 um without the halos, and between the 16.8 um address banks 51.4 um, of which the channel mouths' 3 um soft blockages leave 19.0 um free over the shared channel. The channel itself is 14 um between the halos, 259 sites or 13.986 um, so it holds no rows and is routing space only, as in release 1.0 (DR-38). The 309 um2 between the data banks hold 240 um2 of cells on the first trial layout (77%), mostly status array, and the band between the bank rows (x = 83.7 to 126.3 um) about 1,000 um2 (DR-34). Every bank pin keeps its channel.
 
 The release logic stays between the status flops, the banks and the east edge, since the data flow is unchanged. The filter takes the west half as before. In release 1.0's routed layout the filter's cells lie (10th to 90th percentile) in x = 10 to 61 um and y = 12 to 85 um, and its routed wires take 19, 34, 44, 35, 42 and 24% of the M2 to M7 tracks there, besides the grid (whole block: 13, 24, 28, 22, 25 and 14%). The compact outline keeps every net but shrinks lengths by sqrt(1.187) = 1.09, so the demand per unit of area rises by about 9%: 47% on M4, 45% on M6 with the grid's 16.6% beside it (62%), and 26% on M7 beside about 20% of grid there. Every layer keeps at least 30% of its tracks in the filter region, against the 20% that global routing holds in reserve on M4 to M7. The estimate comes from routed lengths on release 1.0's layout, which we measured by region from its final DEF.
 
@@ -898,12 +898,12 @@ Power grid and drop
 
 The grid keeps release 1.0's layers, widths and pitches, so it takes the same share of each layer's tracks. The block draws about the same current on 16% less area, so each strap carries about 1.2 times release 1.0's current per unit of its length. The drop along a strap grows with that current and with the square of the distance from its feed, and the die is 8% shorter from north to south (0.85 times the square), so the logic's share of the drop stays about where it was. The banks' current does not shrink with the area and enters at the same distance from the feeds.
 
-Release 1.1 signed off at 2.21% by sign-off's analysis, and the flow's own analysis read 2.70% on the same layout with the banks' allowances, over the 2.5% limit. The flow's analysis reads up to 24% higher than sign-off's in the east third, and the project holds the higher figure. So the compact layout takes the grade's two grid changes, stripes over the banks at 0.8 um and a third set of M7 straps over the east sixth of the core, which brought the flow's analysis from 2.89% to 2.19% on the grade at 49.1 mW with the allowances as locked. Scaled to release 1.1's 45.7 mW, we plan about 1.7% by sign-off and 2.0 to 2.2% by the flow's analysis, and M7 at about 29% of its tracks (limit 30%). The project's drop check runs the flow's analysis with sign-off's instance powers on the workload and the banks' allowances as locked.
+Release 1.1 signed off at 2.21% by sign-off's analysis, and the flow's own analysis read 2.70% on the same layout with the banks' allowances, over the 2.5% limit. The flow's analysis reads up to 24% higher than sign-off's in the east third, and the project holds the higher figure. So the compact layout takes the grade's two grid changes, stripes over the banks at 0.8 um and a third set of M7 straps over the east end of the core. On the grade at 49.1 mW these brought the flow's analysis to 2.19% on VDD and 2.27% on VSS with the allowances as locked. Scaled to release 1.1's 45.7 mW, the worse rail gives 2.11%, so we plan about 1.7% by sign-off and 2.0 to 2.3% by the flow's analysis (DR-33), and M7 at about 29% of its tracks (limit 30%). The third set starts at the first 6.4 um strap step east of its share of the core. On this core the last sixth begins at 117.4 um, 0.05 um past a step, which left the set two straps and none over the data banks, so the share is 0.17 and the set keeps three (DR-32). The project's drop check runs the flow's analysis with sign-off's instance powers on the workload and the banks' allowances as locked.
 
 Spare cells
 ~~~~~~~~~~~
 
-A fix after tape-out should need new masks for the metal layers only. The layout therefore carries spare cells, about 1% of the placed cells, in 40 groups on a grid of 8 columns by 5 rows, 17.3 um apart from east to west and 17.0 um from north to south. Each group sits at the middle of its grid cell, on the nearest free stretch of a row outside the banks' halos and the tap cells, so the groups cover the whole core and not only the space left over. The groups go in after global placement and the placement repairs, fixed in place, and legalization then moves the logic around them. No later step moves, resizes or removes them: they are fixed, every cell but the flop is don't-touch, and the flop has no clock or data net that a repair would see.
+A fix after tape-out should need new masks for the metal layers only. The layout therefore carries spare cells, about 1% of the placed cells, in 40 groups on a grid of 8 columns by 5 rows, 17.3 um apart from east to west and 17.0 um from north to south. Each group sits at the middle of its grid cell, on the nearest free stretch of a row outside the banks' halos and the tap cells, nearest counted in x and y together because the banks split a row into pieces at one height (DR-31). The groups so cover the whole core and not only the space left over. The groups go in after global placement and the placement repairs, fixed in place, and legalization then moves the logic around them. No later step moves, resizes or removes them: they are fixed, every cell but the flop is don't-touch, and the flop has no clock or data net that a repair would see.
 
 .. list-table::
    :header-rows: 1
@@ -968,8 +968,8 @@ The derivative runs release 1.0's flow scripts and constraints. Scan chains, reg
      - the outline at 60%, above
    * - ``place_density``
      - 0.62
-     - 0.72
-     - the movable cells fill 71.6% of the free core, and the placer refuses a target below that
+     - 0.76
+     - the movable cells fill 71.6% of the free core and sizing adds 4.5%, above release 1.0's target (DR-35)
    * - ``spare_columns``, ``spare_rows``
      - 0, 0
      - 8, 5
@@ -980,8 +980,12 @@ The derivative runs release 1.0's flow scripts and constraints. Scan chains, reg
      - the drop by the flow's analysis, above
    * - ``m7_third_share``
      - 0
-     - 1/6
-     - the drop by the flow's analysis, above
+     - 0.17
+     - the drop by the flow's analysis, with three straps over the data banks (DR-32)
+   * - ``scan_end_past_capture``
+     - 0
+     - 1
+     - the first routed trial ended the ``cfg_clk`` chain on the register port's read data capture registers, which sample ``core_clk``, and the scan rule of the floorplan rules forbids that
    * - ``max_utilization``, ``starting_utilization``
      - 65, none
      - 75, 59.5 to 60.0
