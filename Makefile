@@ -511,14 +511,16 @@ ci-layout: ci-flow
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/3_place.def \
 		--out $(CI_DIR)/early 2>&1 | tee $(CI_DIR)/early.log
 
-# The compact derivative's flow through placement, its floorplan rules, early sign-off run and
-# equivalence
+# The compact derivative's flow through placement, its floorplan rules and spare cells, early
+# sign-off run and equivalence
 .PHONY: ci-layout-compact ci-checks-compact
 ci-layout-compact: eco-src
 	@mkdir -p $(CI_DIR)
 	$(COMPACT_MAKE) ci-flow
 	BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl openroad -no_init -no_splash -exit \
 		checks/floorplan_rules.tcl 2>&1 | tee $(CI_DIR)/floorplan_rules_compact.log
+	BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl SPARE_DEF=$(COMPACT_DIR)/3_place.def \
+		openroad -no_init -no_splash -exit checks/spare_cells.tcl 2>&1 | tee $(CI_DIR)/spare_cells_compact.log
 	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --early $(COMPACT_DIR)/3_place.def \
 		--out $(CI_DIR)/early_compact 2>&1 | tee $(CI_DIR)/early_compact.log
 

@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   set master [[$inst getMaster] getName]
   if {![dict exists $watts $name]} {
-    if {[$master isFiller] == 0 && [[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    if {[[$inst getMaster] isFiller] == 0 && [[$inst getMaster] getType] ni {CORE_SPACER CORE_WELLTAP}} {
       incr missing
     }
     continue
