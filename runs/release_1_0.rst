@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 735b9ee, tagged ``v1.0``: the block as signed off in run full6, with the tests that a first release run called for. The release was built and signed off from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``, under which nothing may stay open, twice (rel1 on commit 1ab15b7, rel2 on the release commit), and after each the DRC windows and the mutants were drawn a second time with ``--seed 2``.
+Release 1.0 is commit 735b9ee: the block as signed off in run full6, with the tests that a first release run called for. The release was built and signed off from a clean checkout with ``make signoff SIGNOFF_FLAGS=--release``, under which nothing may stay open, twice (rel1 on commit 1ab15b7, rel2 on the release commit), and after each the DRC windows and the mutants were drawn a second time with ``--seed 2``.
 
 First release run
 -----------------

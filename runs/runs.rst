@@ -267,7 +267,7 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not read
      - Release 1.0; survivors 17 and 18 got tests in 78848fc
    * - rel2, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
-     - 735b9ee (v1.0)
+     - 735b9ee
      - GDS, whole sign-off, SIGNOFF PASS, ``record`` passed, project checks passed
      - +86.9
      - 0
@@ -357,7 +357,7 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 7,508
      - ECO 1
    * - rel11, ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout, both configurations
-     - 23354df (``v1.1``)
+     - 23354df
      - SIGNOFF PASS for ``jibe_sq`` (29 checks) and ``jibe_sq-eco1`` (30 checks, record and goals among them); every project check passed on both layouts; 79 minutes
      - +84.4 (1.1), +86.9 (1.0)
      - 0
@@ -447,7 +447,7 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not read
      - README, Release 1.2; 17 minutes 39 seconds beside run rel12
    * - rel12, ``make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` in a clean checkout
-     - 8801107 (tag v1.2)
+     - 8801107
      - SIGNOFF PASS for ``jibe_sq`` (29 checks), ``jibe_sq-eco1`` (30) and ``jibe_sq-950mhz`` (30), every project check passed on the three layouts; final DEFs of releases 1.0 and 1.1 as in rel11, the grade's as in rec12
      - +86.9 (1.0), +84.4 (1.1), +49.8 (1.2)
      - 0

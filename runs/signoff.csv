@@ -50,3 +50,20 @@ jibe_sq-eco1,store_rate_gsps,1.70068
 jibe_sq-eco1,synth_cells,41627
 jibe_sq-eco1,timed_endpoints,42661
 jibe_sq-eco1,wire_length_um,407002
+jibe_sq_compact,bench_retire_to_release_cycles,5
+jibe_sq_compact,bench_stores_per_cycle,2
+jibe_sq_compact,bench_word_pair_stores_per_cycle,2
+jibe_sq_compact,cell_area_um2,7539.3
+jibe_sq_compact,core_area_um2,11761.9
+jibe_sq_compact,die_area_um2,12745.4
+jibe_sq_compact,excepted_endpoints,465
+jibe_sq_compact,exceptions,9
+jibe_sq_compact,hold_slack_ns,0.008822
+jibe_sq_compact,max_delays_ns,11.176
+jibe_sq_compact,period_ns,1.176
+jibe_sq_compact,power_mw,45.4934
+jibe_sq_compact,setup_slack_ns,0.087524
+jibe_sq_compact,store_rate_gsps,1.70068
+jibe_sq_compact,synth_cells,41627
+jibe_sq_compact,timed_endpoints,42661
+jibe_sq_compact,wire_length_um,355213
