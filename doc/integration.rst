@@ -1,7 +1,7 @@
 Jibe-SQ integration notes
 =========================
 
-Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 changes that layout by an ECO, and release 1.2 is a second layout of release 1.1 for a ``core_clk`` of 950 MHz. The next two sections list what changes for the chip.
+Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 changes that layout by an ECO, release 1.2 is a second layout of release 1.1 for a ``core_clk`` of 950 MHz, and release 1.3 is release 1.1's function on a smaller outline with spare cells. The next three sections list what changes for the chip.
 
 Release 1.1
 -----------
@@ -73,6 +73,50 @@ Release 1.2 is release 1.1's function laid out again for the core's faster produ
    * - Scan chains
      - chains 4 and 6 of 989 flops
      - chains 1 and 5 of 989 flops, the others of 988 and 75, in the grade's own order
+
+Release 1.3: the compact derivative
+-----------------------------------
+
+Release 1.3 is release 1.1's function at 850 MHz laid out again on an outline 15% smaller, with spare cells for metal-only fixes (specification, Release 1.3). It has its own synthesis, placement, clock tree, routing and grid. The ports, their edges and their order along each edge are release 1.0's, so the neighbours' wiring order does not change, but every pin moves with the smaller edges. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact``, and its figures below are from run rec13. These are the differences that the chip sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.3
+   * - Die
+     - 155.142 x 96.93 um (15,038 um2)
+     - 142.614 x 89.37 um (12,745 um2), with a core of 138.294 x 85.05 um inside the same 2.16 um margin. 2,293 um2 less per core, 0.147 mm2 over 64 cores
+   * - Ports, registers, behaviour and timing budgets
+     - release 1.1's
+     - unchanged
+   * - West pins (M4, 96 nm apart in an interface), y from the die's south edge
+     - ``ldu_*`` 16.3 to 31.4 um, ``rob_*`` 35.7 to 40.2 um, ``std1_*`` 46.9 to 53.8 um, ``std0_*`` 53.9 to 60.8 um, ``sta1_*`` 74.0 to 81.0 um, ``sta0_*`` 81.1 to 88.1 um
+     - ``ldu_*`` 11.1 to 26.2 um, ``rob_*`` 32.7 to 37.2 um, ``std1_*`` 42.6 to 49.6 um, ``std0_*`` 49.6 to 56.6 um, ``sta1_*`` 67.6 to 74.6 um, ``sta0_*`` 74.7 to 81.7 um
+   * - East pins (M4), y
+     - ``l1s1_*`` 36.6 to 48.0 um, ``l1_ack_count`` 48.1 to 48.2 um, ``l1s0_*`` 48.9 to 60.3 um
+     - ``l1s1_*`` 32.8 to 44.3 um, ``l1_ack_count`` 44.4 to 44.5 um, ``l1s0_*`` 45.0 to 56.5 um
+   * - South pins (M5), x from the die's west edge
+     - ``core_clk`` 3.66 um, ``scan_*`` 12.8 to 14.5 um, resets and ``cfg_clk`` to 17.6 um, ``snp_*`` 37.3 to 41.1 um, ``csr_*`` 76.0 to 83.0 um
+     - ``core_clk`` 3.66 um, ``scan_*`` 11.3 to 13.1 um, resets and ``cfg_clk`` to 16.5 um, ``snp_*`` 33.8 to 37.6 um, ``csr_*`` 66.1 to 73.0 um
+   * - Supply pins
+     - 64 on each net, 32 on each of the north and south edges
+     - 64 on each net, 32 on each edge, at the M7 strap ends of the smaller die. M7 takes 28.7% of its tracks and M6 16.3%
+   * - Power on the workload, static drop
+     - 45.7 mW, VDD 2.14%, VSS 2.21%
+     - 45.49 mW, of which 31.96 mW are the banks with the specification's allowances. Sign-off's drop is 1.61% on VDD (11.3 mV) and 1.58% on VSS, and the flow's own grid analysis reads 2.05% and 2.01% on the same powers
+   * - ``core_clk`` insertion and skew, slow, typical and fast
+     - 317.9 and 29.5 ps, 235.0 and 23.0 ps, 187.7 and 19.8 ps
+     - 282.0 and 29.8 ps, 207.3 and 22.6 ps, 165.1 and 19.9 ps
+   * - Scan chains
+     - chains 4 and 6 of 989 flops
+     - chains 1 and 5 of 989 flops, the others of 988 and 75, in the derivative's own order. The 40 spare flops are on no chain
+   * - Spare cells
+     - none
+     - 40 groups of 13 spare cells (two each of ``INVx1``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1`` and ``DFFHQNx1``) with two ``TIELOx1`` each, 8 columns by 5 rows about 17 um apart, named ``spare_C_R_*``. Every input is tied low and every output is open. A later fix that uses them changes only M1 to M7 and their vias
+
+A later metal-only fix keeps the outline, the pins and the supply pins, so the chip needs only the fix's new views.
 
 Outline and pins
 ----------------

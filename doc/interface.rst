@@ -38,6 +38,8 @@ While the synchronized ``core_clk`` reset is asserted, ``sta*_ready``, ``std*_re
 
 The 950 MHz grade has the ports, pins, registers and behaviour of release 1.1. Only the ``core_clk`` period differs. The budgets of the ports are the same in picoseconds at both clocks, counted from the mean clock arrival at the registers: 640 ps for the ROB's ports (``rob_ret_*``, ``rob_flush_*``, ``rob_viol_*``, ``rob_sq_freed``, ``rob_lq_freed``), 470 ps for the store address and data ports with their ``ready`` outputs, and 530 ps for the load updates, the snoop and the L1 ports (``l1s*``, ``l1_ack_count``). The register port keeps 4.0 ns on ``cfg_clk``. The scan and reset ports have 40% of the period, which is 421 ps in mode ``func`` at 950 MHz, and the register port's crossings are bounded by the ``core_clk`` period. At two stores per cycle the grade releases 1.9 G stores/s.
 
+Release 1.3, the compact derivative, has the ports, registers, behaviour and budgets of release 1.1 at 850 MHz on a smaller outline. Its pins keep their edges and their order along each edge, and their places are in the integration notes. Its spare cells have no ports and no function until a later fix wires them in.
+
 Ages and positions
 ------------------
 

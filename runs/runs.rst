@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -456,3 +456,53 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - as full6, rel11 and rec12
      - README, Release 1.2; 1 hour 48 minutes
+   * - c1, compact derivative, first placement
+     - 52b2037 with the first settings
+     - placement
+     - 0 (ideal clocks)
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 7,247
+     - Compact derivative: the placer raised the target density from 0.70 to 0.72
+   * - c2, compact derivative, density 0.72
+     - 52b2037 with the settings of c1
+     - routing
+     - +64.7 (global routes)
+     - 0
+     - +10.0 (global routes)
+     - 0
+     - 0
+     - 7,500 after the tree
+     - Compact derivative: the ``cfg_clk`` chain ended on capture registers
+   * - c3, compact derivative, chain end swapped
+     - 52b2037 with the flow changes of c4e13e9 in part
+     - final, sign-off stopped in ``crossings``
+     - +64.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - not read
+     - Compact derivative: tie cells and their nets shared names, spare groups far from their points
+   * - c4 and c5, compact derivative, sign-off of c4
+     - 942bd39
+     - sign-off, 29 checks passed, ``record`` missing
+     - +89.2 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - 7,517 (sign-off, taps left out)
+     - Compact derivative: third M7 set short of a strap, model arc of ``l1s1_valid`` 10.6 ps off
+   * - c6 and rec13, compact derivative, ``signoff run --record``
+     - bbc68df
+     - SIGNOFF PASS, 29 checks, every project check passed
+     - +87.5 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 7,539 (sign-off, taps left out)
+     - Compact derivative
