@@ -172,6 +172,19 @@ Run rec13 is ``signoff run signoff/jibe_sq_compact.toml --record`` on c6's layou
 
 The power goal of at most 45.7 mW holds by 0.2 mW. The 40 spare groups add 0.9 um2 of leakage-only cells each, and the shorter wires did not lower the total much, because the banks' 32 mW do not move.
 
+Second DRC draw
+---------------
+
+Sign-off runs the DRC deck on 36 of the compact die's 135 windows in a run. Run drc2 drew 36 more with another seed on c6's layout, ``signoff run signoff/jibe_sq_compact.toml --only drc --seed 2 --out build/signoff/jibe_sq_compact_drc2``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1419 s
+           note: the deck ran on 36 of the die's 135 windows; --seed draws others
+           note: 30504 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The rules that the command judges had no marker in either draw (rec13: 28,991 markers in the same 14 stock rules). How many windows the two draws share was not counted, so at most 72 of the 135 windows have been checked.
+
 Drop check fault
 ----------------
 
@@ -186,4 +199,4 @@ Before the fix it aborted with a Tcl error on the first missing cell (DR-37).
 What was not checked
 --------------------
 
-The 10.6 ps difference of c4's slow ``l1s1_valid`` arc was not explained. On c6 the same arc agrees within 0.5 ps (663.8 against 663.4 ps), and the other ten arcs of c4 agreed within 0.5 ps. DRC is sampled by sign-off (36 of 160 windows a run).
+Timing by class was taken on c6's final layout only. For c1 to c4 the table gives the flow's stage reports, which name no class, and the worst paths of those runs were not kept. The 10.6 ps difference of c4's slow ``l1s1_valid`` arc was not explained. On c6 the same arc agrees within 0.5 ps (663.8 against 663.4 ps), and the other ten arcs of c4 agreed within 0.5 ps. DRC is sampled by sign-off, 36 of the derivative's 135 windows in a run, and two draws were run on c6.

@@ -506,3 +506,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 7,539 (sign-off, taps left out)
      - Compact derivative
+   * - drc2, compact derivative, ``signoff run --only drc --seed 2``
+     - 8c41233
+     - DRC of 36 other windows of c6's layout: passed
+     - not read
+     - not read
+     - not read
+     - not routed again
+     - 0 in the judged rules
+     - as rec13
+     - Compact derivative
