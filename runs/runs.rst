@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -516,3 +516,23 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0 in the judged rules
      - as rec13
      - Compact derivative
+   * - ci13, ``bash .ci/run`` from a fresh clone with an empty HOME
+     - 8c41233
+     - function checks of the four configurations with the filter mask sweep, flow through placement of release 1.0, the grade and the derivative, equivalence of all three, floorplan rules and early sign-off of all three, the derivative's spare cells: ``ci: 10 passed, 0 failed``
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.3; 31 minutes beside run rel13 and run drc2
+   * - rel13, ``make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` in a clean checkout
+     - 8c41233
+     - SIGNOFF PASS for ``jibe_sq`` (29 checks), ``jibe_sq-eco1`` (30), ``jibe_sq-950mhz`` (30) and ``jibe_sq_compact`` (30), every project check passed on the four layouts; final DEFs of releases 1.0 to 1.2 as in rel12, the derivative's as in rec13
+     - +86.9 (1.0), +84.4 (1.1), +49.8 (1.2), +87.5 (1.3)
+     - 0
+     - +6.4, +6.4, +9.4, +8.8 (FF)
+     - 0
+     - 0
+     - as full6, rel11, rec12 and rec13
+     - README, Release 1.3; 3 hours
