@@ -536,3 +536,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - as full6, rel11, rec12 and rec13
      - README, Release 1.3; 3 hours
+   * - ci13b, ``bash .ci/run`` from a fresh clone with an empty HOME, the machine otherwise idle
+     - 574bb04
+     - the ten steps of ci13: ``ci: 10 passed, 0 failed``
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.3; 15 minutes 52 seconds
