@@ -199,4 +199,4 @@ Before the fix it aborted with a Tcl error on the first missing cell (DR-37).
 What was not checked
 --------------------
 
-Timing by class was taken on c6's final layout only. For c1 to c4 the table gives the flow's stage reports, which name no class, and the worst paths of those runs were not kept. The 10.6 ps difference of c4's slow ``l1s1_valid`` arc was not explained. On c6 the same arc agrees within 0.5 ps (663.8 against 663.4 ps), and the other ten arcs of c4 agreed within 0.5 ps. DRC is sampled by sign-off, 36 of the derivative's 135 windows in a run, and two draws were run on c6.
+Timing by class was taken on c6's final layout only. For c1 to c4 the table gives the flow's stage reports, which name no class, and the worst paths and layout pictures of those runs were not kept; the pictures are of c6. The 10.6 ps difference of c4's slow ``l1s1_valid`` arc was not explained. On c6 the same arc agrees within 0.5 ps (663.8 against 663.4 ps), and the other ten arcs of c4 agreed within 0.5 ps. DRC is sampled by sign-off, 36 of the derivative's 135 windows in a run, and two draws were run on c6.
