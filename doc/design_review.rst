@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings. The plan of the 950 MHz grade (specification, Release 1.2) was reviewed before the grade's first layout, from the plan, the specification, the interface document and the timing of release 1.1's layout at 1.052 ns by path class, and DR-25 to DR-30 are its findings. The plan of the compact derivative (specification, Release 1.3) was reviewed from the plan, the specification, the interface document and the layouts of releases 1.0 to 1.2. Its first trial layouts (runs c1 to c3) had been run while the plan was written, so the review also read them, and DR-31 to DR-38 are its findings.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings. The plan of the 950 MHz grade (specification, Release 1.2) was reviewed before the grade's first layout, from the plan, the specification, the interface document and the timing of release 1.1's layout at 1.052 ns by path class, and DR-25 to DR-30 are its findings. The plan of the compact derivative (specification, Release 1.3) was reviewed from the plan, the specification, the interface document and the layouts of releases 1.0 to 1.2. Its first trial layouts (runs c1 to c3) had been run while the plan was written, so the review also read them, and DR-31 to DR-38 are its findings. The plan of ECO 2 (specification, Release 1.4) was reviewed before its first route, from the plan, the specification, the interface document, the RTL patch, its synthesis and release 1.3's routed layout, and DR-39 to DR-42 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -202,6 +202,26 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - minor
      - The specification says so.
      - Floorplan rule ``row_width`` (every row at least 14 um)
+   * - DR-39
+     - The plan expected 10 to 20 ps off ``l1s1_valid`` from the new load on ``_5698_``. With the new wires placed, the load rises from 2.8 to 5.4 fF and the port's slack at SS falls from 141.5 to 120.1 ps (21.4 ps). The plan also missed that the bit 5 read tap loads ``_2098_``, which starts the port hold path to ``l1s1_valid``: that path falls from 180.9 to 146.9 ps.
+     - minor
+     - The specification gives both figures and asks the routed layout for at least 100 ps on ``l1s1_valid`` at SS.
+     - Timing of the routed ECO at SS, ``report_checks -to l1s1_valid`` and through ``_2098_`` (run record ECO 2), and sign-off ``slack``
+   * - DR-40
+     - The plan's hold argument named the wrong shortest path and said the bit 5 taps leave the old paths alone. The shortest new path into the spare flop starts at ``core_wdata_q[8]`` on the request clock gate and keeps 21.3 ps at FF. The bit 5 taps each take an inverter off an existing path: into ``split_word_q`` 36.5 to 23.8 ps, into ``core_rdata_q[5]`` 44.3 to 38.2 ps.
+     - minor
+     - The specification gives these paths and margins. All pass without a new cell.
+     - Hold at FF of the routed ECO in both modes on the four endpoints (run record ECO 2), and sign-off ``slack``
+   * - DR-41
+     - The connection table gave 9 um for ``~wdata[8]``. It is 10.9 um.
+     - minor
+     - Corrected.
+     - none needed
+   * - DR-42
+     - The plan promised a list of the DRC windows that the new wires cross but gave only "about a dozen". ``set_n`` crosses 12 or 13 windows depending on its route, 20 over both shapes, and the short wires add (7,0), (8,0) and (8,1).
+     - minor
+     - The record of the ECO lists the windows from the routed layout and marks which the DRC draws checked.
+     - DRC of the release run and a second draw (run record ECO 2)
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor
@@ -213,5 +233,7 @@ The review of the release 1.1 change worked its cases through by hand and over 3
 The review of the 950 MHz plan found these sound: the release-head table's sum (+68 ps, and at least +53 with the capture clock anywhere in release 1.1's spread), the port table's arithmetic and its 178 failing endpoints, the threshold step on release 1.1's layout (965 cells, every named class at least +15 ps, SLVT from 2.4% to 4.4%, FF hold unchanged at +6.3 ps), insertion and skew at every corner, the port registers within 15.6 ps of the mean arrival, the drop estimates of 2.38% and 2.47% and their linear scaling, a wider M7 grid in the east third as the fix should they exceed 2.5%, the crossings and mode ``shift``, and 1.9 G stores/s at 1.052 ns from release 1.1's two stores per cycle.
 
 The review of the plan also recomputed these and found them sound: four cycles from the retire bundle to ``l1s0_valid``, no bank port conflict for stores in program order, no read of a row in the cycle it is written, the pin counts against the edges (498 west, 242 east, 137 south), a core near 150 by 94 um at 49% with the macros, R0 near 1.0 ns of the 1.176 ns period at SS with derates, F1 near 0.7 ns and F2 near 0.85 ns.
+
+The review of the ECO 2 plan found these sound, with its own figures on release 1.3's netlist and the new wires placed: every tapped net and its polarity, checked by evaluating the netlist's logic over 20,000 random states per net, and the mapped gates against the RTL's next state and read data in all 576 cases of reset, write with bit 8 at 0 or 1, hold and collision; the bit 5 field still resetting to the split and a write of 0x3 keeping it; setup at SS into the spare flop (614.6 ps) and into ``core_rdata_q[8]`` (649.4 ps); hold at FF through ``seen`` (31.6 ps) and into ``core_rdata_q[8]`` (38.3 ps), the same in mode ``shift``; the clock leaf ungated under a chain of buffers, the new sink 0.9 um from it, the arrival 0.4 ps later and the block's skew unchanged; the register port's crossing (1,063.2 ps, unchanged); the reset with a stopped clock; the 6 cells off the scan chains; the collision; the 21 nets, none missing; enough spares of each kind in both groups; and an ``AO22`` with both ``B`` inputs on one net.
 
 The review of the compact plan found these sound, with its own figures from the trial layouts: the outline (release 1.1's synthesized netlist byte for byte the same as the derivative's, 7,055.4 um2 of cells and banks, 59.99% of a 138.294 x 85.05 um core, a die of 12,745 um2 at 1.596:1, 2,293 um2 saved per core and 0.147 mm2 per chip), every edge's pins in release 1.0's order at two tracks apart (west 70.56 um of 85.05, east 23.62 um, south 69.31 um), the banks' columns and gaps, the filter region's routed share of M2 to M7 (21.5, 36.8, 45.5, 34.1, 43.2 and 21.9% against 20.1, 34.2, 43.7, 34.5, 41.6 and 23.7% in release 1.0, with no router violation), insertion of 298.8, 220.3 and 177.0 ps and skew of 27.6, 20.3 and 17.0 ps at SS, TT and FF, hold at FF with 2,257 hold buffers against release 1.1's 2,266, the scan chains (988 or 989 flops in each of eight, 75 in the ninth, with 40 spare and 4 synchronizer flops off them), 520 spares as 1.06% of the placed cells (1.22% with their ties), every spare input tied and no output loaded, the reach arithmetic of 27.15 um, no shapes above M7, and 3.2% SLVT.

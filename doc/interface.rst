@@ -307,8 +307,8 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdat
    * - 0
      - ``CTRL``
      - read/write
-     - ``0x00000023`` (``0x00000003`` in release 1.0)
-     - bit 0 ``REL_EN0``, bit 1 ``REL_EN1``, bit 4 ``FENCE_STRICT``, bit 5 ``SPLIT_WORD`` (from release 1.1); other bits read 0
+     - ``0x00000003`` in releases 1.0 and 1.4, ``0x00000023`` in releases 1.1 to 1.3
+     - bit 0 ``REL_EN0``, bit 1 ``REL_EN1``, bit 4 ``FENCE_STRICT``, bit 5 ``SPLIT_WORD`` (releases 1.1 to 1.3) or ``PAIR_SAME_WORD`` (release 1.4), bit 8 ``SPLIT_SEEN`` (release 1.4); other bits read 0
    * - 8 to 15
      - ``EVENT0`` to ``EVENT7``
      - read/write
@@ -345,6 +345,10 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdat
 A write to ``REL_EN0``, ``REL_EN1`` or ``FENCE_STRICT`` takes effect at the first release decision after the write, and never splits two stores granted in one cycle. A counter written in the same cycle as an event takes the written value.
 
 ``SPLIT_WORD`` acts on the L1 ports, not on the grant. A write made in ``core_clk`` cycle ``w`` sets the rule for port 1 from cycle ``w+1`` on. A store that port 1 offers in cycle ``w`` stays offered until it is taken, whatever the new value, so after a write of 1 a same-word pair that was already offered in cycle ``w`` may still be taken in one cycle. To avoid that, set ``SPLIT_WORD`` with ``REL_EN0`` cleared and every granted store returned on ``rob_sq_freed``. A write of 0 lets a held store be offered on port 1 from cycle ``w+1``. With ``SPLIT_WORD`` at 0 the ports behave as in release 1.0 from cycle ``w+1`` on. Software that writes whole values to ``CTRL`` clears ``SPLIT_WORD`` unless it writes bit 5 as 1, so an L1 that needs the split calls for read-modify-write of ``CTRL``. A ``core_clk`` reset sets the field to 1 again.
+
+In release 1.4 bit 5 has the opposite sense and is named ``PAIR_SAME_WORD``. At 0, its reset value, port 1 holds back a store to port 0's word exactly as ``SPLIT_WORD`` = 1 does in releases 1.1 to 1.3, and at 1 port 1 offers it as in release 1.0. The timing of a write and the rule that an offered store stays offered are the ones above, with the values turned round. A whole-value write of 0x3 therefore keeps the split, as software written for release 1.0 expects. Software written for releases 1.1 to 1.3 must write bit 5 as 0 where it wrote 1, and as 1 where it wrote 0.
+
+Bit 8, ``SPLIT_SEEN``, is set at the end of every ``core_clk`` cycle in which port 1 holds a store back under the same-word rule, that is, slot 1 of the output queue holds a store and ``l1s1_valid`` is low. It is read and write-one-to-clear: a write of ``CTRL`` with bit 8 at 1 clears it, and a write with bit 8 at 0 leaves it. A hold in the cycle of a clearing write wins, so the bit ends set, and a ``core_clk`` reset clears it. Note that a read-modify-write of ``CTRL`` that writes back a 1 read from bit 8 clears it. For example, with A and B in one word, the L1 takes A in cycle 10 while port 1 holds B back, so ``SPLIT_SEEN`` reads 1 from cycle 11 until software writes ``CTRL`` with bit 8 at 1. Releases 1.0 to 1.3 read bit 8 as 0.
 
 Resets of one domain
 --------------------

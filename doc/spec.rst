@@ -991,6 +991,156 @@ The derivative runs release 1.0's flow scripts and constraints. Scan chains, reg
      - 75, 59.5 to 60.0
      - limits of the floorplan rules for the smaller outline
 
+Release 1.4: ECO 2 in metal only
+--------------------------------
+
+Release 1.4 changes two fields of ``CTRL`` on release 1.3's routed layout, using its spare cells, so that only the masks of M1 to M7 and V1 to V6 change. No cell is added, removed, moved or resized. Releases 1.0 to 1.3 stay as they are and are still built by ``make``.
+
+Function
+~~~~~~~~
+
+Software written for release 1.0 writes whole values to ``CTRL``, and a write of 0x3 cleared ``SPLIT_WORD`` in releases 1.1 to 1.3 without any sign of it (DR-21). Release 1.4 turns bit 5 round, so that 0 keeps the split, and adds a status bit that tells the core's bring-up how often the split costs a cycle.
+
+- Bit 5 is ``PAIR_SAME_WORD``. At 0, its reset value, port 1 holds back a store to port 0's 8-byte word exactly as ``SPLIT_WORD`` = 1 did. At 1, port 1 offers it as in release 1.0. ``CTRL`` resets to ``0x00000003`` again, and a whole-value write of 0x3 keeps the split. A write takes effect at the ports as in release 1.1, and an offered store stays offered.
+- Bit 8 is ``SPLIT_SEEN``, read and write-one-to-clear. It is set at the end of every ``core_clk`` cycle in which port 1 holds a store back (slot 1 of the output queue holds a store and ``l1s1_valid`` is low). A write of ``CTRL`` with bit 8 at 1 clears it, a write with bit 8 at 0 leaves it, and a ``core_clk`` reset clears it. A hold in the cycle of a clearing write wins, so the bit ends set.
+
+RTL, model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is a second set of patches in ``eco2/``, applied on top of release 1.1's to a copy in ``build/jibe_sq_compact_eco2/src``. ``eco2/split_seen_rtl.patch`` changes three things:
+
+- ``sq_outq`` exports ``split_hold``, slot 1 valid and not offered, through ``sq_release`` and the top to ``sq_regs``.
+- ``sq_regs`` keeps the field's flop ``split_word_q`` in the old sense, the hold, so that the flop of release 1.3 still serves with its reset value of 1. A write loads the inverse of ``wdata[5]``, and a read returns the inverse of the flop.
+- ``sq_regs`` adds ``split_seen_q`` with the next state ``split_hold | (split_seen_q & ~(ctrl_write & wdata[8]))`` under the synchronous reset, and returns it in bit 8.
+
+``eco2/split_seen_bench.patch`` brings the reference model and the testbench to the new ``CTRL``. The locked testbench and release 1.1's bench patch stay unchanged underneath it. The configuration ``signoff/jibe_sq_compact_eco2.toml`` (``jibe_sq_compact-eco2``) takes ``eco2/design.json`` with the same twelve runs at 1.176 ns and the filter mask sweep as an extra bench. Its reference netlist is the synthesis of the twice-patched RTL (``make eco2-synth``).
+
+Gates of the change
+~~~~~~~~~~~~~~~~~~~
+
+Bit 5 needs no cell. In release 1.3's netlist the next state of ``split_word_q`` is an ``AO221`` (``u_regs._2516_``) whose ``B1`` reads ``wdata[5]`` (net ``u_regs._0638_``, an inverter's output), and bit 5 of the read data is an ``AO21`` (``u_regs._1580_``) whose ``A1`` reads the flop's true output (net ``_2856_``). The write data flop and the field's flop have ``QN`` outputs, so both complements are already wired nets, and the change moves two pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Release 1.3 net
+     - Release 1.4 net
+   * - ``u_regs._2516_/B1`` (next state of ``split_word_q``)
+     - ``u_regs._0638_`` (``wdata[5]``)
+     - ``u_regs._0300_`` (``QN`` of ``core_wdata_q[5]``)
+   * - ``u_regs._1580_/A1`` (read data bit 5)
+     - ``_2856_`` (``split_word_q``)
+     - ``_2098_`` (``QN`` of ``split_word_q``)
+
+``SPLIT_SEEN`` takes six spare cells. The flop holds the bit in the true sense, as every register of the synthesized netlist does, so its ``QN`` is the complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+   * - ``spare_7_2_nand2_0``
+     - ``set_n = ~(valid[1] & ~offer1)``
+     - ``A`` ``u_release._1075_`` (``valid[1]``), ``B`` ``_2883_`` (``~offer1``)
+   * - ``spare_4_0_inv_0``
+     - ``seen = ~seen_n``
+     - ``A`` the flop's ``QN``
+   * - ``spare_4_0_oai21_0``
+     - ``keep_n = ~((~ctrl_write | ~wdata[8]) & seen)``
+     - ``A1`` ``u_regs._0610_`` (``~ctrl_write``), ``A2`` ``u_regs._0303_`` (``QN`` of ``core_wdata_q[8]``), ``B`` ``seen``
+   * - ``spare_4_0_aoi21_0``
+     - ``next = ~((set_n & keep_n) | reset)``
+     - ``A1`` ``set_n``, ``A2`` ``keep_n``, ``B`` ``net3102`` (the synchronized reset, active high)
+   * - ``spare_4_0_dffhqn_0``
+     - ``split_seen_q``
+     - ``D`` ``next``, ``CLK`` ``clknet_leaf_155_clock_trunk_05898``
+   * - ``spare_4_0_ao22_0``
+     - read data bit 8, ``(ctrl_hit & seen) | old``
+     - ``A1`` ``u_regs._0479_`` (``ctrl_hit``), ``A2`` ``seen``, ``B1`` and ``B2`` ``u_regs._0522_`` (the counters' bit 8); its output drives ``core_rdata_q[8]/D``
+
+The library has no ``AND``, ``OR`` or ``AO21`` among the spares, so the terms are written with the inverting cells. ``next`` is ``(set | keep) & ~reset`` with ``keep = seen & ~(ctrl_write & wdata[8])``, which is the RTL's next state. A hold sets the bit whatever the write does, since ``set_n`` low forces ``next`` high outside reset. ``~offer1`` is the ``AO21`` (``_5698_``) two gates before the ``l1s1_valid`` port buffer. We tap it there rather than on the port's net so that the new wire loads a gate inside the block and not the port's own buffer.
+
+Groups
+~~~~~~
+
+Group 4_0 (x 77.3 to 81.6 um, y 10.5 um) lies among the ``CTRL`` flops, the write decode and the read data flops of ``sq_regs``, within 13 um of every tap that it serves. Group 7_2 (x 129.2 to 133.5 um, y 44.6 um) is the group nearest the output queue's ``valid[1]`` flop and the offer gate, about 10 um away. Building the whole bit in group 7_2 would take four long wires to the register port (``ctrl_write``, ``wdata[8]``, ``ctrl_hit`` and the bit back), and building it all in group 4_0 would take two long wires from the output queue. With the one ``NAND2`` in group 7_2 only ``set_n`` runs the long way.
+
+.. list-table:: New connections (length between pins along x plus y, before routing)
+   :header-rows: 1
+
+   * - Net
+     - From
+     - To
+     - Length
+   * - ``set_n``
+     - group 7_2 ``NAND2``
+     - group 4_0 ``AOI21``
+     - 84 um
+   * - ``valid[1]``
+     - its inverter at 137.3, 40.5
+     - group 7_2
+     - 11 um
+   * - ``~offer1``
+     - ``_5698_`` at 139.1, 40.5
+     - group 7_2
+     - 13 um
+   * - ``~wdata[8]``
+     - ``core_wdata_q[8]`` at 75.7, 4.1
+     - group 4_0
+     - 11 um (DR-41)
+   * - ``~ctrl_write``, ``ctrl_hit``, reset
+     - ``sq_regs`` decode and reset buffers
+     - group 4_0
+     - 3, 4 and 1 um
+   * - counters' bit 8
+     - ``u_regs._1592_`` at 76.2, 7.0
+     - group 4_0 ``AO22``
+     - 9 um
+   * - new read data bit 8
+     - group 4_0 ``AO22``
+     - ``core_rdata_q[8]`` at 73.7, 5.7
+     - 12 um
+   * - ``core_clk`` leaf
+     - ``clkbuf_leaf_155``, nearest sink at 82.0, 10.0
+     - group 4_0 flop
+     - 1 um
+   * - inside group 4_0
+     - four nets between the spares
+     -
+     - 10 um together
+   * - bit 5 taps
+     - ``core_wdata_q[5]`` and ``split_word_q``
+     - ``u_regs._2516_`` and ``u_regs._1580_``
+     - 12 and 8 um
+
+Nets to route
+~~~~~~~~~~~~~
+
+The route touches 21 nets and no other: the six new nets (``set_n``, ``seen_n``, ``seen``, ``keep_n``, ``next`` and the new read data bit 8), the twelve existing nets that gain or lose a pin (``u_release._1075_``, ``_2883_``, ``u_regs._0610_``, ``u_regs._0303_``, ``net3102``, ``u_regs._0479_``, ``u_regs._0522_``, ``clknet_leaf_155_clock_trunk_05898``, ``u_regs._0300_``, ``u_regs._0638_``, ``_2098_`` and ``_2856_``), and the three tie nets whose spares leave them (``spare_4_0_low0``, ``spare_4_0_low1`` and ``spare_7_2_low0``). A net that loses a pin is routed again too, because its old wire still lands on the pin that now belongs to another net. The goal ``nets_rerouted`` is 21.
+
+The router moves neighbouring wires when it is allowed to, so every other net is held. In a scratch session the stage turns every untouched net into a special net with its routed shapes, so that the router treats them as fixed obstructions, routes the 21 nets, and copies only their wiring into the edited database.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop has no reset and no scan. The clear therefore comes through its ``D`` input from the block's synchronized reset, like every other synchronous reset of the block, and needs a running clock as they do. The reset synchronizer's flops clear at once, so the reset net rises without a clock, and the block leaves reset only after two edges, at each of which the flop loads 0. ``SPLIT_SEEN`` is therefore 0 when the block leaves reset, even if the clock stopped for the whole of it. The flop joins ``clknet_leaf_155_clock_trunk_05898``, the ungated leaf of ``split_word_q`` and the other ``CTRL`` flops, which runs in every cycle, so no hold is missed while a register clock gate is closed. The leaf has 12 sinks and gains one next to them. Insertion and skew should move by a picosecond or two.
+
+The spare flop stays off the scan chains. Its state can be observed through ``core_rdata_q[8]``, which is scanned, but it cannot be loaded by shifting, so faults in its cone are tested only functionally. That is 6 cells of 48,737. ``seen`` is unknown in a scan capture, and the two ``B`` inputs of the read ``AO22`` on one net make their stuck-at-1 faults undetectable. The fault count was not computed. The scan rule and the scan shift simulation name it as a functional flop off the chains.
+
+Timing
+~~~~~~
+
+At SS on release 1.3's layout ``~offer1`` arrives at 616.8 ps and ``l1s1_valid`` meets its 530 ps budget with 142.2 ps to spare (``_5698_`` drives 2.7 fF). Two edits load the ``l1s1_valid`` logic. The new pin and 13 um of wire take ``_5698_`` to about 5.4 fF, which costs about 21 ps on the port (DR-39). The bit 5 read tap puts ``u_regs._1580_`` on ``_2098_``, the complement of ``split_word_q``, which also starts the path through the port hold to ``l1s1_valid``, and that path loses about 34 ps of its 181 ps. Both figures are estimates with the new wires placed but not routed. We accept them, because both taps are the cheapest ones, and the routed layout must keep at least 100 ps on ``l1s1_valid`` at SS. ``set_n`` crosses 84 um to the flop in group 4_0, and the worst path into the flop keeps about 600 ps at SS.
+
+Hold at FF needs no new cell, though the margins are small (DR-40). The shortest new path into the spare flop runs from ``core_wdata_q[8]``, on the register port's request clock gate, through the ``OAI21`` and the ``AOI21``, and keeps about 21 ps before routing. The bit 5 taps shorten two existing paths by one inverter each: the write into ``split_word_q`` falls from 36.5 to about 24 ps, and the read into ``core_rdata_q[5]`` from 44.3 to about 38 ps. The read into ``core_rdata_q[8]`` keeps about 38 ps. The register port's qualified crossing is unchanged in structure: ``core_rdata_q[8]`` still takes its data only in the cycle of an access, while ``csr_ack`` is low on the ``cfg_clk`` side, and no ``cfg_clk`` path runs through the new gates.
+
+DRC
+~~~
+
+Depending on its route, ``set_n`` crosses 12 or 13 of the 10 um windows between the two groups, and the short wires add a few more near group 4_0 (DR-42). The record of the ECO lists the windows that the routed wires cross and which of them the release run's DRC draw checked, and a second draw with another seed covers more of them.
+
 Targets
 -------
 
