@@ -307,30 +307,105 @@ compact-picture: compact
 		openroad -gui -no_init -no_splash -exit flow/picture.tcl
 	BUILD_DIR=$(COMPACT_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/spare_picture.tcl
 
-# Sign-off: the sign-off command on release 1.0's layout, the ECO's, the grade's and the compact
-# derivative's, then the project's own checks of the targets that it does not measure, on all four
-# layouts. Every step runs; the target fails if any fails. SIGNOFF_FLAGS=--record renews
+# Release 1.4: ECO 2 in metal only on the compact derivative
+# The change is a second set of patches in eco2/, applied on top of release 1.1's in a copy of its
+# own, and a stage on release 1.3's final database that wires spare cells and reroutes only the
+# changed nets. The synthesis of the twice-patched RTL is the reference for the proof.
+ECO2_NAME := $(DESIGN_NAME)_compact_eco2
+ECO2_DIR := build/$(ECO2_NAME)
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
+ECO2_USED_SPARES := eco2/used_spares.txt
+# The scan and spare checks read the list of used spares from the environment.
+USED_SPARES ?=
+export USED_SPARES
+ECO2_RTL_FILES := $(RTL_FILES:%=$(ECO2_SRC)/%)
+
+$(eval $(call stamp,eco2_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES),))
+$(ECO2_SRC)/applied: $(STAMP_DIR)/eco2_src.sha
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb model $(ECO2_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch < $$patch_file; done
+	touch $@
+$(ECO2_RTL_FILES): $(ECO2_SRC)/applied
+
+ECO2_SYNTH_INPUTS := tools/synth.tcl $(ECO2_RTL_FILES) $(SDC_FILES) $(PLATFORM_TECH_LEF) \
+	$(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
+$(eval $(call stamp,eco2_synth,$(ECO2_SYNTH_INPUTS),$(SETTINGS) $(SYNTH)))
+$(ECO2_DIR)/1_synth.v: $(STAMP_DIR)/eco2_synth.sha
+	@mkdir -p $(ECO2_DIR)/logs
+	BUILD_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL_FILES)" $(SYNTH) 2>&1 | tee $(ECO2_DIR)/logs/1_synth.log
+
+.PHONY: eco2-src eco2-synth
+eco2-src: $(ECO2_SRC)/applied
+eco2-synth: $(ECO2_DIR)/1_synth.v
+
+# The edit, the route of the changed nets with every other wire held, the splice of their wires
+# into the edited layout, and the final views. Each step has its own stamp.
+ECO2_ENV = ECO_BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=compact/settings.tcl
+ECO2_START := $(COMPACT_DIR)/6_final.odb
+
+$(eval $(call stamp,eco2_edit,flow/eco_split_seen.tcl $(ECO2_USED_SPARES) $(ECO2_START) $(SETTINGS_FILES) compact/settings.tcl,$(SETTINGS) $(PNR)))
+$(ECO2_DIR)/7_1_edit.def: $(STAMP_DIR)/eco2_edit.sha
+	@mkdir -p $(ECO2_DIR)/logs
+	ECO_START=$(ECO2_START) $(ECO2_ENV) $(PNR) flow/eco_split_seen.tcl 2>&1 | tee $(ECO2_DIR)/logs/7_1_edit.log
+
+$(eval $(call stamp,eco2_route,flow/eco_route_held.tcl $(ECO2_DIR)/7_1_edit.def $(SETTINGS_FILES) compact/settings.tcl,$(SETTINGS) $(PNR)))
+$(ECO2_DIR)/7_2_held_route.def: $(STAMP_DIR)/eco2_route.sha
+	$(ECO2_ENV) $(PNR) flow/eco_route_held.tcl 2>&1 | tee $(ECO2_DIR)/logs/7_2_held_route.log
+
+$(eval $(call stamp,eco2_splice,flow/def_splice.py flow/eco_merge.tcl $(ECO2_DIR)/7_2_held_route.def,$(SETTINGS) $(PNR)))
+$(ECO2_DIR)/5_route.odb: $(STAMP_DIR)/eco2_splice.sha
+	python3 flow/def_splice.py $(ECO2_DIR)/7_1_edit.def $(ECO2_DIR)/7_2_held_route.def \
+		$(ECO2_DIR)/reports/7_eco_nets.txt $(ECO2_DIR)/7_3_spliced.def 2>&1 | tee $(ECO2_DIR)/logs/7_3_splice.log
+	$(ECO2_ENV) $(PNR) flow/eco_merge.tcl 2>&1 | tee -a $(ECO2_DIR)/logs/7_3_splice.log
+
+$(eval $(call stamp,eco2_final,flow/final.tcl $(ECO2_DIR)/5_route.odb $(LAYOUT_INPUTS) compact/settings.tcl,$(SETTINGS) $(PNR)))
+$(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v &: $(STAMP_DIR)/eco2_final.sha
+	BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=compact/settings.tcl $(PNR) flow/final.tcl 2>&1 | tee $(ECO2_DIR)/logs/6_final.log
+
+$(eval $(call stamp,eco2_gds,flow/gds.py $(ECO2_DIR)/6_final.def $(PLATFORM_TECH_LEF) $(GDS_FILES),$(SETTINGS)))
+$(ECO2_DIR)/6_final.gds: $(STAMP_DIR)/eco2_gds.sha
+	BUILD_DIR=$(ECO2_DIR) $(KLAYOUT) -zz -r flow/gds.py 2>&1 | tee $(ECO2_DIR)/logs/6_final_gds.log
+
+.PHONY: eco2 eco2-layout eco2-picture
+eco2-layout: $(ECO2_DIR)/6_final.gds
+
+# ECO 2's spares and rerouted nets highlighted on its layout
+eco2-picture: $(ECO2_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/eco_split_seen_picture.tcl
+
+# release 1.3 first, which the sub-make builds in its own folder
+eco2: compact eco2-synth
+	$(MAKE) eco2-layout
+
+# Sign-off: the sign-off command on release 1.0's layout, the ECO's, the grade's, the compact
+# derivative's and ECO 2's, then the project's own checks of the targets that it does not measure,
+# on all five layouts. Every step runs; the target fails if any fails. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_ECO_OUT ?= build/signoff/$(ECO_NAME)
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE_OUT ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_COMPACT_OUT ?= build/signoff/$(COMPACT_NAME)
-signoff: gds eco grade compact
+SIGNOFF_ECO2_OUT ?= build/signoff/$(ECO2_NAME)
+signoff: gds eco grade compact eco2
 	@status=0; \
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_COMPACT_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
 # Project checks on the final layouts
 # layout-checks takes the layout's build folder as LAYOUT_DIR, the RTL it was built from as
 # LAYOUT_RTL_FILES, and builds and checks the hand-off views of that layout.
-.PHONY: project-checks project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3
-project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3
-	@echo "project-checks: all passed on the four layouts"
+.PHONY: project-checks project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4
+project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4
+	@echo "project-checks: all passed on the five layouts"
 
 project-checks-1.0: gds
 	$(MAKE) -k layout-checks LAYOUT_DIR=$(BUILD_DIR) VIEW_DIR=$(BUILD_DIR)
@@ -370,6 +445,37 @@ compact-drop: compact
 		$(PNR) checks/grid_drop.tcl > $(COMPACT_DIR)/reports/grid_drop_locked.log 2>&1 || \
 		{ tail -n 3 $(COMPACT_DIR)/reports/grid_drop_locked.log; exit 1; }
 	tail -n 3 $(COMPACT_DIR)/reports/grid_drop_locked.log
+
+# ECO 2's checks are the derivative's, with its list of used spares: the spare check counts them
+# apart and holds the rest to the rules of unused spares, and the scan checks count the used spare
+# flop as a functional flop off the chains.
+project-checks-1.4: eco2
+	$(MAKE) -k layout-checks LAYOUT_DIR=$(ECO2_DIR) VIEW_DIR=$(ECO2_DIR) LAYOUT_RTL_FILES="$(ECO2_RTL_FILES)" \
+		LAYOUT_SETTINGS=compact/settings.tcl USED_SPARES=$(ECO2_USED_SPARES)
+	$(MAKE) -k eco2-rules eco2-spares eco2-drop
+
+ECO2_CHECK_DIR := $(ECO2_DIR)/checks/final
+
+.PHONY: eco2-rules eco2-spares eco2-drop
+eco2-rules: eco2
+	@mkdir -p $(ECO2_CHECK_DIR)
+	BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl PLACED_DEF=$(ECO2_DIR)/6_final.def \
+		USED_SPARES=$(ECO2_USED_SPARES) openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 \
+		| tee $(ECO2_CHECK_DIR)/$@.log
+
+eco2-spares: eco2
+	@mkdir -p $(ECO2_CHECK_DIR)
+	BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl SPARE_ODB=$(ECO2_DIR)/6_final.odb \
+		SPARE_PLACED_DEF=$(COMPACT_DIR)/3_place.def USED_SPARES=$(ECO2_USED_SPARES) \
+		$(PNR) checks/spare_cells.tcl 2>&1 | tee $(ECO2_CHECK_DIR)/$@.log
+
+ECO2_POWER_TABLE ?= $(SIGNOFF_ECO2_OUT)/power/instances.tsv
+eco2-drop: eco2
+	@mkdir -p $(ECO2_DIR)/reports
+	BUILD_DIR=$(ECO2_DIR) CHECK_POWER=$(ECO2_POWER_TABLE) CHECK_REPORT=$(ECO2_DIR)/reports/grid_drop_locked.rpt \
+		$(PNR) checks/grid_drop.tcl > $(ECO2_DIR)/reports/grid_drop_locked.log 2>&1 || \
+		{ tail -n 3 $(ECO2_DIR)/reports/grid_drop_locked.log; exit 1; }
+	tail -n 3 $(ECO2_DIR)/reports/grid_drop_locked.log
 
 # The grade's static drop by the flow's own grid analysis, from sign-off's instance powers on the
 # workload, with the banks' allowances as locked and as scaled to 950 MHz
@@ -456,8 +562,8 @@ clean:
 CI_DIR := build/ci
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci ci-function ci-function-eco ci-function-grade ci-function-compact ci-layout ci-checks
-CI_STEPS := ci-function ci-function-eco ci-function-grade ci-function-compact ci-layout ci-checks \
+.PHONY: ci ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-layout ci-checks
+CI_STEPS := ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-layout ci-checks \
 	ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact
 ci: $(CI_STEPS)
 	@echo "ci: all steps passed"
@@ -488,6 +594,12 @@ ci-function-compact: eco-src
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_compact 2>&1 | tee $(CI_DIR)/function_compact.log
+
+# ECO 2's function checks, on the twice-patched copy, with the same extra bench
+ci-function-eco2: eco2-src
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(CI_DIR)/function_eco2 2>&1 | tee $(CI_DIR)/function_eco2.log
 
 ci-checks: ci-flow
 	$(MAKE) equiv reset-check scan-check
