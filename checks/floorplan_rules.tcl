@@ -340,8 +340,22 @@ if {[catch {
     }
   }
 
-  # Flops off the chains are the reset synchronizers and the spare flops, nothing else.
+  # Flops off the chains are the reset synchronizers and the spare flops, nothing else. A
+  # spare flop that a metal-only fix wired into the logic is named in the used list and
+  # counted as a functional flop off the chains.
   set off_chain {synchronizer 0 spare 0}
+  set functional_spares {}
+  set wired [dict create]
+  set used_file [setting_from_env USED_SPARES ""]
+  if {$used_file ne ""} {
+    set channel [open $used_file]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*(spare_\d+_\d+_[a-z0-9]+_\d+)\s+\S} $line -> name]} {
+        dict set wired $name 1
+      }
+    }
+    close $channel
+  }
   foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isSequential] || [string match ICG* $master] || [dict exists $on_chain [$inst getName]]} {
@@ -349,6 +363,11 @@ if {[catch {
     }
     if {[matches_any [$inst getName] $reset_sync_patterns]} {
       dict incr off_chain synchronizer
+    } elseif {[dict exists $wired [$inst getName]]} {
+      lappend functional_spares [$inst getName]
+      if {[string match SDF* $master]} {
+        lappend chain_problems "spare flop [$inst getName] is a scan flop"
+      }
     } elseif {[string match spare_* [$inst getName]]} {
       dict incr off_chain spare
       if {[string match SDF* $master]} {
@@ -360,7 +379,7 @@ if {[catch {
   }
   rule scan_chains [expr {[llength $chain_problems] == 0 && [llength $lengths] == $chain_count}] \
     [expr {[llength $chain_problems] ? [join [lrange $chain_problems 0 4] ", "] : \
-      "$chain_count chains of $lengths flops; off the chains [dict get $off_chain synchronizer] reset synchronizer and [dict get $off_chain spare] spare flops"}]
+      "$chain_count chains of $lengths flops; off the chains [dict get $off_chain synchronizer] reset synchronizer and [dict get $off_chain spare] spare flops[expr {[llength $functional_spares] ? " and [llength $functional_spares] functional spare flop ([join [lsort $functional_spares] {, }])" : ""}]"}]
 
   # routing layers
   set tech_layers {}

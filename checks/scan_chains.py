@@ -2,6 +2,7 @@
 """Trace the scan chains of a flat netlist and write them as a package for the scan shift testbench."""
 
 import fnmatch
+import os
 import re
 import sys
 from pathlib import Path
@@ -115,6 +116,24 @@ def trace(index, instances, loads):
         net = output
 
 
+def used_spares():
+    """Spares that a metal-only fix wired into the logic, from the list that USED_SPARES names."""
+    listing = os.environ.get("USED_SPARES", "")
+    if not listing:
+        return set()
+    names = set()
+    for line in Path(listing).read_text().splitlines():
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        found = re.match(r"\s*(spare_\d+_\d+_[a-z0-9]+_\d+)\s+\S", line)
+        if not found:
+            raise SystemExit(f"scan_chains: unreadable line '{line}' in {listing}")
+        names.add(found.group(1))
+    if not names:
+        raise SystemExit(f"scan_chains: {listing} names no spare")
+    return names
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: scan_chains.py NETLIST.v OUT.sv")
@@ -148,6 +167,8 @@ def main():
     # Spare flops and the reset synchronizers are left out of the chains on
     # purpose. Any other flop off a chain would go untested.
     patterns = reset_sync_patterns()
+    wired = used_spares()
+    functional_spares = []
     spares = []
     synchronizers = []
     others = []
@@ -155,14 +176,18 @@ def main():
         if not FLOP.match(cell) or name in chained:
             continue
         plain = name.lstrip("\\")
-        if plain.startswith("spare_"):
+        if plain in wired:
+            functional_spares.append(plain)
+        elif plain.startswith("spare_"):
             spares.append(plain)
         elif any(fnmatch.fnmatchcase(plain, pattern) for pattern in patterns):
             synchronizers.append(plain)
         else:
             others.append(plain)
-    print(f"scan_chains: {len(spares) + len(synchronizers) + len(others)} flops off the chains: "
-          f"{len(spares)} spare, {len(synchronizers)} reset synchronizer, {len(others)} other")
+    functional_text = (f"{len(functional_spares)} functional spare ({', '.join(sorted(functional_spares))}), "
+                       if wired else "")
+    print(f"scan_chains: {len(functional_spares) + len(spares) + len(synchronizers) + len(others)} flops off the chains: "
+          f"{functional_text}{len(spares)} spare, {len(synchronizers)} reset synchronizer, {len(others)} other")
     if others:
         failures.append(f"{len(others)} flops are off the chains and neither spares nor reset synchronizers, "
                         f"first {sorted(others)[0]}")

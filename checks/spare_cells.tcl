@@ -72,6 +72,7 @@ set final_odb [setting_from_env SPARE_ODB ""]
 set final_def [setting_from_env SPARE_DEF $build_dir/6_final.def]
 set placed_def [setting_from_env SPARE_PLACED_DEF $build_dir/3_place.def]
 set final_file [expr {$final_odb ne "" ? $final_odb : $final_def}]
+set used_file [setting_from_env USED_SPARES ""]
 
 if {[catch {
   foreach file [list $final_file $placed_def] {
@@ -88,6 +89,29 @@ if {[catch {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set placed [spare_components $placed_def]
+
+  # Spares that a metal-only fix has wired into the logic are named in a list, one per
+  # line with the function it took. Every other spare is held to the rules of an unused one.
+  set used [dict create]
+  if {$used_file ne ""} {
+    if {![file exists $used_file]} {
+      error "$used_file is missing"
+    }
+    set channel [open $used_file]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*(#|$)} $line]} {
+        continue
+      }
+      if {![regexp {^\s*(spare_\d+_\d+_[a-z0-9]+_\d+)\s+(\S.*)$} $line -> name role]} {
+        error "unreadable line '$line' in $used_file"
+      }
+      dict set used $name $role
+    }
+    close $channel
+    if {[dict size $used] == 0} {
+      error "$used_file names no spare"
+    }
+  }
   if {$spare_columns < 1 || $spare_rows < 1} {
     error "no spare grid in the settings ($spare_columns x $spare_rows)"
   }
@@ -182,11 +206,49 @@ if {[catch {
       [expr {100.0 * $extra / $placed_cells}] $placed_cells [llength $functional] \
       [expr {100.0 * [llength $functional] / $placed_cells}]]}]
 
+  # used, by kind and name
+  if {[dict size $used]} {
+    set problems {}
+    set by_kind [dict create]
+    set kind_of [dict create]
+    foreach entry $spares {
+      dict set kind_of [[lindex $entry 0] getName] [lindex $entry 2]
+    }
+    foreach name [dict keys $used] {
+      if {![dict exists $kind_of $name]} {
+        lappend problems "$name is not a spare of the layout"
+        continue
+      }
+      dict incr by_kind [dict get $kind_of $name]
+    }
+    foreach name [lsort [dict keys $used]] {
+      puts [format "         used %-20s %s" $name [dict get $used $name]]
+    }
+    set kinds [join [lmap kind [lsort [dict keys $by_kind]] {string cat "$kind [dict get $by_kind $kind]"}] ", "]
+    rule used [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [first $problems] : \
+      "[dict size $used] spares used ($kinds), [expr {[llength $spares] - [dict size $used]}] left unused"}]
+  }
+
   # tied
+  # A used spare must have every input on a functional net and its output loaded. Any
+  # other spare that is not tied is a used spare that the list does not name.
   set problems {}
   set checked 0
   foreach entry $spares {
     set inst [lindex $entry 0]
+    if {[dict exists $used [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [string match spare_* [$net getName]])} {
+          lappend problems "used $pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        } elseif {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+          lappend problems "used $pin drives nothing"
+        }
+      }
+      continue
+    }
+    set listed_note [expr {[dict size $used] ? " (a used spare not on the list)" : ""}]
     foreach iterm [$inst getITerms] {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       set net [$iterm getNet]
@@ -210,11 +272,11 @@ if {[catch {
         set driver [lindex $drivers 0]
         if {[llength $drivers] != 1 || [string match port* $driver] || ![string match spare_* [$driver getName]]
             || ![regexp {^TIE(LO|HI)} [[$driver getMaster] getName]]} {
-          lappend problems "$pin on [$net getName]"
+          lappend problems "$pin on [$net getName]$listed_note"
         }
       } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
         if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-          lappend problems "$pin drives [$net getName]"
+          lappend problems "$pin drives [$net getName]$listed_note"
         }
       }
     }
@@ -232,7 +294,7 @@ if {[catch {
     }
   }
   rule tied [expr {[llength $problems] == 0 && $checked > 0}] [expr {[llength $problems] ? [first $problems] : \
-    "$checked spare inputs on spare tie nets only, no spare output loaded"}]
+    "$checked inputs of unused spares on spare tie nets only, no unused spare output loaded[expr {[dict size $used] ? ", every used spare wired" : ""}]"}]
 
   # held
   set problems {}
@@ -330,13 +392,13 @@ if {[catch {
       }
       if {[dict exists $scan_nets [$net getName]]} {
         lappend problems "[$inst getName]/[[$iterm getMTerm] getName] on scan net [$net getName]"
-      } elseif {[$iterm isInputSignal] && ![regexp {^spare_\d+_\d+_low\d+$} [$net getName]]} {
+      } elseif {[$iterm isInputSignal] && ![dict exists $used [$inst getName]] && ![regexp {^spare_\d+_\d+_low\d+$} [$net getName]]} {
         lappend problems "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
       }
     }
   }
   rule scan [expr {[llength $problems] == 0 && $flops > 0}] [expr {[llength $problems] ? [first $problems] : \
-    "$flops spare flops outside the scan chains, none a scan flop, inputs on tie nets only, [dict size $scan_nets] scan nets"}]
+    "$flops spare flops outside the scan chains, none a scan flop, inputs of the unused ones on tie nets only, [dict size $scan_nets] scan nets"}]
 
   # reach
   # Windows are 10 um squares from the core's lower left corner, so the last
