@@ -1018,22 +1018,11 @@ The change is a second set of patches in ``eco2/``, applied on top of release 1.
 Gates of the change
 ~~~~~~~~~~~~~~~~~~~
 
-Bit 5 needs no cell. In release 1.3's netlist the next state of ``split_word_q`` is an ``AO221`` (``u_regs._2516_``) whose ``B1`` reads ``wdata[5]`` (net ``u_regs._0638_``, an inverter's output), and bit 5 of the read data is an ``AO21`` (``u_regs._1580_``) whose ``A1`` reads the flop's true output (net ``_2856_``). The write data flop and the field's flop have ``QN`` outputs, so both complements are already wired nets, and the change moves two pins:
+In release 1.3's netlist the next state of ``split_word_q`` is an ``AO221`` (``u_regs._2516_``) whose ``B1`` reads ``wdata[5]`` (net ``u_regs._0638_``, an inverter's output). The write data flop has a ``QN`` output, so the complement is already a wired net, and the write side of bit 5 is one pin move: ``u_regs._2516_/B1`` goes from ``u_regs._0638_`` to ``u_regs._0300_``, the ``QN`` of ``core_wdata_q[5]``.
 
-.. list-table::
-   :header-rows: 1
+Bit 5 of the read data is an ``AO21`` (``u_regs._1580_``) of the flop's true output (net ``_2856_``) and ``ctrl_hit``, beside the counters' bit 5. The plan first moved its ``A1`` to the flop's ``QN`` (``_2098_``). The first route (run e1) showed that this reroutes ``_2856_``, which runs to the port hold in the output queue and has a via to M7, so the fix would have needed the M7 and V6 masks, and ``_2098_`` also starts a path to ``l1s1_valid`` (DR-39). The read is therefore turned round after the ``AO21`` instead: in a read of ``CTRL`` the counters' bit 5 is 0, so an ``XOR2`` of the ``AO21``'s output (``u_regs._0510_``) with ``ctrl_hit`` gives the inverse of the flop in a ``CTRL`` read and the counters' bit otherwise. Its output drives ``core_rdata_q[5]/D``, and neither net of the flop is touched.
 
-   * - Pin
-     - Release 1.3 net
-     - Release 1.4 net
-   * - ``u_regs._2516_/B1`` (next state of ``split_word_q``)
-     - ``u_regs._0638_`` (``wdata[5]``)
-     - ``u_regs._0300_`` (``QN`` of ``core_wdata_q[5]``)
-   * - ``u_regs._1580_/A1`` (read data bit 5)
-     - ``_2856_`` (``split_word_q``)
-     - ``_2098_`` (``QN`` of ``split_word_q``)
-
-``SPLIT_SEEN`` takes six spare cells. The flop holds the bit in the true sense, as every register of the synthesized netlist does, so its ``QN`` is the complement.
+``SPLIT_SEEN`` takes six spare cells, and the read of bit 5 a seventh. The flop holds the bit in the true sense, as every register of the synthesized netlist does, so its ``QN`` is the complement.
 
 .. list-table::
    :header-rows: 1
@@ -1059,6 +1048,9 @@ Bit 5 needs no cell. In release 1.3's netlist the next state of ``split_word_q``
    * - ``spare_4_0_ao22_0``
      - read data bit 8, ``(ctrl_hit & seen) | old``
      - ``A1`` ``u_regs._0479_`` (``ctrl_hit``), ``A2`` ``seen``, ``B1`` and ``B2`` ``u_regs._0522_`` (the counters' bit 8); its output drives ``core_rdata_q[8]/D``
+   * - ``spare_4_0_xor2_0``
+     - read data bit 5, ``old ^ ctrl_hit``
+     - ``A`` ``u_regs._0510_`` (the ``AO21`` of bit 5), ``B`` ``u_regs._0479_`` (``ctrl_hit``); its output drives ``core_rdata_q[5]/D``
 
 The library has no ``AND``, ``OR`` or ``AO21`` among the spares, so the terms are written with the inverting cells. ``next`` is ``(set | keep) & ~reset`` with ``keep = seen & ~(ctrl_write & wdata[8])``, which is the RTL's next state. A hold sets the bit whatever the write does, since ``set_n`` low forces ``next`` high outside reset. ``~offer1`` is the ``AO21`` (``_5698_``) two gates before the ``l1s1_valid`` port buffer. We tap it there rather than on the port's net so that the new wire loads a gate inside the block and not the port's own buffer.
 
@@ -1110,31 +1102,31 @@ Group 4_0 (x 77.3 to 81.6 um, y 10.5 um) lies among the ``CTRL`` flops, the writ
      - four nets between the spares
      -
      - 10 um together
-   * - bit 5 taps
-     - ``core_wdata_q[5]`` and ``split_word_q``
-     - ``u_regs._2516_`` and ``u_regs._1580_``
-     - 12 and 8 um
+   * - bit 5
+     - ``core_wdata_q[5]``, and ``u_regs._1580_`` through the ``XOR2``
+     - ``u_regs._2516_``, and ``core_rdata_q[5]``
+     - 12 um, and about 15 um
 
 Nets to route
 ~~~~~~~~~~~~~
 
-The route touches 21 nets and no other: the six new nets (``set_n``, ``seen_n``, ``seen``, ``keep_n``, ``next`` and the new read data bit 8), the twelve existing nets that gain or lose a pin (``u_release._1075_``, ``_2883_``, ``u_regs._0610_``, ``u_regs._0303_``, ``net3102``, ``u_regs._0479_``, ``u_regs._0522_``, ``clknet_leaf_155_clock_trunk_05898``, ``u_regs._0300_``, ``u_regs._0638_``, ``_2098_`` and ``_2856_``), and the three tie nets whose spares leave them (``spare_4_0_low0``, ``spare_4_0_low1`` and ``spare_7_2_low0``). A net that loses a pin is routed again too, because its old wire still lands on the pin that now belongs to another net. The goal ``nets_rerouted`` is 21.
+The route touches 21 nets and no other: the seven new nets (``set_n``, ``seen_n``, ``seen``, ``keep_n``, ``next`` and the new read data bits 8 and 5), the eleven existing nets that gain or lose a pin (``u_release._1075_``, ``_2883_``, ``u_regs._0610_``, ``u_regs._0303_``, ``net3102``, ``u_regs._0479_``, ``u_regs._0522_``, ``u_regs._0510_``, ``clknet_leaf_155_clock_trunk_05898``, ``u_regs._0300_`` and ``u_regs._0638_``), and the three tie nets whose spares leave them (``spare_4_0_low0``, ``spare_4_0_low1`` and ``spare_7_2_low0``). A net that loses a pin is routed again too, because its old wire still lands on the pin that now belongs to another net. The goal ``nets_rerouted`` is 21.
 
-The router moves neighbouring wires when it is allowed to, so every other net is held. In a scratch session the stage turns every untouched net into a special net with its routed shapes, so that the router treats them as fixed obstructions, routes the 21 nets, and copies only their wiring into the edited database.
+The router moves neighbouring wires when it is allowed to, so every other net is held. In a scratch session the stage turns every untouched net into a special net with its routed shapes, so that the router treats them as fixed obstructions, routes the 21 nets on M2 to M6, and copies only their wiring into the edited database. None of the 21 nets had wire on M7, so the masks of M7 and V6 stay as in release 1.3, and the fix changes M1 to M6 and V1 to V5.
 
 Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 A spare flop has no reset and no scan. The clear therefore comes through its ``D`` input from the block's synchronized reset, like every other synchronous reset of the block, and needs a running clock as they do. The reset synchronizer's flops clear at once, so the reset net rises without a clock, and the block leaves reset only after two edges, at each of which the flop loads 0. ``SPLIT_SEEN`` is therefore 0 when the block leaves reset, even if the clock stopped for the whole of it. The flop joins ``clknet_leaf_155_clock_trunk_05898``, the ungated leaf of ``split_word_q`` and the other ``CTRL`` flops, which runs in every cycle, so no hold is missed while a register clock gate is closed. The leaf has 12 sinks and gains one next to them. Insertion and skew should move by a picosecond or two.
 
-The spare flop stays off the scan chains. Its state can be observed through ``core_rdata_q[8]``, which is scanned, but it cannot be loaded by shifting, so faults in its cone are tested only functionally. That is 6 cells of 48,737. ``seen`` is unknown in a scan capture, and the two ``B`` inputs of the read ``AO22`` on one net make their stuck-at-1 faults undetectable. The fault count was not computed. The scan rule and the scan shift simulation name it as a functional flop off the chains.
+The spare flop stays off the scan chains. Its state can be observed through ``core_rdata_q[8]``, which is scanned, but it cannot be loaded by shifting, so faults in its cone are tested only functionally. That is 6 cells of 48,737, and the ``XOR2`` of bit 5 is tested through ``core_rdata_q[5]`` like the logic around it. ``seen`` is unknown in a scan capture, and the two ``B`` inputs of the read ``AO22`` on one net make their stuck-at-1 faults undetectable. The fault count was not computed. The scan rule and the scan shift simulation name it as a functional flop off the chains.
 
 Timing
 ~~~~~~
 
-At SS on release 1.3's layout ``~offer1`` arrives at 616.8 ps and ``l1s1_valid`` meets its 530 ps budget with 142.2 ps to spare (``_5698_`` drives 2.7 fF). Two edits load the ``l1s1_valid`` logic. The new pin and 13 um of wire take ``_5698_`` to about 5.4 fF, which costs about 21 ps on the port (DR-39). The bit 5 read tap puts ``u_regs._1580_`` on ``_2098_``, the complement of ``split_word_q``, which also starts the path through the port hold to ``l1s1_valid``, and that path loses about 34 ps of its 181 ps. Both figures are estimates with the new wires placed but not routed. We accept them, because both taps are the cheapest ones, and the routed layout must keep at least 100 ps on ``l1s1_valid`` at SS. ``set_n`` crosses 84 um to the flop in group 4_0, and the worst path into the flop keeps about 600 ps at SS.
+At SS on release 1.3's layout ``~offer1`` arrives at 616.8 ps and ``l1s1_valid`` meets its 530 ps budget with 142.2 ps to spare (``_5698_`` drives 2.7 fF). The new pin and 13 um of wire take ``_5698_`` to about 5.4 fF, which costs about 21 ps on the port (DR-39), an estimate with the new wires placed but not routed. We accept it, because the tap is the cheapest one, and the routed layout must keep at least 100 ps on ``l1s1_valid`` at SS. The read of bit 5 no longer loads the flop of bit 5, so the port hold path loses nothing from it. ``set_n`` crosses 84 um to the flop in group 4_0, and the worst path into the flop keeps about 600 ps at SS.
 
-Hold at FF needs no new cell, though the margins are small (DR-40). The shortest new path into the spare flop runs from ``core_wdata_q[8]``, on the register port's request clock gate, through the ``OAI21`` and the ``AOI21``, and keeps about 21 ps before routing. The bit 5 taps shorten two existing paths by one inverter each: the write into ``split_word_q`` falls from 36.5 to about 24 ps, and the read into ``core_rdata_q[5]`` from 44.3 to about 38 ps. The read into ``core_rdata_q[8]`` keeps about 38 ps. The register port's qualified crossing is unchanged in structure: ``core_rdata_q[8]`` still takes its data only in the cycle of an access, while ``csr_ack`` is low on the ``cfg_clk`` side, and no ``cfg_clk`` path runs through the new gates.
+Hold at FF needs no new cell, though the margins are small (DR-40). The shortest new path into the spare flop runs from ``core_wdata_q[8]``, on the register port's request clock gate, through the ``OAI21`` and the ``AOI21``, and keeps about 21 ps before routing. The write tap of bit 5 takes an inverter off the path into ``split_word_q``, whose margin falls from 36.5 to about 24 ps. The read of bit 5 gains the ``XOR2``, and the read into ``core_rdata_q[8]`` keeps about 38 ps. The register port's qualified crossing is unchanged in structure: ``core_rdata_q[8]`` still takes its data only in the cycle of an access, while ``csr_ack`` is low on the ``cfg_clk`` side, and no ``cfg_clk`` path runs through the new gates.
 
 DRC
 ~~~

@@ -126,9 +126,15 @@ move_pin spare_4_0_ao22_0 B2 "" [net u_regs._0522_]
 [[cell spare_4_0_ao22_0] findITerm Y] connect $read_bit
 move_pin {u_regs.core_rdata_q[8]$_DFF_P_} D u_regs._0522_ $read_bit
 
-# PAIR_SAME_WORD: the flop keeps the hold, so a write takes ~wdata[5] and a read ~split_word_q
+# PAIR_SAME_WORD: the flop keeps the hold, so a write takes ~wdata[5] and a read is turned
+# round in the cycle of a CTRL read. The counters' bit 5 is 0 then, so an XOR with ctrl_hit
+# does it without touching the flop's nets, which run to the port hold and up to M7.
 move_pin {u_regs._2516_} B1 u_regs._0638_ [net u_regs._0300_]
-move_pin {u_regs._1580_} A1 _2856_ [net _2098_]
+set pair_read [new_net pair_same_word_read]
+move_pin spare_4_0_xor2_0 A "" [net u_regs._0510_]
+move_pin spare_4_0_xor2_0 B "" [net u_regs._0479_]
+[[cell spare_4_0_xor2_0] findITerm Y] connect $pair_read
+move_pin {u_regs.core_rdata_q[5]$_DFF_P_} D u_regs._0510_ $pair_read
 
 # Every spare wired here must be on the list, and every listed one wired, since the spare
 # cell check holds the rest to the rules of unused spares.

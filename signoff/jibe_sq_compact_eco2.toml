@@ -8,11 +8,12 @@ synth = "build/jibe_sq_compact_eco2/1_synth.v"
 def = "build/jibe_sq_compact_eco2/6_final.def"
 gds = "build/jibe_sq_compact_eco2/6_final.gds"
 
-# release 1.3's final layout is the start, and only metal and vias may change
+# Release 1.3's final layout is the start. No cell changes, so only the masks of M1 to M6 and
+# V1 to V5 may differ, and M7 and V6 are held as they are.
 [frozen]
 start = "build/jibe_sq_compact/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["M7", "V6"]
 except = ["spare_4_0_dffhqn_0"]
 reason = "the spare flop that holds CTRL.SPLIT_SEEN becomes a new sink on the existing core_clk leaf of the CTRL flops"
 
