@@ -345,13 +345,16 @@ eco2-synth: $(ECO2_DIR)/1_synth.v
 # into the edited layout, and the final views. Each step has its own stamp.
 ECO2_ENV = ECO_BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=compact/settings.tcl
 ECO2_START := $(COMPACT_DIR)/6_final.odb
+# The checks run with the derivative's settings on the command line, so the stamps list them once
+# whatever LAYOUT_SETTINGS is.
+ECO2_SETTINGS_FILES = $(filter-out compact/settings.tcl,$(SETTINGS_FILES)) compact/settings.tcl
 
-$(eval $(call stamp,eco2_edit,flow/eco_split_seen.tcl $(ECO2_USED_SPARES) $(ECO2_START) $(SETTINGS_FILES) compact/settings.tcl,$(SETTINGS) $(PNR)))
+$(eval $(call stamp,eco2_edit,flow/eco_split_seen.tcl $(ECO2_USED_SPARES) $(ECO2_START) $(ECO2_SETTINGS_FILES),$(SETTINGS) $(PNR)))
 $(ECO2_DIR)/7_1_edit.def: $(STAMP_DIR)/eco2_edit.sha
 	@mkdir -p $(ECO2_DIR)/logs
 	ECO_START=$(ECO2_START) $(ECO2_ENV) $(PNR) flow/eco_split_seen.tcl 2>&1 | tee $(ECO2_DIR)/logs/7_1_edit.log
 
-$(eval $(call stamp,eco2_route,flow/eco_route_held.tcl $(ECO2_DIR)/7_1_edit.def $(SETTINGS_FILES) compact/settings.tcl,$(SETTINGS) $(PNR)))
+$(eval $(call stamp,eco2_route,flow/eco_route_held.tcl $(ECO2_DIR)/7_1_edit.def $(ECO2_SETTINGS_FILES),$(SETTINGS) $(PNR)))
 $(ECO2_DIR)/7_2_held_route.def: $(STAMP_DIR)/eco2_route.sha
 	$(ECO2_ENV) $(PNR) flow/eco_route_held.tcl 2>&1 | tee $(ECO2_DIR)/logs/7_2_held_route.log
 
@@ -361,7 +364,7 @@ $(ECO2_DIR)/5_route.odb: $(STAMP_DIR)/eco2_splice.sha
 		$(ECO2_DIR)/reports/7_eco_nets.txt $(ECO2_DIR)/7_3_spliced.def 2>&1 | tee $(ECO2_DIR)/logs/7_3_splice.log
 	$(ECO2_ENV) $(PNR) flow/eco_merge.tcl 2>&1 | tee -a $(ECO2_DIR)/logs/7_3_splice.log
 
-$(eval $(call stamp,eco2_final,flow/final.tcl $(ECO2_DIR)/5_route.odb $(LAYOUT_INPUTS) compact/settings.tcl,$(SETTINGS) $(PNR)))
+$(eval $(call stamp,eco2_final,flow/final.tcl $(ECO2_DIR)/5_route.odb $(SDC_FILES) $(ECO2_SETTINGS_FILES) $(PLATFORM_TECH_LEF),$(SETTINGS) $(PNR)))
 $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v &: $(STAMP_DIR)/eco2_final.sha
 	BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=compact/settings.tcl $(PNR) flow/final.tcl 2>&1 | tee $(ECO2_DIR)/logs/6_final.log
 
