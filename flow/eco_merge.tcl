@@ -1,7 +1,8 @@
 # Routed database of an ECO from its spliced DEF, for the final stage
 
 source flow/settings.tcl
-set layout_views_only 1
+# The timing views are read too, because the layer resistances and capacitances that
+# extraction and the grid analysis take from the database are set with them.
 source flow/platform.tcl
 set_thread_count $thread_count
 
