@@ -118,6 +118,50 @@ Release 1.3 is release 1.1's function at 850 MHz laid out again on an outline 15
 
 A later metal-only fix keeps the outline, the pins and the supply pins, so the chip needs only the fix's new views.
 
+Release 1.4: ECO 2 in metal only
+--------------------------------
+
+Release 1.4 is release 1.3's layout with ECO 2, which changes two fields of ``CTRL`` (specification, Release 1.4, and the interface document, Register port). Seven spare cells were wired into the logic and 21 nets routed again. No cell was added, removed, moved or resized, and every other wire is as in release 1.3, so only the masks of M1 to M6 and V1 to V5 differ. M7 and V6, the base layers, the outline, the pins and the supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from run rec14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - ``CTRL`` reset value
+     - ``0x00000023``
+     - ``0x00000003``, as in release 1.0
+   * - ``CTRL`` bit 5
+     - ``SPLIT_WORD``: 1 holds back a store to port 0's word on port 1
+     - ``PAIR_SAME_WORD``: 0 holds it back, 1 lets port 1 offer it
+   * - ``CTRL`` bit 8
+     - reads 0
+     - ``SPLIT_SEEN``: set in each cycle in which port 1 holds a store back, cleared by a write of ``CTRL`` with bit 8 at 1
+   * - Masks
+     - release 1.3's
+     - M1 to M6 and V1 to V5 new, every other mask release 1.3's
+   * - Spare cells
+     - 520 unused
+     - 7 used (``spare_7_2_nand2_0``, and ``inv_0``, ``oai21_0``, ``aoi21_0``, ``dffhqn_0``, ``ao22_0`` and ``xor2_0`` of group ``spare_4_0``), 513 left
+   * - ``l1s1_valid`` at SS, by the flow's timing of the final layout
+     - 142.2 ps left of its 530 ps budget
+     - 114.5 ps left: the hold on port 1 drives one more gate
+   * - Setup and hold slack by sign-off, SS and FF
+     - +87.5 ps and +8.8 ps
+     - +87.4 ps and +8.8 ps
+   * - ``core_clk`` insertion and skew, slow
+     - 282.0 and 29.8 ps
+     - 282.0 and 29.7 ps, with one more sink (the ``SPLIT_SEEN`` flop on the leaf of the ``CTRL`` flops)
+   * - Power on the workload, static drop
+     - 45.49 mW, VDD 1.61%, VSS 1.58%
+     - 45.50 mW, VDD 1.61%, VSS 1.58% by sign-off, 2.05% and 2.01% by the flow's own grid analysis
+   * - Scan
+     - 40 spare flops on no chain
+     - the same chains; the ``SPLIT_SEEN`` flop is a spare and on no chain, so it is not loaded by shifting
+
+Software written for releases 1.1 to 1.3 must write bit 5 as the inverse of what it wrote, and software written for release 1.0, which writes whole values such as 0x3, keeps the split it needs. A read-modify-write of ``CTRL`` that writes back a 1 read from bit 8 clears ``SPLIT_SEEN``.
+
 Outline and pins
 ----------------
 
