@@ -395,13 +395,23 @@ SIGNOFF_COMPACT_OUT ?= build/signoff/$(COMPACT_NAME)
 SIGNOFF_ECO2_OUT ?= build/signoff/$(ECO2_NAME)
 signoff: gds eco grade compact eco2
 	@status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_COMPACT_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
+
+# The five configurations run side by side, SIGNOFF_SIDE_BY_SIDE at a time with SIGNOFF_JOBS each.
+SIGNOFF_SIDE_BY_SIDE ?= 1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+signoff-1.0:
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+signoff-1.1:
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS)
+signoff-1.2:
+	signoff run signoff/$(GRADE_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_GRADE_OUT) $(SIGNOFF_FLAGS)
+signoff-1.3:
+	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_COMPACT_OUT) $(SIGNOFF_FLAGS)
+signoff-1.4:
+	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_FLAGS)
 
 # Project checks on the final layouts
 # layout-checks takes the layout's build folder as LAYOUT_DIR, the RTL it was built from as
