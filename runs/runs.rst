@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` is drawn by ``flow/eco_split_seen_picture.tcl`` (``make eco2-picture``) from ECO 2's final DEF of run rec14, with the used spares and the rerouted nets highlighted, and ``signoff.csv`` has ECO 2's rows from run rec14. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -546,3 +546,53 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not routed
      - not read
      - README, Release 1.3; 15 minutes 52 seconds
+   * - e1, ECO 2 on release 1.3's layout, read of bit 5 on the flop's complement, route on M2 to M7, sign-off stopped in ``exceptions``
+     - 814ee15 with the route still on M7
+     - ECO routed clean in 7 s; sign-off failed ``frozen`` on all 13 routing and via layers, every other check reached passed
+     - sign-off ``slack`` passed, figure not kept (the run was stopped before its report)
+     - 0
+     - not kept
+     - 0
+     - 0 (router)
+     - as rec13
+     - ECO 2: ``layers`` holds what it names, ``_2856_`` had a via to M7
+   * - e2b, trial of e1's mapping routed on M2 to M6, ``--only frozen``
+     - 814ee15
+     - ``frozen`` failed on M7 and V6: ``_2856_`` lost its via to M7
+     - +72.7 (flow)
+     - 0
+     - +6.7 (flow, FF)
+     - 0
+     - 0 (router)
+     - as rec13
+     - ECO 2
+   * - e2c, trial with the read of bit 5 through a spare ``XOR2``, ``--only frozen,equiv,rtl``
+     - 07f6df6
+     - ``frozen``, ``equiv`` and ``rtl`` passed; 21 nets rerouted, none on M7
+     - +72.7 (flow)
+     - 0
+     - +6.7 (flow, FF)
+     - 0
+     - 0 (router)
+     - as rec13
+     - ECO 2
+   * - rec14, ECO 2, ``signoff run signoff/jibe_sq_compact_eco2.toml --record``
+     - ef7acce
+     - SIGNOFF PASS, 29 checks passed, goals met (0 cells added, removed, moved or resized, 21 nets rerouted), 30 of 30 mutants
+     - +87.4 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 7,539 (sign-off, taps left out)
+     - ECO 2
+   * - drc2 of ECO 2, ``signoff run --only drc --seed 2``
+     - ef7acce
+     - DRC of 36 other windows of rec14's layout: passed
+     - not read
+     - not read
+     - not read
+     - not routed again
+     - 0 in the judged rules
+     - as rec14
+     - ECO 2
