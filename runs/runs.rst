@@ -596,3 +596,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0 in the judged rules
      - as rec14
      - ECO 2
+   * - ci14, ``bash .ci/run`` from a fresh clone with an empty HOME
+     - 4677eab
+     - function checks of the five configurations with the filter mask sweep, flow through placement of release 1.0, the grade and the derivative, equivalence of all three, floorplan rules and early sign-off of all three, the derivative's spare cells: ``ci: 11 passed, 0 failed``
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.4; 29 minutes 30 seconds beside run rel14
