@@ -4,7 +4,8 @@
 usage: eco_drc_windows.py FINAL.def NETS.txt [DRC_FOLDER ...]
 
 Sign-off cuts the die into 15 x 9 windows and runs its deck on a draw of them, one GDS a
-window. A drawn window is found from the cells' layers in its GDS.
+window. A drawn window is found from the centre of the first of a few layers that its GDS
+clips to the window: a cell layer, or a via layer of the grid where the window holds no cell.
 """
 
 import glob
@@ -15,7 +16,7 @@ import klayout.db as db
 
 COLUMNS = 15
 ROWS = 9
-CELL_LAYER = (21, 0)
+WINDOW_LAYERS = [(21, 0), (35, 0), (55, 0)]
 
 
 def die_and_routes(def_path, names):
@@ -73,10 +74,15 @@ def drawn_windows(folder, die):
     for path in files:
         layout = db.Layout()
         layout.read(path)
-        layer = layout.find_layer(*CELL_LAYER)
-        box = layout.top_cell().dbbox_per_layer(layer) if layer is not None else db.DBox()
+        box = db.DBox()
+        for number in WINDOW_LAYERS:
+            layer = layout.find_layer(*number)
+            if layer is not None:
+                box = layout.top_cell().dbbox_per_layer(layer)
+                if not box.empty():
+                    break
         if box.empty():
-            sys.exit(f"windows: {path} holds no cell layer")
+            sys.exit(f"windows: {path} holds none of the layers {WINDOW_LAYERS}")
         centre = box.center()
         drawn.add((int((centre.x - die[0]) // width), int((centre.y - die[1]) // height)))
     return drawn
