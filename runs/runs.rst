@@ -606,3 +606,23 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not routed
      - not read
      - README, Release 1.4; 29 minutes 30 seconds beside run rel14
+   * - rel14, ``make -j3 signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5 SIGNOFF_SIDE_BY_SIDE=3`` in a clean checkout
+     - 4677eab
+     - SIGNOFF PASS for ``jibe_sq`` (29 checks), ``jibe_sq-eco1`` (30), ``jibe_sq-950mhz`` (30), ``jibe_sq_compact`` (30) and ``jibe_sq_compact-eco2`` (30), every project check passed on the five layouts; final DEFs of releases 1.0 to 1.3 as in rel13, ECO 2's as in rec14
+     - +86.9 (1.0), +84.4 (1.1), +49.8 (1.2), +87.5 (1.3), +87.4 (1.4)
+     - 0
+     - +6.4, +6.4, +9.4, +8.8, +8.8 (FF)
+     - 0
+     - 0
+     - as full6, rel11, rec12, rec13 and rec14
+     - README, Release 1.4; 1 hour 51 minutes
+   * - drc3 to drc6 of ECO 2, ``signoff run --only drc --seed N`` for N of 3 to 6
+     - 4677eab, layout as rec14
+     - DRC of four more draws of 36 windows: passed
+     - not read
+     - not read
+     - not read
+     - not routed again
+     - 0 in the judged rules
+     - as rec14
+     - ECO 2
