@@ -90,16 +90,30 @@ Insertion and skew by the project's clock check, with the new sink, are 282.0 an
 DRC windows
 -----------
 
-``flow/eco_drc_windows.py`` lists sign-off's windows (15 by 9 over the die, 9.51 x 9.93 um) that hold wires of the 21 nets, and which of them a draw checked. Rec14 ran the deck on 36 windows with the default draw, and drc2 (``signoff run --only drc --seed 2``, its own ``--out``) on 36 others. Both passed.
+``flow/eco_drc_windows.py`` lists sign-off's windows (15 by 9 over the die, 9.51 x 9.93 um) that hold wires of the 21 nets, and which of them each draw checked. Sign-off runs the deck on 36 windows a run. Rec14 and the release run rel14 drew the same 36 (the default draw), and drc2 to drc8 (``signoff run --only drc --seed N``, each with its own ``--out``) drew others on the same layout. All eight draws passed. The columns below are rec14 and drc2 to drc8:
 
 .. code-block:: text
 
-   windows: 17 of 135 windows (9.51 x 9.93 um) hold wires of the 21 rerouted nets
-   windows: build/signoff/jibe_sq_compact_eco2/drc drew 36 windows, 3 of them crossed
-   windows: build/signoff/jibe_sq_compact_eco2_drc2/drc drew 36 windows, 4 of them crossed
-   windows: 11 crossed windows reached by no draw: (7,0), (8,3), (9,2), (10,2), (11,2), (12,2), (13,2), (13,3), (13,4), (14,2), (14,4)
+     ( 7,0) x   66.6 to   76.1, y   0.0 to   9.9   2 nets  - - - - - - - -
+     ( 7,1) x   66.6 to   76.1, y   9.9 to  19.9   2 nets  - checked checked - - checked - checked
+     ( 8,0) x   76.1 to   85.6, y   0.0 to   9.9  10 nets  checked - - - - - checked -
+     ( 8,1) x   76.1 to   85.6, y   9.9 to  19.9  18 nets  - checked checked - checked - - -
+     ( 8,2) x   76.1 to   85.6, y  19.9 to  29.8   2 nets  - checked - checked - checked - -
+     ( 8,3) x   76.1 to   85.6, y  29.8 to  39.7   1 nets  - - checked checked - - checked -
+     ( 9,2) x   85.6 to   95.1, y  19.9 to  29.8   1 nets  - - - - checked - - -
+     (10,2) x   95.1 to  104.6, y  19.9 to  29.8   1 nets  - - - - checked - - -
+     (11,2) x  104.6 to  114.1, y  19.9 to  29.8   1 nets  - - checked - checked checked - -
+     (12,2) x  114.1 to  123.6, y  19.9 to  29.8   1 nets  - - - - - - - -
+     (13,2) x  123.6 to  133.1, y  19.9 to  29.8   1 nets  - - - checked - - checked -
+     (13,3) x  123.6 to  133.1, y  29.8 to  39.7   1 nets  - - - checked checked - - -
+     (13,4) x  123.6 to  133.1, y  39.7 to  49.6   4 nets  - - - - - - checked checked
+     (14,1) x  133.1 to  142.6, y   9.9 to  19.9   1 nets  checked checked - - - - checked -
+     (14,2) x  133.1 to  142.6, y  19.9 to  29.8   1 nets  - - - - - - - checked
+     (14,3) x  133.1 to  142.6, y  29.8 to  39.7   1 nets  checked - - checked - - - -
+     (14,4) x  133.1 to  142.6, y  39.7 to  49.6   2 nets  - - - checked - - - -
+   windows: 2 crossed windows reached by no draw: (7,0), (12,2)
 
-The checked ones are (8,0), (14,1) and (14,3) in rec14, and (7,1), (8,1), (8,2) and (14,1) in drc2, so group 4_0's window (8,1), which holds 18 of the nets, was checked. The router found no violation on the new wires in its own check, but the kit's deck has not seen the other 11 windows.
+The release run's draw checked (8,0), (14,1) and (14,3), and drc2 added group 4_0's window (8,1), which holds 18 of the nets. Windows (7,0) and (12,2), with two nets and one net of the new wires, were reached by none of the eight draws. The router found no violation on the new wires in its own check, but the kit's deck has not seen those two windows.
 
 Spare cell check
 ----------------
@@ -122,7 +136,7 @@ The scan rule and the scan chain trace name the used spare flop: "off the chains
 Not checked
 -----------
 
-- 11 of the 17 windows that the new wires cross were not reached by either DRC draw.
+- 2 of the 17 windows that the new wires cross, (7,0) and (12,2), were not reached by any of the eight DRC draws.
 - The fault count of the ``SPLIT_SEEN`` logic, which scan cannot load, was not computed.
 - The testbench cannot see the exact cycle in which ``SPLIT_SEEN`` is set or cleared, since the register port crosses clocks. Random runs check bit 8 strictly only while no clearing write is open. No directed test writes bit 8 to an event counter, resets ``cfg_clk`` alone with the bit set, or holds a clearing write open across a ``core_clk`` reset.
 - The mapping of the change onto spares is named by hand in the stage, from the cones of ECO 2's synthesis. Sign-off's ``equiv`` and ``rtl`` prove the result.

@@ -616,9 +616,9 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - as full6, rel11, rec12, rec13 and rec14
      - README, Release 1.4; 1 hour 51 minutes
-   * - drc3 to drc6 of ECO 2, ``signoff run --only drc --seed N`` for N of 3 to 6
+   * - drc3 to drc8 of ECO 2, ``signoff run --only drc --seed N`` for N of 3 to 8
      - 4677eab, layout as rec14
-     - DRC of four more draws of 36 windows: passed
+     - DRC of six more draws of 36 windows: passed; with rec14 and drc2, 15 of the 17 windows that the new wires cross checked
      - not read
      - not read
      - not read
