@@ -994,7 +994,7 @@ The derivative runs release 1.0's flow scripts and constraints. Scan chains, reg
 Release 1.4: ECO 2 in metal only
 --------------------------------
 
-Release 1.4 changes two fields of ``CTRL`` on release 1.3's routed layout, using its spare cells, so that only the masks of M1 to M7 and V1 to V6 change. No cell is added, removed, moved or resized. Releases 1.0 to 1.3 stay as they are and are still built by ``make``.
+Release 1.4 changes two fields of ``CTRL`` on release 1.3's routed layout, using its spare cells, so that only metal masks change. No cell is added, removed, moved or resized, the route keeps to M2 to M6, and the masks that differ are M1 to M6 and V1 to V5. Releases 1.0 to 1.3 stay as they are and are still built by ``make``.
 
 Function
 ~~~~~~~~
