@@ -626,3 +626,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0 in the judged rules
      - as rec14
      - ECO 2
+   * - ci14b, ``bash .ci/run`` from a fresh clone with an empty HOME, the machine otherwise idle
+     - 5103fab
+     - the eleven steps of ci14: ``ci: 11 passed, 0 failed``
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.4; 17 minutes 43 seconds
