@@ -1133,6 +1133,108 @@ DRC
 
 Depending on its route, ``set_n`` crosses 12 or 13 of the 10 um windows between the two groups, and the short wires add a few more near group 4_0 (DR-42). The record of the ECO lists the windows that the routed wires cross and which of them the release run's DRC draw checked, and a second draw with another seed covers more of them.
 
+Release 1.5: power recovery on the compact outline
+--------------------------------------------------
+
+Release 1.5 takes release 1.4's function into the RTL and lays the compact block out again on release 1.3's outline, pins, pin order and bank places, with less power. The chip sees no change at the block's edge. The limit is 44.1 mW on the workload at 850 MHz, release 1.4's 45.50 mW less a tenth of the 13.5 mW that lies outside the six banks. Releases 1.0 to 1.4 stay as they are and are still built by ``make``.
+
+Function and sources
+~~~~~~~~~~~~~~~~~~~~
+
+The function is release 1.4's, with ``PAIR_SAME_WORD`` and ``SPLIT_SEEN`` in ``CTRL``. The sources are a third set of patches in ``lp/``, applied on top of release 1.1's and release 1.4's to a copy in ``build/jibe_sq_compact_lp/src``. ECO 2's gates now come from synthesis of ``eco2/split_seen_rtl.patch``, and ``split_seen_q`` is an ordinary scan flop on a ``core_clk`` chain. The bench is the locked testbench with release 1.1's and release 1.4's bench patches, as for release 1.4, with the same twelve runs, the filter mask sweep and a directed bench of ``SPLIT_SEEN`` of its own. The configuration is ``signoff/jibe_sq_compact_lp.toml`` (``jibe_sq_compact_lp``), built in ``build/jibe_sq_compact_lp``.
+
+``lp/`` holds two RTL patches. ``lp/equal_rtl.patch`` holds the changes that keep every register's value in every cycle, and the synthesis of the sources with it alone is proved equal to release 1.4's RTL, register by register, by the equivalence checker. ``lp/stale_rtl.patch`` holds the one change after which a register may hold a stale value, with the reason that nothing reads it and an assertion that fails if something does.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run record Power of release 1.4 splits sign-off's 45.50 mW. The banks take 31.96 mW (17.96 by their Liberty and the 14 mW allowance) and every store is written and read exactly once, so the 13.54 mW outside them is where the saving must come from: flops 3.32, logic 2.82, clock buffers 2.72, repair buffers 2.25, clock gates 1.15, hold buffers 0.66 and port buffers 0.61 mW.
+
+Measures
+~~~~~~~~
+
+The estimates below are from sign-off's per-instance table and pin activity of release 1.4 (run p14). A flop clocked in every cycle without a data change costs about 1.06 uW. A clock pin switched every cycle costs about 0.42 uW per fF at 0.7 V and 850 MHz, on top of the cell's own internal power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Rows of the table it changes
+     - Estimate (mW)
+     - Setup, hold, skew
+     - Function
+   * - M1. Output queue slots take a clock edge only when they will hold a store
+     - queue flops 1.130, queue gates 0.374, queue logic and buffers
+     - 1.0
+     - The slot enable gains one multiplexer level after the pop, which already comes from the late L1 ready inputs (about 280 ps of slack at the gate at SS on release 1.3). No hold or skew change.
+     - An empty slot keeps a stale store (below)
+   * - M2. Register clock gates keep the drive that the RTL gives them, and the queue's and intake's lanes take ``ICGx4``
+     - clock gates 1.150, clock buffers 2.722
+     - 0.6
+     - The tree builder sized all 452 gates to ``ICGx8DC`` in SLVT. Held at ``ICGx4`` (2.27 fF of clock pin against 6.17 fF), the 320 gates take 1.25 pF off the leaves, and a trial tree on release 1.3's placement needed 142 buffers instead of 194, with 25.6 ps of skew against 28.1 ps. Risk: clock slew at TT behind a gate whose flops are spread, and the gate's own delay, which the tree balances
+     - none, same logic
+   * - M3. The one-hot senior pointer and release head are clocked in groups of 16 around the pointer
+     - ``senior_onehot`` 0.139, head flops 0.134 and gates 0.052
+     - 0.25
+     - The head's group enable is the grant, as today, with an early term from the head flops, so no later. The senior groups' enables come from ``ret_stores_q`` and the pointer flops. 16 new gates of 16 flops each
+     - none, every register keeps its value
+   * - M4. Port registers clocked earlier in the tree
+     - hold buffers on input paths, 943 buffers, 0.254
+     - 0.2
+     - Spends setup on the input paths, and hold on the paths out of the port registers, which then launch earlier. Sign-off's clocks check holds port registers within 5% of the period (58.8 ps) of the mean arrival
+     - none
+   * - M5. Status flags (address and data valid, loads done) in groups of 8
+     - 384 free flops, 0.42
+     - 0.1
+     - 48 new gates on the release path's flops
+     - none
+   * - M6. Filter entry flags (executed, completed) behind a gate per entry
+     - 208 free flops, 0.226
+     - 0.1
+     - 104 new gates, each costing about one flop while closed
+     - none
+   * - M7. RVT cells where slack allows
+     - leakage outside the banks, 0.11
+     - below 0.08
+     - none at a cost that pays
+     - none
+   * - M8. Search keys held when no search is valid
+     - key registers' buffer trees
+     - 0
+     - none
+     - none
+   * - M9. Bank read address and enables held between reads
+     - bank address pins
+     - below 0.02
+     - none
+     - none
+
+M1, M2 and M3 together come to about 1.85 mW, 0.45 mW beyond the 1.40 mW needed, and they go into the first layout. M4 is kept in reserve, because it moves hold at the ports at FF, which the specification budgets at a minimum input delay of 0. M5 and M6 pay about 0.1 mW each for gates on paths that the release and the filter need, so they are not taken. M7 pays nothing worth its risk: the cells outside the banks leak 0.11 mW in all at TT. The kit's 2- and 4-bit flops have a LEF and a Liberty marked FAKE but no layout in its GDS, so they can't be signed off and are not used. M8 pays nothing on this workload: the keys change only with a real store, load or snoop (the store ports are valid in 92.7% of cycles, loads execute at 0.86 a cycle, and ``snp_addr`` is 0 between snoops). M9 pays nothing either: each bank clock runs only for a read or a write, and the address pins cost 0.013 pJ a transition.
+
+Output queue slots (M1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Today a slot takes a clock edge on every pop, and on every push while it is empty, and in the workload slots 2 to 5 never hold a store but are clocked in 92.8% of cycles. In release 1.5 the enable of slot ``i`` is the slot's next valid bit under the pop that is taken, and without a pop it is a push landing in the empty slot:
+
+``slot_enable[i] = pop2 ? next_valid2[i] : pop1 ? next_valid1[i] : ~valid[i] & next_valid0[i]``
+
+This enable is true only where release 1.4's is, so a slot differs from release 1.4 only in a cycle after which it is empty. An empty slot then keeps whatever it held, a stale store. Nothing reads it: the ports show slot 0 and slot 1 with ``l1s0_valid`` and ``l1s1_valid``, which are low for an empty slot (``offer0`` needs ``valid[0]``, ``offer1`` needs ``valid[1]``), and the same-word compare between slot 0 and slot 1 is used only under ``offer0`` and ``valid[1]``. The L1 must ignore the address, data and mask of a port whose valid is low, as the interface document already says. The RTL carries an assertion, outside synthesis, that keeps a stale bit per slot (set when release 1.4's enable would have clocked the slot and release 1.5's does not, cleared when the slot is clocked) and fails if a slot is valid while its stale bit is set.
+
+Clock gate drive (M2)
+~~~~~~~~~~~~~~~~~~~~~
+
+Register clock gating sizes each gate for its group (section Register clock gating), but the tree builder sizes every gate by load again, and in releases 1.3 and 1.4 all 452 gates came out as ``ICGx8DC`` in SLVT. Release 1.5 holds the register gates at the RTL's cells through the tree stage (``set_dont_touch``), and the RTL asks for ``ICGx4`` on the output queue's lanes (8 to 16 flops) and the intake's slices (14 to 16 flops), whose groups span 4.8 to 37.3 um and 6.0 to 13.2 um on release 1.4's layout, 7 to 13 fF with their wire. The status entries' address groups are the widest (10 flops over up to 66 um, about 14.5 fF), which gives about 45 ps of slew at TT against the 60 ps limit. Gates on 29 or more flops (filter entries, counters, the register port, the head quarters before M3) and the bank gates stay ``ICGx8DC``.
+
+Pointer groups (M3)
+~~~~~~~~~~~~~~~~~~~
+
+``senior_onehot`` turns by ``ret_stores_q`` (0 to 4) in every cycle with a retire, and the head moves by 0 to 2 with the grant. A one-hot flop changes only if it or one of the flops up to four places behind it is set. So each group of 16 flops takes the clock only when the pointer lies in the group or in the four entries before it (two for the head) and the pointer moves, or in reset. The enable is exact for any state of the flops, so the next value of every flop is the same as in release 1.4 in every cycle, and the proof is register by register.
+
+Layout
+~~~~~~
+
+The layout uses release 1.3's settings (``compact/settings.tcl``), with the pins copied from release 1.3's floorplan, and the settings of ``lp/settings.tcl``. Spare cells follow release 1.3's pattern, and none is used. Each measure is judged before routing with the flow's own power estimate on the workload's activity, after the tree stage, and that estimate is checked against sign-off's on a routed layout. Every other target of this specification holds as in release 1.3.
+
 Targets
 -------
 
