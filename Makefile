@@ -61,8 +61,9 @@ SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/$(DESIGN_NAME)_common.sdc
 
 # Layout settings, platform views and hooks that every layout stage reads
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl final.tcl)
-SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/spare_picture.tcl flow/handoff.tcl flow/eco_%.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
-	$(wildcard tools/layout_hooks.tcl) $(LAYOUT_SETTINGS)
+SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/spare_picture.tcl flow/handoff.tcl flow/eco_%.tcl \
+	flow/power_estimate.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
+	$(wildcard tools/layout_hooks.tcl) $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_BASE)
 
 export DESIGN_NAME BUILD_DIR KIT_DIR LOG_DIR THREADS
 export PLATFORM_DIR PLATFORM_TECH_LEF SC_LEF_FILES MACRO_LEF_FILES GDS_FILES
@@ -383,9 +384,61 @@ eco2-picture: $(ECO2_DIR)/6_final.def
 eco2: compact eco2-synth
 	$(MAKE) eco2-layout
 
+# Release 1.5: power recovery on the compact outline
+# Release 1.4's function in the RTL and a new layout of the compact block. The sources are a third
+# set of patches in lp/, applied on top of release 1.1's and release 1.4's in a copy of their own:
+# first the changes that keep every register's value, then the one that lets empty output queue
+# slots keep stale stores. The layout takes release 1.3's settings and pins and those of
+# lp/settings.tcl. make lp-STAGE runs its flow up to STAGE.
+LP_NAME := $(DESIGN_NAME)_compact_lp
+LP_DIR := build/$(LP_NAME)
+LP_SRC := $(LP_DIR)/src
+LP_EQUAL_PATCHES := lp/equal_rtl.patch
+LP_PATCHES := $(LP_EQUAL_PATCHES) lp/stale_rtl.patch
+LP_RTL_FILES := $(RTL_FILES:%=$(LP_SRC)/%)
+
+$(eval $(call stamp,lp_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES),))
+$(LP_SRC)/applied: $(STAMP_DIR)/lp_src.sha
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl tb model $(LP_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES); do \
+		patch -d $(LP_SRC) -p1 --no-backup-if-mismatch < $$patch_file; done
+	touch $@
+$(LP_RTL_FILES): $(LP_SRC)/applied
+
+LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" LAYOUT_SETTINGS=lp/settings.tcl \
+	LAYOUT_SETTINGS_BASE=compact/settings.tcl LAYOUT_REFERENCE=$(COMPACT_DIR)/2_floorplan.def
+
+.PHONY: lp lp-src
+lp-src: $(LP_SRC)/applied
+
+lp: lp-src compact-floorplan
+	$(LP_MAKE) gds
+
+lp-%: lp-src compact-floorplan
+	$(LP_MAKE) $*
+
+# Proof that the changes which keep every register's value keep it: the RTL with release 1.4's
+# patches and lp/equal_rtl.patch alone, synthesized, against release 1.4's RTL, register by
+# register.
+LP_EQUAL_DIR := $(LP_DIR)/equal
+LP_EQUAL_SRC := $(LP_EQUAL_DIR)/src
+LP_EQUAL_RTL_FILES := $(RTL_FILES:%=$(LP_EQUAL_SRC)/%)
+
+$(eval $(call stamp,lp_equal_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_EQUAL_PATCHES),))
+$(LP_EQUAL_SRC)/applied: $(STAMP_DIR)/lp_equal_src.sha
+	rm -rf $(LP_EQUAL_SRC)
+	mkdir -p $(LP_EQUAL_SRC)
+	cp -r rtl tb model $(LP_EQUAL_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_EQUAL_PATCHES); do \
+		patch -d $(LP_EQUAL_SRC) -p1 --no-backup-if-mismatch < $$patch_file; done
+	touch $@
+$(LP_EQUAL_RTL_FILES): $(LP_EQUAL_SRC)/applied
+
 # Sign-off: the sign-off command on release 1.0's layout, the ECO's, the grade's, the compact
-# derivative's and ECO 2's, then the project's own checks of the targets that it does not measure,
-# on all five layouts. Every step runs; the target fails if any fails. SIGNOFF_FLAGS=--record renews
+# derivative's, ECO 2's and release 1.5's, then the project's own checks of the targets that it does
+# not measure, on all six layouts. Every step runs; the target fails if any fails. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_ECO_OUT ?= build/signoff/$(ECO_NAME)
@@ -393,15 +446,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_GRADE_OUT ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_COMPACT_OUT ?= build/signoff/$(COMPACT_NAME)
 SIGNOFF_ECO2_OUT ?= build/signoff/$(ECO2_NAME)
-signoff: gds eco grade compact eco2
+SIGNOFF_LP_OUT ?= build/signoff/$(LP_NAME)
+signoff: gds eco grade compact eco2 lp
 	@status=0; \
-	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 || status=1; \
+	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 \
+		|| status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
-# The five configurations run side by side, SIGNOFF_SIDE_BY_SIDE at a time with SIGNOFF_JOBS each.
+# The six configurations run side by side, SIGNOFF_SIDE_BY_SIDE at a time with SIGNOFF_JOBS each.
 SIGNOFF_SIDE_BY_SIDE ?= 1
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
 signoff-1.0:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 signoff-1.1:
@@ -412,13 +467,17 @@ signoff-1.3:
 	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_COMPACT_OUT) $(SIGNOFF_FLAGS)
 signoff-1.4:
 	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_FLAGS)
+signoff-1.5:
+	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LP_OUT) $(SIGNOFF_FLAGS)
 
 # Project checks on the final layouts
 # layout-checks takes the layout's build folder as LAYOUT_DIR, the RTL it was built from as
 # LAYOUT_RTL_FILES, and builds and checks the hand-off views of that layout.
-.PHONY: project-checks project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4
-project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4
-	@echo "project-checks: all passed on the five layouts"
+.PHONY: project-checks project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4 \
+	project-checks-1.5
+project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4 \
+	project-checks-1.5
+	@echo "project-checks: all passed on the six layouts"
 
 project-checks-1.0: gds
 	$(MAKE) -k layout-checks LAYOUT_DIR=$(BUILD_DIR) VIEW_DIR=$(BUILD_DIR)
@@ -490,6 +549,34 @@ eco2-drop: eco2
 		{ tail -n 3 $(ECO2_DIR)/reports/grid_drop_locked.log; exit 1; }
 	tail -n 3 $(ECO2_DIR)/reports/grid_drop_locked.log
 
+# Release 1.5's checks are the derivative's on its own layout, with the banks held to release 1.3's
+# places, and the proof that the changes which keep every register's value keep it.
+project-checks-1.5: lp
+	$(LP_MAKE) -k layout-checks LAYOUT_DIR=$(LP_DIR) VIEW_DIR=$(LP_DIR) LAYOUT_RTL_FILES="$(LP_RTL_FILES)"
+	$(MAKE) -k lp-rules lp-spares lp-drop lp-equal-proof
+
+LP_CHECK_DIR := $(LP_DIR)/checks/final
+
+.PHONY: lp-rules lp-spares lp-drop
+lp-rules: lp
+	@mkdir -p $(LP_CHECK_DIR)
+	BUILD_DIR=$(LP_DIR) LAYOUT_SETTINGS=lp/settings.tcl PLACED_DEF=$(LP_DIR)/6_final.def \
+		BANK_REFERENCE_DEF=$(COMPACT_DIR)/6_final.def openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 \
+		| tee $(LP_CHECK_DIR)/$@.log
+
+lp-spares: lp
+	@mkdir -p $(LP_CHECK_DIR)
+	BUILD_DIR=$(LP_DIR) LAYOUT_SETTINGS=lp/settings.tcl SPARE_ODB=$(LP_DIR)/6_final.odb \
+		$(PNR) checks/spare_cells.tcl 2>&1 | tee $(LP_CHECK_DIR)/$@.log
+
+LP_POWER_TABLE ?= $(SIGNOFF_LP_OUT)/power/instances.tsv
+lp-drop: lp
+	@mkdir -p $(LP_DIR)/reports
+	BUILD_DIR=$(LP_DIR) CHECK_POWER=$(LP_POWER_TABLE) CHECK_REPORT=$(LP_DIR)/reports/grid_drop_locked.rpt \
+		$(PNR) checks/grid_drop.tcl > $(LP_DIR)/reports/grid_drop_locked.log 2>&1 || \
+		{ tail -n 3 $(LP_DIR)/reports/grid_drop_locked.log; exit 1; }
+	tail -n 3 $(LP_DIR)/reports/grid_drop_locked.log
+
 # The grade's static drop by the flow's own grid analysis, from sign-off's instance powers on the
 # workload, with the banks' allowances as locked and as scaled to 950 MHz
 GRADE_POWER_TABLE ?= $(SIGNOFF_GRADE_OUT)/power/instances.tsv
@@ -558,6 +645,41 @@ final-equiv: $(LAYOUT_DIR)/6_final.v
 # Equivalence, scan shift and reset simulations
 include tools/equiv.mk tools/checks.mk
 
+# Power estimate of a layout stage on the workload
+# make power-estimate POWER_DIR=build/X POWER_STAGE=4_cts writes the netlist of build/X/4_cts.odb,
+# simulates it on the workload, and reports its power at the typical corner with the banks'
+# allowances in build/X/reports/power_4_cts.rpt, and by instance in power_4_cts.tsv. POWER_DB reads
+# the stage from another database, and everything is still written below POWER_DIR. The layout's
+# own settings go in LAYOUT_SETTINGS, as for its stages.
+POWER_DIR ?= $(BUILD_DIR)
+POWER_STAGE ?= 6_final
+POWER_DB ?= $(POWER_DIR)/$(POWER_STAGE).odb
+POWER_WORK := $(POWER_DIR)/power
+POWER_NETLIST := $(POWER_WORK)/$(POWER_STAGE).v
+POWER_ACTIVITY := $(POWER_WORK)/$(POWER_STAGE).saif
+POWER_REPORTS := $(POWER_DIR)/reports/power_$(POWER_STAGE).rpt $(POWER_DIR)/reports/power_$(POWER_STAGE).tsv
+# the routed stage's extraction that the script reads, if any
+POWER_SPEF := $(firstword $(wildcard $(basename $(POWER_DB))_typical.spef $(basename $(POWER_DB))_slow.spef))
+POWER_ENV = BUILD_DIR=$(POWER_DIR) POWER_STAGE=$(POWER_STAGE) POWER_DB=$(POWER_DB)
+
+$(eval $(call stamp,netlist_$(POWER_STAGE),flow/power_estimate.tcl $(POWER_DB) $(SETTINGS_FILES) $(PLATFORM_TECH_LEF),\
+	$(SETTINGS) $(PNR),$(POWER_WORK)/stamps))
+$(POWER_NETLIST): $(POWER_WORK)/stamps/netlist_$(POWER_STAGE).sha
+	$(POWER_ENV) POWER_NETLIST=$@ $(PNR) flow/power_estimate.tcl 2>&1 | tee $(POWER_WORK)/$(POWER_STAGE)_netlist.log
+
+include tools/power.mk
+
+$(eval $(call stamp,power_$(POWER_STAGE),flow/power_estimate.tcl $(POWER_DB) $(POWER_SPEF) $(POWER_ACTIVITY) \
+	$(SDC_FILES) $(SETTINGS_FILES) $(PLATFORM_TECH_LEF) $(TYPICAL_LIB_FILES) $(MACRO_LIB_FILES),\
+	$(SETTINGS) $(PNR) $(POWER_SCOPE),$(POWER_WORK)/stamps))
+$(POWER_REPORTS) &: $(POWER_WORK)/stamps/power_$(POWER_STAGE).sha
+	$(POWER_ENV) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SCOPE=$(POWER_SCOPE) $(PNR) flow/power_estimate.tcl 2>&1 \
+		| tee $(POWER_WORK)/$(POWER_STAGE)_power.log
+
+.PHONY: power-estimate
+power-estimate: $(POWER_REPORTS)
+	@head -n 1 $<
+
 # The protocol models build on their own
 ifneq ($(wildcard proto/model.mk),)
 include proto/model.mk
@@ -576,8 +698,8 @@ CI_DIR := build/ci
 SIGNOFF_JOBS ?= 6
 
 .PHONY: ci ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-layout ci-checks
-CI_STEPS := ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-layout ci-checks \
-	ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact
+CI_STEPS := ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-function-lp \
+	ci-layout ci-checks ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact ci-layout-lp ci-checks-lp
 ci: $(CI_STEPS)
 	@echo "ci: all steps passed"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -613,6 +735,11 @@ ci-function-eco2: eco2-src
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_eco2 2>&1 | tee $(CI_DIR)/function_eco2.log
+
+ci-function-lp: lp-src
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(CI_DIR)/function_lp 2>&1 | tee $(CI_DIR)/function_lp.log
 
 ci-checks: ci-flow
 	$(MAKE) equiv reset-check scan-check
@@ -651,3 +778,18 @@ ci-layout-compact: eco-src
 
 ci-checks-compact: ci-layout-compact
 	$(COMPACT_MAKE) equiv
+
+# Release 1.5 through placement: floorplan rules with release 1.3's bank places, spare cells, early
+# sign-off, and equivalence of the placed netlist
+ci-layout-lp: lp-src compact-floorplan
+	@mkdir -p $(CI_DIR)
+	$(LP_MAKE) ci-flow
+	BUILD_DIR=$(LP_DIR) LAYOUT_SETTINGS=lp/settings.tcl BANK_REFERENCE_DEF=$(COMPACT_DIR)/2_floorplan.def \
+		openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 | tee $(CI_DIR)/floorplan_rules_lp.log
+	BUILD_DIR=$(LP_DIR) LAYOUT_SETTINGS=lp/settings.tcl SPARE_DEF=$(LP_DIR)/3_place.def \
+		openroad -no_init -no_splash -exit checks/spare_cells.tcl 2>&1 | tee $(CI_DIR)/spare_cells_lp.log
+	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_JOBS) --early $(LP_DIR)/3_place.def \
+		--out $(CI_DIR)/early_lp 2>&1 | tee $(CI_DIR)/early_lp.log
+
+ci-checks-lp: ci-layout-lp
+	$(LP_MAKE) equiv

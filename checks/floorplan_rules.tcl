@@ -171,6 +171,35 @@ if {[catch {
   rule bank_orientation [expr {[llength $wrong] == 0}] \
     [expr {[llength $wrong] ? [join $wrong ", "] : "upright banks, R0 or MY"}]
 
+  # banks: places of another release
+  # A new layout of an outline that is already in the core's floorplan keeps
+  # its banks where that release has them, as read from its DEF.
+  set bank_reference [setting_from_env BANK_REFERENCE_DEF ""]
+  if {$bank_reference ne ""} {
+    set reference_places [dict create]
+    set channel [open $bank_reference]
+    set text [read $channel]
+    close $channel
+    foreach {line name x y orient} [regexp -all -inline -- \
+        {-\s+(\S+)\s+fakeregfile_\S+\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $text] {
+      set orient [dict get {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90} $orient]
+      dict set reference_places [string map {\\ {}} $name] [list $x $y $orient]
+    }
+    set moved {}
+    foreach inst $banks {
+      set name [$inst getName]
+      lassign [$inst getLocation] x y
+      set place [list $x $y [$inst getOrient]]
+      if {![dict exists $reference_places $name]} {
+        lappend moved "$name not in the reference"
+      } elseif {[dict get $reference_places $name] ne $place} {
+        lappend moved "$name at $place, reference [dict get $reference_places $name]"
+      }
+    }
+    rule bank_places [expr {[dict size $reference_places] == 6 && [llength $moved] == 0}] \
+      [expr {[llength $moved] ? [join $moved ", "] : "the six banks as in [file tail [file dirname $bank_reference]]"}]
+  }
+
   # banks: keep-outs and halos
   set problems {}
   foreach inst $banks {

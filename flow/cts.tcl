@@ -166,6 +166,16 @@ detailed_placement
 set tree_buffer BUFx12_ASAP7_75t_L
 set tree_max_skew 20
 set tree_ndr root_only
+if {$keep_register_gate_size} {
+  set register_gates {}
+  foreach gate [$block getInsts] {
+    if {[string match ICG* [[$gate getMaster] getName]] && $gate ni $bank_gates} {
+      lappend register_gates [$gate getName]
+    }
+  }
+  set_dont_touch [get_cells $register_gates]
+  puts "cts: [llength $register_gates] register clock gates keep their cells"
+}
 run_hook before_cts
 set cfg_net [get_full_name [get_nets -of_objects [get_ports cfg_clk]]]
 clock_tree_synthesis -clk_nets [list [$root_net getName] $cfg_net] -root_buf $tree_buffer \

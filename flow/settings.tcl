@@ -129,6 +129,9 @@ set max_chain_spread 2
 # Whether each register group's gate moves to the mean place of its registers
 # before the tree is built; release 1.0 leaves them where the placer put them.
 set register_gates_to_registers 0
+# Register clock gates keep the RTL's cells through the tree stage; release
+# 1.0 lets the tree builder size them by load.
+set keep_register_gate_size 0
 
 # timing repair: threshold step
 # Path classes whose slow paths take SLVT cells after each timing repair; none
