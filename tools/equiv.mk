@@ -49,33 +49,3 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_RTL_FILES) tools/equiv_job.yaml tools/remove_por
 	cd "$$(realpath $(EQUIV_BASE))" && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV) equiv/job.yaml 2>&1 \
 		| tee equiv/equiv.log
 	@echo "equiv: $(EQUIV_NETLIST) is equivalent to the RTL"
-
-# Register-by-register proof between two RTL versions: make lp-equal-proof
-# Release 1.4's RTL is the golden, and the synthesis of release 1.5's sources with the changes that
-# keep every register's value (lp/equal_rtl.patch) the candidate. A job that names no mode pairs the
-# registers one to one by name, so the candidate's registers that release 1.5 groups under new names
-# get release 1.4's names first (lp/register_names.txt). Release 1.5 puts new clock gates where
-# release 1.4 has enable multiplexers, so a library clock gate may stand for an enable.
-LP_EQUAL_WALL_S ?= 900
-
-$(eval $(call stamp,lp_equal_synth,tools/synth.tcl $(LP_EQUAL_RTL_FILES) $(SDC_FILES) $(PLATFORM_TECH_LEF) \
-	$(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SC_LEF_FILES) $(MACRO_LEF_FILES),$(SETTINGS) $(SYNTH),$(LP_EQUAL_DIR)))
-$(LP_EQUAL_DIR)/1_synth.v: $(LP_EQUAL_DIR)/lp_equal_synth.sha
-	@mkdir -p $(LP_EQUAL_DIR)/logs
-	BUILD_DIR=$(LP_EQUAL_DIR) RTL_FILES="$(LP_EQUAL_RTL_FILES)" $(SYNTH) 2>&1 | tee $(LP_EQUAL_DIR)/logs/1_synth.log
-
-.PHONY: lp-equal-proof
-lp-equal-proof: $(LP_EQUAL_DIR)/1_synth.v $(ECO2_RTL_FILES) tools/equiv_rtl_job.yaml lp/register_names.txt \
-		checks/rename_registers.py
-	@rm -rf $(LP_EQUAL_DIR)/equiv
-	@mkdir -p $(LP_EQUAL_DIR)/equiv
-	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-		--findings $(LP_EQUAL_DIR)/equiv/reference.findings --threads $(THREADS) \
-		-o $(LP_EQUAL_DIR)/equiv/reference.v $(ECO2_RTL_FILES) 2>&1 | tee $(LP_EQUAL_DIR)/equiv/reference.log
-	python3 checks/rename_registers.py lp/register_names.txt $(LP_EQUAL_DIR)/1_synth.v $(LP_EQUAL_DIR)/equiv/netlist.v
-	sed -e "s|@TOP@|$(DESIGN_NAME)|g" -e "s|@LIBERTY@|$(EQUIV_LIB_LIST)|" -e "s|@WALL_S@|$(LP_EQUAL_WALL_S)|" \
-		tools/equiv_rtl_job.yaml > $(LP_EQUAL_DIR)/equiv/job.yaml
-	echo '$(EQUIV_JOB_THREADS)' >> $(LP_EQUAL_DIR)/equiv/job.yaml
-	cd "$$(realpath $(LP_EQUAL_DIR))" && timeout $$(( $(LP_EQUAL_WALL_S) + 120 )) $(EQUIV) equiv/job.yaml 2>&1 \
-		| tee equiv/equiv.log
-	@echo "lp-equal-proof: release 1.5's registers keep release 1.4's values"
