@@ -386,15 +386,13 @@ eco2: compact eco2-synth
 
 # Release 1.5: power recovery on the compact outline
 # Release 1.4's function in the RTL and a new layout of the compact block. The sources are a third
-# set of patches in lp/, applied on top of release 1.1's and release 1.4's in a copy of their own:
-# first the changes that keep every register's value, then the one that lets empty output queue
-# slots keep stale stores. The layout takes release 1.3's settings and pins and those of
-# lp/settings.tcl. make lp-STAGE runs its flow up to STAGE.
+# patch in lp/, applied on top of release 1.1's and release 1.4's in a copy of their own, after
+# which an empty output queue slot keeps its stale store. The layout takes release 1.3's settings
+# and pins and those of lp/settings.tcl. make lp-STAGE runs its flow up to STAGE.
 LP_NAME := $(DESIGN_NAME)_compact_lp
 LP_DIR := build/$(LP_NAME)
 LP_SRC := $(LP_DIR)/src
-LP_EQUAL_PATCHES := lp/equal_rtl.patch
-LP_PATCHES := $(LP_EQUAL_PATCHES) lp/stale_rtl.patch
+LP_PATCHES := lp/outq_slot_rtl.patch
 LP_RTL_FILES := $(RTL_FILES:%=$(LP_SRC)/%)
 
 $(eval $(call stamp,lp_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES),))
@@ -418,23 +416,6 @@ lp: lp-src compact-floorplan
 
 lp-%: lp-src compact-floorplan
 	$(LP_MAKE) $*
-
-# Proof that the changes which keep every register's value keep it: the RTL with release 1.4's
-# patches and lp/equal_rtl.patch alone, synthesized, against release 1.4's RTL, register by
-# register.
-LP_EQUAL_DIR := $(LP_DIR)/equal
-LP_EQUAL_SRC := $(LP_EQUAL_DIR)/src
-LP_EQUAL_RTL_FILES := $(RTL_FILES:%=$(LP_EQUAL_SRC)/%)
-
-$(eval $(call stamp,lp_equal_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_EQUAL_PATCHES),))
-$(LP_EQUAL_SRC)/applied: $(STAMP_DIR)/lp_equal_src.sha
-	rm -rf $(LP_EQUAL_SRC)
-	mkdir -p $(LP_EQUAL_SRC)
-	cp -r rtl tb model $(LP_EQUAL_SRC)/
-	for patch_file in $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_EQUAL_PATCHES); do \
-		patch -d $(LP_EQUAL_SRC) -p1 --no-backup-if-mismatch < $$patch_file; done
-	touch $@
-$(LP_EQUAL_RTL_FILES): $(LP_EQUAL_SRC)/applied
 
 # Sign-off: the sign-off command on release 1.0's layout, the ECO's, the grade's, the compact
 # derivative's, ECO 2's and release 1.5's, then the project's own checks of the targets that it does
@@ -550,10 +531,10 @@ eco2-drop: eco2
 	tail -n 3 $(ECO2_DIR)/reports/grid_drop_locked.log
 
 # Release 1.5's checks are the derivative's on its own layout, with the banks held to release 1.3's
-# places, and the proof that the changes which keep every register's value keep it.
+# places.
 project-checks-1.5: lp
 	$(LP_MAKE) -k layout-checks LAYOUT_DIR=$(LP_DIR) VIEW_DIR=$(LP_DIR) LAYOUT_RTL_FILES="$(LP_RTL_FILES)"
-	$(MAKE) -k lp-rules lp-spares lp-drop lp-equal-proof
+	$(MAKE) -k lp-rules lp-spares lp-drop
 
 LP_CHECK_DIR := $(LP_DIR)/checks/final
 

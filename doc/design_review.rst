@@ -222,6 +222,31 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - minor
      - The record of the ECO lists the windows from the routed layout and marks which the DRC draws checked.
      - DRC of the release run and a second draw (run record ECO 2)
+   * - DR-43
+     - The plan judged the slew behind an ``ICGx4`` at TT, with the wire at 0.145 fF per micron of half-perimeter. Routed clock wire runs about 1.28 times the half-perimeter. On the first routed layout of release 1.5 the queue lane ``slot_gates[3].lane_gate[6]`` drives 16 flops over 50.2 um (14.9 fF), and its far flop sees 63.1 ps at SS (49.6 ps at TT). Sixteen ``ICGx4`` gates were over the tree's 48 ps aim at SS, and the widest status address group of release 1.4 gives 64.0 ps at SS.
+     - minor
+     - After the tree is built, every ``ICGx4`` register gate whose farthest flop sees more than 48 ps at SS takes ``ICGx8DC``, and the stage lists them.
+     - Tree stage log of every release 1.5 layout, sign-off ``clocks``, the project's clock check
+   * - DR-44
+     - The plan asked for a register-by-register proof of M3. The checker pairs clock gates one to one by name and cell, and M3 adds gates to the senior pointer and changes the head gates' enables, so the proof ends with gates that have no partner, with the gates taken as cells or as enables. The flops themselves keep their values in every state (the review checked every state of the 20 flops that feed a group, with every retire count and grant, and a window one entry short fails), and a proof with free registers from reset passes.
+     - serious
+     - M3 is taken out. A change that keeps every gate with its name and cell can still be proved register by register.
+     - Proof runs eq1 to eq5 (run record Power recovery)
+   * - DR-45
+     - The plan put M2 at 0.6 mW. With the workload's activity on release 1.4's layout and the 320 gates swapped to ``ICGx4``, static timing gives 0.93 mW before any new tree (gates 0.40, clock buffers 0.53), and the smaller tree saves about 0.28 mW more.
+     - minor
+     - The specification gives both figures, and the record of the release sets the measured saving beside them.
+     - Sign-off ``power`` of the release (run record Power recovery)
+   * - DR-46
+     - The plan held M5 back for 0.1 mW and kept M4 as the reserve for hold at the ports. M5's flops cost 0.42 mW and change about 0.03 times a cycle, so a group of 16 is open about 13% of the time, and M5 is worth about 0.3 mW with every enable from a flop. M4 keeps every hold path out of the port registers at FF, but its cost is setup on ``rob_ret`` (88 ps at SS) and 40 scan links that fall short by up to 14.2 ps.
+     - minor
+     - M5 is the reserve, and M4 comes after it, with those costs.
+     - none needed, since the release met its limit without either
+   * - DR-47
+     - The plan said that the interface document already lets the L1 ignore a port's payload while its valid is low. It says that only for ``l1s1_ready``. With M1 an idle port 0 goes on showing the last store that left it, where release 1.4 showed the next bank read.
+     - minor
+     - The interface document now says that a port's address, data and mask carry no meaning while its valid is low, and what each release shows there.
+     - none needed
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor
@@ -237,3 +262,5 @@ The review of the plan also recomputed these and found them sound: four cycles f
 The review of the ECO 2 plan found these sound, with its own figures on release 1.3's netlist and the new wires placed: every tapped net and its polarity, checked by evaluating the netlist's logic over 20,000 random states per net, and the mapped gates against the RTL's next state and read data in all 576 cases of reset, write with bit 8 at 0 or 1, hold and collision; the bit 5 field still resetting to the split and a write of 0x3 keeping it; setup at SS into the spare flop (614.6 ps) and into ``core_rdata_q[8]`` (649.4 ps); hold at FF through ``seen`` (31.6 ps) and into ``core_rdata_q[8]`` (38.3 ps), the same in mode ``shift``; the clock leaf ungated under a chain of buffers, the new sink 0.9 um from it, the arrival 0.4 ps later and the block's skew unchanged; the register port's crossing (1,063.2 ps, unchanged); the reset with a stopped clock; the 6 cells off the scan chains; the collision; the 21 nets, none missing; enough spares of each kind in both groups; and an ``AO22`` with both ``B`` inputs on one net.
 
 The review of the compact plan found these sound, with its own figures from the trial layouts: the outline (release 1.1's synthesized netlist byte for byte the same as the derivative's, 7,055.4 um2 of cells and banks, 59.99% of a 138.294 x 85.05 um core, a die of 12,745 um2 at 1.596:1, 2,293 um2 saved per core and 0.147 mm2 per chip), every edge's pins in release 1.0's order at two tracks apart (west 70.56 um of 85.05, east 23.62 um, south 69.31 um), the banks' columns and gaps, the filter region's routed share of M2 to M7 (21.5, 36.8, 45.5, 34.1, 43.2 and 21.9% against 20.1, 34.2, 43.7, 34.5, 41.6 and 23.7% in release 1.0, with no router violation), insertion of 298.8, 220.3 and 177.0 ps and skew of 27.6, 20.3 and 17.0 ps at SS, TT and FF, hold at FF with 2,257 hold buffers against release 1.1's 2,266, the scan chains (988 or 989 flops in each of eight, 75 in the ninth, with 40 spare and 4 synchronizer flops off them), 520 spares as 1.06% of the placed cells (1.22% with their ties), every spare input tied and no output loaded, the reach arithmetic of 27.15 um, no shapes above M7, and 3.2% SLVT.
+
+The review of the release 1.5 plan found these sound: M1's enable over all 64 states of the valid bits with the hole, the offers, ``SPLIT_WORD``, the same-word compare, both ready inputs and every push (32,768 combinations), never true where release 1.4's is false and never missing a slot that ends valid with new content; 1.1 million random cycles of release 1.4's queue and M1's side by side with no difference at the ports, in ``split_hold``, in ``used`` or in any valid slot, and a silent assertion, while four mutants that miss a needed clock each fired it; M1's enable slack at SS (273.7 ps on release 1.4, 189.5 ps on the first layout of release 1.5); the ``ICGx4`` enable setup at SS (54 and 47 ps against 65 and 60 ps for ``ICGx8DC``) and a gate delay 14 ps longer on average, which costs an enable 1 to 4 ps in a balanced tree; the SLVT share falling by about 0.9 points; every new gate's test enable on ``scan_en``; and the reasons for M6 to M9 (leakage outside the banks 0.111 mW, keys loaded only on a transfer, bank addresses about 0.02 mW).

@@ -40,6 +40,8 @@ The 950 MHz grade has the ports, pins, registers and behaviour of release 1.1. O
 
 Release 1.3, the compact derivative, has the ports, registers, behaviour and budgets of release 1.1 at 850 MHz on a smaller outline. Its pins keep their edges and their order along each edge, and their places are in the integration notes. Its spare cells have no ports and no function until a later fix wires them in.
 
+Release 1.5 has release 1.4's ports, registers, behaviour and budgets, and release 1.3's pins in the same places. It differs at the ports only in what an idle L1 port shows (section Release to the L1).
+
 Ages and positions
 ------------------
 
@@ -242,6 +244,8 @@ Release to the L1 (east edge)
 
 Port 0 offers the oldest store that has been granted and not yet taken, and port 1 the next one, unless the next one is held back as described below. The L1 therefore sees every store in program order when it reads port 0 before port 1 in each cycle. Outside reset, a store offered on a port stays on that port, with its valid and payload unchanged, until the L1 takes it there. An offered store never moves from one port to the other.
 
+While a port's valid is low, its address, data and mask carry no meaning, and the L1 must ignore them. What they show differs between releases: in releases 1.0 to 1.4 an idle port shows whatever the output queue last moved into that slot, and from release 1.5 an empty slot keeps the store that it held last, so an idle port 0 goes on showing the last store that left it. The one case with a defined payload on a port whose valid is low is the store that port 1 holds back, below.
+
 From release 1.1 the block never offers two stores to the same 8-byte word in one cycle, because the L1 writes its data array through one write port per bank and cannot order them. While port 0 offers a store and ``CTRL.SPLIT_WORD`` is 1, port 1 holds back the next store if its ``addr[45:3]`` equals port 0's: ``l1s1_valid`` stays low, although ``l1s1_addr``, ``l1s1_data`` and ``l1s1_mask`` already show the held store. When the L1 takes port 0, the held store moves to port 0 in the next cycle and the store behind it appears on port 1. Stores to different words still go out two a cycle. A held store was never offered, so the L1 must not take it: ``l1s1_ready`` is ignored while ``l1s1_valid`` is low. For example, with A and B in word W0 and C in word W1, the L1 takes A in cycle 10 while port 1 holds B back. In cycle 11 port 0 offers B and port 1 offers C, and the L1 takes both.
 
 A stream of 4-byte stores in program order, two to each word, loses only the first cycle and then runs at two stores a cycle, since the pairs on the ports then fall across words. A pattern that puts a same-word pair on the two ports every time costs a cycle each time (a 4-byte pair followed by one 8-byte store, repeated, runs at 1.5 stores a cycle).
@@ -308,7 +312,7 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdat
      - ``CTRL``
      - read/write
      - ``0x00000003`` in releases 1.0 and 1.4, ``0x00000023`` in releases 1.1 to 1.3
-     - bit 0 ``REL_EN0``, bit 1 ``REL_EN1``, bit 4 ``FENCE_STRICT``, bit 5 ``SPLIT_WORD`` (releases 1.1 to 1.3) or ``PAIR_SAME_WORD`` (release 1.4), bit 8 ``SPLIT_SEEN`` (release 1.4); other bits read 0
+     - bit 0 ``REL_EN0``, bit 1 ``REL_EN1``, bit 4 ``FENCE_STRICT``, bit 5 ``SPLIT_WORD`` (releases 1.1 to 1.3) or ``PAIR_SAME_WORD`` (releases 1.4 and 1.5), bit 8 ``SPLIT_SEEN`` (releases 1.4 and 1.5); other bits read 0
    * - 8 to 15
      - ``EVENT0`` to ``EVENT7``
      - read/write

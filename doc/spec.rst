@@ -1143,7 +1143,7 @@ Function and sources
 
 The function is release 1.4's, with ``PAIR_SAME_WORD`` and ``SPLIT_SEEN`` in ``CTRL``. The sources are a third set of patches in ``lp/``, applied on top of release 1.1's and release 1.4's to a copy in ``build/jibe_sq_compact_lp/src``. ECO 2's gates now come from synthesis of ``eco2/split_seen_rtl.patch``, and ``split_seen_q`` is an ordinary scan flop on a ``core_clk`` chain. The bench is the locked testbench with release 1.1's and release 1.4's bench patches, as for release 1.4, with the same twelve runs, the filter mask sweep and a directed bench of ``SPLIT_SEEN`` of its own. The configuration is ``signoff/jibe_sq_compact_lp.toml`` (``jibe_sq_compact_lp``), built in ``build/jibe_sq_compact_lp``.
 
-``lp/`` holds two RTL patches. ``lp/equal_rtl.patch`` holds the changes that keep every register's value in every cycle, and the synthesis of the sources with it alone is proved equal to release 1.4's RTL, register by register, by the equivalence checker. ``lp/stale_rtl.patch`` holds the one change after which a register may hold a stale value, with the reason that nothing reads it and an assertion that fails if something does.
+``lp/outq_slot_rtl.patch`` is the one RTL change of the release (M1 below). After it an empty output queue slot may hold a stale value, so the reason that nothing reads it is given below, and the RTL carries an assertion that fails if something does. The other measure that went into the release (M2) is a setting of the layout and changes no register. The plan had a third measure (M3) whose flops keep their values but whose clock gates do not, and it was taken out because the proof that this section asks of such a change could not be made (below).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1170,23 +1170,23 @@ The estimates below are from sign-off's per-instance table and pin activity of r
      - An empty slot keeps a stale store (below)
    * - M2. Register clock gates keep the drive that the RTL gives them, and the queue's and intake's lanes take ``ICGx4``
      - clock gates 1.150, clock buffers 2.722
-     - 0.6
-     - The tree builder sized all 452 gates to ``ICGx8DC`` in SLVT. Held at ``ICGx4`` (2.27 fF of clock pin against 6.17 fF), the 320 gates take 1.25 pF off the leaves, and a trial tree on release 1.3's placement needed 142 buffers instead of 194, with 25.6 ps of skew against 28.1 ps. Risk: clock slew at TT behind a gate whose flops are spread, and the gate's own delay, which the tree balances
+     - 0.6 (1.2 in review, DR-45)
+     - The tree builder sized all 452 gates to ``ICGx8DC`` in SLVT. Held at ``ICGx4`` (2.27 fF of clock pin against 6.17 fF), the 320 gates take 1.25 pF off the leaves, and a trial tree on release 1.3's placement needed 142 buffers instead of 194, with 25.6 ps of skew against 28.1 ps. Risk: clock slew behind a gate whose flops are spread (DR-43), and the gate's own delay, which the tree balances
      - none, same logic
    * - M3. The one-hot senior pointer and release head are clocked in groups of 16 around the pointer
      - ``senior_onehot`` 0.139, head flops 0.134 and gates 0.052
      - 0.25
      - The head's group enable is the grant, as today, with an early term from the head flops, so no later. The senior groups' enables come from ``ret_stores_q`` and the pointer flops. 16 new gates of 16 flops each
-     - none, every register keeps its value
+     - none, every flop keeps its value. Taken out (DR-44)
    * - M4. Port registers clocked earlier in the tree
      - hold buffers on input paths, 943 buffers, 0.254
      - 0.2
-     - Spends setup on the input paths, and hold on the paths out of the port registers, which then launch earlier. Sign-off's clocks check holds port registers within 5% of the period (58.8 ps) of the mean arrival
+     - Spends setup on the input paths (only 88 ps on ``rob_ret`` at SS), and 40 scan links into the port registers fall short by up to 14.2 ps (DR-46). Sign-off's clocks check holds port registers within 5% of the period (58.8 ps) of the mean arrival
      - none
    * - M5. Status flags (address and data valid, loads done) in groups of 8
      - 384 free flops, 0.42
-     - 0.1
-     - 48 new gates on the release path's flops
+     - 0.1 (0.3 in review, DR-46)
+     - 48 new gates on the release path's launch flops, whose enables all come from flops early in the cycle
      - none
    * - M6. Filter entry flags (executed, completed) behind a gate per entry
      - 208 free flops, 0.226
@@ -1209,7 +1209,7 @@ The estimates below are from sign-off's per-instance table and pin activity of r
      - none
      - none
 
-M1, M2 and M3 together come to about 1.85 mW, 0.45 mW beyond the 1.40 mW needed, and they go into the first layout. M4 is kept in reserve, because it moves hold at the ports at FF, which the specification budgets at a minimum input delay of 0. M5 and M6 pay about 0.1 mW each for gates on paths that the release and the filter need, so they are not taken. M7 pays nothing worth its risk: the cells outside the banks leak 0.11 mW in all at TT. The kit's 2- and 4-bit flops have a LEF and a Liberty marked FAKE but no layout in its GDS, so they can't be signed off and are not used. M8 pays nothing on this workload: the keys change only with a real store, load or snoop (the store ports are valid in 92.7% of cycles, loads execute at 0.86 a cycle, and ``snp_addr`` is 0 between snoops). M9 pays nothing either: each bank clock runs only for a read or a write, and the address pins cost 0.013 pJ a transition.
+M1, M2 and M3 together come to about 1.85 mW by the plan's estimates (2.2 mW by the review's), beyond the 1.40 mW needed, and they went into the first layout. M5 is the reserve: the review found it worth about 0.3 mW, with every enable from a flop early in the cycle. M4 comes after it, because its cost falls on setup at ``rob_ret`` and on scan links into the port registers. M6 pays about 0.1 mW for 104 gates, so it is not taken. M7 pays nothing worth its risk: the cells outside the banks leak 0.11 mW in all at TT. The kit's 2- and 4-bit flops have a LEF and a Liberty marked FAKE but no layout in its GDS, so they can't be signed off and are not used. M8 pays nothing on this workload: the keys change only with a real store, load or snoop (the store ports are valid in 92.7% of cycles, loads execute at 0.86 a cycle, and ``snp_addr`` is 0 between snoops). M9 pays nothing either: each bank clock runs only for a read or a write, and the address pins cost 0.013 pJ a transition.
 
 Output queue slots (M1)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1223,12 +1223,14 @@ This enable is true only where release 1.4's is, so a slot differs from release 
 Clock gate drive (M2)
 ~~~~~~~~~~~~~~~~~~~~~
 
-Register clock gating sizes each gate for its group (section Register clock gating), but the tree builder sizes every gate by load again, and in releases 1.3 and 1.4 all 452 gates came out as ``ICGx8DC`` in SLVT. Release 1.5 holds the register gates at the RTL's cells through the tree stage (``set_dont_touch``), and the RTL asks for ``ICGx4`` on the output queue's lanes (8 to 16 flops) and the intake's slices (14 to 16 flops), whose groups span 4.8 to 37.3 um and 6.0 to 13.2 um on release 1.4's layout, 7 to 13 fF with their wire. The status entries' address groups are the widest (10 flops over up to 66 um, about 14.5 fF), which gives about 45 ps of slew at TT against the 60 ps limit. Gates on 29 or more flops (filter entries, counters, the register port, the head quarters before M3) and the bank gates stay ``ICGx8DC``.
+Register clock gating sizes each gate for its group (section Register clock gating), but the tree builder sizes every gate by load again, and in releases 1.3 and 1.4 all 452 gates came out as ``ICGx8DC`` in SLVT. In release 1.5 the tree stage holds the register gates at their cells (``set_dont_touch`` before the tree), and gives ``ICGx4`` to the gates of the output queue's lanes (8 to 16 flops) and the intake's slices (14 to 16 flops), which the RTL sizes ``ICGx8DC`` for flops that follow their pins. On release 1.4's layout these groups span 4.8 to 37.3 um and 6.0 to 13.2 um. The RTL's cells stay as they are, so that every clock gate keeps its name and cell in the RTL. Gates on 29 or more flops (filter entries, counters, the register port, the head quarters) and the bank gates stay ``ICGx8DC``.
 
-Pointer groups (M3)
-~~~~~~~~~~~~~~~~~~~
+A spread group can still miss the slew that the gate sizes aim at. The review measured 63.1 ps at SS behind an ``ICGx4`` queue lane on the first routed layout (49.6 ps at TT, against the 60 ps limit, which sign-off reads at TT), and routed clock wire is about 1.28 times the half-perimeter (DR-43). So once the tree is built, every ``ICGx4`` register gate whose farthest flop sees more than 48 ps at SS, the tree builder's aim, takes ``ICGx8DC`` in LVT after all. The stage lists those gates in its log.
 
-``senior_onehot`` turns by ``ret_stores_q`` (0 to 4) in every cycle with a retire, and the head moves by 0 to 2 with the grant. A one-hot flop changes only if it or one of the flops up to four places behind it is set. So each group of 16 flops takes the clock only when the pointer lies in the group or in the four entries before it (two for the head) and the pointer moves, or in reset. The enable is exact for any state of the flops, so the next value of every flop is the same as in release 1.4 in every cycle, and the proof is register by register.
+Pointer groups (M3), taken out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``senior_onehot`` turns by ``ret_stores_q`` (0 to 4) in every cycle with a retire, and the head moves by 0 to 2 with the grant. A one-hot flop changes only if it or one of the flops up to four places behind it (two for the head) is set, so a group of 16 flops needs the clock only while the pointer lies in the group or just before it. The enable is exact for any state of the flops, and the review checked it over every state of the flops that feed a group (DR-44). Every flop keeps release 1.4's value in every cycle, but the clock gates do not: the change adds gates for the senior pointer and changes the enable of the head's gates, and a clock gate's latch holds its enable. The equivalence checker pairs registers and clock gates one to one by name and cell, and finds no partner for a gate that only one side has or whose enable differs (runs eq1 to eq5 in run record Power recovery), so the register-by-register proof that this section asks for cannot be made. A proof with free registers from reset passed in review, but it proves the ports, not each register. M3 was worth about 0.28 mW, and the release meets its limit without it, so it was taken out.
 
 Layout
 ~~~~~~

@@ -166,6 +166,20 @@ detailed_placement
 set tree_buffer BUFx12_ASAP7_75t_L
 set tree_max_skew 20
 set tree_ndr root_only
+set small_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set resized 0
+foreach gate [$block getInsts] {
+  foreach pattern $small_register_gates {
+    if {[string match $pattern [$gate getName]] && [string match ICGx8DC* [[$gate getMaster] getName]]} {
+      $gate swapMaster $small_gate_master
+      incr resized
+    }
+  }
+}
+if {[llength $small_register_gates]} {
+  puts "cts: $resized register clock gates take ICGx4"
+}
+
 if {$keep_register_gate_size} {
   set register_gates {}
   foreach gate [$block getInsts] {
@@ -193,6 +207,39 @@ foreach name $trunk_buffer_names {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 set_propagated_clock [all_clocks]
+
+# register gates that miss the tree's slew aim
+# A gate kept at ICGx4 whose farthest flop sees more than the tree builder's
+# aim at the slow corner takes ICGx8DC after all.
+if {$keep_register_gate_size} {
+  estimate_parasitics -placement
+  set strong_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+  set strengthened {}
+  foreach name $register_gates {
+    set gate [$block findInst $name]
+    if {[[$gate getMaster] getName] ne "ICGx4_ASAP7_75t_L"} {
+      continue
+    }
+    set worst 0.0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set pin [get_pins [$load getName /]]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > $gate_slew_aim} {
+      unset_dont_touch [get_cells $name]
+      $gate swapMaster $strong_gate_master
+      set_dont_touch [get_cells $name]
+      lappend strengthened [format "%s %.1f" $name $worst]
+    }
+  }
+  puts "cts: [llength $strengthened] register clock gates over $gate_slew_aim ps at the slow corner take ICGx8DC"
+  foreach line $strengthened {
+    puts "  $line"
+  }
+}
 run_hook after_cts
 report_cts -out_file $report_dir/4_cts_tree.rpt
 detailed_placement

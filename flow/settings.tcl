@@ -132,6 +132,10 @@ set register_gates_to_registers 0
 # Register clock gates keep the RTL's cells through the tree stage; release
 # 1.0 lets the tree builder size them by load.
 set keep_register_gate_size 0
+# Register clock gates, by name pattern, that take ICGx4 before the tree
+set small_register_gates {}
+# Slew aim of the tree builder at the registers, 4/5 of the 60 ps limit, in ps
+set gate_slew_aim 48
 
 # timing repair: threshold step
 # Path classes whose slow paths take SLVT cells after each timing repair; none
