@@ -405,7 +405,8 @@ $(LP_SRC)/applied: $(STAMP_DIR)/lp_src.sha
 	touch $@
 $(LP_RTL_FILES): $(LP_SRC)/applied
 
-LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" LAYOUT_SETTINGS=lp/settings.tcl \
+LP_SETTINGS ?= lp/settings.tcl
+LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" LAYOUT_SETTINGS=$(LP_SETTINGS) \
 	LAYOUT_SETTINGS_BASE=compact/settings.tcl LAYOUT_REFERENCE=$(COMPACT_DIR)/2_floorplan.def
 
 .PHONY: lp lp-src

@@ -192,8 +192,12 @@ if {$keep_register_gate_size} {
 }
 run_hook before_cts
 set cfg_net [get_full_name [get_nets -of_objects [get_ports cfg_clk]]]
+set tree_options {}
+if {$tree_max_sink_slew ne ""} {
+  lappend tree_options -max_sink_slew $tree_max_sink_slew
+}
 clock_tree_synthesis -clk_nets [list [$root_net getName] $cfg_net] -root_buf $tree_buffer \
-  -buf_list $tree_buffer -max_skew $tree_max_skew -apply_ndr $tree_ndr
+  -buf_list [concat $tree_buffer $tree_leaf_buffers] -max_skew $tree_max_skew -apply_ndr $tree_ndr {*}$tree_options
 
 # scan chains in the order of the clock nets
 restitch_by_leaf

@@ -136,6 +136,10 @@ set keep_register_gate_size 0
 set small_register_gates {}
 # Slew aim of the tree builder at the registers, 4/5 of the 60 ps limit, in ps
 set gate_slew_aim 48
+# Slew limit at the register clock pins that the tree builder is given, in
+# ps, and buffers that it may use beside BUFx12; none in release 1.0.
+set tree_max_sink_slew {}
+set tree_leaf_buffers {}
 
 # timing repair: threshold step
 # Path classes whose slow paths take SLVT cells after each timing repair; none

@@ -18,6 +18,13 @@ set keep_register_gate_size 1
 # ICGx4's reach.
 set small_register_gates {u_release.u_outq.slot_gates* u_intake.*_slice*}
 
+# clock tree: buffer sizes
+# With BUFx12 alone every leaf buffer is a BUFx12, however few sinks it
+# drives. Given smaller buffers as well, the tree builder sizes each by its
+# load: on release 1.5's placement that took 0.31 mW off the clock network
+# after the tree, 0.26 mW in all after routing, for 0.9 ps more skew.
+set tree_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
 # floorplan rules
 # The outline is release 1.3's, sized from release 1.1's netlist, and the
 # outline rule holds it to that core. This netlist fills 60.02% of it.
