@@ -412,11 +412,20 @@ LP_MAKE = $(MAKE) BUILD_DIR=$(LP_DIR) RTL_FILES="$(LP_RTL_FILES)" LAYOUT_SETTING
 .PHONY: lp lp-src
 lp-src: $(LP_SRC)/applied
 
-lp: lp-src compact-floorplan
+# Release 1.3's floorplan gives the pins, and its final layout the frozen start. The whole derivative
+# comes first, so that no two builds write its folder at once.
+lp: lp-src compact
 	$(LP_MAKE) gds
 
 lp-%: lp-src compact-floorplan
 	$(LP_MAKE) $*
+
+# Release 1.5's routed layout, scaled down for runs/compact_lp.png
+.PHONY: lp-picture
+lp-picture: lp
+	BUILD_DIR=$(LP_DIR) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final \
+		openroad -gui -no_init -no_splash -exit flow/picture.tcl
+	convert $(LP_DIR)/6_final.png -resize 800x -colors 256 runs/compact_lp.png
 
 # Sign-off: the sign-off command on release 1.0's layout, the ECO's, the grade's, the compact
 # derivative's, ECO 2's and release 1.5's, then the project's own checks of the targets that it does
@@ -748,7 +757,7 @@ ci-layout: ci-flow
 # The compact derivative's flow through placement, its floorplan rules and spare cells, early
 # sign-off run and equivalence
 .PHONY: ci-layout-compact ci-checks-compact
-ci-layout-compact: eco-src
+ci-layout-compact: eco-src compact-floorplan
 	@mkdir -p $(CI_DIR)
 	$(COMPACT_MAKE) ci-flow
 	BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl openroad -no_init -no_splash -exit \
