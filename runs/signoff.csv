@@ -84,3 +84,21 @@ jibe_sq_compact-eco2,store_rate_gsps,1.70068
 jibe_sq_compact-eco2,synth_cells,41496
 jibe_sq_compact-eco2,timed_endpoints,42663
 jibe_sq_compact-eco2,wire_length_um,355381
+jibe_sq_compact_lp,bench_retire_to_release_cycles,5
+jibe_sq_compact_lp,bench_stores_per_cycle,2
+jibe_sq_compact_lp,bench_word_pair_stores_per_cycle,2
+jibe_sq_compact_lp,cell_area_um2,7374.27
+jibe_sq_compact_lp,core_area_um2,11761.9
+jibe_sq_compact_lp,die_area_um2,12745.4
+jibe_sq_compact_lp,excepted_endpoints,465
+jibe_sq_compact_lp,exceptions,9
+jibe_sq_compact_lp,hold_slack_ns,0.007701
+jibe_sq_compact_lp,max_delays_ns,11.176
+jibe_sq_compact_lp,period_ns,1.176
+jibe_sq_compact_lp,power_mw,43.3392
+jibe_sq_compact_lp,power_outside_banks_mw,11.3758
+jibe_sq_compact_lp,setup_slack_ns,0.105167
+jibe_sq_compact_lp,store_rate_gsps,1.70068
+jibe_sq_compact_lp,synth_cells,41547
+jibe_sq_compact_lp,timed_endpoints,42666
+jibe_sq_compact_lp,wire_length_um,362991
