@@ -231,7 +231,7 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - The plan asked for a register-by-register proof of M3. The checker pairs clock gates one to one by name and cell, and M3 adds gates to the senior pointer and changes the head gates' enables, so the proof ends with gates that have no partner, with the gates taken as cells or as enables. The flops themselves keep their values in every state (the review checked every state of the 20 flops that feed a group, with every retire count and grant, and a window one entry short fails), and a proof with free registers from reset passes.
      - serious
      - M3 is taken out. A change that keeps every gate with its name and cell can still be proved register by register.
-     - Proof runs eq1 to eq5 (run record Power recovery)
+     - Proof runs eq1 to eq8 (run record Power recovery)
    * - DR-45
      - The plan put M2 at 0.6 mW. With the workload's activity on release 1.4's layout and the 320 gates swapped to ``ICGx4``, static timing gives 0.93 mW before any new tree (gates 0.40, clock buffers 0.53), and the smaller tree saves about 0.28 mW more.
      - minor

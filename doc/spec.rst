@@ -1230,12 +1230,12 @@ A spread group can still miss the slew that the gate sizes aim at. The review me
 Pointer groups (M3), taken out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``senior_onehot`` turns by ``ret_stores_q`` (0 to 4) in every cycle with a retire, and the head moves by 0 to 2 with the grant. A one-hot flop changes only if it or one of the flops up to four places behind it (two for the head) is set, so a group of 16 flops needs the clock only while the pointer lies in the group or just before it. The enable is exact for any state of the flops, and the review checked it over every state of the flops that feed a group (DR-44). Every flop keeps release 1.4's value in every cycle, but the clock gates do not: the change adds gates for the senior pointer and changes the enable of the head's gates, and a clock gate's latch holds its enable. The equivalence checker pairs registers and clock gates one to one by name and cell, and finds no partner for a gate that only one side has or whose enable differs (runs eq1 to eq5 in run record Power recovery), so the register-by-register proof that this section asks for cannot be made. A proof with free registers from reset passed in review, but it proves the ports, not each register. M3 was worth about 0.28 mW, and the release meets its limit without it, so it was taken out.
+``senior_onehot`` turns by ``ret_stores_q`` (0 to 4) in every cycle with a retire, and the head moves by 0 to 2 with the grant. A one-hot flop changes only if it or one of the flops up to four places behind it (two for the head) is set, so a group of 16 flops needs the clock only while the pointer lies in the group or just before it. The enable is exact for any state of the flops, and the review checked it over every state of the flops that feed a group (DR-44). Every flop keeps release 1.4's value in every cycle, but the clock gates do not: the change adds gates for the senior pointer and changes the enable of the head's gates, and a clock gate's latch holds its enable. The equivalence checker pairs registers and clock gates one to one by name and cell, and finds no partner for a gate that only one side has or whose enable differs (runs eq1 to eq8 in run record Power recovery), so the register-by-register proof that this section asks for cannot be made. A proof with free registers from reset passed in review, but it proves the ports, not each register. M3 was worth about 0.28 mW, and the release meets its limit without it, so it was taken out.
 
 Layout
 ~~~~~~
 
-The layout uses release 1.3's settings (``compact/settings.tcl``), with the pins copied from release 1.3's floorplan, and the settings of ``lp/settings.tcl``. Spare cells follow release 1.3's pattern, and none is used. Each measure is judged before routing with the flow's own power estimate on the workload's activity, after the tree stage, and that estimate is checked against sign-off's on a routed layout. Every other target of this specification holds as in release 1.3.
+The layout uses release 1.3's settings (``compact/settings.tcl``), with the pins copied from release 1.3's floorplan, and the settings of ``lp/settings.tcl``. Spare cells follow release 1.3's pattern, and none is used. With ``BUFx12`` alone every buffer of the tree is a ``BUFx12`` however few sinks it drives, so the tree builder may also size its buffers by load from ``BUFx4``, ``BUFx6f`` and ``BUFx8``. That was not in the plan. It came from reading the trees of the first layouts, and it is judged like the measures (run record Power recovery). Each measure is judged before routing with the flow's own power estimate on the workload's activity, after the tree stage, and that estimate is checked against sign-off's on a routed layout. Every other target of this specification holds as in release 1.3.
 
 Targets
 -------

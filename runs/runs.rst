@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` is drawn by ``flow/eco_split_seen_picture.tcl`` (``make eco2-picture``) from ECO 2's final DEF of run rec14, with the used spares and the rerouted nets highlighted, and ``signoff.csv`` has ECO 2's rows from run rec14. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` is drawn by ``flow/eco_split_seen_picture.tcl`` (``make eco2-picture``) from ECO 2's final DEF of run rec14, with the used spares and the rerouted nets highlighted, and ``signoff.csv`` has ECO 2's rows from run rec14. ``compact_lp.png`` is drawn by ``flow/picture.tcl`` (``make lp-picture``) from release 1.5's final DEF of run rec15 and scaled down, and ``signoff.csv`` has release 1.5's rows from run rec15. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's. Power figures marked as the flow's estimate come from ``make power-estimate`` on the stage named, at TT with the banks' allowance.
 
 .. list-table::
    :header-rows: 1
@@ -636,3 +636,133 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not routed
      - not read
      - README, Release 1.4; 17 minutes 43 seconds
+   * - p14, sign-off's power alone on release 1.4, ``signoff run signoff/jibe_sq_compact_eco2.toml --only power --out build/signoff_only/p14``
+     - a7138e5, layout as rec14
+     - power: 45.496 mW, the same as rel14
+     - not run
+     - not run
+     - not run
+     - not routed again
+     - not run
+     - as rec14
+     - Power of release 1.4
+   * - lp1, release 1.5's first layout, ``make lp`` and ``signoff run``
+     - b3e44de
+     - routed, 0 router violations; sign-off FAIL on frozen (485 pins moved by the pin placer) and coverage (an early directed bench that the coverage build could not compile); 42.96 mW by sign-off, 43.28 by the flow's estimate; stopped before drc, mutants and gatesim
+     - +50.2 (flow)
+     - 0
+     - +8.4 (flow, FF)
+     - 0
+     - 0
+     - not read
+     - Power recovery
+   * - eq1 to eq8, register-by-register proof of the value-keeping changes against release 1.4's RTL
+     - b3e44de and the working tree after it
+     - no answer (exit 2) in all eight: registers or clock gates without partner
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Power recovery
+   * - lp2, as lp1 with release 1.3's pins copied
+     - b3e44de with the pin setting
+     - routed; 43.21 mW by the flow's estimate; not signed off
+     - +65.1 (flow)
+     - 0
+     - +8.8 (flow, FF)
+     - 0
+     - 0
+     - not read
+     - Power recovery
+   * - lp3, M1 and M2 without M3
+     - b0da409
+     - routed; 43.35 mW after the tree and 43.95 mW routed by the flow's estimate; not signed off
+     - +72.4 (flow)
+     - 0
+     - +9.3 (flow, FF)
+     - 0
+     - 0
+     - not read
+     - Power recovery
+   * - lp_nooutq, lp3 without M1, to the tree stage
+     - b0da409
+     - tree stage; 44.12 mW by the flow's estimate
+     - +58.6 (flow, tree stage)
+     - 0
+     - +9.9 (flow, FF)
+     - not routed
+     - not routed
+     - not read
+     - Power recovery
+   * - lp_nogates, lp3 without M2, to the tree stage
+     - b0da409 and scratch settings
+     - tree stage; 44.50 mW by the flow's estimate
+     - +63.5 (flow, tree stage)
+     - 0
+     - +10.0 (flow, FF)
+     - not routed
+     - not routed
+     - not read
+     - Power recovery
+   * - lp_slew, lp3 with a 60 ps slew limit given to the tree builder
+     - b0da409 and scratch settings
+     - tree stage; the same tree as lp3, 43.35 mW
+     - +71.2 (flow, tree stage)
+     - 0
+     - +10.0 (flow, FF)
+     - not routed
+     - not routed
+     - not read
+     - Power recovery
+   * - lp_bufs, lp3 with leaf buffers sized by load
+     - b0da409 and scratch settings, then d544d21
+     - routed, 0 router violations; 43.15 mW after the tree and 43.69 mW routed by the flow's estimate
+     - +69.9 (flow)
+     - 0
+     - +9.1 (flow, FF)
+     - 0
+     - 0
+     - not read
+     - Power recovery
+   * - stale_demo, the stale-slot assertion on a bad copy of ``sq_outq``
+     - b0da409 and a scratch copy
+     - the simulator stops at cycle 98 with the assertion's message; the same test passes on the release RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Power recovery
+   * - lp_mut, mutants of release 1.5, ``signoff run --only mutants``
+     - d544d21
+     - mutants: 100% caught by the bench alone
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Power recovery
+   * - rec15, release 1.5, ``signoff run signoff/jibe_sq_compact_lp.toml --record``
+     - d544d21, layout as lp_bufs
+     - SIGNOFF PASS, 29 checks passed, 43.34 mW (limit 44.1), 11.38 mW outside the banks; every project check passed on its layout
+     - +105.2 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 7,374 (sign-off, taps left out)
+     - Power recovery
+   * - ci15a, ``bash .ci/run`` from a fresh clone with an empty HOME, beside rec15
+     - d544d21
+     - the fourteen steps: ``ci: 14 passed, 0 failed``, but two steps built the derivative's floorplan at once
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.5; 28 minutes 16 seconds
