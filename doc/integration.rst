@@ -118,6 +118,53 @@ Release 1.3 is release 1.1's function at 850 MHz laid out again on an outline 15
 
 A later metal-only fix keeps the outline, the pins and the supply pins, so the chip needs only the fix's new views.
 
+Release 1.5: power recovery
+---------------------------
+
+Release 1.5 is release 1.4's function in a new layout of the compact block, with less power (specification, Release 1.5). Its outline, pins, pin order, bank places and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.4's, so it drops into the same place in the core's floorplan and the same software runs on it. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_lp``, and its figures below are from run rec15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Outline, pins, pin order, supply pins
+     - release 1.3's
+     - release 1.3's (sign-off's frozen check on ports, pins, pin order and outline)
+   * - ``CTRL`` and the event counters
+     - ``PAIR_SAME_WORD`` in bit 5, ``SPLIT_SEEN`` in bit 8, reset value ``0x00000003``
+     - the same
+   * - Address, data and mask of an idle L1 port
+     - whatever the output queue last loaded into the slot
+     - the last store that the slot held; both carry no meaning while the port's valid is low (interface document, Release to the L1)
+   * - Power on the workload
+     - 45.50 mW, 13.54 mW of it outside the banks
+     - 43.34 mW, 11.38 mW of it outside the banks
+   * - Static drop by sign-off, and by the flow's own grid analysis
+     - 1.61% VDD, 1.58% VSS; 2.05% and 2.01%
+     - 1.53% (10.7 mV); 1.94% on each rail
+   * - Setup and hold slack by sign-off, SS and FF
+     - +87.4 ps and +8.8 ps
+     - +105.2 ps and +7.7 ps
+   * - ``l1s1_valid`` at SS, by the flow's timing of the final layout
+     - 114.5 ps left of its 530 ps budget
+     - 92.7 ps left
+   * - ``core_clk`` insertion and skew, slow
+     - 282.0 and 29.7 ps
+     - 292.1 and 29.8 ps
+   * - Clock gates
+     - 452 ``ICGx8DC`` in SLVT
+     - 309 ``ICGx4`` and 131 ``ICGx8DC`` in LVT on register groups, 12 ``ICGx8DC`` in SLVT at the banks
+   * - Scan
+     - nine chains; the ``SPLIT_SEEN`` flop is a spare on no chain
+     - nine chains of 988 and 989 ``core_clk`` flops and 75 ``cfg_clk`` flops; the ``SPLIT_SEEN`` flop is on a ``core_clk`` chain
+   * - Spare cells
+     - 7 of 520 used
+     - 520 in release 1.3's 40 groups, none used
+
+The timing models are those of the new layout: a chip that read release 1.4's models must take release 1.5's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 724.3 ps in the block and in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before.
+
 Release 1.4: ECO 2 in metal only
 --------------------------------
 
