@@ -1218,7 +1218,7 @@ Today a slot takes a clock edge on every pop, and on every push while it is empt
 
 ``slot_enable[i] = pop2 ? next_valid2[i] : pop1 ? next_valid1[i] : ~valid[i] & next_valid0[i]``
 
-This enable is true only where release 1.4's is, so a slot differs from release 1.4 only in a cycle after which it is empty. An empty slot then keeps whatever it held, a stale store. Nothing reads it: the ports show slot 0 and slot 1 with ``l1s0_valid`` and ``l1s1_valid``, which are low for an empty slot (``offer0`` needs ``valid[0]``, ``offer1`` needs ``valid[1]``), and the same-word compare between slot 0 and slot 1 is used only under ``offer0`` and ``valid[1]``. The L1 must ignore the address, data and mask of a port whose valid is low, as the interface document already says. The RTL carries an assertion, outside synthesis, that keeps a stale bit per slot (set when release 1.4's enable would have clocked the slot and release 1.5's does not, cleared when the slot is clocked) and fails if a slot is valid while its stale bit is set.
+This enable is true only where release 1.4's is, so a slot differs from release 1.4 only in a cycle after which it is empty. An empty slot then keeps whatever it held, a stale store. Nothing reads it: the ports show slot 0 and slot 1 with ``l1s0_valid`` and ``l1s1_valid``, which are low for an empty slot (``offer0`` needs ``valid[0]``, ``offer1`` needs ``valid[1]``), and the same-word compare between slot 0 and slot 1 is used only under ``offer0`` and ``valid[1]``. The L1 must ignore the address, data and mask of a port whose valid is low, as the interface document says (DR-47). The RTL carries an assertion, outside synthesis, that keeps a stale bit per slot (set when release 1.4's enable would have clocked the slot and release 1.5's does not, cleared when the slot is clocked) and fails if a slot is valid while its stale bit is set.
 
 Clock gate drive (M2)
 ~~~~~~~~~~~~~~~~~~~~~
