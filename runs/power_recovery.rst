@@ -244,7 +244,7 @@ Timing, skew and insertion beside release 1.3
      - 2.5% (1,199 of 48,737)
      - 3.7% (1,816 of 48,813)
 
-The project checks on rec15's layout all passed: clock tree, SLVT, grid tracks (28.7% of M7, 16.3% of M6), GDS layers, scan shift through the nine chains (988 and 989 flops, the ``SPLIT_SEEN`` flop on a ``core_clk`` chain), reset, equivalence of the final netlist, floorplan rules with the six banks at release 1.3's places, the spare cell check (520 spares in 40 groups, none used) and the hand-off build and checks.
+The project checks on rec15's layout all passed: clock tree, SLVT, grid tracks (28.7% of M7, 16.3% of M6), GDS layers, scan shift through the nine chains (988 and 989 flops, the ``SPLIT_SEEN`` flop on a ``core_clk`` chain), reset, equivalence of the final netlist, floorplan rules with the six banks at release 1.3's places, the spare cell check (520 spares in 40 groups, none used) and the hand-off build and checks. The release run rel15, from a clean checkout of commit 559be32 with release 1.5's sources, rebuilt the layout to the same final DEF, gave SIGNOFF PASS with the same figures (30 checks passed), and passed the same project checks (``runs/signoff_rel15.txt``, ``runs/project_checks_rel15.txt``).
 
 Function
 --------
