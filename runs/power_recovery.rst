@@ -261,3 +261,5 @@ What failed and what is open
 - Run lp1 placed its pins by the pin placer instead of copying release 1.3's, and sign-off's frozen check failed on 485 pins. Its coverage check failed to compile an early version of the directed bench, which used ``fork`` inside long tasks. Both were mended before lp3.
 - Run ci15a passed, but the derivative's floorplan was built twice at once by two steps, because both layouts of CI read it. CI now builds it once before both.
 - M4 and M5 were not tried, since the release met its limit without them.
+- The SLVT share rose from 2.5% to 3.7% (1,199 to 1,816 cells). It was read from the DEFs of each stage and the tree stage logs of run rel15: placement leaves 2,833 SLVT cells in release 1.3 and 1,812 in release 1.5. In release 1.3 the setup repair of the tree stage resizes 7,743 cells for slack and area, 2,276 of them to another threshold, and leaves 1,198. In release 1.5 the same repair finds no failing path (+78.7 ps at the start), ends worse than it began when timed in full, and is taken back, so the SLVT cells of placement stay: 542 input and 298 output port buffers, 371 repair buffers and 507 cells of the units, 237 of them ``OR2x2``, 213 of those in ``sq_regs``. What these cells cost in leakage was not measured, and no setting was tried to make the tree stage's repair run.
+- The worst hold at FF is +7.7 ps (sign-off), from ``sta1_addr[28]`` into ``u_intake.addr1_slice[1].part[12]``, whose ``ICGx4`` gate puts its clock at 155.6 ps. Release 1.3's worst, +8.8 ps, is a scan link between two output queue slots. The flow repairs hold to a 10 ps margin with the router's extraction in both, so neither figure is a property of the measures.
