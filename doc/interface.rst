@@ -96,7 +96,7 @@ Store address and data ports (west edge)
      - out
      - The port takes a transfer in this cycle. Driven from a flop.
 
-Entry ``e`` keeps its address in address bank ``e[1:0]`` and its data in data bank ``e[0]``. Two address transfers in one cycle with equal ``idx[1:0]`` meet on one address bank, and two data transfers with equal ``idx[0]`` meet on one data bank. Both are taken. The block then lowers both ``ready`` outputs of that kind (both ``sta*_ready`` or both ``std*_ready``) for exactly the next cycle, and otherwise keeps them high outside reset. Stores sent in program order never meet, so intake sustains two addresses and two data words per cycle.
+Entry ``e`` keeps its address in address bank ``e[1:0]`` and its data in data bank ``e[0]``. Two address transfers in one cycle with equal ``idx[1:0]`` meet on one address bank, and two data transfers with equal ``idx[0]`` meet on one data bank. Both are taken. The block then lowers both ``ready`` outputs of that kind (both ``sta*_ready`` or both ``std*_ready``) for exactly the next cycle, and otherwise keeps them high outside reset. Stores sent in program order never meet, so intake sustains two addresses and two data words per cycle. From release 1.6 the addresses lie in two address banks, entry ``e`` in bank ``e[0]``, so two address transfers in one cycle meet when their ``idx[0]`` is equal, with the same outcome.
 
 An address transfer in cycle ``t`` is visible to the release gate from cycle ``t+2`` (``t+3`` if it met another transfer on its bank and was the port 1 transfer). The same holds for data transfers. The address and data of one store may arrive in either order. The data may arrive before or after the store retires, but the address must arrive at least four cycles before the store's retire bundle (see Obligations of the core and the L1).
 
@@ -370,7 +370,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Two address transfers on one address bank, or two data transfers on one data bank
-     - Both taken. Port 0's is written first, port 1's a cycle later, and that kind's ``ready`` is low in the next cycle.
+     - Both taken. Port 0's is written first, port 1's a cycle later, and that kind's ``ready`` is low in the next cycle. Address transfers meet on equal ``idx[1:0]`` up to release 1.5 and on equal ``idx[0]`` from release 1.6.
    * - An address or data transfer and a flush that removes its entry, in the same cycle or before the transfer is written
      - The transfer is dropped and the entry stays empty.
    * - A load execute update and a search in the same cycle

@@ -1237,6 +1237,159 @@ Layout
 
 The layout uses release 1.3's settings (``compact/settings.tcl``), with the pins copied from release 1.3's floorplan, and the settings of ``lp/settings.tcl``. Spare cells follow release 1.3's pattern, and none is used. With ``BUFx12`` alone every buffer of the tree is a ``BUFx12`` however few sinks it drives, so the tree builder may also size its buffers by load from ``BUFx4``, ``BUFx6f`` and ``BUFx8``. That was not in the plan. It came from reading the trees of the first layouts, and it is judged like the measures (run record Power recovery). Each measure is judged before routing with the flow's own power estimate on the workload's activity, after the tree stage, and that estimate is checked against sign-off's on a routed layout. Every other target of this specification holds as in release 1.3.
 
+Release 1.6: four banks of one kind
+-----------------------------------
+
+Release 1.6 builds the block again from the memories of another product's memory set, which has the kit's two-port 64x64 register file and no 32x46. The store addresses move from four ``fakeregfile_32x46`` banks into two ``fakeregfile_64x64`` banks, so the block holds four banks of one kind instead of six of two. An address word then has 18 columns to spare, and the byte mask moves there from 1,024 flops in ``sq_status``. The function at the pins is release 1.5's, on release 1.3's outline, pins and pin order, so the chip sees no change at the block's edge, only a different list of memory instances. The limit on the workload is 41.1 mW: release 1.5's 43.34 mW less the banks that change, since four 32x46 banks go (4 x 2 mW of allowance and 4 x 0.129 mW of leakage) and two 64x64 banks come (2 x 3 mW and 2 x 0.129 mW). The banks' Liberty gives both sizes the same energy per clock edge, and every store is still written and read once in an address bank and once in a data bank, so the banks' own switching power stays where it was. Releases 1.0 to 1.5 stay as they are and are still built by ``make``.
+
+The configuration is ``signoff/jibe_sq_compact_rf64.toml`` (``jibe_sq_compact_rf64``), built in ``build/jibe_sq_compact_rf64``. The sources are release 1.5's with one more patch, ``rf64/bank_map_rtl.patch``, applied on top of the patches of releases 1.1, 1.4 and 1.5 in a copy of their own. The bench is the locked testbench with release 1.1's and release 1.4's bench patches and its twelve runs, the word-pair run, the filter mask sweep, the ``SPLIT_SEEN`` bench and a directed bench of the bank map (``tests/cases/bank_map_tb.sv``).
+
+Memory map
+~~~~~~~~~~
+
+Entry ``e`` keeps its address and byte mask in address bank ``e[0]`` (``u_addr_bank0`` or ``u_addr_bank1``), row ``e[6:1]``, and its data in data bank ``e[0]``, row ``e[6:1]``, as before. So an entry's address and data now lie at the same row of the same bank number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Columns of an address bank
+     - Contents
+     - Write data
+     - Read data
+   * - 45:0
+     - ``addr[45:0]`` of the address transfer
+     - from the intake's I0 register
+     - to the output queue in R1
+   * - 53:46
+     - ``mask[7:0]`` of the address transfer
+     - from the intake's I0 register
+     - to the output queue in R1
+   * - 63:54
+     - unused
+     - tied low
+     - left open
+
+The write mask stays tied high on all 64 columns, as in every bank wrapper, so each write fills the whole word and a written row holds zeros in columns 63:54. Nothing unwritten can reach a port, a compare or a scan flop:
+
+- Columns 63:54 have no load at all.
+- Columns 45:0 and 53:46 of a row are written together, in one write with the transfer's address and mask, at the edge that sets the entry's address-valid bit. The gate reads a row only in R0 of a granted store, whose address-valid bit is set, so every column that it reads was written for that store. A fence is granted without a bank read.
+- The bank outputs reach only the R1 multiplexers and the output queue. A slot takes the clock only for a push of a granted store (release 1.5's slot enable), and in shift mode every slot flop takes its scan input instead of its data input. The filter's compare uses the mask from the intake's I0 register, as before, never the bank's copy.
+
+A row written for a store that was flushed holds that store's address and mask until it is written again. Its address-valid bit stays clear, so it is never read, and the next store in the entry writes every column before its address-valid bit is set.
+
+What moves into the spare columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only the byte mask. Every other field of an entry is read by the release gate in R0: address valid, data valid, loads done, fence and ordered go into the grant, and the recorded load position into the loads-done compare. A bank is read only once the grant is known, a cycle too late for any of them. The mask is the one field that is read only after the grant, to go out with the store. The ten columns left over stay unused.
+
+The status array keeps, per entry, the valid bits, the loads-done bit, the two attributes and the 8-bit load position, 13 flops instead of 21. The attributes keep their gate on the address-valid set, now in front of 2 flops instead of 10.
+
+Intake
+~~~~~~
+
+Two address transfers in one cycle now meet on an address bank when their ``idx[0]`` is equal, where before they met only when ``idx[1:0]`` was equal. The rule for meeting transfers is unchanged: both are taken, port 0's is written in I1 and port 1's stays in its I0 register for one more cycle, and both ``sta*_ready`` are low in exactly that next cycle. For example, ``sta0_idx`` = 4 and ``sta1_idx`` = 10 in cycle ``t`` both map to address bank 0, which they did not in release 1.5. Entry 4 is written at the end of ``t+1``, entry 10 at the end of ``t+2``, and ``sta0_ready`` and ``sta1_ready`` are low in ``t+1``. Data transfers meet as before, on equal ``idx[0]``.
+
+Stores sent in program order take consecutive entries, which always differ in ``idx[0]``, so intake still sustains two addresses a cycle. A flush in the held cycle drops the held transfer by the same flush test as before, and the L1's ready inputs have no path into the intake.
+
+The random runs of the testbench resolve addresses out of order (delays of up to 6 cycles, and 15% of stores late by up to 40), so two addresses in one cycle belong to two entries that are close but not adjacent. For two entries at random, release 1.5 met on a bank one time in four and release 1.6 meets one time in two, so we expect about twice release 1.5's cycles with ``sta*_ready`` low in the random runs. Each such cycle costs at most one cycle of address intake, and the workload, which sends in program order, loses nothing. The count is measured in both releases on the random runs with seeds 1 and 2, and the run record Four-bank derivative gives it.
+
+Release
+~~~~~~~
+
+R0 is as before with two address banks in place of four. The read enable of address bank ``b`` is the data bank's, ``grant_store`` and ``grant_next`` selected by ``head[0]``, and the bank rows of the head's two entries come from flops, as do the data banks' rows. The 128-to-1 mask selects of the head and the next entry, and the 16 R1 mask flops behind them, go. They never lay on the grant's path, since the selects ran beside it into flops, so R0's critical path is unchanged: from the filter head's position flops through the loads-done compare, the select of the ready bits and the grant, to the read gate's enable of a bank. On release 1.5's layout this path had 143.3 ps of slack at SS to the read gate of ``u_addr_bank0`` and 180.6 ps to its ``ren_in`` (run record Four-bank derivative, from release 1.5's final database). With two address banks the grant drives four read gates instead of six, so the fan-out of its last stage falls by a third, and the wire to the address banks' gates depends on where the banks stand (below).
+
+In R1 the address banks return the address and the mask together. Each lane selects between two address banks instead of four, a 2-to-1 instead of a 4-to-1 multiplexer, and the mask now takes the same path as the address: the bank's read (218 ps in the kit's typical Liberty, 240 ps with the 10% derate), the lane multiplexer, the output queue's write select and the slot flop's setup, about 540 ps against the 1.176 ns period. Before, the mask came from flops, about 150 ps earlier, and the address path was the longer one, so R1 keeps about half its period to spare.
+
+Register-by-register proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mask's state moves from flops into the banks, and the intake's ready flop now changes on a different condition, so ``sq_intake``, ``sq_status``, ``sq_release``, ``sq_addr_bank`` and the top do not keep release 1.5's registers, and a register-by-register proof of release 1.6 against release 1.5 does not apply to them. The function is checked at the pins by the testbench and the directed bench instead. Every other unit (``sq_filter``, ``sq_regs``, ``sq_outq``, ``sq_data_bank``, ``sq_find_first``, ``sq_line_hash``, ``sq_clock_gate``, ``sq_sync``, ``sq_reset_sync``) keeps its registers and is proved against release 1.5's with the equivalence checker, and the layout's netlist is proved against release 1.6's RTL as for every release.
+
+Area and power
+~~~~~~~~~~~~~~
+
+Area beside release 1.5, by row. Bank areas are from their LEF sizes (6.08 x 16.8 and 8.36 x 28.0 um), cells from release 1.5's synthesis. The estimates are checked against release 1.6's synthesis and layout in the run record Four-bank derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (um2)
+     - Release 1.5
+     - Release 1.6, estimate
+   * - Banks
+     - 876.7 (4 x 102.1 + 2 x 234.1)
+     - 936.3 (4 x 234.1)
+   * - Store entry mask flops, 1,024 (``DFFHQNx1`` before scan, ``SDFHx1`` after)
+     - 298.6 before scan, 373.2 after
+     - 0
+   * - R1 mask flops, 16
+     - 4.7 before scan, 5.8 after
+     - 0
+   * - Mask selects of the head and the next entry
+     - about 120
+     - 0
+   * - Tie cells at the address banks' unused inputs
+     - 4 x 46 tied-high write mask bits
+     - 2 x 64 tied-high write mask bits and 2 x 10 tied-low write data bits
+   * - Cells and banks, synthesized, before scan
+     - 7,056.3 (59.99% of the core)
+     - about 6,690 (56.9%)
+
+Power beside release 1.5's measured table (run rec15), in mW on the workload. The bank rows follow from the locked terms above. The rows outside the banks are estimates from release 1.5's per-instance table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (mW)
+     - Release 1.5 (rec15)
+     - Release 1.6, estimate
+     - Reason
+   * - ``macro_power_mw``
+     - 31.963
+     - 29.70
+     - 14 to 12 mW of allowance, leakage 0.774 to 0.516 mW, switching per edge unchanged
+   * - Banks by their Liberty
+     - 17.963
+     - 17.70
+     - 4 x 2.28 + 2 x 4.41 to 4 x 4.41
+   * - ``sequential_power_mw``
+     - 2.656
+     - 2.57
+     - store entry mask flops 0.060 and R1 mask flops 0.028
+   * - ``combinational_power_mw``
+     - 6.325
+     - 6.23
+     - the two mask selects switch with the head, about 0.1
+   * - ``clock_power_mw``
+     - 2.395
+     - 2.36
+     - four bank gates fewer, 0.036
+   * - ``leakage_power_mw``
+     - 0.859
+     - 0.85
+     - 1,040 flops and the selects, about 0.01
+   * - Outside the banks
+     - 11.376
+     - 11.14
+     -
+   * - ``power_mw``
+     - 43.339
+     - 40.84
+     - limit 41.1
+
+The estimate leaves 0.26 mW below the limit, and release 1.5's trials of one layout differed by up to 0.3 mW in the clock tree alone, so the margin is thin. Hold buffers are the next row to watch: on release 1.5's layout 191 sat on bank pins, and the address banks now have 122 write inputs (54 data, 6 address and the enable, twice) instead of 208. The layout is judged by the flow's power estimate after the tree stage, before routing.
+
+Floorplan
+~~~~~~~~~
+
+The four banks stand upright in the east third, two against the north edge and two against the south edge, each row a mirrored pair sharing one 14 um channel: the west bank in ``MY`` with its pins on its east side, the east bank in ``R0`` with its pins on its west side. The address banks take the north row and the data banks the south row, so each R1 lane selects between two neighbours across one channel. Each row is 2 x 8.36 + 18 = 34.72 um wide with the channel and halos, and it stands against the 16.2 um output queue strip, so the bank columns span x = 89.5 to 124.3 um of the die (release 1.5: 85.7 to 124.3 um). Every bank pin faces its row's channel, and the channels open into the band between the rows, where the release gate sits.
+
+The band between the rows is now 85.05 - 2 x 28.0 = 29.05 um high along the whole row, 25.05 um without the halos. In release 1.5 it was that height only beside the data banks, and 51.4 um beside the 16.8 um address banks. So about 700 um2 of the band's space goes, and the status array and release logic that release 1.5 placed there move west towards the centre. That is the floorplan's main risk, for R0 and for congestion at the channel mouths, and placement and global routing judge it before any routing.
+
+The grid keeps release 1.5's straps, with the denser M7 set over the east third and the third set over the east sixth. The banks draw 29.7 mW with their allowances instead of 32.0 mW, but in four banks of 7.4 mW each instead of two of 7.4 mW and four of 4.3 mW. The drop to the inner edge of a 28 um-deep bank was the largest term in release 1.0's estimate, and now all four banks are that deep. We estimate the drop at 1.6 to 1.8% by sign-off (release 1.5: 1.53%) and 2.0 to 2.2% by the flow's own analysis (1.94%). Without the denser M7 set, release 1.1's grid gave 2.70% by the flow's analysis with the banks' allowances, over the limit, so the east third still needs it. The M5 stripes over the banks keep their 0.8 um pitch.
+
+Spare cells follow release 1.3's pattern of eight columns by five rows of groups, and the spare check holds them to it. The pins are copied from release 1.3's floorplan, and the configuration's ``[frozen]`` table holds ports, pins, pin order and outline against release 1.3's final layout.
+
 Targets
 -------
 
