@@ -49,3 +49,6 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_RTL_FILES) tools/equiv_job.yaml tools/remove_por
 	cd "$$(realpath $(EQUIV_BASE))" && timeout $$(( $(EQUIV_WALL_S) + 120 )) $(EQUIV) equiv/job.yaml 2>&1 \
 		| tee equiv/equiv.log
 	@echo "equiv: $(EQUIV_NETLIST) is equivalent to the RTL"
+
+# Unit-by-unit proof between two releases
+include tools/unit_equiv.mk
