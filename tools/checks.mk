@@ -74,3 +74,30 @@ filter-mask-mutant: eco-src
 	fi
 	grep '^filter_mask: failure: .* no report for load entry $(word 1,$(subst :, ,$(FILTER_MASK_MUTANT))) ' \
 		$(FILTER_MASK_DIR)_mutant/simulation.log
+
+# Address-port ready drops in the testbench's random runs, release 1.5 beside release 1.6
+# The monitor reads the bench's block through its hierarchy as a second top. Release 1.6 runs with
+# the bench's model given its own address bank rule, so that its runs pass as release 1.5's do.
+READY_DROP_DIR := $(RF64_DIR)/checks/ready_drops
+READY_DROP_SEEDS := 1 2
+ready_drop_files_1.5 = $(LP_RTL_FILES) $(MACRO_MODELS) $(LP_SRC)/tb/clock_gate_cells.v $(LP_SRC)/model/sq_ref_model.sv \
+	$(LP_SRC)/tb/jibe_sq_tb.sv
+ready_drop_files_1.6 = $(RF64_RTL_FILES) macros/fakeregfile_64x64.v $(RF64_SRC)/tb/clock_gate_cells.v \
+	$(RF64_BANK_RULE_DIR)/model/sq_ref_model.sv $(RF64_SRC)/tb/jibe_sq_tb.sv
+
+.PHONY: ready-drops
+ready-drops: lp-src rf64-src tests/cases/ready_drop_monitor.sv
+	@mkdir -p $(READY_DROP_DIR)
+	@for release in 1.5 1.6; do \
+		files=$$( [ $$release = 1.5 ] && echo "$(ready_drop_files_1.5)" || echo "$(ready_drop_files_1.6)" ); \
+		printf '%s\n' $$files tests/cases/ready_drop_monitor.sv > $(READY_DROP_DIR)/files_$$release.f; \
+		for seed in $(READY_DROP_SEEDS); do \
+			log=$(READY_DROP_DIR)/random_$${release}_seed$$seed.log; \
+			$(SIM) --timescale 1ns/1ps -nospecify --seed 1 --top jibe_sq_tb --top ready_drop_monitor \
+				-f $(READY_DROP_DIR)/files_$$release.f +test=random +seed=$$seed +period_ns=1.176 > $$log 2>&1 || true; \
+			{ grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; } || \
+				{ echo "ready-drops: release $$release seed $$seed did not pass, see $$log" >&2; exit 1; }; \
+			grep -c '^READY_DROPS' $$log | grep -qx 3 || { echo "ready-drops: no counts in $$log" >&2; exit 1; }; \
+			sed -n "s/^READY_DROPS /ready-drops: release $$release seed $$seed /p" $$log; \
+		done; \
+	done | tee $(READY_DROP_DIR)/summary.txt
