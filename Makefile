@@ -427,10 +427,69 @@ lp-picture: lp
 		openroad -gui -no_init -no_splash -exit flow/picture.tcl
 	convert $(LP_DIR)/6_final.png -resize 800x -colors 256 runs/compact_lp.png
 
+# Release 1.6: four banks of the 64x64 register file
+# Release 1.5's function at the pins, with the store entries in four banks of one master: two
+# address banks and two data banks, all fakeregfile_64x64. The sources are a fourth patch in rf64/,
+# applied on top of release 1.5's in a copy of their own. The layout takes release 1.5's settings,
+# and those of rf64/settings.tcl for the bank rows. make rf64-STAGE runs its flow up to STAGE.
+RF64_NAME := $(DESIGN_NAME)_compact_rf64
+RF64_DIR := build/$(RF64_NAME)
+RF64_SRC := $(RF64_DIR)/src
+RF64_PATCHES := rf64/bank_map_rtl.patch
+RF64_RTL_FILES := $(RTL_FILES:%=$(RF64_SRC)/%)
+
+$(eval $(call stamp,rf64_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(RF64_PATCHES),))
+$(RF64_SRC)/applied: $(STAMP_DIR)/rf64_src.sha
+	rm -rf $(RF64_SRC)
+	mkdir -p $(RF64_SRC)
+	cp -r rtl tb model $(RF64_SRC)/
+	for patch_file in $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(RF64_PATCHES); do \
+		patch -d $(RF64_SRC) -p1 --no-backup-if-mismatch < $$patch_file; done
+	touch $@
+$(RF64_RTL_FILES): $(RF64_SRC)/applied
+
+# The locked testbench's model with release 1.6's address bank rule, in a copy of its own beside the
+# sources. The release configuration keeps the locked model; this copy serves the stand-in
+# configuration signoff/jibe_sq_compact_rf64_bank_rule.toml (specification, Release 1.6, Testbench).
+RF64_BANK_RULE_DIR := $(RF64_DIR)/bank_rule
+RF64_BANK_RULE_PATCH := rf64/bank_rule_model.patch
+RF64_BANK_RULE_NAME := $(RF64_NAME)_bank_rule
+
+$(eval $(call stamp,rf64_bank_rule,$(RF64_SRC)/model/sq_ref_model.sv $(RF64_BANK_RULE_PATCH),))
+$(RF64_BANK_RULE_DIR)/model/sq_ref_model.sv: $(STAMP_DIR)/rf64_bank_rule.sha
+	rm -rf $(RF64_BANK_RULE_DIR)
+	mkdir -p $(RF64_BANK_RULE_DIR)
+	cp -r $(RF64_SRC)/model $(RF64_BANK_RULE_DIR)/
+	patch -d $(RF64_BANK_RULE_DIR) -p1 --no-backup-if-mismatch < $(RF64_BANK_RULE_PATCH)
+$(RF64_SRC)/model/sq_ref_model.sv: $(RF64_SRC)/applied
+
+# rf64/settings.tcl sources release 1.5's settings, which source release 1.3's, so the stamps list
+# all three.
+RF64_SETTINGS ?= rf64/settings.tcl
+RF64_MAKE = $(MAKE) BUILD_DIR=$(RF64_DIR) RTL_FILES="$(RF64_RTL_FILES)" LAYOUT_SETTINGS=$(RF64_SETTINGS) \
+	LAYOUT_SETTINGS_BASE="lp/settings.tcl compact/settings.tcl" LAYOUT_REFERENCE=$(COMPACT_DIR)/2_floorplan.def
+
+.PHONY: rf64 rf64-src
+rf64-src: $(RF64_SRC)/applied $(RF64_BANK_RULE_DIR)/model/sq_ref_model.sv
+
+# Release 1.3's floorplan gives the pins, and its final layout the frozen start, as for release 1.5.
+rf64: rf64-src compact
+	$(RF64_MAKE) gds
+
+rf64-%: rf64-src compact-floorplan
+	$(RF64_MAKE) $*
+
+# Release 1.6's routed layout, scaled down for runs/compact_rf64.png
+.PHONY: rf64-picture
+rf64-picture: rf64
+	BUILD_DIR=$(RF64_DIR) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final \
+		openroad -gui -no_init -no_splash -exit flow/picture.tcl
+	convert $(RF64_DIR)/6_final.png -resize 800x -colors 256 runs/compact_rf64.png
+
 # Sign-off: the sign-off command on release 1.0's layout, the ECO's, the grade's, the compact
-# derivative's, ECO 2's and release 1.5's, then the project's own checks of the targets that it does
-# not measure, on all six layouts. Every step runs; the target fails if any fails. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change that moves the figures.
+# derivative's, ECO 2's, release 1.5's and release 1.6's, then the project's own checks of the
+# targets that it does not measure, on all seven layouts. Every step runs; the target fails if any
+# fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 SIGNOFF_ECO_OUT ?= build/signoff/$(ECO_NAME)
 SIGNOFF_FLAGS ?=
@@ -438,16 +497,17 @@ SIGNOFF_GRADE_OUT ?= build/signoff/$(GRADE_NAME)
 SIGNOFF_COMPACT_OUT ?= build/signoff/$(COMPACT_NAME)
 SIGNOFF_ECO2_OUT ?= build/signoff/$(ECO2_NAME)
 SIGNOFF_LP_OUT ?= build/signoff/$(LP_NAME)
-signoff: gds eco grade compact eco2 lp
+SIGNOFF_RF64_OUT ?= build/signoff/$(RF64_NAME)
+signoff: gds eco grade compact eco2 lp rf64
 	@status=0; \
 	$(MAKE) -k -j $(SIGNOFF_SIDE_BY_SIDE) signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 \
-		|| status=1; \
+		signoff-1.6 || status=1; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
-# The six configurations run side by side, SIGNOFF_SIDE_BY_SIDE at a time with SIGNOFF_JOBS each.
+# The seven configurations run side by side, SIGNOFF_SIDE_BY_SIDE at a time with SIGNOFF_JOBS each.
 SIGNOFF_SIDE_BY_SIDE ?= 1
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6
 signoff-1.0:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 signoff-1.1:
@@ -460,15 +520,24 @@ signoff-1.4:
 	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_FLAGS)
 signoff-1.5:
 	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LP_OUT) $(SIGNOFF_FLAGS)
+signoff-1.6: signoff-1.6-bank-rule
+	signoff run signoff/$(RF64_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RF64_OUT) $(SIGNOFF_FLAGS)
+
+# The stand-in for release 1.6's function checks, which the release flag would refuse as partial
+SIGNOFF_RF64_BANK_RULE_OUT ?= build/signoff/$(RF64_BANK_RULE_NAME)
+.PHONY: signoff-1.6-bank-rule
+signoff-1.6-bank-rule: rf64-src
+	signoff run signoff/$(RF64_BANK_RULE_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,gatesim,coverage,mutants \
+		--out $(SIGNOFF_RF64_BANK_RULE_OUT)
 
 # Project checks on the final layouts
 # layout-checks takes the layout's build folder as LAYOUT_DIR, the RTL it was built from as
 # LAYOUT_RTL_FILES, and builds and checks the hand-off views of that layout.
 .PHONY: project-checks project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4 \
-	project-checks-1.5
+	project-checks-1.5 project-checks-1.6
 project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2 project-checks-1.3 project-checks-1.4 \
-	project-checks-1.5
-	@echo "project-checks: all passed on the six layouts"
+	project-checks-1.5 project-checks-1.6
+	@echo "project-checks: all passed on the seven layouts"
 
 project-checks-1.0: gds
 	$(MAKE) -k layout-checks LAYOUT_DIR=$(BUILD_DIR) VIEW_DIR=$(BUILD_DIR)
@@ -567,6 +636,35 @@ lp-drop: lp
 		$(PNR) checks/grid_drop.tcl > $(LP_DIR)/reports/grid_drop_locked.log 2>&1 || \
 		{ tail -n 3 $(LP_DIR)/reports/grid_drop_locked.log; exit 1; }
 	tail -n 3 $(LP_DIR)/reports/grid_drop_locked.log
+
+# Release 1.6's checks are the derivative's on its own layout. Its banks are new, so the floorplan
+# rules hold them to the places that its own floorplan gave them.
+# The units whose registers keep their values are proved against release 1.5's one by one.
+project-checks-1.6: rf64
+	$(RF64_MAKE) -k layout-checks LAYOUT_DIR=$(RF64_DIR) VIEW_DIR=$(RF64_DIR) LAYOUT_RTL_FILES="$(RF64_RTL_FILES)"
+	$(MAKE) -k rf64-rules rf64-spares rf64-drop unit-equiv
+
+RF64_CHECK_DIR := $(RF64_DIR)/checks/final
+
+.PHONY: rf64-rules rf64-spares rf64-drop
+rf64-rules: rf64
+	@mkdir -p $(RF64_CHECK_DIR)
+	BUILD_DIR=$(RF64_DIR) LAYOUT_SETTINGS=$(RF64_SETTINGS) PLACED_DEF=$(RF64_DIR)/6_final.def \
+		BANK_REFERENCE_DEF=$(RF64_DIR)/2_floorplan.def openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 \
+		| tee $(RF64_CHECK_DIR)/$@.log
+
+rf64-spares: rf64
+	@mkdir -p $(RF64_CHECK_DIR)
+	BUILD_DIR=$(RF64_DIR) LAYOUT_SETTINGS=$(RF64_SETTINGS) SPARE_ODB=$(RF64_DIR)/6_final.odb \
+		$(PNR) checks/spare_cells.tcl 2>&1 | tee $(RF64_CHECK_DIR)/$@.log
+
+RF64_POWER_TABLE ?= $(SIGNOFF_RF64_OUT)/power/instances.tsv
+rf64-drop: rf64
+	@mkdir -p $(RF64_DIR)/reports
+	BUILD_DIR=$(RF64_DIR) CHECK_POWER=$(RF64_POWER_TABLE) CHECK_REPORT=$(RF64_DIR)/reports/grid_drop_locked.rpt \
+		$(PNR) checks/grid_drop.tcl > $(RF64_DIR)/reports/grid_drop_locked.log 2>&1 || \
+		{ tail -n 3 $(RF64_DIR)/reports/grid_drop_locked.log; exit 1; }
+	tail -n 3 $(RF64_DIR)/reports/grid_drop_locked.log
 
 # The grade's static drop by the flow's own grid analysis, from sign-off's instance powers on the
 # workload, with the banks' allowances as locked and as scaled to 950 MHz
@@ -690,7 +788,8 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: ci ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-layout ci-checks
 CI_STEPS := ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-function-lp \
-	ci-layout ci-checks ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact ci-layout-lp ci-checks-lp
+	ci-function-rf64 ci-layout ci-checks ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact \
+	ci-layout-lp ci-checks-lp ci-layout-rf64 ci-checks-rf64
 ci: $(CI_STEPS)
 	@echo "ci: all steps passed"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -731,6 +830,14 @@ ci-function-lp: lp-src
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_lp 2>&1 | tee $(CI_DIR)/function_lp.log
+
+.PHONY: ci-function-rf64
+ci-function-rf64: rf64-src
+	@mkdir -p $(CI_DIR)
+	signoff run signoff/$(RF64_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(CI_DIR)/function_rf64 2>&1 | tee $(CI_DIR)/function_rf64.log
+	signoff run signoff/$(RF64_BANK_RULE_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+		--out $(CI_DIR)/function_rf64_bank_rule 2>&1 | tee $(CI_DIR)/function_rf64_bank_rule.log
 
 ci-checks: ci-flow
 	$(MAKE) equiv reset-check scan-check
@@ -784,3 +891,20 @@ ci-layout-lp: lp-src compact-floorplan
 
 ci-checks-lp: ci-layout-lp
 	$(LP_MAKE) equiv
+
+# Release 1.6 through placement: floorplan rules with the banks where its own floorplan put them,
+# spare cells, early sign-off, and equivalence of the placed netlist
+.PHONY: ci-layout-rf64 ci-checks-rf64
+ci-layout-rf64: rf64-src compact-floorplan
+	@mkdir -p $(CI_DIR)
+	$(RF64_MAKE) ci-flow
+	BUILD_DIR=$(RF64_DIR) LAYOUT_SETTINGS=$(RF64_SETTINGS) BANK_REFERENCE_DEF=$(RF64_DIR)/2_floorplan.def \
+		openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 | tee $(CI_DIR)/floorplan_rules_rf64.log
+	BUILD_DIR=$(RF64_DIR) LAYOUT_SETTINGS=$(RF64_SETTINGS) SPARE_DEF=$(RF64_DIR)/3_place.def \
+		openroad -no_init -no_splash -exit checks/spare_cells.tcl 2>&1 | tee $(CI_DIR)/spare_cells_rf64.log
+	signoff run signoff/$(RF64_NAME).toml -j $(SIGNOFF_JOBS) --early $(RF64_DIR)/3_place.def \
+		--out $(CI_DIR)/early_rf64 2>&1 | tee $(CI_DIR)/early_rf64.log
+
+ci-checks-rf64: ci-layout-rf64 lp-src
+	$(RF64_MAKE) equiv
+	$(MAKE) unit-equiv

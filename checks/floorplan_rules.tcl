@@ -154,11 +154,25 @@ if {[catch {
     set west_edge [expr {min($west_edge, $x0)}]
   }
   set strip [expr {$core_x1 - $east_edge - $bank_halo}]
-  rule bank_rows [expr {[llength $banks] == 6 && [llength [dict get $rows north]] == 3
-      && [llength [dict get $rows south]] == 3 && $west_edge >= $core_x0 + 0.45 * $core_width
-      && $strip >= $min_row_width}] \
-    [format "%d banks, %d against the north edge, %d against the south, from x %.1f um, east strip %.1f um" \
-      [llength $banks] [llength [dict get $rows north]] [llength [dict get $rows south]] $west_edge $strip]
+
+  # Each row holds the masters of its settings, west to east.
+  set bank_count 0
+  set row_problems {}
+  foreach {row masters} $bank_rows {
+    incr bank_count [llength $masters]
+    set members [lsort -command {apply {{a b} {
+      expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+    }}} [dict get $rows $row]]
+    set found [lmap inst $members {[$inst getMaster] getName}]
+    if {$found ne $masters} {
+      lappend row_problems "$row row holds [expr {[llength $found] ? $found : "no bank"}], settings $masters"
+    }
+  }
+  rule bank_rows [expr {[llength $banks] == $bank_count && [llength $row_problems] == 0
+      && $west_edge >= $core_x0 + 0.45 * $core_width && $strip >= $min_row_width}] \
+    [format "%d banks of %d, %d against the north edge, %d against the south, from x %.1f um, east strip %.1f um%s" \
+      [llength $banks] $bank_count [llength [dict get $rows north]] [llength [dict get $rows south]] $west_edge $strip \
+      [expr {[llength $row_problems] ? ": [join $row_problems {, }]" : ""}]]
 
   # banks: orientation
   set wrong {}
@@ -196,8 +210,9 @@ if {[catch {
         lappend moved "$name at $place, reference [dict get $reference_places $name]"
       }
     }
-    rule bank_places [expr {[dict size $reference_places] == 6 && [llength $moved] == 0}] \
-      [expr {[llength $moved] ? [join $moved ", "] : "the six banks as in [file tail [file dirname $bank_reference]]"}]
+    rule bank_places [expr {[dict size $reference_places] == $bank_count && [llength $moved] == 0}] \
+      [expr {[llength $moved] ? [join $moved ", "] : \
+        "the [dict size $reference_places] banks as in [file tail [file dirname $bank_reference]], $bank_count in the settings"}]
   }
 
   # banks: keep-outs and halos

@@ -126,29 +126,53 @@ proc place_bank {inst x y orient side} {
   $inst setPlacementStatus FIRM
 }
 
+# Orientations of each row's banks, west to east. Without a setting, every row
+# is a mirrored pair of address banks and a data bank facing east into the
+# output queue strip.
+if {![info exists bank_orientations]} {
+  set bank_orientations {}
+  foreach row [dict keys $bank_rows] {
+    dict set bank_orientations $row {MY R0 MY}
+  }
+}
+
 set used {}
 set placed_banks {}
 foreach {row masters} $bank_rows {
   set members {}
   foreach master $masters {
-    set candidates [dict get $banks $master]
+    set candidates [expr {[dict exists $banks $master] ? [dict get $banks $master] : {}}]
     set index [expr {[dict exists $used $master] ? [dict get $used $master] : 0}]
+    if {$index >= [llength $candidates]} {
+      puts "floorplan: the $row row takes a bank $master that the netlist does not have"
+      exit 1
+    }
     lappend members [lindex $candidates $index]
     dict set used $master [expr {$index + 1}]
   }
-  # The first two face each other across a shared channel, the third faces
-  # east into the output queue strip.
+  set orients [dict get $bank_orientations $row]
+  if {[llength $orients] != [llength $members]} {
+    puts "floorplan: the $row row has [llength $members] banks and [llength $orients] orientations"
+    exit 1
+  }
+
+  # A bank mirrored to face east (MY) and the next one facing west (R0) share
+  # a channel in front of their pins.
   set channel [expr {$upright_channel + 2 * $bank_halo}]
+  set gaps {}
+  foreach orient $orients next [lrange $orients 1 end] {
+    lappend gaps [expr {$orient eq "MY" && $next eq "R0"}]
+  }
   set widths {}
   foreach inst $members {
     lappend widths [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   }
-  set x [expr {$core_x1 - $east_strip - [::tcl::mathop::+ {*}$widths] - $channel}]
-  foreach inst $members width $widths orient {MY R0 MY} {
+  set x [expr {$core_x1 - $east_strip - [::tcl::mathop::+ {*}$widths] - [::tcl::mathop::+ {*}$gaps] * $channel}]
+  foreach inst $members width $widths orient $orients gap $gaps {
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
     set y [expr {$row eq "north" ? $core_y1 - $height : $core_y0}]
     place_bank $inst $x $y $orient [expr {$row eq "north" ? -1 : 1}]
-    set x [expr {$x + $width + ($orient eq "MY" && $inst eq [lindex $members 0] ? $channel : 0)}]
+    set x [expr {$x + $width + ($gap ? $channel : 0)}]
   }
   dict set placed_banks $row $members
   foreach inst $members {
@@ -157,6 +181,19 @@ foreach {row masters} $bank_rows {
       [[$inst getMaster] getName] [$inst getOrient] \
       [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   }
+}
+
+# banks that no row takes
+set unplaced {}
+dict for {master instances} $banks {
+  set taken [expr {[dict exists $used $master] ? [dict get $used $master] : 0}]
+  foreach inst [lrange $instances $taken end] {
+    lappend unplaced "[$inst getName] ($master)"
+  }
+}
+if {[llength $unplaced]} {
+  puts "floorplan: banks in no row of the settings: [join $unplaced {, }]"
+  exit 1
 }
 
 # macro orientation
@@ -176,8 +213,6 @@ if {[llength $turned]} {
 # soft blockages over channel mouths
 foreach row {north south} {
   set members [dict get $placed_banks $row]
-  set x0 [expr {double([[[lindex $members 0] getBBox] xMin]) / $dbu}]
-  set x1 [expr {double([[[lindex $members end] getBBox] xMax]) / $dbu}]
   if {$row eq "north"} {
     set face_y [tcl::mathfunc::min {*}[lmap inst $members {expr {double([[$inst getBBox] yMin]) / $dbu}}]]
     set mouth [list [expr {$face_y - $bank_halo - $pin_face_blockage}] [expr {$face_y - $bank_halo}]]
@@ -185,11 +220,16 @@ foreach row {north south} {
     set face_y [tcl::mathfunc::max {*}[lmap inst $members {expr {double([[$inst getBBox] yMax]) / $dbu}}]]
     set mouth [list [expr {$face_y + $bank_halo}] [expr {$face_y + $bank_halo + $pin_face_blockage}]]
   }
-  set left [expr {double([[[lindex $members 0] getBBox] xMax]) / $dbu + $bank_halo}]
-  set right [expr {double([[[lindex $members 1] getBBox] xMin]) / $dbu - $bank_halo}]
   set y0 [expr {$row eq "north" ? [lindex $mouth 0] : $core_y0}]
   set y1 [expr {$row eq "north" ? $core_y1 : [lindex $mouth 1]}]
-  create_blockage -region [list $left $y0 $right $y1] -soft
+  foreach west [lrange $members 0 end-1] east [lrange $members 1 end] {
+    if {[$west getOrient] ne "MY" || [$east getOrient] ne "R0"} {
+      continue
+    }
+    set left [expr {double([[$west getBBox] xMax]) / $dbu + $bank_halo}]
+    set right [expr {double([[$east getBBox] xMin]) / $dbu - $bank_halo}]
+    create_blockage -region [list $left $y0 $right $y1] -soft
+  }
 }
 
 # pins
