@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings. The plan of the 950 MHz grade (specification, Release 1.2) was reviewed before the grade's first layout, from the plan, the specification, the interface document and the timing of release 1.1's layout at 1.052 ns by path class, and DR-25 to DR-30 are its findings. The plan of the compact derivative (specification, Release 1.3) was reviewed from the plan, the specification, the interface document and the layouts of releases 1.0 to 1.2. Its first trial layouts (runs c1 to c3) had been run while the plan was written, so the review also read them, and DR-31 to DR-38 are its findings. The plan of ECO 2 (specification, Release 1.4) was reviewed before its first route, from the plan, the specification, the interface document, the RTL patch, its synthesis and release 1.3's routed layout, and DR-39 to DR-42 are its findings.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings. The plan of the 950 MHz grade (specification, Release 1.2) was reviewed before the grade's first layout, from the plan, the specification, the interface document and the timing of release 1.1's layout at 1.052 ns by path class, and DR-25 to DR-30 are its findings. The plan of the compact derivative (specification, Release 1.3) was reviewed from the plan, the specification, the interface document and the layouts of releases 1.0 to 1.2. Its first trial layouts (runs c1 to c3) had been run while the plan was written, so the review also read them, and DR-31 to DR-38 are its findings. The plan of ECO 2 (specification, Release 1.4) was reviewed before its first route, from the plan, the specification, the interface document, the RTL patch, its synthesis and release 1.3's routed layout, and DR-39 to DR-42 are its findings. The plan of the four-bank derivative (specification, Release 1.6) was reviewed from the requirements, the plan, the specification, the interface document, release 1.5's RTL and layout, and the register files' views in the kit, and DR-48 to DR-52 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +247,31 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - minor
      - The interface document now says that a port's address, data and mask carry no meaning while its valid is low, and what each release shows there.
      - none needed
+   * - DR-48
+     - The locked testbench's reference model predicts ``sta*_ready`` from release 1.5's rule, two address transfers meeting on equal ``idx[1:0]``. With ``sta0_idx`` = 4 and ``sta1_idx`` = 10 taken in cycle ``t``, release 1.6 lowers both ready outputs in ``t+1`` and the model expects them high, so the random, backpressure and most other runs fail on that rule alone. No design with two address banks can keep it, since pairs (0, 2), (4, 6) and so on, one a cycle, all need two writes a cycle into one bank.
+     - serious
+     - The RTL keeps release 1.6's rule. The locked bench's failure stands open in ``signoff/pending``. A stand-in configuration runs the same locked testbench with the model's one line set to release 1.6's rule (``rf64/bank_rule_model.patch``), for the bench, gate-level runs, coverage and mutants.
+     - The locked bench on release 1.6 (nine of twelve runs fail, every mismatch ``sta ready 00, expected 11``), the stand-in configuration ``jibe_sq_compact_rf64_bank_rule``, the bank-map bench with pairs that meet only in release 1.6, and ``make ready-drops``
+   * - DR-49
+     - Several rows of the plan's power and area tables were wrong. ``leakage_power_mw`` holds the banks' leakage, so release 1.6's row is about 0.59 mW, not 0.85. The four bank gates that go save 0.015 mW, not 0.036, because the eight that stay are open in 93% of cycles. The mask selects are 943 cells and 0.074 mW, and a row was missing for the mask flops' 1,024 input selects and the mask's buffer trees (1,125 cells, 0.098 mW, 119 um2). The sum outside the banks took leakage off twice. The placed instance count falls to about 45,700, which the plan did not say.
+     - minor
+     - The rows are corrected (40.81 mW in all, 55.9% at the start), and the specification gives the placed count and why ``FILTER_DEPTH`` can't make it up.
+     - Sign-off ``power`` of release 1.6, split by ``checks/power_breakdown.py`` (run record Four-bank derivative)
+   * - DR-50
+     - The plan cited release 1.1's 2.70% as the drop without the denser M7 set, but release 1.1 had that set. On a copy of release 1.5's routed layout with the two address banks in place of the four, the flow's grid analysis reads 2.20% with the plan's grid and 2.77% without the denser set, and the worst point moves to the west banks (x = 89.5 to 97.9 um), under two M7 pairs and outside the third set.
+     - minor
+     - The specification cites that model and names the west banks as the point to watch. The denser set stays.
+     - Sign-off ``ir`` and the project's drop check on the routed layout, and a placed trial without the denser set (run record Four-bank derivative)
+   * - DR-51
+     - The requirements keep byte masks in flops, and the plan moves them into the address banks without saying so. The limit depends on it: with the masks in flops the estimate is 41.07 mW against 41.1 mW.
+     - minor
+     - The specification and the integration notes state the departure and its reason.
+     - Sign-off ``power_mw`` goal on the workload
+   * - DR-52
+     - The plan said that nothing unwritten reaches a scan flop. In a capture edge after a shifted pattern that leaves ``r1_valid[0]`` set and slot 0 empty, slot 0 loads the banks' read data, from rows never written since power-up. In release 1.5 the mask lanes came from flops, so 8 more flops a slot now capture unknown values.
+     - minor
+     - The rule is stated for functional and shift mode, and the banks are named as sources of unknown values at capture for the chip's scan test.
+     - A four-state capture simulation of the placed netlist (``tests/cases/scan_capture_tb.sv``)
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor
@@ -264,3 +289,5 @@ The review of the ECO 2 plan found these sound, with its own figures on release 
 The review of the compact plan found these sound, with its own figures from the trial layouts: the outline (release 1.1's synthesized netlist byte for byte the same as the derivative's, 7,055.4 um2 of cells and banks, 59.99% of a 138.294 x 85.05 um core, a die of 12,745 um2 at 1.596:1, 2,293 um2 saved per core and 0.147 mm2 per chip), every edge's pins in release 1.0's order at two tracks apart (west 70.56 um of 85.05, east 23.62 um, south 69.31 um), the banks' columns and gaps, the filter region's routed share of M2 to M7 (21.5, 36.8, 45.5, 34.1, 43.2 and 21.9% against 20.1, 34.2, 43.7, 34.5, 41.6 and 23.7% in release 1.0, with no router violation), insertion of 298.8, 220.3 and 177.0 ps and skew of 27.6, 20.3 and 17.0 ps at SS, TT and FF, hold at FF with 2,257 hold buffers against release 1.1's 2,266, the scan chains (988 or 989 flops in each of eight, 75 in the ninth, with 40 spare and 4 synchronizer flops off them), 520 spares as 1.06% of the placed cells (1.22% with their ties), every spare input tied and no output loaded, the reach arithmetic of 27.15 um, no shapes above M7, and 3.2% SLVT.
 
 The review of the release 1.5 plan found these sound: M1's enable over all 64 states of the valid bits with the hole, the offers, ``SPLIT_WORD``, the same-word compare, both ready inputs and every push (32,768 combinations), never true where release 1.4's is false and never missing a slot that ends valid with new content; 1.1 million random cycles of release 1.4's queue and M1's side by side with no difference at the ports, in ``split_hold``, in ``used`` or in any valid slot, and a silent assertion, while four mutants that miss a needed clock each fired it; M1's enable slack at SS (273.7 ps on release 1.4, 189.5 ps on the first layout of release 1.5); the ``ICGx4`` enable setup at SS (54 and 47 ps against 65 and 60 ps for ``ICGx8DC``) and a gate delay 14 ps longer on average, which costs an enable 1 to 4 ps in a balanced tree; the SLVT share falling by about 0.9 points; every new gate's test enable on ``scan_en``; and the reasons for M6 to M9 (leakage outside the banks 0.111 mW, keys loaded only on a transfer, bank addresses about 0.02 mW).
+
+The review of the release 1.6 plan found these sound: two address transfers of one parity with a flush in their cycle, one and two cycles later (the held transfer dropped at the end of ``t+1``, its status set masked at ``t+2``, a set at ``t+2`` cleared at ``t+3``, its search made once) and with the L1 holding its ready inputs low (the intake reads no L1 signal, and the room flags keep a slot for every push); no read of a row in the cycle it is written; a row reused with a new mask, also after a flushed store, since every write fills the whole row and the last dropped write lands before the first reuse; columns 63:54 without a load; shift and reset, after which every row is written again before its valid bit is set; R0 to the north banks' read gates 55 to 67 um from the grant, no longer than release 1.5's 73 um (+143.3 ps at SS); R1 with half the period to spare, about 40 ps more at the south banks' far pins; the other units keeping their registers; the banks' 936.3 um2, 17.705 mW by their Liberty and the 41.08 mW limit; 122 bank write inputs against 208; and the banks, halos and channels at 2,323 um2 against 1,876, leaving the cells about 65% of the free core.

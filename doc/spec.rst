@@ -1242,6 +1242,8 @@ Release 1.6: four banks of one kind
 
 Release 1.6 builds the block again from the memories of another product's memory set, which has the kit's two-port 64x64 register file and no 32x46. The store addresses move from four ``fakeregfile_32x46`` banks into two ``fakeregfile_64x64`` banks, so the block holds four banks of one kind instead of six of two. An address word then has 18 columns to spare, and the byte mask moves there from 1,024 flops in ``sq_status``. The function at the pins is release 1.5's, on release 1.3's outline, pins and pin order, so the chip sees no change at the block's edge, only a different list of memory instances. The limit on the workload is 41.1 mW: release 1.5's 43.34 mW less the banks that change, since four 32x46 banks go (4 x 2 mW of allowance and 4 x 0.129 mW of leakage) and two 64x64 banks come (2 x 3 mW and 2 x 0.129 mW). The banks' Liberty gives both sizes the same energy per clock edge, and every store is still written and read once in an address bank and once in a data bank, so the banks' own switching power stays where it was. Releases 1.0 to 1.5 stay as they are and are still built by ``make``.
 
+The requirements keep byte masks, attributes and status in flops (Function, Store intake). Release 1.6 departs from that for the mask alone, as its limits foresee (two banks of addresses and byte masks), because the power limit needs it: with the mask left in flops the estimate below comes to 41.07 mW against 41.1 mW (DR-51).
+
 The configuration is ``signoff/jibe_sq_compact_rf64.toml`` (``jibe_sq_compact_rf64``), built in ``build/jibe_sq_compact_rf64``. The sources are release 1.5's with one more patch, ``rf64/bank_map_rtl.patch``, applied on top of the patches of releases 1.1, 1.4 and 1.5 in a copy of their own. The bench is the locked testbench with release 1.1's and release 1.4's bench patches and its twelve runs, the word-pair run, the filter mask sweep, the ``SPLIT_SEEN`` bench and a directed bench of the bank map (``tests/cases/bank_map_tb.sv``).
 
 Memory map
@@ -1269,11 +1271,13 @@ Entry ``e`` keeps its address and byte mask in address bank ``e[0]`` (``u_addr_b
      - tied low
      - left open
 
-The write mask stays tied high on all 64 columns, as in every bank wrapper, so each write fills the whole word and a written row holds zeros in columns 63:54. Nothing unwritten can reach a port, a compare or a scan flop:
+The write mask stays tied high on all 64 columns, as in every bank wrapper, so each write fills the whole word and a written row holds zeros in columns 63:54. In functional and shift mode nothing unwritten can reach a port, a compare or a scan flop:
 
 - Columns 63:54 have no load at all.
 - Columns 45:0 and 53:46 of a row are written together, in one write with the transfer's address and mask, at the edge that sets the entry's address-valid bit. The gate reads a row only in R0 of a granted store, whose address-valid bit is set, so every column that it reads was written for that store. A fence is granted without a bank read.
 - The bank outputs reach only the R1 multiplexers and the output queue. A slot takes the clock only for a push of a granted store (release 1.5's slot enable), and in shift mode every slot flop takes its scan input instead of its data input. The filter's compare uses the mask from the intake's I0 register, as before, never the bank's copy.
+
+A capture edge after a shifted pattern is different (DR-52). While the chains shift, every bank gate passes the clock and the banks read rows named by the shifting row flops, none of them written since power-up. If the pattern leaves ``r1_valid`` set and a slot empty, the capture edge loads that slot from the bank, now with the mask lanes too, which in release 1.5 came from flops. So for the chip's scan test the four banks are sources of unknown values at capture, as their address and data columns always were.
 
 A row written for a store that was flushed holds that store's address and mask until it is written again. Its address-valid bit stays clear, so it is never read, and the next store in the entry writes every column before its address-valid bit is set.
 
@@ -1292,6 +1296,11 @@ Two address transfers in one cycle now meet on an address bank when their ``idx[
 Stores sent in program order take consecutive entries, which always differ in ``idx[0]``, so intake still sustains two addresses a cycle. A flush in the held cycle drops the held transfer by the same flush test as before, and the L1's ready inputs have no path into the intake.
 
 The random runs of the testbench resolve addresses out of order (delays of up to 6 cycles, and 15% of stores late by up to 40), so two addresses in one cycle belong to two entries that are close but not adjacent. For two entries at random, release 1.5 met on a bank one time in four and release 1.6 meets one time in two, so we expect about twice release 1.5's cycles with ``sta*_ready`` low in the random runs. Each such cycle costs at most one cycle of address intake, and the workload, which sends in program order, loses nothing. The count is measured in both releases on the random runs with seeds 1 and 2, and the run record Four-bank derivative gives it.
+
+Testbench
+~~~~~~~~~
+
+The locked testbench's reference model predicts ``sta*_ready`` from release 1.5's rule, a meeting on equal ``idx[1:0]``, and fails any cycle in which the block's ready differs (DR-48). With two address banks no design can keep that rule. Pairs (0, 2), (4, 6), (8, 10) and so on, sent one pair a cycle, never meet under it, so the model expects both ``sta*_ready`` high throughout, while every one of them needs two writes into address bank 0, which has one write port. Release 1.6's RTL follows its own rule above, so nine of the locked bench's twelve runs report ``sta ready 00, expected 11`` and fail. The item stands open in ``signoff/pending``. In its place the same locked testbench runs with one line of the model changed to release 1.6's rule (``rf64/bank_rule_model.patch``, on a copy of its own), and then all twelve runs pass with no other difference. A configuration of its own, ``signoff/jibe_sq_compact_rf64_bank_rule.toml``, runs sign-off's function checks (bench, gate-level runs, coverage and mutants) on release 1.6 with that bench.
 
 Release
 ~~~~~~~
@@ -1325,17 +1334,20 @@ Area beside release 1.5, by row. Bank areas are from their LEF sizes (6.08 x 16.
    * - R1 mask flops, 16
      - 4.7 before scan, 5.8 after
      - 0
-   * - Mask selects of the head and the next entry
-     - about 120
+   * - Mask selects of the head and the next entry, 943 cells
+     - 140 placed
      - 0
    * - Tie cells at the address banks' unused inputs
      - 4 x 46 tied-high write mask bits
      - 2 x 64 tied-high write mask bits and 2 x 10 tied-low write data bits
+   * - Input selects of the entry mask flops and the mask's buffer trees, 1,125 cells
+     - 119 synthesized, 131 placed
+     - 0
    * - Cells and banks, synthesized, before scan
      - 7,056.3 (59.99% of the core)
-     - about 6,690 (56.9%)
+     - about 6,573 (55.9%)
 
-Power beside release 1.5's measured table (run rec15), in mW on the workload. The bank rows follow from the locked terms above. The rows outside the banks are estimates from release 1.5's per-instance table.
+Power beside release 1.5's measured table (run rec15), in mW on the workload. The bank rows follow from the locked terms above. The rows outside the banks are estimates from release 1.5's per-instance table, with the corrections of DR-49.
 
 .. list-table::
    :header-rows: 1
@@ -1346,38 +1358,40 @@ Power beside release 1.5's measured table (run rec15), in mW on the workload. Th
      - Reason
    * - ``macro_power_mw``
      - 31.963
-     - 29.70
+     - 29.705
      - 14 to 12 mW of allowance, leakage 0.774 to 0.516 mW, switching per edge unchanged
    * - Banks by their Liberty
      - 17.963
-     - 17.70
+     - 17.705
      - 4 x 2.28 + 2 x 4.41 to 4 x 4.41
    * - ``sequential_power_mw``
      - 2.656
-     - 2.57
+     - 2.568
      - store entry mask flops 0.060 and R1 mask flops 0.028
    * - ``combinational_power_mw``
      - 6.325
-     - 6.23
-     - the two mask selects switch with the head, about 0.1
+     - 6.153
+     - the two mask selects of the head and the next entry (943 cells) 0.074, and the entry mask flops' input selects and the mask's buffer trees (1,125 cells) 0.098
    * - ``clock_power_mw``
      - 2.395
-     - 2.36
-     - four bank gates fewer, 0.036
-   * - ``leakage_power_mw``
+     - 2.380
+     - four bank gates fewer, 0.015, since the eight that stay open in 93% of cycles
+   * - ``leakage_power_mw``, banks included
      - 0.859
-     - 0.85
-     - 1,040 flops and the selects, about 0.01
+     - 0.59
+     - bank leakage 0.258 less, and about 0.01 in the cells that go
    * - Outside the banks
      - 11.376
-     - 11.14
+     - 11.10
      -
    * - ``power_mw``
      - 43.339
-     - 40.84
+     - 40.81
      - limit 41.1
 
-The estimate leaves 0.26 mW below the limit, and release 1.5's trials of one layout differed by up to 0.3 mW in the clock tree alone, so the margin is thin. Hold buffers are the next row to watch: on release 1.5's layout 191 sat on bank pins, and the address banks now have 122 write inputs (54 data, 6 address and the enable, twice) instead of 208. The layout is judged by the flow's power estimate after the tree stage, before routing.
+The estimate leaves 0.29 mW below the limit, and release 1.5's trials of one layout differed by up to 0.3 mW in the clock tree alone, so the margin is thin. Hold buffers are the next row to watch: on release 1.5's layout 191 sat on bank pins, and the address banks now have 122 write inputs (54 data, 6 address and the enable, twice) instead of 208. The layout is judged by the flow's power estimate after the tree stage, before routing.
+
+The block loses about 3,100 placed instances with the mask flops and their selects, from 48,813 in release 1.5 to about 45,700, below the requirements' estimate of about 48,000. ``FILTER_DEPTH`` can't be raised to make up the count, because it is also the size of the core's load queue.
 
 Floorplan
 ~~~~~~~~~
@@ -1386,7 +1400,7 @@ The four banks stand upright in the east third, two against the north edge and t
 
 The band between the rows is now 85.05 - 2 x 28.0 = 29.05 um high along the whole row, 25.05 um without the halos. In release 1.5 it was that height only beside the data banks, and 51.4 um beside the 16.8 um address banks. So about 700 um2 of the band's space goes, and the status array and release logic that release 1.5 placed there move west towards the centre. That is the floorplan's main risk, for R0 and for congestion at the channel mouths, and placement and global routing judge it before any routing.
 
-The grid keeps release 1.5's straps, with the denser M7 set over the east third and the third set over the east sixth. The banks draw 29.7 mW with their allowances instead of 32.0 mW, but in four banks of 7.4 mW each instead of two of 7.4 mW and four of 4.3 mW. The drop to the inner edge of a 28 um-deep bank was the largest term in release 1.0's estimate, and now all four banks are that deep. We estimate the drop at 1.6 to 1.8% by sign-off (release 1.5: 1.53%) and 2.0 to 2.2% by the flow's own analysis (1.94%). Without the denser M7 set, release 1.1's grid gave 2.70% by the flow's analysis with the banks' allowances, over the limit, so the east third still needs it. The M5 stripes over the banks keep their 0.8 um pitch.
+The grid keeps release 1.5's straps, with the denser M7 set over the east third and the third set over the east sixth. The banks draw 29.7 mW with their allowances instead of 32.0 mW, but in four banks of 7.4 mW each instead of two of 7.4 mW and four of 4.3 mW, and the drop to the inner edge of a 28 um-deep bank was already the largest term in release 1.0's estimate (DR-8). The review modelled the new banks on a copy of release 1.5's routed layout with the flow's own grid analysis (DR-50): 2.20% on VDD and 2.14% on VSS with this grid, against 1.94% for release 1.5 on the same model, which by release 1.5's ratio of sign-off to flow reads about 1.74% by sign-off. Without the denser M7 set the same model reads 2.77%, so the east third still needs it. The worst point moves to the west banks (x = 89.5 to 97.9 um), which lie under only two M7 pairs and outside the third set: 15.4 mV there against 13.1 mV at the east banks, about 0.3 points inside the limit by the flow's analysis. The M5 stripes over the banks keep their 0.8 um pitch.
 
 Spare cells follow release 1.3's pattern of eight columns by five rows of groups, and the spare check holds them to it. The pins are copied from release 1.3's floorplan, and the configuration's ``[frozen]`` table holds ports, pins, pin order and outline against release 1.3's final layout.
 
