@@ -101,3 +101,11 @@ ready-drops: lp-src rf64-src tests/cases/ready_drop_monitor.sv
 			sed -n "s/^READY_DROPS /ready-drops: release $$release seed $$seed /p" $$log; \
 		done; \
 	done | tee $(READY_DROP_DIR)/summary.txt
+
+# Scan capture after a shifted pattern, with the banks unknown from power-up (release 1.6)
+CAPTURE_NETLIST ?= $(BUILD_DIR)/3_place.v
+
+.PHONY: capture-check
+capture-check: $(CAPTURE_NETLIST) $(SIM_MODELS)
+	SIMULATOR="$(call check_simulator,scan_capture_tb)" \
+		checks/scan_capture.sh $(CAPTURE_NETLIST) $(CHECK_DIR)/scan_capture $(SIM_MODELS)
