@@ -643,6 +643,7 @@ lp-drop: lp
 project-checks-1.6: rf64
 	$(RF64_MAKE) -k layout-checks LAYOUT_DIR=$(RF64_DIR) VIEW_DIR=$(RF64_DIR) LAYOUT_RTL_FILES="$(RF64_RTL_FILES)"
 	$(MAKE) -k rf64-rules rf64-spares rf64-drop unit-equiv
+	$(RF64_MAKE) capture-check CAPTURE_NETLIST=$(RF64_DIR)/6_final.v CHECK_BASE=$(RF64_DIR)
 
 RF64_CHECK_DIR := $(RF64_DIR)/checks/final
 
@@ -906,5 +907,5 @@ ci-layout-rf64: rf64-src compact-floorplan
 		--out $(CI_DIR)/early_rf64 2>&1 | tee $(CI_DIR)/early_rf64.log
 
 ci-checks-rf64: ci-layout-rf64 lp-src
-	$(RF64_MAKE) equiv
+	$(RF64_MAKE) equiv capture-check
 	$(MAKE) unit-equiv
