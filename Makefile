@@ -61,7 +61,7 @@ SDC_FILES := $(SDC_FILE) $(SHIFT_SDC_FILE) constraints/$(DESIGN_NAME)_common.sdc
 
 # Layout settings, platform views and hooks that every layout stage reads
 STAGE_SCRIPTS := $(addprefix flow/,floorplan.tcl place.tcl cts.tcl route.tcl final.tcl)
-SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/spare_picture.tcl flow/handoff.tcl flow/eco_%.tcl \
+SETTINGS_FILES := $(filter-out $(STAGE_SCRIPTS) flow/layers.tcl flow/picture.tcl flow/spare_picture.tcl flow/bank_picture.tcl flow/handoff.tcl flow/eco_%.tcl \
 	flow/power_estimate.tcl,$(wildcard flow/*.tcl flow/*.mk)) \
 	$(wildcard tools/layout_hooks.tcl) $(LAYOUT_SETTINGS) $(LAYOUT_SETTINGS_BASE)
 
@@ -479,12 +479,16 @@ rf64: rf64-src compact
 rf64-%: rf64-src compact-floorplan
 	$(RF64_MAKE) $*
 
-# Release 1.6's routed layout, scaled down for runs/compact_rf64.png
+# Release 1.6's routed layout, scaled down for runs/compact_rf64.png, and its banks labelled for
+# runs/compact_rf64_banks.png
 .PHONY: rf64-picture
 rf64-picture: rf64
 	BUILD_DIR=$(RF64_DIR) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final \
 		openroad -gui -no_init -no_splash -exit flow/picture.tcl
 	convert $(RF64_DIR)/6_final.png -resize 800x -colors 256 runs/compact_rf64.png
+	BUILD_DIR=$(RF64_DIR) LAYOUT_SETTINGS=$(RF64_SETTINGS) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -exit flow/bank_picture.tcl
+	convert $(RF64_DIR)/6_final_banks.png -resize 800x -colors 256 runs/compact_rf64_banks.png
 
 # Sign-off: the sign-off command on release 1.0's layout, the ECO's, the grade's, the compact
 # derivative's, ECO 2's, release 1.5's and release 1.6's, then the project's own checks of the

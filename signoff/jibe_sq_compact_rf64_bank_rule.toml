@@ -59,6 +59,8 @@ lef = [
   "build/kit/asap7_tech_m7.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+  # release 1.3's address banks, which only the frozen start holds
+  "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef",
 ]
 
 # register-file banks, two of addresses and byte masks, two of data
