@@ -1,7 +1,7 @@
 Jibe-SQ integration notes
 =========================
 
-Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 changes that layout by an ECO, release 1.2 is a second layout of release 1.1 for a ``core_clk`` of 950 MHz, and release 1.3 is release 1.1's function on a smaller outline with spare cells. The next three sections list what changes for the chip.
+Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 changes that layout by an ECO, release 1.2 is a second layout of release 1.1 for a ``core_clk`` of 950 MHz, and release 1.3 is release 1.1's function on a smaller outline with spare cells. Releases 1.4 to 1.6 follow from release 1.3. The sections below list what changes for the chip.
 
 Release 1.1
 -----------
@@ -117,6 +117,78 @@ Release 1.3 is release 1.1's function at 850 MHz laid out again on an outline 15
      - 40 groups of 13 spare cells (two each of ``INVx1``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1`` and ``DFFHQNx1``) with two ``TIELOx1`` each, 8 columns by 5 rows about 17 um apart, named ``spare_C_R_*``. Every input is tied low and every output is open. A later fix that uses them changes only M1 to M7 and their vias
 
 A later metal-only fix keeps the outline, the pins and the supply pins, so the chip needs only the fix's new views.
+
+Release 1.6: four banks of one kind
+-----------------------------------
+
+Release 1.6 is release 1.5's function at the pins with the store entries in four banks of the kit's 64x64 register file (specification, Release 1.6). Its outline, pins, pin order and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.5's, so it drops into the same place in the core's floorplan and the same software runs on it. Only the list of memory instances changes. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_rf64``, and its figures below are from run rec16.
+
+The chip's memory test must take the new list of register files below. The block has no test port of its own into the banks, so a test reaches them only through the functional ports, with the store intake writing them and the release gate reading them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Holds
+     - Place (lower left, um), orientation
+   * - ``u_addr_bank0.u_ram``
+     - ``fakeregfile_64x64``
+     - address (columns 45:0) and byte mask (53:46) of the even entries, row ``e[6:1]``; columns 63:54 written as zeros and never read
+     - (89.534, 59.184), MY
+   * - ``u_addr_bank1.u_ram``
+     - ``fakeregfile_64x64``
+     - the same for the odd entries
+     - (115.894, 59.184), R0
+   * - ``u_data_bank0.u_ram``
+     - ``fakeregfile_64x64``
+     - data of the even entries
+     - (89.534, 2.160), MY
+   * - ``u_data_bank1.u_ram``
+     - ``fakeregfile_64x64``
+     - data of the odd entries
+     - (115.894, 2.160), R0
+
+Releases 1.0 to 1.5 have ``u_addr_bank0.u_ram`` to ``u_addr_bank3.u_ram`` (``fakeregfile_32x46``, entry ``e`` in bank ``e[1:0]``) beside the same two data banks. The requirements keep byte masks in flops; release 1.6 keeps them in the address banks instead, because its power limit needs it (specification, Release 1.6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - Outline, pins, pin order, supply pins
+     - release 1.3's
+     - release 1.3's (sign-off's frozen check on ports, pins, pin order and outline)
+   * - Address transfers that meet on a bank
+     - equal ``idx[1:0]``
+     - equal ``idx[0]`` (interface document, Store address and data ports). Both ``sta*_ready`` are low for the next cycle, as before, and stores in program order never meet
+   * - Power on the workload
+     - 43.34 mW, 11.38 mW of it outside the banks
+     - 40.19 mW, 10.60 mW of it outside the banks, 29.59 mW in the four banks with 3 mW of allowance each
+   * - Static drop by sign-off, and by the flow's own grid analysis
+     - 1.53% (10.7 mV); 1.94% on each rail
+     - 1.73% (12.1 mV); 2.20% VDD and 2.13% VSS, worst at the west banks
+   * - Setup and hold slack by sign-off, SS and FF
+     - +105.2 ps and +7.7 ps
+     - +110.0 ps and +8.8 ps
+   * - ``l1s1_valid`` at SS, by the flow's timing of the final layout
+     - 92.7 ps left of its 530 ps budget
+     - 127.1 ps left
+   * - ``core_clk`` insertion and skew, slow
+     - 292.1 and 29.8 ps
+     - 279.0 and 25.3 ps
+   * - Clock gates
+     - 309 ``ICGx4`` and 131 ``ICGx8DC`` in LVT on register groups, 12 ``ICGx8DC`` in SLVT at the banks
+     - 312 ``ICGx4`` and 128 ``ICGx8DC`` in LVT on register groups, 8 ``ICGx8DC`` in SLVT at the banks
+   * - Scan
+     - nine chains of 988 and 989 ``core_clk`` flops and 75 ``cfg_clk`` flops
+     - nine chains of 855 and 856 ``core_clk`` flops and 75 ``cfg_clk`` flops. At a capture edge after a shifted pattern the banks are sources of unknown values, now on the output queue's mask lanes too
+   * - Spare cells
+     - 520 in release 1.3's 40 groups, none used
+     - the same pattern at release 1.6's places, none used
+
+The timing models are those of the new layout, so a chip that read release 1.5's models must take release 1.6's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 681.3 ps in the block and 681.9 ps in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before. Release 1.6 is not signed off: sign-off's function checks under the locked testbench stand open, because its model keeps release 1.5's address bank rule (README, What is closed and open).
 
 Release 1.5: power recovery
 ---------------------------

@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` is drawn by ``flow/eco_split_seen_picture.tcl`` (``make eco2-picture``) from ECO 2's final DEF of run rec14, with the used spares and the rerouted nets highlighted, and ``signoff.csv`` has ECO 2's rows from run rec14. ``compact_lp.png`` is drawn by ``flow/picture.tcl`` (``make lp-picture``) from release 1.5's final DEF of run rec15 and scaled down, and ``signoff.csv`` has release 1.5's rows from run rec15. ``signoff_rel14.txt`` and ``project_checks_rel14.txt`` are lines taken from the log, the report and the check logs of run rel14, and ``signoff_rel15.txt`` and ``project_checks_rel15.txt`` from those of run rel15. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's. Power figures marked as the flow's estimate come from ``make power-estimate`` on the stage named, at TT with the banks' allowance.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` is drawn by ``flow/eco_split_seen_picture.tcl`` (``make eco2-picture``) from ECO 2's final DEF of run rec14, with the used spares and the rerouted nets highlighted, and ``signoff.csv`` has ECO 2's rows from run rec14. ``compact_lp.png`` is drawn by ``flow/picture.tcl`` (``make lp-picture``) from release 1.5's final DEF of run rec15 and scaled down, and ``signoff.csv`` has release 1.5's rows from run rec15. ``signoff_rel14.txt`` and ``project_checks_rel14.txt`` are lines taken from the log, the report and the check logs of run rel14, and ``signoff_rel15.txt`` and ``project_checks_rel15.txt`` from those of run rel15. ``compact_rf64.png`` and ``compact_rf64_banks.png`` are drawn by ``flow/picture.tcl`` and ``flow/bank_picture.tcl`` (``make rf64-picture``) from release 1.6's final DEF of run rf64_f1 and scaled down, and ``signoff.csv`` has release 1.6's rows from run rec16. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's. Power figures marked as the flow's estimate come from ``make power-estimate`` on the stage named, at TT with the banks' allowance.
 
 .. list-table::
    :header-rows: 1
@@ -806,3 +806,73 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not routed
      - not read
      - README, Release 1.5; 14 minutes 56 seconds
+   * - rf64_d70, release 1.6 at a placement density of 0.70, to placement
+     - a2ae7f1 with the density changed
+     - placement; worst 1% of the placer's routing estimate 1.045 (1.106 at 0.76), 3.7% more wire
+     - 0 (worst +93.4)
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - Four-bank derivative; not taken
+   * - rf64_f1, release 1.6, ``make rf64`` to GDS
+     - a2ae7f1
+     - GDS; 40.08 mW at the tree stage and 40.46 mW routed by the flow's estimate; global route without overflow
+     - +72.8 (flow, scan output), +119.1 to a bank's read gate
+     - 0
+     - +6.9 (flow)
+     - 0
+     - 0
+     - 6,638 (sign-off)
+     - Four-bank derivative; the release layout
+   * - rf64_nodense, rf64_f1 without the denser M7 set, to placement
+     - a2ae7f1 with ``m7_dense_share`` 0 in a copy of the settings
+     - placement; the flow's grid analysis 2.61% VDD and 2.54% VSS on the placed layout (rf64_f1's placement: 2.08% and 2.01%)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - Four-bank derivative; the denser set stays (DR-50)
+   * - rf64_try1, ``signoff run signoff/jibe_sq_compact_rf64.toml`` on rf64_f1
+     - a2ae7f1
+     - SIGNOFF FAIL, 24 checks passed: bench, coverage, gate-level runs and mutants under the locked model's address bank rule, frozen (release 1.3's DEF not readable without its bank LEF), record (no row yet); 40.185 mW
+     - +110.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 6,638
+     - Four-bank derivative
+   * - fn_rf64_rule_a, the stand-in configuration's function checks
+     - a2ae7f1
+     - lock, design, bench, coverage and mutants passed: 12 runs and three extra benches, 100.0% of lines and branches, 30 of 30 and 20 of 20 mutants caught
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Four-bank derivative
+   * - rule_try1, the stand-in configuration with gate-level runs
+     - a2ae7f1
+     - SIGNOFF ERROR: two lists of open items (``tb/pending`` and ``signoff/pending``); the grade's row moved into ``signoff/pending``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Four-bank derivative
+   * - rec16, release 1.6, ``make signoff-1.6 SIGNOFF_FLAGS=--record`` (the stand-in's function checks, then ``signoff run signoff/jibe_sq_compact_rf64.toml --record``)
+     - 9a9601f, layout as rf64_f1
+     - SIGNOFF OPEN, 25 checks passed, open: bench, coverage, mutants and gate-level runs under the locked testbench (``signoff/pending``); 40.19 mW (limit 41.1), 10.60 mW outside the banks; drop 1.73%; the stand-in configuration passed lock, design, bench, gate-level runs, coverage and mutants
+     - +110.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 6,638 (sign-off)
+     - Four-bank derivative

@@ -102,3 +102,21 @@ jibe_sq_compact_lp,store_rate_gsps,1.70068
 jibe_sq_compact_lp,synth_cells,41547
 jibe_sq_compact_lp,timed_endpoints,42666
 jibe_sq_compact_lp,wire_length_um,362991
+jibe_sq_compact_rf64,bench_retire_to_release_cycles,5
+jibe_sq_compact_rf64,bench_stores_per_cycle,2
+jibe_sq_compact_rf64,bench_word_pair_stores_per_cycle,2
+jibe_sq_compact_rf64,cell_area_um2,6638.06
+jibe_sq_compact_rf64,core_area_um2,11761.9
+jibe_sq_compact_rf64,die_area_um2,12745.4
+jibe_sq_compact_rf64,excepted_endpoints,465
+jibe_sq_compact_rf64,exceptions,9
+jibe_sq_compact_rf64,hold_slack_ns,0.008768
+jibe_sq_compact_rf64,max_delays_ns,11.176
+jibe_sq_compact_rf64,period_ns,1.176
+jibe_sq_compact_rf64,power_mw,40.1848
+jibe_sq_compact_rf64,power_outside_banks_mw,10.5963
+jibe_sq_compact_rf64,setup_slack_ns,0.10995
+jibe_sq_compact_rf64,store_rate_gsps,1.70068
+jibe_sq_compact_rf64,synth_cells,37891
+jibe_sq_compact_rf64,timed_endpoints,37152
+jibe_sq_compact_rf64,wire_length_um,312646
