@@ -1,7 +1,7 @@
 Four-bank derivative
 ====================
 
-Release 1.6 is release 1.5's function with the store entries in four ``fakeregfile_64x64`` banks instead of four ``fakeregfile_32x46`` and two ``fakeregfile_64x64``, on release 1.3's outline, pins and pin order. The byte mask moves from 1,024 flops in ``sq_status`` into the spare columns of the two address banks (specification, Release 1.6). The first layout of the new sources (run rf64_f1, commit a2ae7f1) routed with no violation and met every target, and it is the release layout. Run rec16 (``signoff run signoff/jibe_sq_compact_rf64.toml --record``) measured it at 40.19 mW on the workload against the limit of 41.1 mW. Everything that sign-off judges passed except the four function checks that run the locked testbench, whose model still holds release 1.5's address bank rule (DR-48). Those stand open in ``signoff/pending``, and the stand-in configuration passes them with the model's one line set to release 1.6's rule.
+Release 1.6 is release 1.5's function with the store entries in four ``fakeregfile_64x64`` banks instead of four ``fakeregfile_32x46`` and two ``fakeregfile_64x64``, on release 1.3's outline, pins and pin order. The byte mask moves from 1,024 flops in ``sq_status`` into the spare columns of the two address banks (specification, Release 1.6). The first layout of the new sources (run rf64_f1, commit a2ae7f1) routed with no violation and met every target, and it is the release layout. Run rec16 (``signoff run signoff/jibe_sq_compact_rf64.toml --record``) measured it at 40.19 mW on the workload against the limit of 41.1 mW. Everything that sign-off judges passed except the four function checks that run the locked testbench, whose model still holds release 1.5's address bank rule (DR-48). Those stand open in ``signoff/pending``, and the stand-in configuration passes them with the model's one line set to release 1.6's rule. Run rel16, the release run of commit 9e4f981 from a clean checkout, rebuilt the same final DEF and gave the same figures, with the same four checks failed and everything else passed (``runs/signoff_rel16.txt``).
 
 .. image:: compact_rf64_banks.png
    :alt: Release 1.6's routed layout with the four banks named: u_addr_bank0 (MY) and u_addr_bank1 (R0) against the north edge, u_data_bank0 (MY) and u_data_bank1 (R0) against the south edge, each pair sharing one channel
