@@ -792,8 +792,9 @@ CI_DIR := build/ci
 SIGNOFF_JOBS ?= 6
 
 .PHONY: ci ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-layout ci-checks
-CI_STEPS := ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-function-lp \
-	ci-function-rf64 ci-layout ci-checks ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact \
+# The longest steps come first, so that make starts them first.
+CI_STEPS := ci-function-rf64-bank-rule ci-function-rf64 ci-function ci-function-eco ci-function-grade ci-function-compact \
+	ci-function-eco2 ci-function-lp ci-layout ci-checks ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact \
 	ci-layout-lp ci-checks-lp ci-layout-rf64 ci-checks-rf64
 ci: $(CI_STEPS)
 	@echo "ci: all steps passed"
@@ -841,6 +842,11 @@ ci-function-rf64: rf64-src
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(RF64_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_rf64 2>&1 | tee $(CI_DIR)/function_rf64.log
+
+# The stand-in's function checks, for those of release 1.6 that stand open
+.PHONY: ci-function-rf64-bank-rule
+ci-function-rf64-bank-rule: rf64-src
+	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(RF64_BANK_RULE_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_rf64_bank_rule 2>&1 | tee $(CI_DIR)/function_rf64_bank_rule.log
 
