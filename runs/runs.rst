@@ -886,3 +886,23 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - as full6, rel11, rec12, rec13, rec14, rec15 and rec16
      - README, Release 1.6; 1 hour 52 minutes
+   * - ci16, ``bash .ci/run`` from a fresh clone with an empty HOME
+     - 178d54a
+     - the seventeen steps: ``ci: 17 passed, 0 failed``; release 1.6's configuration OPEN on its function checks, the stand-in's passed
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.6; 22 minutes 4 seconds with the machine otherwise idle, the stand-in's checks after the release configuration's in one step
+   * - ci16b, ``bash .ci/run`` from a fresh clone with an empty HOME
+     - 45aed88
+     - the eighteen steps: ``ci: 18 passed, 0 failed``; release 1.6's configuration OPEN on its function checks, the stand-in's passed in a step of its own
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Release 1.6; 20 minutes 1 second with the machine otherwise idle
