@@ -188,7 +188,7 @@ Releases 1.0 to 1.5 have ``u_addr_bank0.u_ram`` to ``u_addr_bank3.u_ram`` (``fak
      - 520 in release 1.3's 40 groups, none used
      - the same pattern at release 1.6's places, none used
 
-The timing models are those of the new layout, so a chip that read release 1.5's models must take release 1.6's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 681.3 ps in the block and 681.9 ps in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before. Release 1.6 is not signed off: sign-off's function checks under the locked testbench stand open, because its model keeps release 1.5's address bank rule (README, What is closed and open).
+The timing models are those of the new layout, so a chip that read release 1.5's models must take release 1.6's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 681.3 ps in the block and 681.9 ps in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before. Release 1.6 is not signed off: sign-off's function checks under the locked testbench stand open, because its model keeps release 1.5's address bank rule (specification, Release 1.6, Testbench).
 
 Release 1.5: power recovery
 ---------------------------
