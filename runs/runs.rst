@@ -846,6 +846,36 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - 6,638
      - Four-bank derivative
+   * - fn_rf64_a, the release configuration's function checks
+     - a2ae7f1
+     - stopped after lock and design had passed, since rf64_try1 ran the same checks
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Four-bank derivative
+   * - bench_rf64_v, the release configuration's bench alone, every item printed
+     - a2ae7f1
+     - SIGNOFF FAIL on bench: 7 of 16 items passed, the 9 failed runs each on ``sta ready 00, expected 11``
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Four-bank derivative
+   * - frozen_rf64, the frozen check alone with release 1.3's address bank LEF read
+     - 9a9601f before commit
+     - PASS: ports, pins, pin order and outline, 0 changes each
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not read
+     - Four-bank derivative
    * - fn_rf64_rule_a, the stand-in configuration's function checks
      - a2ae7f1
      - lock, design, bench, coverage and mutants passed: 12 runs and three extra benches, 100.0% of lines and branches, 30 of 30 and 20 of 20 mutants caught
