@@ -867,7 +867,7 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not read
      - Four-bank derivative
    * - frozen_rf64, the frozen check alone with release 1.3's address bank LEF read
-     - 9a9601f before commit
+     - the configuration of 9a9601f, before it was committed
      - PASS: ports, pins, pin order and outline, 0 changes each
      - not timed
      - not timed
