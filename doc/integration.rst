@@ -353,7 +353,7 @@ Clocks and resets
      - 187.7 ps
      - 19.8 ps
 
-The timing models carry the same latency as clock-tree arcs. ``cfg_clk`` runs at 100 MHz, is asynchronous to ``core_clk``, and enters on the south edge. It clocks only the register port's handshake, and the registers themselves are on ``core_clk``.
+The timing models carry the same latency as clock-tree arcs. ``cfg_clk`` runs at 100 MHz, is asynchronous to ``core_clk``, and enters on the south edge. It clocks only the register port's handshake, and the registers themselves are on ``core_clk``. ``cfg_clk`` may stop between register accesses or during one, and the access completes once it runs again.
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each passes a two-flop synchronizer in its own domain, built from flops with an asynchronous clear, so it is asserted inside the block at once and released on the second rising edge of its clock after the pin rises. The chip can drive them from any source, and the release needs no timing at the top beyond the bound in the constraints. Either may be asserted alone, with the outcome given in the interface document, section Resets of one domain. While ``core_rst_n`` is low, every ``ready`` and ``valid`` output of the ``core_clk`` domain is low.
 

@@ -79,7 +79,7 @@ Store address and data ports (west edge)
      - Byte mask within the word.
    * - ``sta0_attr[1:0]``, ``sta1_attr[1:0]``
      - in
-     - Bit 0 fence, bit 1 ordered. A fence has no data transfer.
+     - Bit 0 fence, bit 1 ordered. A fence has no data transfer. The core never sends 3.
    * - ``sta0_ready``, ``sta1_ready``
      - out
      - The port takes a transfer in this cycle. Driven from a flop.
@@ -98,6 +98,8 @@ Store address and data ports (west edge)
 
 Entry ``e`` keeps its address in address bank ``e[1:0]`` and its data in data bank ``e[0]``. Two address transfers in one cycle with equal ``idx[1:0]`` meet on one address bank, and two data transfers with equal ``idx[0]`` meet on one data bank. Both are taken. The block then lowers both ``ready`` outputs of that kind (both ``sta*_ready`` or both ``std*_ready``) for exactly the next cycle, and otherwise keeps them high outside reset. Stores sent in program order never meet, so intake sustains two addresses and two data words per cycle. From release 1.6 the addresses lie in two address banks, entry ``e`` in bank ``e[0]``, so two address transfers in one cycle meet when their ``idx[0]`` is equal, with the same outcome.
 
+The core may change or withdraw an address or data offer that was not taken.
+
 An address transfer in cycle ``t`` is visible to the release gate from cycle ``t+2`` (``t+3`` if it met another transfer on its bank and was the port 1 transfer). The same holds for data transfers. The address and data of one store may arrive in either order. The data may arrive before or after the store retires, but the address must arrive at least four cycles before the store's retire bundle (see Obligations of the core and the L1).
 
 Retire and flush (west edge)
@@ -114,7 +116,7 @@ Retire and flush (west edge)
      - A retire bundle is present.
    * - ``rob_ret_store[3:0]``
      - in
-     - Bit ``k`` is set when slot ``k`` of the bundle is a store. Slot 0 is the oldest. The bundle's stores are the next stores in program order after the senior pointer.
+     - Bit ``k`` is set when slot ``k`` of the bundle is a store. Slot 0 is the oldest. The bundle's stores are the next stores in program order after the senior pointer. A fence counts as a store.
    * - ``rob_ret_load[3:0]``
      - in
      - Bit ``k`` is set when slot ``k`` of the bundle is a load. The bundle's loads are the next loads after the filter's retire pointer.
@@ -207,7 +209,7 @@ A store search hits a covered load when the load's line hash equals the store's,
 
 A store search starts in the cycle of its address transfer, also when the transfer met another on its address bank, because a bank conflict delays only the bank write.
 
-The hits of the three searches that start in one cycle are merged, and the oldest hit in load position order is reported in cycle ``t+3`` with one cycle of ``rob_viol_valid``. Other hits of that cycle are not reported, because the core's flush from the oldest one removes them. A search that starts in cycle ``f`` or ``f-1``, where ``f`` is a flush cycle, reports nothing for a load that the flush removes, so a report in cycle ``f+2`` or later never names a load flushed in cycle ``f``. The report in cycle ``f+1`` may name one, and the core ignores it by its age. A snoop covers loads that retire in the three cycles before its report, so a report can also name a load that has retired by then. Such a report may stand in for a store hit on a younger load of the same cycle, so the core must not drop it (see Obligations of the core and the L1).
+The hits of the three searches that start in one cycle are merged, and the oldest hit in load position order is reported in cycle ``t+3`` with one cycle of ``rob_viol_valid``. Other hits of that cycle are not reported, because the core's flush from the oldest one removes them. A search that starts in cycle ``f`` or ``f-1``, where ``f`` is a flush cycle, reports nothing for a load that the flush removes, so a report in cycle ``f+2`` or later never names a load flushed in cycle ``f``. The report in cycle ``f+1`` may name one, and the core ignores it by its age or, where a new load already holds that entry and age, replays as for a false hit. A snoop covers loads that retire in the three cycles before its report, so a report can also name a load that has retired by then. Such a report may stand in for a store hit on a younger load of the same cycle, so the core must not drop it (see Obligations of the core and the L1).
 
 Loads leave the filter in order, up to four per cycle, once they have retired and completed. A completion in cycle ``c`` lets its load leave at the end of cycle ``c+2`` at the earliest. The count of loads that left at one edge appears on ``rob_lq_freed`` in the next cycle, and the core may reuse those entries from that cycle on.
 
@@ -240,7 +242,7 @@ Release to the L1 (east edge)
      - The L1 takes the offered store in this cycle.
    * - ``l1_ack_count[1:0]``
      - in
-     - Stores acknowledged by the L1 in this cycle, 0 to 3, in acceptance order.
+     - Stores acknowledged by the L1 in this cycle, 0 to 3, in acceptance order. The L1 may acknowledge a store from the cycle in which it takes it.
 
 Port 0 offers the oldest store that has been granted and not yet taken, and port 1 the next one, unless the next one is held back as described below. The L1 therefore sees every store in program order when it reads port 0 before port 1 in each cycle. Outside reset, a store offered on a port stays on that port, with its valid and payload unchanged, until the L1 takes it there. An offered store never moves from one port to the other.
 
@@ -298,7 +300,7 @@ Register port (south edge, ``cfg_clk``)
      - out
      - Read data, valid and stable while ``csr_ack`` is high after a read. It changes only in the ``cfg_clk`` cycle in which ``csr_ack`` rises, and holds between accesses. Driven from ``cfg_clk`` flops.
 
-The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, holds them until ``csr_ack`` rises, then lowers ``csr_req``. The block lowers ``csr_ack`` after it sees ``csr_req`` low, and the requester waits for that before its next request. The access itself is made in the ``core_clk`` domain.
+The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, holds them until ``csr_ack`` rises, then lowers ``csr_req``. The block lowers ``csr_ack`` after it sees ``csr_req`` low, and the requester waits for that before its next request. The access itself is made in the ``core_clk`` domain, in a ``core_clk`` cycle after ``csr_req`` rises and before ``csr_ack`` rises.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -336,7 +338,7 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdat
    * - ``EVENT2``
      - cycles with ``rob_viol_valid``
    * - ``EVENT3``
-     - snoops whose search found at least one hit
+     - snoops whose search found at least one hit, also a hit on a load that a flush in the cycle after the snoop removes
    * - ``EVENT4``
      - cycles with ``rob_flush_valid``
    * - ``EVENT5``
@@ -346,7 +348,7 @@ The requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdat
    * - ``EVENT7``
      - cycles in which the head entry is held only because the output queue is full
 
-A write to ``REL_EN0``, ``REL_EN1`` or ``FENCE_STRICT`` takes effect at the first release decision after the write, and never splits two stores granted in one cycle. A counter written in the same cycle as an event takes the written value.
+A write to ``REL_EN0``, ``REL_EN1`` or ``FENCE_STRICT`` takes effect at the first release decision after the write, and never splits two stores granted in one cycle. A counter written in the same cycle as an event takes the written value. ``EVENT5`` and ``EVENT6`` count whatever the release enables, and ``EVENT7`` only while ``REL_EN0`` is set. The cycle in which an event reaches its counter is free, so a counter write can lose an event of the few cycles around it.
 
 ``SPLIT_WORD`` acts on the L1 ports, not on the grant. A write made in ``core_clk`` cycle ``w`` sets the rule for port 1 from cycle ``w+1`` on. A store that port 1 offers in cycle ``w`` stays offered until it is taken, whatever the new value, so after a write of 1 a same-word pair that was already offered in cycle ``w`` may still be taken in one cycle. To avoid that, set ``SPLIT_WORD`` with ``REL_EN0`` cleared and every granted store returned on ``rob_sq_freed``. A write of 0 lets a held store be offered on port 1 from cycle ``w+1``. With ``SPLIT_WORD`` at 0 the ports behave as in release 1.0 from cycle ``w+1`` on. Software that writes whole values to ``CTRL`` clears ``SPLIT_WORD`` unless it writes bit 5 as 1, so an L1 that needs the split calls for read-modify-write of ``CTRL``. A ``core_clk`` reset sets the field to 1 again.
 
@@ -359,7 +361,7 @@ Resets of one domain
 
 A ``core_clk`` reset alone empties the store queue and the filter, drops the output queue and the outstanding count, clears the counters and restores ``CTRL``. A register access that arrives during the reset is held unacknowledged until the reset ends and is then made. An access already acknowledged keeps ``csr_ack`` and ``csr_rdata`` for as long as ``csr_req`` stays high, through the reset. The L1 and the ROB share ``core_rst_n``, so the L1 sends no acknowledgement after the reset for a store taken before it, and the core forgets all its entries.
 
-A ``cfg_clk`` reset alone lowers ``csr_ack`` and abandons an access in flight. A write in flight may or may not have been made. The ``core_clk`` side returns to idle when it sees the request fall, and the registers and counters keep their values.
+A ``cfg_clk`` reset alone lowers ``csr_ack`` at once, without waiting for an edge, and abandons an access in flight. A write in flight may or may not have been made. The ``core_clk`` side returns to idle when it sees the request fall, and the registers and counters keep their values.
 
 Where requests meet
 -------------------
@@ -409,7 +411,7 @@ Obligations of the core and the L1
 - The core forwards from a store entry to younger loads, or holds those loads, until ``rob_sq_freed`` has returned the entry.
 - The core marks each slot of a retire bundle in program order, with at most one of its store and load bits set.
 - The core never has more than 128 stores or ``FILTER_DEPTH`` loads allocated.
-- The core retires a store no earlier than four cycles after its address transfer: an address transfer in cycle ``t`` allows a retire bundle in cycle ``t+4`` at the earliest. Every load younger than the store then retires in cycle ``t+4`` or later, after the search's report in cycle ``t+3``, so a violation always names a load that has not retired and can still be replayed.
+- The core retires a store no earlier than four cycles after its address transfer: an address transfer in cycle ``t`` allows a retire bundle in cycle ``t+4`` at the earliest. Every load younger than the store then retires in cycle ``t+4`` or later, after the search's report in cycle ``t+3``, so a violation always names a load that has not retired and can still be replayed. A fence, which makes no search, may retire before its address transfer.
 - The core treats a report that names a load it has already retired as a violation of its oldest op that has not retired, and replays from there.
 - The L1 never takes port 1 in a cycle in which port 0 offers a store that it refuses.
 - From release 1.1, with ``SPLIT_WORD`` at 1, the L1 may rely on never being offered two stores to one 8-byte word in a cycle, apart from a pair already offered when the field was set (see Register port).

@@ -244,7 +244,7 @@ When the same bundle retires a load ahead of the store, that load must leave the
 Throughput
 ~~~~~~~~~~
 
-With stores in program order, no fences, both release enables set, older loads complete and an L1 that takes both ports every cycle, each stage handles two stores per cycle. Intake takes two addresses and two data words without a bank conflict, the retire bundle advances ``senior`` by up to four, R0 grants two from different banks, the output queue covers its loop, and ``rob_sq_freed`` returns two entries a cycle to the core, two cycles after their grant when the L1 takes them at once. A store entry is held by the block from its address transfer until the cycle after the L1 takes it, so 128 entries leave the core room for the whole pipeline. At 850 MHz two stores per cycle are 2 x 0.850 = 1.7 G stores/s.
+With stores in program order, no fences, both release enables set, older loads complete and an L1 that takes both ports every cycle, each stage handles two stores per cycle. Intake takes two addresses and two data words without a bank conflict, the retire bundle advances ``senior`` by up to four, R0 grants two from different banks, the output queue covers its loop, and ``rob_sq_freed`` returns two entries a cycle to the core, three cycles after their grant when the L1 takes them at once. A store entry is held by the block from its address transfer until the cycle after the L1 takes it, so 128 entries leave the core room for the whole pipeline. At 850 MHz two stores per cycle are 2 x 0.850 = 1.7 G stores/s.
 
 From release 1.1 a same-word pair on the two ports costs a cycle. A stream of 4-byte stores, two to each word, loses only its first cycle: the first store goes alone, and from then on the pairs on the ports straddle two words, so the stream runs at two stores a cycle. A pattern that brings a same-word pair to the ports every time runs slower, for example a 4-byte pair followed by one 8-byte store, repeated, at 1.5 stores a cycle. The word-pair run of the testbench measures the 4-byte stream as ``word_pair_stores_per_cycle``, against a goal of 1.9 in the release 1.1 sign-off configuration.
 
