@@ -88,12 +88,17 @@ module sq_regs (
   assign csr_rdata = cfg_rdata_q;
 
   // Crossings
+  // The request flop clears only on a cfg_clk edge, so it is held low here while the
+  // cfg_clk domain is in reset. Otherwise its power-up value could reach the core_clk
+  // side before cfg_clk has run. The gate changes with one input at a time, because
+  // the request flop is already low when the reset ends.
+  wire cfg_req_out = cfg_req_q & cfg_rst_n;
   wire core_req_sync;
   reg  core_ack_q;
 
   sq_sync u_req_sync (
     .clk (core_clk),
-    .d   (cfg_req_q),
+    .d   (cfg_req_out),
     .q   (core_req_sync)
   );
 

@@ -90,14 +90,20 @@ reason = "the filter keeps only the line hash of addr[45:6]; the offset within t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_req_q", "u_regs.core_ack_q"]
-reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+gated_by = ["u_cfg_reset.stage2"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer. The request is held low by the cfg_clk domain's synchronized reset, which falls at once and rises only after the request flop has been cleared, so the gate changes with one input at a time."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_write_q", "u_regs.cfg_addr_q", "u_regs.cfg_wdata_q", "u_regs.core_rdata_q"]
-reason = "request fields and read data are held stable by the handshake and sampled only after the synchronized request or acknowledge"
+reason = "request fields and read data are held stable by the handshake and sampled only after the synchronized request or acknowledge, and the request is low while the cfg_clk domain is in reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "asynchronous resets, asserted at once and released through each domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset.stage2"]
+reason = "the cfg_clk domain's synchronized reset holds the register port's request low, and enters the core_clk domain only through the request's two-flop synchronizer"

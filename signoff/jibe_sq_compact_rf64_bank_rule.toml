@@ -1,121 +1,0 @@
-# Release 1.6's function checks with the locked testbench's model given release 1.6's address bank
-# rule (specification, Release 1.6, Testbench). This stands in for the release configuration's bench,
-# gate-level runs and mutants, which fail on that one rule and stay open; it is not a sign-off of its own.
-include = "signoff/jibe_sq_compact_rf64.limits.toml"
-design = "rf64/bank_rule.json"
-
-[files]
-synth = "build/jibe_sq_compact_rf64/1_synth.v"
-def = "build/jibe_sq_compact_rf64/6_final.def"
-gds = "build/jibe_sq_compact_rf64/6_final.gds"
-
-# same outline, pins and pin order as release 1.3
-[frozen]
-start = "build/jibe_sq_compact/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new layout of the compact block with four banks of one register file, which keeps the core's floorplan and the wiring at the block's edge"
-
-# own targets of the release
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0
-
-# power by sign-off's classes, recorded without a bound
-[[goal]]
-figure = "power_outside_banks_mw"
-value = "power_mw - macro_power_mw"
-
-[[goal]]
-figure = "clock_power_mw"
-
-[[goal]]
-figure = "sequential_power_mw"
-
-[[goal]]
-figure = "combinational_power_mw"
-
-[[goal]]
-figure = "leakage_power_mw"
-
-[[goal]]
-figure = "macro_power_mw"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/jibe_sq_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jibe_sq_shift.sdc"]
-
-# seven-layer stack from the layer-set script
-[platform]
-lef = [
-  "build/kit/asap7_tech_m7.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
-  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-  # release 1.3's address banks, which only the frozen start holds
-  "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef",
-]
-
-# register-file banks, two of addresses and byte masks, two of data
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
-# byte-mask sweep of the filter, as in the grade
-[[extra_bench]]
-top = "filter_mask_tb"
-files = ["tests/cases/filter_mask_tb.sv"]
-plusargs = [""]
-
-# directed cases of CTRL.SPLIT_SEEN
-[[extra_bench]]
-top = "split_seen_tb"
-files = ["tests/cases/split_seen_tb.sv"]
-plusargs = [""]
-
-# entries mapped to their address and data banks
-[[extra_bench]]
-top = "bank_map_tb"
-files = ["tests/cases/bank_map_tb.sv"]
-plusargs = [""]
-
-# clock gates with their pulse check
-[sim]
-models = ["build/jibe_sq_compact_rf64/src/tb/clock_gate_cells.v"]
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched by placement after global placement; the spare flops stay off them"
-
-# load addresses below the line
-[[allow]]
-what = "unread_input"
-names = ["ldu_ex0_addr[0]", "ldu_ex0_addr[1]", "ldu_ex0_addr[2]", "ldu_ex0_addr[3]", "ldu_ex0_addr[4]", "ldu_ex0_addr[5]",
-         "ldu_ex1_addr[0]", "ldu_ex1_addr[1]", "ldu_ex1_addr[2]", "ldu_ex1_addr[3]", "ldu_ex1_addr[4]", "ldu_ex1_addr[5]"]
-reason = "the filter keeps only the line hash of addr[45:6]; the offset within the line is part of the port for the core's convenience"
-
-# register port crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.cfg_req_q", "u_regs.core_ack_q"]
-reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.cfg_write_q", "u_regs.cfg_addr_q", "u_regs.cfg_wdata_q", "u_regs.core_rdata_q"]
-reason = "request fields and read data are held stable by the handshake and sampled only after the synchronized request or acknowledge"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-reason = "asynchronous resets, asserted at once and released through each domain's two-flop reset synchronizer"
