@@ -228,11 +228,11 @@ ci-flow: place
 		echo "ci-flow: a constraint matches nothing" >&2; exit 1; fi
 	@echo "ci-flow: every constraint matches"
 
-# ECO 1: release 1.1, port 1 holds back a store to port 0's word
-# Release 1.0's RTL, testbench and scripts stay as they are, so the flow above still rebuilds its
-# database. The change is a patch of the RTL, model and testbench, applied to a copy, and a stage
-# on 1.0's final database. The patched RTL's synthesis is the reference that the ECO netlist is
-# proved against.
+# Release 1.1: port 1 holds back a store to port 0's word
+# The change is a patch of the RTL, model and testbench, applied to a copy, and a layout of the
+# patched RTL on release 1.0's outline and pins with release 1.0's settings. make eco-STAGE runs its
+# flow up to STAGE. Release 1.1 was first made as an ECO on release 1.0's routed layout, by
+# flow/eco_split_word.tcl and flow/eco_picture.tcl, which are no longer part of the build.
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SRC)/%)
@@ -247,30 +247,17 @@ $(ECO_SRC)/applied: $(STAMP_DIR)/eco_src.sha
 	touch $@
 $(ECO_RTL_FILES): $(ECO_SRC)/applied
 
-ECO_SYNTH_INPUTS := tools/synth.tcl $(ECO_RTL_FILES) $(SDC_FILES) $(PLATFORM_TECH_LEF) \
-	$(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
-$(eval $(call stamp,eco_synth,$(ECO_SYNTH_INPUTS),$(SETTINGS) $(SYNTH)))
-$(ECO_DIR)/1_synth.v: $(STAMP_DIR)/eco_synth.sha
-	@mkdir -p $(ECO_DIR)/logs
-	BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTH) 2>&1 | tee $(ECO_DIR)/logs/1_synth.log
+ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" LAYOUT_SETTINGS=eco/settings.tcl \
+	LAYOUT_REFERENCE=$(BUILD_DIR)/2_floorplan.def
 
-$(eval $(call stamp,eco,flow/eco_split_word.tcl $(BUILD_DIR)/6_final.odb $(LAYOUT_INPUTS),$(SETTINGS) $(PNR)))
-$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v &: $(STAMP_DIR)/eco.sha
-	@mkdir -p $(ECO_DIR)/logs
-	ECO_START=$(BUILD_DIR)/6_final.odb ECO_BUILD_DIR=$(ECO_DIR) $(PNR) flow/eco_split_word.tcl 2>&1 \
-		| tee $(ECO_DIR)/logs/6_eco.log
-
-$(eval $(call stamp,eco_gds,flow/gds.py $(ECO_DIR)/6_final.def $(PLATFORM_TECH_LEF) $(GDS_FILES),$(SETTINGS)))
-$(ECO_DIR)/6_final.gds: $(STAMP_DIR)/eco_gds.sha
-	BUILD_DIR=$(ECO_DIR) $(KLAYOUT) -zz -r flow/gds.py 2>&1 | tee $(ECO_DIR)/logs/6_final_gds.log
-
-.PHONY: eco eco-src eco-picture
+.PHONY: eco eco-src
 eco-src: $(ECO_SRC)/applied
-eco: $(ECO_DIR)/1_synth.v $(ECO_DIR)/6_final.gds
 
-# The ECO's added cells highlighted on its layout
-eco-picture: $(ECO_DIR)/6_final.def
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/eco_picture.tcl
+eco: eco-src floorplan
+	$(ECO_MAKE) gds
+
+eco-%: eco-src floorplan
+	$(ECO_MAKE) $*
 
 # Release 1.2: the 950 MHz grade
 # A second layout of release 1.1's RTL, from the patched copy, at a core_clk period of 1.052 ns. It
@@ -308,16 +295,19 @@ compact-picture: compact
 		openroad -gui -no_init -no_splash -exit flow/picture.tcl
 	BUILD_DIR=$(COMPACT_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/spare_picture.tcl
 
-# Release 1.4: ECO 2 in metal only on the compact derivative
+# Release 1.4: CTRL.PAIR_SAME_WORD and CTRL.SPLIT_SEEN on the compact derivative
 # The change is a second set of patches in eco2/, applied on top of release 1.1's in a copy of its
-# own, and a stage on release 1.3's final database that wires spare cells and reroutes only the
-# changed nets. The synthesis of the twice-patched RTL is the reference for the proof.
+# own, and a layout of the twice-patched RTL on release 1.3's outline and pins with release 1.3's
+# settings and spare cells. make eco2-STAGE runs its flow up to STAGE. Release 1.4 was first made
+# in metal alone from release 1.3's spare cells, by flow/eco_split_seen.tcl, flow/eco_route_held.tcl,
+# flow/def_splice.py, flow/eco_merge.tcl and flow/eco_split_seen_picture.tcl with the list
+# eco2/used_spares.txt, which are no longer part of the build.
 ECO2_NAME := $(DESIGN_NAME)_compact_eco2
 ECO2_DIR := build/$(ECO2_NAME)
 ECO2_SRC := $(ECO2_DIR)/src
 ECO2_PATCHES := $(sort $(wildcard eco2/*.patch))
-ECO2_USED_SPARES := eco2/used_spares.txt
-# The scan and spare checks read the list of used spares from the environment.
+# The scan and spare checks read a list of spares in use from the environment, empty for every
+# layout that the build makes.
 USED_SPARES ?=
 export USED_SPARES
 ECO2_RTL_FILES := $(RTL_FILES:%=$(ECO2_SRC)/%)
@@ -331,58 +321,19 @@ $(ECO2_SRC)/applied: $(STAMP_DIR)/eco2_src.sha
 	touch $@
 $(ECO2_RTL_FILES): $(ECO2_SRC)/applied
 
-ECO2_SYNTH_INPUTS := tools/synth.tcl $(ECO2_RTL_FILES) $(SDC_FILES) $(PLATFORM_TECH_LEF) \
-	$(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SC_LEF_FILES) $(MACRO_LEF_FILES)
-$(eval $(call stamp,eco2_synth,$(ECO2_SYNTH_INPUTS),$(SETTINGS) $(SYNTH)))
-$(ECO2_DIR)/1_synth.v: $(STAMP_DIR)/eco2_synth.sha
-	@mkdir -p $(ECO2_DIR)/logs
-	BUILD_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL_FILES)" $(SYNTH) 2>&1 | tee $(ECO2_DIR)/logs/1_synth.log
+ECO2_MAKE = $(MAKE) BUILD_DIR=$(ECO2_DIR) RTL_FILES="$(ECO2_RTL_FILES)" LAYOUT_SETTINGS=eco2/settings.tcl \
+	LAYOUT_SETTINGS_BASE=compact/settings.tcl LAYOUT_REFERENCE=$(COMPACT_DIR)/2_floorplan.def
 
-.PHONY: eco2-src eco2-synth
+.PHONY: eco2 eco2-src
 eco2-src: $(ECO2_SRC)/applied
-eco2-synth: $(ECO2_DIR)/1_synth.v
 
-# The edit, the route of the changed nets with every other wire held, the splice of their wires
-# into the edited layout, and the final views. Each step has its own stamp.
-ECO2_ENV = ECO_BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=compact/settings.tcl
-ECO2_START := $(COMPACT_DIR)/6_final.odb
-# The checks run with the derivative's settings on the command line, so the stamps list them once
-# whatever LAYOUT_SETTINGS is.
-ECO2_SETTINGS_FILES = $(filter-out compact/settings.tcl,$(SETTINGS_FILES)) compact/settings.tcl
+# Release 1.3's floorplan gives the pins. The whole derivative comes first, so that no two builds
+# write its folder at once.
+eco2: eco2-src compact
+	$(ECO2_MAKE) gds
 
-$(eval $(call stamp,eco2_edit,flow/eco_split_seen.tcl $(ECO2_USED_SPARES) $(ECO2_START) $(ECO2_SETTINGS_FILES),$(SETTINGS) $(PNR)))
-$(ECO2_DIR)/7_1_edit.def: $(STAMP_DIR)/eco2_edit.sha
-	@mkdir -p $(ECO2_DIR)/logs
-	ECO_START=$(ECO2_START) $(ECO2_ENV) $(PNR) flow/eco_split_seen.tcl 2>&1 | tee $(ECO2_DIR)/logs/7_1_edit.log
-
-$(eval $(call stamp,eco2_route,flow/eco_route_held.tcl $(ECO2_DIR)/7_1_edit.def $(ECO2_SETTINGS_FILES),$(SETTINGS) $(PNR)))
-$(ECO2_DIR)/7_2_held_route.def: $(STAMP_DIR)/eco2_route.sha
-	$(ECO2_ENV) $(PNR) flow/eco_route_held.tcl 2>&1 | tee $(ECO2_DIR)/logs/7_2_held_route.log
-
-$(eval $(call stamp,eco2_splice,flow/def_splice.py flow/eco_merge.tcl $(ECO2_DIR)/7_2_held_route.def,$(SETTINGS) $(PNR)))
-$(ECO2_DIR)/5_route.odb: $(STAMP_DIR)/eco2_splice.sha
-	python3 flow/def_splice.py $(ECO2_DIR)/7_1_edit.def $(ECO2_DIR)/7_2_held_route.def \
-		$(ECO2_DIR)/reports/7_eco_nets.txt $(ECO2_DIR)/7_3_spliced.def 2>&1 | tee $(ECO2_DIR)/logs/7_3_splice.log
-	$(ECO2_ENV) $(PNR) flow/eco_merge.tcl 2>&1 | tee -a $(ECO2_DIR)/logs/7_3_splice.log
-
-$(eval $(call stamp,eco2_final,flow/final.tcl $(ECO2_DIR)/5_route.odb $(SDC_FILES) $(ECO2_SETTINGS_FILES) $(PLATFORM_TECH_LEF),$(SETTINGS) $(PNR)))
-$(ECO2_DIR)/6_final.odb $(ECO2_DIR)/6_final.def $(ECO2_DIR)/6_final.v &: $(STAMP_DIR)/eco2_final.sha
-	BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=compact/settings.tcl $(PNR) flow/final.tcl 2>&1 | tee $(ECO2_DIR)/logs/6_final.log
-
-$(eval $(call stamp,eco2_gds,flow/gds.py $(ECO2_DIR)/6_final.def $(PLATFORM_TECH_LEF) $(GDS_FILES),$(SETTINGS)))
-$(ECO2_DIR)/6_final.gds: $(STAMP_DIR)/eco2_gds.sha
-	BUILD_DIR=$(ECO2_DIR) $(KLAYOUT) -zz -r flow/gds.py 2>&1 | tee $(ECO2_DIR)/logs/6_final_gds.log
-
-.PHONY: eco2 eco2-layout eco2-picture
-eco2-layout: $(ECO2_DIR)/6_final.gds
-
-# ECO 2's spares and rerouted nets highlighted on its layout
-eco2-picture: $(ECO2_DIR)/6_final.def
-	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/eco_split_seen_picture.tcl
-
-# release 1.3 first, which the sub-make builds in its own folder
-eco2: compact eco2-synth
-	$(MAKE) eco2-layout
+eco2-%: eco2-src compact-floorplan
+	$(ECO2_MAKE) $*
 
 # Release 1.5: power recovery on the compact outline
 # Release 1.4's function in the RTL and a new layout of the compact block. The sources are a third
@@ -430,12 +381,13 @@ lp-picture: lp
 # Release 1.6: four banks of the 64x64 register file
 # Release 1.5's function at the pins, with the store entries in four banks of one master: two
 # address banks and two data banks, all fakeregfile_64x64. The sources are a fourth patch in rf64/,
-# applied on top of release 1.5's in a copy of their own. The layout takes release 1.5's settings,
+# applied on top of release 1.5's in a copy of their own, and the model's patch for release 1.6's
+# address bank rule (specification, Release 1.6, Testbench). The layout takes release 1.5's settings,
 # and those of rf64/settings.tcl for the bank rows. make rf64-STAGE runs its flow up to STAGE.
 RF64_NAME := $(DESIGN_NAME)_compact_rf64
 RF64_DIR := build/$(RF64_NAME)
 RF64_SRC := $(RF64_DIR)/src
-RF64_PATCHES := rf64/bank_map_rtl.patch
+RF64_PATCHES := rf64/bank_map_rtl.patch rf64/bank_rule_model.patch
 RF64_RTL_FILES := $(RTL_FILES:%=$(RF64_SRC)/%)
 
 $(eval $(call stamp,rf64_src,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES) $(RF64_PATCHES),))
@@ -448,21 +400,6 @@ $(RF64_SRC)/applied: $(STAMP_DIR)/rf64_src.sha
 	touch $@
 $(RF64_RTL_FILES): $(RF64_SRC)/applied
 
-# The locked testbench's model with release 1.6's address bank rule, in a copy of its own beside the
-# sources. The release configuration keeps the locked model; this copy serves the stand-in
-# configuration signoff/jibe_sq_compact_rf64_bank_rule.toml (specification, Release 1.6, Testbench).
-RF64_BANK_RULE_DIR := $(RF64_DIR)/bank_rule
-RF64_BANK_RULE_PATCH := rf64/bank_rule_model.patch
-RF64_BANK_RULE_NAME := $(RF64_NAME)_bank_rule
-
-$(eval $(call stamp,rf64_bank_rule,$(RF64_SRC)/model/sq_ref_model.sv $(RF64_BANK_RULE_PATCH),))
-$(RF64_BANK_RULE_DIR)/model/sq_ref_model.sv: $(STAMP_DIR)/rf64_bank_rule.sha
-	rm -rf $(RF64_BANK_RULE_DIR)
-	mkdir -p $(RF64_BANK_RULE_DIR)
-	cp -r $(RF64_SRC)/model $(RF64_BANK_RULE_DIR)/
-	patch -d $(RF64_BANK_RULE_DIR) -p1 --no-backup-if-mismatch < $(RF64_BANK_RULE_PATCH)
-$(RF64_SRC)/model/sq_ref_model.sv: $(RF64_SRC)/applied
-
 # rf64/settings.tcl sources release 1.5's settings, which source release 1.3's, so the stamps list
 # all three.
 RF64_SETTINGS ?= rf64/settings.tcl
@@ -470,7 +407,7 @@ RF64_MAKE = $(MAKE) BUILD_DIR=$(RF64_DIR) RTL_FILES="$(RF64_RTL_FILES)" LAYOUT_S
 	LAYOUT_SETTINGS_BASE="lp/settings.tcl compact/settings.tcl" LAYOUT_REFERENCE=$(COMPACT_DIR)/2_floorplan.def
 
 .PHONY: rf64 rf64-src
-rf64-src: $(RF64_SRC)/applied $(RF64_BANK_RULE_DIR)/model/sq_ref_model.sv
+rf64-src: $(RF64_SRC)/applied
 
 # Release 1.3's floorplan gives the pins, and its final layout the frozen start, as for release 1.5.
 rf64: rf64-src compact
@@ -524,15 +461,8 @@ signoff-1.4:
 	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO2_OUT) $(SIGNOFF_FLAGS)
 signoff-1.5:
 	signoff run signoff/$(LP_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_LP_OUT) $(SIGNOFF_FLAGS)
-signoff-1.6: signoff-1.6-bank-rule
+signoff-1.6:
 	signoff run signoff/$(RF64_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RF64_OUT) $(SIGNOFF_FLAGS)
-
-# The stand-in for release 1.6's function checks, which the release flag would refuse as partial
-SIGNOFF_RF64_BANK_RULE_OUT ?= build/signoff/$(RF64_BANK_RULE_NAME)
-.PHONY: signoff-1.6-bank-rule
-signoff-1.6-bank-rule: rf64-src
-	signoff run signoff/$(RF64_BANK_RULE_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,gatesim,coverage,mutants \
-		--out $(SIGNOFF_RF64_BANK_RULE_OUT)
 
 # Project checks on the final layouts
 # layout-checks takes the layout's build folder as LAYOUT_DIR, the RTL it was built from as
@@ -547,7 +477,7 @@ project-checks-1.0: gds
 	$(MAKE) -k layout-checks LAYOUT_DIR=$(BUILD_DIR) VIEW_DIR=$(BUILD_DIR)
 
 project-checks-1.1: eco
-	$(MAKE) -k layout-checks LAYOUT_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_DIR) LAYOUT_RTL_FILES="$(ECO_RTL_FILES)"
+	$(ECO_MAKE) -k layout-checks LAYOUT_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_DIR) LAYOUT_RTL_FILES="$(ECO_RTL_FILES)"
 
 # The grade's checks and views take its constraints, so its timing models are at 950 MHz.
 project-checks-1.2: grade
@@ -582,12 +512,10 @@ compact-drop: compact
 		{ tail -n 3 $(COMPACT_DIR)/reports/grid_drop_locked.log; exit 1; }
 	tail -n 3 $(COMPACT_DIR)/reports/grid_drop_locked.log
 
-# ECO 2's checks are the derivative's, with its list of used spares: the spare check counts them
-# apart and holds the rest to the rules of unused spares, and the scan checks count the used spare
-# flop as a functional flop off the chains.
+# Release 1.4's checks are the derivative's on its own layout, with the banks held to release 1.3's
+# places.
 project-checks-1.4: eco2
-	$(MAKE) -k layout-checks LAYOUT_DIR=$(ECO2_DIR) VIEW_DIR=$(ECO2_DIR) LAYOUT_RTL_FILES="$(ECO2_RTL_FILES)" \
-		LAYOUT_SETTINGS=compact/settings.tcl USED_SPARES=$(ECO2_USED_SPARES)
+	$(ECO2_MAKE) -k layout-checks LAYOUT_DIR=$(ECO2_DIR) VIEW_DIR=$(ECO2_DIR) LAYOUT_RTL_FILES="$(ECO2_RTL_FILES)"
 	$(MAKE) -k eco2-rules eco2-spares eco2-drop
 
 ECO2_CHECK_DIR := $(ECO2_DIR)/checks/final
@@ -595,14 +523,13 @@ ECO2_CHECK_DIR := $(ECO2_DIR)/checks/final
 .PHONY: eco2-rules eco2-spares eco2-drop
 eco2-rules: eco2
 	@mkdir -p $(ECO2_CHECK_DIR)
-	BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl PLACED_DEF=$(ECO2_DIR)/6_final.def \
-		USED_SPARES=$(ECO2_USED_SPARES) openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 \
+	BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=eco2/settings.tcl PLACED_DEF=$(ECO2_DIR)/6_final.def \
+		BANK_REFERENCE_DEF=$(COMPACT_DIR)/6_final.def openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 \
 		| tee $(ECO2_CHECK_DIR)/$@.log
 
 eco2-spares: eco2
 	@mkdir -p $(ECO2_CHECK_DIR)
-	BUILD_DIR=$(COMPACT_DIR) LAYOUT_SETTINGS=compact/settings.tcl SPARE_ODB=$(ECO2_DIR)/6_final.odb \
-		SPARE_PLACED_DEF=$(COMPACT_DIR)/3_place.def USED_SPARES=$(ECO2_USED_SPARES) \
+	BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=eco2/settings.tcl SPARE_ODB=$(ECO2_DIR)/6_final.odb \
 		$(PNR) checks/spare_cells.tcl 2>&1 | tee $(ECO2_CHECK_DIR)/$@.log
 
 ECO2_POWER_TABLE ?= $(SIGNOFF_ECO2_OUT)/power/instances.tsv
@@ -793,7 +720,7 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: ci ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-layout ci-checks
 # The longest steps come first, so that make starts them first.
-CI_STEPS := ci-function-rf64-bank-rule ci-function-rf64 ci-function ci-function-eco ci-function-grade ci-function-compact \
+CI_STEPS := ci-function-rf64 ci-function ci-function-eco ci-function-grade ci-function-compact \
 	ci-function-eco2 ci-function-lp ci-layout ci-checks ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact \
 	ci-layout-lp ci-checks-lp ci-layout-rf64 ci-checks-rf64
 ci: $(CI_STEPS)
@@ -842,13 +769,6 @@ ci-function-rf64: rf64-src
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(RF64_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_rf64 2>&1 | tee $(CI_DIR)/function_rf64.log
-
-# The stand-in's function checks, for those of release 1.6 that stand open
-.PHONY: ci-function-rf64-bank-rule
-ci-function-rf64-bank-rule: rf64-src
-	@mkdir -p $(CI_DIR)
-	signoff run signoff/$(RF64_BANK_RULE_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-		--out $(CI_DIR)/function_rf64_bank_rule 2>&1 | tee $(CI_DIR)/function_rf64_bank_rule.log
 
 ci-checks: ci-flow
 	$(MAKE) equiv reset-check scan-check

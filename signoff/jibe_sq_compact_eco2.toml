@@ -1,4 +1,4 @@
-# Release 1.4: ECO 2 in metal only on release 1.3's routed layout, with its spare cells
+# Release 1.4: CTRL.PAIR_SAME_WORD and CTRL.SPLIT_SEEN, laid out on release 1.3's outline and pins
 include = "signoff/jibe_sq_compact.limits.toml"
 name = "jibe_sq_compact-eco2"
 design = "eco2/design.json"
@@ -8,36 +8,13 @@ synth = "build/jibe_sq_compact_eco2/1_synth.v"
 def = "build/jibe_sq_compact_eco2/6_final.def"
 gds = "build/jibe_sq_compact_eco2/6_final.gds"
 
-# Release 1.3's final layout is the start. No cell changes, so only the masks of M1 to M6 and
-# V1 to V5 may differ, and M7 and V6 are held as they are.
+# same outline, pins and pin order as release 1.3
 [frozen]
 start = "build/jibe_sq_compact/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M7", "V6"]
-except = ["spare_4_0_dffhqn_0"]
-reason = "the spare flop that holds CTRL.SPLIT_SEEN becomes a new sink on the existing core_clk leaf of the CTRL flops"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 drops into the place of release 1.3 in the core's floorplan; placement and the clock tree are its own"
 
-# own targets of the change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 21
-
+# own targets of the release
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0
@@ -91,7 +68,7 @@ models = ["build/jibe_sq_compact_eco2/src/tb/clock_gate_cells.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after global placement; the spare flops stay off them, the one that ECO 2 uses too"
+reason = "scan chains are stitched by placement after global placement; the spare flops stay off them"
 
 # load addresses below the line
 [[allow]]
@@ -104,14 +81,20 @@ reason = "the filter keeps only the line hash of addr[45:6]; the offset within t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cfg_req_q", "u_regs.core_ack_q"]
-reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+gated_by = ["u_cfg_reset.stage2"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer. The request is held low by the cfg_clk domain's synchronized reset, which falls at once and rises only after the request flop has been cleared, so the gate changes with one input at a time."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.cfg_write_q", "u_regs.cfg_addr_q", "u_regs.cfg_wdata_q", "u_regs.core_rdata_q"]
-reason = "request fields and read data are held stable by the handshake and sampled only after the synchronized request or acknowledge"
+reason = "request fields and read data are held stable by the handshake and sampled only after the synchronized request or acknowledge, and the request is low while the cfg_clk domain is in reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "asynchronous resets, asserted at once and released through each domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset.stage2"]
+reason = "the cfg_clk domain's synchronized reset holds the register port's request low, and enters the core_clk domain only through the request's two-flop synchronizer"
