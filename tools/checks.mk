@@ -110,8 +110,12 @@ capture-check: $(CAPTURE_NETLIST) $(SIM_MODELS)
 		checks/scan_capture.sh $(CAPTURE_NETLIST) $(CHECK_DIR)/scan_capture $(SIM_MODELS)
 
 # Register reads after power-up, with the core_clk domain out of reset before cfg_clk's first edge
-# make powerup-check-rtl runs every release's RTL (powerup-check-rtl-RELEASE one release's), and
-# make powerup-check-netlist POWERUP_NETLIST=FILE POWERUP_RELEASE=RELEASE CHECK_BASE=FOLDER a netlist.
+# make powerup-check-rtl runs every release's RTL (powerup-check-rtl-RELEASE one release's),
+# make powerup-check-netlist POWERUP_NETLIST=FILE POWERUP_RELEASE=RELEASE CHECK_BASE=FOLDER a netlist,
+# and make powerup-check-premend the register port before its mend, on which the bench must fail.
+# The RTL takes the kit's cell models for its clock gates, as reset-check-rtl does: the pulse check
+# in tb/clock_gate_cells.v reports errors on the gates' unknown enables at the first core_clk edges
+# after a four-state power-up.
 POWERUP_DIR := build/powerup
 POWERUP_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6
 POWERUP_CASES := A B
