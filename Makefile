@@ -143,7 +143,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds.sha
 # constraints of each mode from one more, and each corner's Liberty model from a session of its own
 # with that corner alone loaded. The kit's typical Liberty is not read by the flow, so the typical
 # model is timed only here.
-# VIEW_DIR is the build folder whose final database gives the views: release 1.1's ECO layout by
+# VIEW_DIR is the build folder whose final database gives the views: release 1.1's layout by
 # default, and release 1.0's with VIEW_DIR=$(BUILD_DIR).
 VIEW_DIR ?= $(ECO_DIR)
 VIEW_NAME := $(notdir $(VIEW_DIR))
@@ -473,21 +473,28 @@ project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2 project
 	project-checks-1.5 project-checks-1.6
 	@echo "project-checks: all passed on the seven layouts"
 
+# Release 1.0's checks also run the register port's power-up bench on every release's RTL, and
+# once on the register port before its mend, where it must fail.
 project-checks-1.0: gds
 	$(MAKE) -k layout-checks LAYOUT_DIR=$(BUILD_DIR) VIEW_DIR=$(BUILD_DIR)
+	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(BUILD_DIR)/6_final.v CHECK_BASE=$(BUILD_DIR) POWERUP_RELEASE=1.0
+	$(MAKE) powerup-check-rtl powerup-check-premend
 
 project-checks-1.1: eco
 	$(ECO_MAKE) -k layout-checks LAYOUT_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_DIR) LAYOUT_RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(ECO_DIR)/6_final.v CHECK_BASE=$(ECO_DIR) POWERUP_RELEASE=1.1
 
 # The grade's checks and views take its constraints, so its timing models are at 950 MHz.
 project-checks-1.2: grade
 	$(GRADE_MAKE) -k layout-checks LAYOUT_DIR=$(GRADE_DIR) VIEW_DIR=$(GRADE_DIR) LAYOUT_RTL_FILES="$(GRADE_RTL_FILES)"
+	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(GRADE_DIR)/6_final.v CHECK_BASE=$(GRADE_DIR) POWERUP_RELEASE=1.2
 	$(MAKE) filter-mask-check filter-mask-mutant grade-drop
 
 # The compact derivative's checks add the floorplan rules on its final layout, its spare cells and
 # its drop by the flow's own grid analysis.
 project-checks-1.3: compact
 	$(COMPACT_MAKE) -k layout-checks LAYOUT_DIR=$(COMPACT_DIR) VIEW_DIR=$(COMPACT_DIR) LAYOUT_RTL_FILES="$(ECO_RTL_FILES)"
+	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(COMPACT_DIR)/6_final.v CHECK_BASE=$(COMPACT_DIR) POWERUP_RELEASE=1.3
 	$(MAKE) -k compact-rules compact-spares compact-drop
 
 COMPACT_CHECK_DIR := $(COMPACT_DIR)/checks/final
@@ -516,6 +523,7 @@ compact-drop: compact
 # places.
 project-checks-1.4: eco2
 	$(ECO2_MAKE) -k layout-checks LAYOUT_DIR=$(ECO2_DIR) VIEW_DIR=$(ECO2_DIR) LAYOUT_RTL_FILES="$(ECO2_RTL_FILES)"
+	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(ECO2_DIR)/6_final.v CHECK_BASE=$(ECO2_DIR) POWERUP_RELEASE=1.4
 	$(MAKE) -k eco2-rules eco2-spares eco2-drop
 
 ECO2_CHECK_DIR := $(ECO2_DIR)/checks/final
@@ -544,6 +552,7 @@ eco2-drop: eco2
 # places.
 project-checks-1.5: lp
 	$(LP_MAKE) -k layout-checks LAYOUT_DIR=$(LP_DIR) VIEW_DIR=$(LP_DIR) LAYOUT_RTL_FILES="$(LP_RTL_FILES)"
+	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(LP_DIR)/6_final.v CHECK_BASE=$(LP_DIR) POWERUP_RELEASE=1.5
 	$(MAKE) -k lp-rules lp-spares lp-drop
 
 LP_CHECK_DIR := $(LP_DIR)/checks/final
@@ -573,6 +582,7 @@ lp-drop: lp
 # The units whose registers keep their values are proved against release 1.5's one by one.
 project-checks-1.6: rf64
 	$(RF64_MAKE) -k layout-checks LAYOUT_DIR=$(RF64_DIR) VIEW_DIR=$(RF64_DIR) LAYOUT_RTL_FILES="$(RF64_RTL_FILES)"
+	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(RF64_DIR)/6_final.v CHECK_BASE=$(RF64_DIR) POWERUP_RELEASE=1.6
 	$(MAKE) -k rf64-rules rf64-spares rf64-drop unit-equiv
 	$(RF64_MAKE) capture-check CAPTURE_NETLIST=$(RF64_DIR)/6_final.v CHECK_BASE=$(RF64_DIR)
 
@@ -721,8 +731,8 @@ SIGNOFF_JOBS ?= 6
 .PHONY: ci ci-function ci-function-eco ci-function-grade ci-function-compact ci-function-eco2 ci-layout ci-checks
 # The longest steps come first, so that make starts them first.
 CI_STEPS := ci-function-rf64 ci-function ci-function-eco ci-function-grade ci-function-compact \
-	ci-function-eco2 ci-function-lp ci-layout ci-checks ci-layout-grade ci-checks-grade ci-layout-compact ci-checks-compact \
-	ci-layout-lp ci-checks-lp ci-layout-rf64 ci-checks-rf64
+	ci-function-eco2 ci-function-lp ci-layout ci-checks ci-layout-eco ci-checks-eco ci-layout-grade ci-checks-grade \
+	ci-layout-compact ci-checks-compact ci-layout-eco2 ci-checks-eco2 ci-layout-lp ci-checks-lp ci-layout-rf64 ci-checks-rf64
 ci: $(CI_STEPS)
 	@echo "ci: all steps passed"
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -771,7 +781,20 @@ ci-function-rf64: rf64-src
 		--out $(CI_DIR)/function_rf64 2>&1 | tee $(CI_DIR)/function_rf64.log
 
 ci-checks: ci-flow
-	$(MAKE) equiv reset-check scan-check
+	$(MAKE) equiv reset-check scan-check powerup-check-rtl
+
+# Release 1.1's flow through placement, its floorplan rules, early sign-off run and equivalence
+.PHONY: ci-layout-eco ci-checks-eco
+ci-layout-eco: eco-src floorplan
+	@mkdir -p $(CI_DIR)
+	$(ECO_MAKE) ci-flow
+	BUILD_DIR=$(ECO_DIR) LAYOUT_SETTINGS=eco/settings.tcl openroad -no_init -no_splash -exit \
+		checks/floorplan_rules.tcl 2>&1 | tee $(CI_DIR)/floorplan_rules_eco.log
+	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --early $(ECO_DIR)/3_place.def \
+		--out $(CI_DIR)/early_eco 2>&1 | tee $(CI_DIR)/early_eco.log
+
+ci-checks-eco: ci-layout-eco
+	$(ECO_MAKE) equiv
 
 # The grade's flow through placement, its floorplan rules, early sign-off run and equivalence
 .PHONY: ci-layout-grade ci-checks-grade
@@ -807,6 +830,22 @@ ci-layout-compact: eco-src compact-floorplan
 
 ci-checks-compact: ci-layout-compact
 	$(COMPACT_MAKE) equiv
+
+# Release 1.4 through placement: floorplan rules with release 1.3's bank places, spare cells, early
+# sign-off, and equivalence of the placed netlist
+.PHONY: ci-layout-eco2 ci-checks-eco2
+ci-layout-eco2: eco2-src compact-floorplan
+	@mkdir -p $(CI_DIR)
+	$(ECO2_MAKE) ci-flow
+	BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=eco2/settings.tcl BANK_REFERENCE_DEF=$(COMPACT_DIR)/2_floorplan.def \
+		openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 | tee $(CI_DIR)/floorplan_rules_eco2.log
+	BUILD_DIR=$(ECO2_DIR) LAYOUT_SETTINGS=eco2/settings.tcl SPARE_DEF=$(ECO2_DIR)/3_place.def \
+		openroad -no_init -no_splash -exit checks/spare_cells.tcl 2>&1 | tee $(CI_DIR)/spare_cells_eco2.log
+	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --early $(ECO2_DIR)/3_place.def \
+		--out $(CI_DIR)/early_eco2 2>&1 | tee $(CI_DIR)/early_eco2.log
+
+ci-checks-eco2: ci-layout-eco2
+	$(ECO2_MAKE) equiv
 
 # Release 1.5 through placement: floorplan rules with release 1.3's bank places, spare cells, early
 # sign-off, and equivalence of the placed netlist
