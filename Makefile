@@ -427,8 +427,7 @@ rf64-picture: rf64
 		openroad -gui -no_init -no_splash -exit flow/bank_picture.tcl
 	convert $(RF64_DIR)/6_final_banks.png -resize 800x -colors 256 runs/compact_rf64_banks.png
 
-# Sign-off: the sign-off command on release 1.0's layout, the ECO's, the grade's, the compact
-# derivative's, ECO 2's, release 1.5's and release 1.6's, then the project's own checks of the
+# Sign-off: the sign-off command on the layouts of releases 1.0 to 1.6, then the project's own checks of the
 # targets that it does not measure, on all seven layouts. Every step runs; the target fails if any
 # fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
@@ -473,21 +472,29 @@ project-checks: project-checks-1.0 project-checks-1.1 project-checks-1.2 project
 	project-checks-1.5 project-checks-1.6
 	@echo "project-checks: all passed on the seven layouts"
 
+# The floorplan rules on a final layout of releases 1.0 to 1.2, whose chains the tree stage stitches
+# again: $(call FINAL_RULES,BUILD_FOLDER,SETTINGS_FILE)
+FINAL_RULES = @mkdir -p $(1)/checks/final; BUILD_DIR=$(1) LAYOUT_SETTINGS=$(2) PLACED_DEF=$(1)/6_final.def \
+	openroad -no_init -no_splash -exit checks/floorplan_rules.tcl 2>&1 | tee $(1)/checks/final/floorplan_rules.log
+
 # Release 1.0's checks also run the register port's power-up bench on every release's RTL, and
 # once on the register port before its mend, where it must fail.
 project-checks-1.0: gds
 	$(MAKE) -k layout-checks LAYOUT_DIR=$(BUILD_DIR) VIEW_DIR=$(BUILD_DIR)
 	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(BUILD_DIR)/6_final.v CHECK_BASE=$(BUILD_DIR) POWERUP_RELEASE=1.0
+	$(call FINAL_RULES,$(BUILD_DIR),)
 	$(MAKE) powerup-check-rtl powerup-check-premend
 
 project-checks-1.1: eco
 	$(ECO_MAKE) -k layout-checks LAYOUT_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_DIR) LAYOUT_RTL_FILES="$(ECO_RTL_FILES)"
 	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(ECO_DIR)/6_final.v CHECK_BASE=$(ECO_DIR) POWERUP_RELEASE=1.1
+	$(call FINAL_RULES,$(ECO_DIR),eco/settings.tcl)
 
 # The grade's checks and views take its constraints, so its timing models are at 950 MHz.
 project-checks-1.2: grade
 	$(GRADE_MAKE) -k layout-checks LAYOUT_DIR=$(GRADE_DIR) VIEW_DIR=$(GRADE_DIR) LAYOUT_RTL_FILES="$(GRADE_RTL_FILES)"
 	$(MAKE) powerup-check-netlist POWERUP_NETLIST=$(GRADE_DIR)/6_final.v CHECK_BASE=$(GRADE_DIR) POWERUP_RELEASE=1.2
+	$(call FINAL_RULES,$(GRADE_DIR),grade950/settings.tcl)
 	$(MAKE) filter-mask-check filter-mask-mutant grade-drop
 
 # The compact derivative's checks add the floorplan rules on its final layout, its spare cells and
@@ -742,13 +749,13 @@ ci-function:
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function 2>&1 | tee $(CI_DIR)/function.log
 
-# The ECO's function checks run on the patched RTL and testbench.
+# Release 1.1's function checks run on the patched RTL and testbench.
 ci-function-eco: eco-src
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(ECO_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_eco 2>&1 | tee $(CI_DIR)/function_eco.log
 
-# The grade's function checks, on the patched copy like the ECO's
+# The grade's function checks, on the patched copy like release 1.1's
 # The filter's mask sweep catches a mutant that the grade's draw leaves alive.
 ci-function-grade: eco-src
 	@mkdir -p $(CI_DIR)
@@ -763,7 +770,7 @@ ci-function-compact: eco-src
 	signoff run signoff/$(COMPACT_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 		--out $(CI_DIR)/function_compact 2>&1 | tee $(CI_DIR)/function_compact.log
 
-# ECO 2's function checks, on the twice-patched copy, with the same extra bench
+# Release 1.4's function checks, on the twice-patched copy, with the same extra bench
 ci-function-eco2: eco2-src
 	@mkdir -p $(CI_DIR)
 	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \

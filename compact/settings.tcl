@@ -12,11 +12,6 @@ set core_rows 315
 set spare_columns 8
 set spare_rows 5
 
-# placement: scan chains
-# The derivative's first routed layout ended the cfg_clk chain on the
-# register port's read data capture registers, which sample core_clk.
-set scan_end_past_capture 1
-
 # placement
 # After the scan flops go in, the movable cells fill 71.6% of the core left
 # free by the banks, their halos and the taps, and timing-driven sizing adds

@@ -105,10 +105,9 @@ set scan_en_fanout 24
 set scan_en_buffer BUFx4_ASAP7_75t_L
 set scan_out_gate AND2x2_ASAP7_75t_L
 set tie_separation 2.0
-# Whether a chain that ends on capture registers of the other clock gets the
-# nearest other unit moved to its end; releases 1.0 to 1.2 leave the order as
-# it falls.
-set scan_end_past_capture 0
+# A chain that ends on capture registers of the other clock gets the nearest
+# other unit moved to its end.
+set scan_end_past_capture 1
 
 # placement: spare cells
 # Groups of spare cells at a regular grid of columns by rows over the core,
