@@ -1,7 +1,7 @@
 Jibe-SQ design review
 =====================
 
-The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings. The plan of the 950 MHz grade (specification, Release 1.2) was reviewed before the grade's first layout, from the plan, the specification, the interface document and the timing of release 1.1's layout at 1.052 ns by path class, and DR-25 to DR-30 are its findings. The plan of the compact derivative (specification, Release 1.3) was reviewed from the plan, the specification, the interface document and the layouts of releases 1.0 to 1.2. Its first trial layouts (runs c1 to c3) had been run while the plan was written, so the review also read them, and DR-31 to DR-38 are its findings. The plan of ECO 2 (specification, Release 1.4) was reviewed before its first route, from the plan, the specification, the interface document, the RTL patch, its synthesis and release 1.3's routed layout, and DR-39 to DR-42 are its findings. The plan of the four-bank derivative (specification, Release 1.6) was reviewed from the requirements, the plan, the specification, the interface document, release 1.5's RTL and layout, and the register files' views in the kit, and DR-48 to DR-52 are its findings.
+The plan was reviewed before design work, from the requirements and the plan alone. Each finding below is a case worked through the plan by hand, and the specification carries every fix. DR-9 to DR-11 review changes that the RTL and the protocol models brought in later, in the same way. A second review of the plan, again from the requirements and the plan alone, found DR-12 to DR-15 and found the cases of DR-9 and DR-10 again. The register clock-gating scheme was reviewed before its RTL was written, from the requirements, the specification and the placed design of that time, and DR-16 to DR-19 are its findings. The release 1.1 change (port 1 holds back a store to port 0's word) was reviewed before its patch was written, from the change, the interface document's section Release to the L1 and the specification, and DR-20 to DR-24 are its findings. The plan of the 950 MHz grade (specification, Release 1.2) was reviewed before the grade's first layout, from the plan, the specification, the interface document and the timing of release 1.1's layout at 1.052 ns by path class, and DR-25 to DR-30 are its findings. The plan of the compact derivative (specification, Release 1.3) was reviewed from the plan, the specification, the interface document and the layouts of releases 1.0 to 1.2. Its first trial layouts (runs c1 to c3) had been run while the plan was written, so the review also read them, and DR-31 to DR-38 are its findings. The plan of ECO 2 (specification, Release 1.4) was reviewed before its first route, from the plan, the specification, the interface document, the RTL patch, its synthesis and release 1.3's routed layout, and DR-39 to DR-42 are its findings. Release 1.4 is now laid out from its RTL, so the cells and nets that they name are those of the ECO, whose scripts last ran at commit 9e4f981. The plan of the four-bank derivative (specification, Release 1.6) was reviewed from the requirements, the plan, the specification, the interface document, release 1.5's RTL and layout, and the register files' views in the kit, and DR-48 to DR-52 are its findings. DR-53 is not a review finding but a fault of the register port at power-up, present in every release, and its case is worked through in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -205,23 +205,23 @@ The plan was reviewed before design work, from the requirements and the plan alo
    * - DR-39
      - The plan expected 10 to 20 ps off ``l1s1_valid`` from the new load on ``_5698_``. With the new wires placed, the load rises from 2.8 to 5.4 fF and the port's slack at SS falls from 141.5 to 120.1 ps (21.4 ps). The plan also missed that the bit 5 read tap loads ``_2098_``, which starts the port hold path to ``l1s1_valid``: that path falls from 180.9 to 146.9 ps.
      - minor
-     - The specification gives both figures and asks the routed layout for at least 100 ps on ``l1s1_valid`` at SS.
-     - Timing of the routed ECO at SS, ``report_checks -to l1s1_valid`` and through ``_2098_`` (run record ECO 2), and sign-off ``slack``
+     - The ECO's plan gave both figures and asked the routed ECO for at least 100 ps on ``l1s1_valid`` at SS.
+     - Timing of the routed ECO at SS, ``report_checks -to l1s1_valid`` and through ``_2098_``, and sign-off ``slack`` on it, in run record ECO 2 (commit 9e4f981)
    * - DR-40
      - The plan's hold argument named the wrong shortest path and said the bit 5 taps leave the old paths alone. The shortest new path into the spare flop starts at ``core_wdata_q[8]`` on the request clock gate and keeps 21.3 ps at FF. The bit 5 taps each take an inverter off an existing path: into ``split_word_q`` 36.5 to 23.8 ps, into ``core_rdata_q[5]`` 44.3 to 38.2 ps.
      - minor
-     - The specification gives these paths and margins. All pass without a new cell.
-     - Hold at FF of the routed ECO in both modes on the four endpoints (run record ECO 2), and sign-off ``slack``
+     - The ECO's plan gave these paths and margins. All passed without a new cell.
+     - Hold at FF of the routed ECO in both modes on the four endpoints, and sign-off ``slack`` on it, in run record ECO 2 (commit 9e4f981)
    * - DR-41
      - The connection table gave 9 um for ``~wdata[8]``. It is 10.9 um.
      - minor
-     - Corrected.
+     - Corrected in the ECO's plan.
      - none needed
    * - DR-42
      - The plan promised a list of the DRC windows that the new wires cross but gave only "about a dozen". ``set_n`` crosses 12 or 13 windows depending on its route, 20 over both shapes, and the short wires add (7,0), (8,0) and (8,1).
      - minor
      - The record of the ECO lists the windows from the routed layout and marks which the DRC draws checked.
-     - DRC of the release run and a second draw (run record ECO 2)
+     - DRC of the ECO's release run and a second draw, in run record ECO 2 (commit 9e4f981)
    * - DR-43
      - The plan judged the slew behind an ``ICGx4`` at TT, with the wire at 0.145 fF per micron of half-perimeter. Routed clock wire runs about 1.28 times the half-perimeter. On the first routed layout of release 1.5 the queue lane ``slot_gates[3].lane_gate[6]`` drives 16 flops over 50.2 um (14.9 fF), and its far flop sees 63.1 ps at SS (49.6 ps at TT). Sixteen ``ICGx4`` gates were over the tree's 48 ps aim at SS, and the widest status address group of release 1.4 gives 64.0 ps at SS.
      - minor
@@ -248,10 +248,10 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - The interface document now says that a port's address, data and mask carry no meaning while its valid is low, and what each release shows there.
      - none needed
    * - DR-48
-     - The locked testbench's reference model predicts ``sta*_ready`` from release 1.5's rule, two address transfers meeting on equal ``idx[1:0]``. With ``sta0_idx`` = 4 and ``sta1_idx`` = 10 taken in cycle ``t``, release 1.6 lowers both ready outputs in ``t+1`` and the model expects them high, so the random, backpressure and most other runs fail on that rule alone. No design with two address banks can keep it, since pairs (0, 2), (4, 6) and so on, one a cycle, all need two writes a cycle into one bank.
+     - The locked testbench's reference model predicts ``sta*_ready`` from release 1.5's rule, two address transfers meeting on equal ``idx[1:0]``. With ``sta0_idx`` = 4 and ``sta1_idx`` = 10 taken in cycle ``t``, release 1.6 lowers both ready outputs in ``t+1`` and the model expects them high, so the random, backpressure and most other runs fail on that rule alone (nine of twelve in run rel16, every mismatch ``sta ready 00, expected 11``). No design with two address banks can keep it, since pairs (0, 2), (4, 6) and so on, one a cycle, all need two writes a cycle into one bank.
      - serious
-     - The RTL keeps release 1.6's rule. The locked bench's failure stands open in ``signoff/pending``. A stand-in configuration runs the same locked testbench with the model's one line set to release 1.6's rule (``rf64/bank_rule_model.patch``), for the bench, gate-level runs, coverage and mutants.
-     - The locked bench on release 1.6 (nine of twelve runs fail, every mismatch ``sta ready 00, expected 11``), the stand-in configuration ``jibe_sq_compact_rf64_bank_rule``, the bank-map bench with pairs that meet only in release 1.6, and ``make ready-drops``
+     - The RTL keeps release 1.6's rule. The model patch ``rf64/bank_rule_model.patch`` sets the model's one line to that rule, a meeting on equal ``idx[0]``. It is one of the locked files, release 1.6's sources apply it to their own copy of the model, and the release configuration runs the locked testbench with it. The stand-in configuration is removed.
+     - The locked testbench with the model patch in release 1.6's configuration (run rec17: all 12 runs on the RTL and both netlists, 100% of lines and branches, 30 of 30 and 20 of 20 mutants caught), the bank-map bench with pairs that meet only in release 1.6, and ``make ready-drops``
    * - DR-49
      - Several rows of the plan's power and area tables were wrong. ``leakage_power_mw`` holds the banks' leakage, so release 1.6's row is about 0.59 mW, not 0.85. The four bank gates that go save 0.015 mW, not 0.036, because the eight that stay are open in 93% of cycles. The mask selects are 943 cells and 0.074 mW, and a row was missing for the mask flops' 1,024 input selects and the mask's buffer trees (1,125 cells, 0.098 mW, 119 um2). The sum outside the banks took leakage off twice. The placed instance count falls to about 45,700, which the plan did not say.
      - minor
@@ -272,6 +272,11 @@ The plan was reviewed before design work, from the requirements and the plan alo
      - minor
      - The rule is stated for functional and shift mode, and the banks are named as sources of unknown values at capture for the chip's scan test.
      - A four-state capture simulation of the placed netlist (``tests/cases/scan_capture_tb.sv``)
+   * - DR-53
+     - The ``cfg_clk`` side's request flop ``cfg_req_q`` takes its reset synchronously, so it keeps its power-up value until the first ``cfg_clk`` edge, and its fields have no reset. Take a power-up with ``cfg_req_q`` at 1, the fields at a write of 0x22 to ``CTRL``, and ``cfg_clk`` not yet running, as when it starts after ``core_clk``. ``core_rst_n`` rises after one ``core_clk`` edge, by which time the reset has restored ``CTRL``. The request synchronizer passes the 1 in two ``core_clk`` edges, the ``core_clk`` side takes the fields, and once its reset has ended it writes 0x22 into ``CTRL``. ``REL_EN0`` is then clear and no store is granted. Fields that address a counter leave it holding a value that nobody wrote. When ``cfg_clk`` starts, the request flop clears at its first edge, and ``csr_ack`` never shows that an access was made.
+     - serious
+     - The request enters its synchronizer through an AND with the ``cfg_clk`` domain's synchronized reset (``u_cfg_reset.stage2``), which falls at once with ``cfg_rst_n``. That reset rises only at the second ``cfg_clk`` edge after the pin's release, and the request flop has been cleared at the first, so the gate's output changes with one input at a time. Every sign-off configuration lists the request synchronizer as gated by that reset, and the reset as a crossing of its own.
+     - ``tests/cases/regs_powerup_tb.sv`` (``make powerup-check-rtl`` on every release's RTL, ``make powerup-check-netlist`` on a netlist): case A, ``cfg_clk``'s first edge 9 ns after power-up with the core reset released after one ``core_clk`` edge, and case B, ``cfg_clk`` starting about 500 core cycles after the core reset's release, from an unknown start and, on the RTL, also with the request flop and its fields at 1, each reading ``CTRL`` and ``EVENT0`` to ``EVENT7`` against their reset values. ``make powerup-check-premend`` expects the bench to fail on the register port before the fix. Sign-off ``crossings``
    * - Minor
      - The filter is indexed by the core's load index, so ``FILTER_DEPTH`` silently fixes the core's load-queue size.
      - minor

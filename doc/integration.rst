@@ -1,12 +1,12 @@
 Jibe-SQ integration notes
 =========================
 
-Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 changes that layout by an ECO, release 1.2 is a second layout of release 1.1 for a ``core_clk`` of 950 MHz, and release 1.3 is release 1.1's function on a smaller outline with spare cells. Releases 1.4 to 1.6 follow from release 1.3. The sections below list what changes for the chip.
+Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 adds the same-word split at the L1 ports in a layout on release 1.0's outline and pins, release 1.2 is a second layout of release 1.1 for a ``core_clk`` of 950 MHz, and release 1.3 is release 1.1's function on a smaller outline with spare cells. Releases 1.4 to 1.6 follow from release 1.3. The sections below list what changes for the chip.
 
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0's routed layout with ECO 1 (specification, section Changes after the RTL freeze). The outline, pins, supply pins, clock entry and power grid are unchanged, and no cell of release 1.0 moved. The ECO added 322 cells, two of them flops, and routed 905 nets again. These are the changes that the chip sees:
+Release 1.1 is release 1.0's function with the same-word split at the L1 ports, laid out again on release 1.0's outline and pins (specification, section Changes after the RTL freeze). The outline, pins, supply pins, clock entry and power grid are unchanged. These are the changes that the chip sees:
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ Release 1.1 is release 1.0's routed layout with ECO 1 (specification, section Ch
      - 318.0 and 30.1 ps, 235.0 and 23.1 ps, 187.7 and 19.8 ps
      - 317.9 and 29.5 ps, 235.0 and 23.0 ps, 187.7 and 19.8 ps
 
-The interface document carries both releases, marked where they differ. Release 1.1's figures are from run rec11 (``signoff run --record`` on the ECO's configuration) and the project checks on the same layout.
+The interface document carries both releases, marked where they differ. Release 1.1's figures are from run rec11 (``signoff run --record`` on its configuration) and the project checks on the same layout.
 
 Release 1.2: the 950 MHz grade
 ------------------------------
@@ -188,7 +188,7 @@ Releases 1.0 to 1.5 have ``u_addr_bank0.u_ram`` to ``u_addr_bank3.u_ram`` (``fak
      - 520 in release 1.3's 40 groups, none used
      - the same pattern at release 1.6's places, none used
 
-The timing models are those of the new layout, so a chip that read release 1.5's models must take release 1.6's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 681.3 ps in the block and 681.9 ps in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before. Release 1.6 is not signed off: sign-off's function checks under the locked testbench stand open, because its model keeps release 1.5's address bank rule (specification, Release 1.6, Testbench).
+The timing models are those of the new layout, so a chip that read release 1.5's models must take release 1.6's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 681.3 ps in the block and 681.9 ps in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before. Its function checks run the locked testbench with the model patch that gives the model release 1.6's address bank rule (specification, Release 1.6, Testbench), and pass.
 
 Release 1.5: power recovery
 ---------------------------
@@ -229,18 +229,18 @@ Release 1.5 is release 1.4's function in a new layout of the compact block, with
      - 452 ``ICGx8DC`` in SLVT
      - 309 ``ICGx4`` and 131 ``ICGx8DC`` in LVT on register groups, 12 ``ICGx8DC`` in SLVT at the banks
    * - Scan
-     - nine chains; the ``SPLIT_SEEN`` flop is a spare on no chain
-     - nine chains of 988 and 989 ``core_clk`` flops and 75 ``cfg_clk`` flops; the ``SPLIT_SEEN`` flop is on a ``core_clk`` chain
+     - nine chains, the ``SPLIT_SEEN`` flop on a ``core_clk`` chain
+     - nine chains of 988 and 989 ``core_clk`` flops and 75 ``cfg_clk`` flops
    * - Spare cells
-     - 7 of 520 used
      - 520 in release 1.3's 40 groups, none used
+     - the same
 
 The timing models are those of the new layout: a chip that read release 1.4's models must take release 1.5's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 724.3 ps in the block and in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before.
 
-Release 1.4: ECO 2 in metal only
---------------------------------
+Release 1.4: ``PAIR_SAME_WORD`` and ``SPLIT_SEEN``
+--------------------------------------------------
 
-Release 1.4 is release 1.3's layout with ECO 2, which changes two fields of ``CTRL`` (specification, Release 1.4, and the interface document, Register port). Seven spare cells were wired into the logic and 21 nets routed again. No cell was added, removed, moved or resized, and every other wire is as in release 1.3, so only the masks of M1 to M6 and V1 to V5 differ. M7 and V6, the base layers, the outline, the pins and the supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from run rec14.
+Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (specification, Release 1.4, and the interface document, Register port), laid out again on release 1.3's outline and pins with its settings and spare cells. The supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from run rec14.
 
 .. list-table::
    :header-rows: 1
@@ -259,25 +259,25 @@ Release 1.4 is release 1.3's layout with ECO 2, which changes two fields of ``CT
      - ``SPLIT_SEEN``: set in each cycle in which port 1 holds a store back, cleared by a write of ``CTRL`` with bit 8 at 1
    * - Masks
      - release 1.3's
-     - M1 to M6 and V1 to V5 new, every other mask release 1.3's
+     - every mask new, from a layout of its own
    * - Spare cells
      - 520 unused
-     - 7 used (``spare_7_2_nand2_0``, and ``inv_0``, ``oai21_0``, ``aoi21_0``, ``dffhqn_0``, ``ao22_0`` and ``xor2_0`` of group ``spare_4_0``), 513 left
+     - 520 in release 1.3's 40 groups, none used
    * - ``l1s1_valid`` at SS, by the flow's timing of the final layout
      - 142.2 ps left of its 530 ps budget
-     - 114.5 ps left: the hold on port 1 drives one more gate
+     - 114.5 ps left
    * - Setup and hold slack by sign-off, SS and FF
      - +87.5 ps and +8.8 ps
      - +87.4 ps and +8.8 ps
    * - ``core_clk`` insertion and skew, slow
      - 282.0 and 29.8 ps
-     - 282.0 and 29.7 ps, with one more sink (the ``SPLIT_SEEN`` flop on the leaf of the ``CTRL`` flops)
+     - 282.0 and 29.7 ps
    * - Power on the workload, static drop
      - 45.49 mW, VDD 1.61%, VSS 1.58%
      - 45.50 mW, VDD 1.61%, VSS 1.58% by sign-off, 2.05% and 2.01% by the flow's own grid analysis
    * - Scan
      - 40 spare flops on no chain
-     - the same chains; the ``SPLIT_SEEN`` flop is a spare and on no chain, so it is not loaded by shifting
+     - the ``SPLIT_SEEN`` flop on a ``core_clk`` chain, the 40 spare flops on none
 
 Software written for releases 1.1 to 1.3 must write bit 5 as the inverse of what it wrote, and software written for release 1.0, which writes whole values such as 0x3, keeps the split it needs. A read-modify-write of ``CTRL`` that writes back a 1 read from bit 8 clears ``SPLIT_SEEN``.
 
@@ -355,7 +355,7 @@ Clocks and resets
 
 The timing models carry the same latency as clock-tree arcs. ``cfg_clk`` runs at 100 MHz, is asynchronous to ``core_clk``, and enters on the south edge. It clocks only the register port's handshake, and the registers themselves are on ``core_clk``. ``cfg_clk`` may stop between register accesses or during one, and the access completes once it runs again.
 
-``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each passes a two-flop synchronizer in its own domain, built from flops with an asynchronous clear, so it is asserted inside the block at once and released on the second rising edge of its clock after the pin rises. The chip can drive them from any source, and the release needs no timing at the top beyond the bound in the constraints. Either may be asserted alone, with the outcome given in the interface document, section Resets of one domain. While ``core_rst_n`` is low, every ``ready`` and ``valid`` output of the ``core_clk`` domain is low.
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous. Each passes a two-flop synchronizer in its own domain, built from flops with an asynchronous clear, so it is asserted inside the block at once and released on the second rising edge of its clock after the pin rises. The chip can drive them from any source, and the release needs no timing at the top beyond the bound in the constraints. ``cfg_clk`` may start after ``core_clk``, and either reset may end first. Either may be asserted alone, with the outcome given in the interface document, section Resets of one domain. While ``core_rst_n`` is low, every ``ready`` and ``valid`` output of the ``core_clk`` domain is low.
 
 Port budgets count from the mean clock arrival at the block's registers, with minimum delays of 0. Port drivers are taken as ``BUFx2_ASAP7_75t_L`` and port loads as at least 5 fF.
 
@@ -405,7 +405,7 @@ Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan
 Hand-off views
 --------------
 
-``make handoff`` writes every view of release 1.1 from the ECO's final database to ``build/jibe_sq_eco1/handoff/``, and ``make handoff-check`` checks them. ``make handoff VIEW_DIR=build/jibe_sq`` and ``make handoff-check VIEW_DIR=build/jibe_sq`` do the same for release 1.0's database, into ``build/jibe_sq/handoff/``. Both come from one checkout, since release 1.0's RTL and scripts are unchanged.
+``make handoff`` writes every view of release 1.1 from its final database to ``build/jibe_sq_eco1/handoff/``, and ``make handoff-check`` checks them. ``make handoff VIEW_DIR=build/jibe_sq`` and ``make handoff-check VIEW_DIR=build/jibe_sq`` do the same for release 1.0's database, into ``build/jibe_sq/handoff/``. Both come from one checkout, since release 1.1's sources are a patched copy of release 1.0's.
 
 .. list-table::
    :header-rows: 1

@@ -109,7 +109,7 @@ Loads leave the filter in order from its head, up to four a cycle, once they are
 Register port
 ~~~~~~~~~~~~~
 
-The registers and counters live in the ``core_clk`` domain, so the release gate and the event sources need no crossing. ``csr_req`` passes ``sq_sync`` into ``core_clk``, where the access is made and the read data is held in a register. The acknowledge passes a second ``sq_sync`` back, and the ``cfg_clk`` side registers the read data when it sees the acknowledge. The read data has then been stable for at least two ``cfg_clk`` edges, so it needs no synchronizer of its own. The registers are ``CTRL`` (two release enables, the fence mode and, from release 1.1, ``SPLIT_WORD``) and eight 32-bit event counters. Their numbers, fields and reset values are in the interface document, section Register port.
+The registers and counters live in the ``core_clk`` domain, so the release gate and the event sources need no crossing. ``csr_req`` passes ``sq_sync`` into ``core_clk``, where the access is made and the read data is held in a register. While the ``cfg_clk`` domain is in reset, its synchronized reset holds the request low on its way into ``sq_sync``. The request flop takes that reset synchronously and clears only on a ``cfg_clk`` edge, so without the gate a power-up 1 in it could make an access once the ``core_clk`` domain has left reset, if ``cfg_clk`` has not yet run (DR-53). The acknowledge passes a second ``sq_sync`` back, and the ``cfg_clk`` side registers the read data when it sees the acknowledge. The read data has then been stable for at least two ``cfg_clk`` edges, so it needs no synchronizer of its own. The registers are ``CTRL`` (two release enables, the fence mode and, from release 1.1, ``SPLIT_WORD``) and eight 32-bit event counters. Their numbers, fields and reset values are in the interface document, section Register port.
 
 Flush
 -----
@@ -531,23 +531,16 @@ Signals and clocks route on M2 to M7. A build-time script reads the kit's techno
 Changes after the RTL freeze
 ----------------------------
 
-A change after the freeze is made as an ECO, so that ``make`` still rebuilds the frozen database exactly. The frozen RTL, testbench, model and scripts stay as they are. The change stands as patches in ``eco/``, which ``make`` applies to a copy under ``build/jibe_sq_eco1/src``, and as a stage script that edits the frozen final database. Each ECO has its own sign-off configuration, a variant of ``jibe_sq`` with the same limits, a ``[frozen]`` table and goals of its own.
+A release that changes the function after the freeze does so by patches of the RTL, the model and the testbench, which ``make`` applies to a copy of its base release's sources in the release's build folder. The release is then laid out from its patched RTL on the base release's outline and pins. Its sign-off configuration is a variant of the base's, with a ``[frozen]`` table that holds ports, pins, pin order and outline to the base's final layout, and goals of its own.
 
-ECO 1 (release 1.1): same-word split at the L1 ports
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1: same-word split at the L1 ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch (``eco/split_word_rtl.patch``) adds the hold rule of section Release gate to ``sq_outq``, ``SPLIT_WORD`` to ``CTRL`` in ``sq_regs``, and the wire between them. ``eco/split_word_bench.patch`` brings the model and the testbench to release 1.1. The sign-off configuration is ``signoff/jibe_sq_eco1.toml`` (``jibe_sq-eco1``), whose design is the patched RTL and whose reference netlist is the patched RTL's synthesis.
+The patch (``eco/split_word_rtl.patch``) adds the hold rule of section Release gate to ``sq_outq``, ``SPLIT_WORD`` to ``CTRL`` in ``sq_regs``, and the wire between them. ``eco/split_word_bench.patch`` brings the model and the testbench to release 1.1. The patches are applied to a copy under ``build/jibe_sq_eco1/src``.
 
-The stage, ``flow/eco_split_word.tcl``, works on release 1.0's ``6_final.odb``. The 1.0 netlist computes take, pop and hole from ``valid[1]``. We found its gates by simulating the 1.0 netlist against a synthesis of the patched RTL, and the stage then makes these edits:
+Release 1.1 is laid out from the patched RTL with release 1.0's settings, and ``eco/settings.tcl`` copies the pins from release 1.0's floorplan. ``make eco`` builds it in ``build/jibe_sq_eco1``, and ``make eco-STAGE`` runs its flow up to STAGE. The sign-off configuration is ``signoff/jibe_sq_eco1.toml`` (``jibe_sq-eco1``). Its ``[frozen]`` table holds ports, pins, pin order and outline to release 1.0's final layout, and its own goal is the word-pair throughput of section Throughput.
 
-- It builds the compare of the two front slots' ``addr[45:3]`` (43 XOR gates and an OR tree), the hold and offer gates, and the two new flops, ``offered1`` and ``SPLIT_WORD``.
-- It moves the five gate inputs that read ``valid[1]`` as port 1's offer (take1, the two copies of the complement of pop1, the ``l1s1_valid`` port gate, and the complement beside ``offer0`` that feeds the pop count) to the new offer.
-- It puts a two-way select in front of every bit of slot 0 and slot 1, and in front of ``offer0`` and ``valid[0]``. A pop of one slot never met a full slot 1 in release 1.0, so the 1.0 logic has no path from slot 1 to slot 0. When a held store moves, slot 0 takes slot 1 and slot 1 takes slot 2, or the first push (which the 1.0 logic then offers to slot 0).
-- It adds bit 5 to the read data of ``CTRL`` and the next-state gate of ``SPLIT_WORD``, from the write decode of ``REL_EN0``.
-
-Each new flop is a scan flop that hangs on the leaf of the nearest ungated ``core_clk`` flop and enters the scan chain just before that flop, so the new scan link stays on one leaf. New cells start beside the flop they feed, or at the mean place of the cells they connect to, and are legalized while every frozen cell is locked, so no frozen cell moves. Repair runs with every untouched frozen cell and net marked don't-touch, so it buffers and sizes only new cells and the nets they share with the frozen ones. Only nets whose pins changed lose their wires, and the router connects them again incrementally before the rows are filled. The stage writes its own database, DEF, netlist, parasitics and reports into ``build/jibe_sq_eco1``, and ``make eco`` adds the GDS.
-
-The ECO netlist is proved equal to the patched RTL by the project's equivalence check and by sign-off (``equiv`` against the patched synthesis, ``rtl`` against the patched RTL). The count of the patch before the first run gave about 310 cells and 900 nets to route again, and the configuration bounds them with goals (``cells_added``, ``cells_moved`` at 0, ``nets_rerouted``). The figures of the run are in the run record ECO 1.
+Release 1.1 was first made as ECO 1, an edit of release 1.0's routed database by ``flow/eco_split_word.tcl``, with ``flow/eco_picture.tcl`` for its picture. Both scripts stay in the tree outside the build and CI, and last ran at commit 9e4f981. The run record ECO 1 describes the edit and its results.
 
 Release 1.2: the 950 MHz grade
 ------------------------------
@@ -559,7 +552,7 @@ The grade is configured as ``signoff/jibe_sq_950mhz.toml`` (``jibe_sq-950mhz``) 
 Release 1.1 at 1.052 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-We timed release 1.1's routed layout with the grade's constraints (run record Release 1.1 at 1.052 ns). Setup fails only at the slow corner in mode ``func``, at 178 endpoints in five classes. Hold passes at every corner in both modes (SS +17.9 ps, TT +9.9 ps, FF +6.3 ps), and mode ``shift`` is untouched by the period. The table gives the worst slack of each class at SS with OCV, and the endpoints within 300 ps of failing.
+The grade was planned from release 1.1's routed layout of that time, the ECO on release 1.0's database, timed with the grade's constraints (run record Release 1.1 at 1.052 ns). Every figure of release 1.1 in the sections on the grade comes from that layout. Setup failed only at the slow corner in mode ``func``, at 178 endpoints in five classes. Hold passed at every corner in both modes (SS +17.9 ps, TT +9.9 ps, FF +6.3 ps), and mode ``shift`` is untouched by the period. The table gives the worst slack of each class at SS with OCV, and the endpoints within 300 ps of failing.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +643,7 @@ We timed release 1.1's routed layout with the grade's constraints (run record Re
      -
      - ``snp_addr`` to the snoop hash
 
-Two of the five failing classes are release 1.1's own. The ECO built the same-word compare from single-drive XOR gates and 5-input OR gates placed beside their neighbours, and put a two-way select behind the 1.0 output queue's next-state logic, so ``l1s0_ready`` now passes through that logic, three buffer levels for a fanout of 240, and the select. A synthesis of the release 1.1 RTL at 1.052 ns merges the select into the slot logic and builds the compare as a balanced tree. The filter's oldest-hit reduction and the ROB's load rank are as in release 1.0, and lose the 124 ps directly.
+Two of the five failing classes were release 1.1's own. The ECO had built the same-word compare from single-drive XOR gates and 5-input OR gates placed beside their neighbours, and put a two-way select behind the 1.0 output queue's next-state logic, so ``l1s0_ready`` passed through that logic, three buffer levels for a fanout of 240, and the select. A synthesis of the release 1.1 RTL at 1.052 ns merges the select into the slot logic and builds the compare as a balanced tree. The filter's oldest-hit reduction and the ROB's load rank are as in release 1.0, and lose the 124 ps directly.
 
 Plan by class
 ~~~~~~~~~~~~~
@@ -658,7 +651,7 @@ Plan by class
 - Everything: synthesis at the grade's period, and the flow's repair at 1.052 ns. Release 1.0 was synthesized and repaired against 1.176 ns, so its netlist stops improving at +87 ps. This is the main fix of every class.
 - L1 ready inputs and ``l1s1_valid``: the output queue and the compare stay in the strip along the east edge, next to the L1 pins, as in release 1.0. Their paths get SLVT cells by the flow's threshold step (below), which in a trial on release 1.1's layout brought both to about +23 ps. A compare registered one cycle early from the slots' next values is not a fallback, because those next values are the end of the L1 ready paths, so the compare would sit behind the worst input path (DR-25). If the class still fails, the RTL change is a compare of present values for each outcome that the pop can select, registered, with the pop count choosing one of them.
 - Filter oldest hit and ROB inputs: SLVT on their paths. The ROB's input flops are already in the west strip next to their pins.
-- Release head: synthesis and repair, with the head's endpoints and the banks' read-gate enables in the threshold step too. R0 ends at the read-gate enable of a data bank, which has 31 ps on release 1.1's layout, and the outstanding count fails by 5 ps behind two hold buffers.
+- Release head: synthesis and repair, with the head's endpoints and the banks' read-gate enables in the threshold step too. R0 ends at the read-gate enable of a data bank, which had 31 ps on release 1.1's layout, and the outstanding count fails by 5 ps behind two hold buffers.
 - Violation report, bank write, scan and reset ports, and the ROB freed outputs pass at 1.052 ns with 15 to 37 ps. They are left to the flow's repair and watched in every run.
 - Hold buffers: release 1.0's hold repair left 118 ps of buffers on three of the five failing paths, where the routed layout has 33 to 41 ps of hold slack at FF through them (DR-28). The threshold step leaves hold buffers alone, and in the grade the repair on global routes runs setup repair once more after hold repair, and hold repair after that.
 - Floorplan and banks: unchanged. No failing class runs through a bank, and the bank read and write classes pass.
@@ -670,7 +663,7 @@ The threshold step runs after the tree's timing repair and again after the repai
 Timing budget at 1.052 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release head at SS with OCV, stage by stage, as placed and routed in release 1.1, from the filter head position to a head pointer flop:
+The release head at SS with OCV, stage by stage, as placed and routed in release 1.1's ECO layout, from the filter head position to a head pointer flop:
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +691,7 @@ The release head at SS with OCV, stage by stage, as placed and routed in release
    * - Slack
      - +68
 
-R0's true end is the read-gate enable of a bank, not a head flop. Its worst path, to data bank 0's read gate, has the same start and a data path of 867 ps from the launch clock. The gate's enable is captured at the gate's own clock pin, which sits a gate delay ahead of the registers, and ``ICGx8DC`` takes 65 ps of setup, so this path has +31.1 ps on release 1.1's layout (DR-26). The estimate of section R0 budget, 926 ps with uncertainty, leaves 126 ps at 1.052 ns, and the layout shows 31 ps. The outstanding count, which also takes the grant, fails by 4.7 ps behind two hold buffers of 47 ps.
+R0's true end is the read-gate enable of a bank, not a head flop. Its worst path, to data bank 0's read gate, has the same start and a data path of 867 ps from the launch clock. The gate's enable is captured at the gate's own clock pin, which sits a gate delay ahead of the registers, and ``ICGx8DC`` takes 65 ps of setup, so this path had +31.1 ps on release 1.1's layout (DR-26). The estimate of section R0 budget, 926 ps with uncertainty, leaves 126 ps at 1.052 ns, and the layout showed 31 ps. The outstanding count, which also takes the grant, fails by 4.7 ps behind two hold buffers of 47 ps.
 
 Every port class against its budget. A port's budget is the time outside the block, so the block keeps the period less the budget and the 35 ps uncertainty, counted from the mean clock arrival at the registers. The path gets less than that column says. An input counts from the reference register's late clock while the capturing flop sees its early clock, and the flop needs its setup, which takes another 50 to 70 ps (``l1s0_ready`` to slot 1 has 418 ps, ``rob_ret_valid`` 314 ps). An output keeps about 25 ps less (``l1s1_valid`` has 462 ps from its flop's clock, clock to output included) (DR-27).
 
@@ -758,7 +751,7 @@ Every port class against its budget. A port's budget is the time outside the blo
      -
      - +916.6 and +140.6
 
-The grade builds its own tree with release 1.0's trunk and settings. From the southwest pin the trunk runs north on M5 and east on M6 to the root, about 120 um, and the tree spreads from there. The project's clock check takes every sink's late arrival at each corner, banks' clock pins included, and gives the latest as the insertion delay and the spread as the skew. Release 1.1 has 317.9, 235.0 and 187.7 ps of insertion and 29.5, 23.0 and 19.8 ps of skew at SS, TT and FF (limits 350 and 80). A report of the derated window, early against late, reads 71 ps of skew at SS, still inside 80 (DR-29). Neither depends on the period, so the grade plans the same figures. The latest sinks are the intake registers in the west strip, which the trunk reaches last, not the east banks, whose clock pins arrive 30 ps earlier.
+The grade builds its own tree with release 1.0's trunk and settings. From the southwest pin the trunk runs north on M5 and east on M6 to the root, about 120 um, and the tree spreads from there. The project's clock check takes every sink's late arrival at each corner, banks' clock pins included, and gives the latest as the insertion delay and the spread as the skew. Release 1.1's ECO layout had 317.9, 235.0 and 187.7 ps of insertion and 29.5, 23.0 and 19.8 ps of skew at SS, TT and FF (limits 350 and 80). A report of the derated window, early against late, reads 71 ps of skew at SS, still inside 80 (DR-29). Neither depends on the period, so the grade plans the same figures. The latest sinks are the intake registers in the west strip, which the trunk reaches last, not the east banks, whose clock pins arrive 30 ps earlier.
 
 Settings of the grade
 ~~~~~~~~~~~~~~~~~~~~~
@@ -775,7 +768,7 @@ The grade runs release 1.0's flow scripts. Its constraints differ only in the pe
    * - ``slvt_classes``
      - none
      - six classes
-     - The five classes that fail on release 1.1's layout at 1.052 ns, and the gate enables where R0 ends. In the grade's runs no path of these classes came within 20 ps, so the step swapped nothing.
+     - The five classes that failed on release 1.1's ECO layout at 1.052 ns, and the gate enables where R0 ends. In the grade's runs no path of these classes came within 20 ps, so the step swapped nothing.
    * - ``setup_after_hold``
      - 0
      - 1
@@ -800,9 +793,9 @@ The grade runs release 1.0's flow scripts. Its constraints differ only in the pe
 Power and drop at 950 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 takes 45.7 mW on the workload at 850 MHz: 13.7 mW in the logic (0.9 mW of it leakage) and 32.0 mW in the banks, of which 14 mW are the specification's allowances. Switching power scales with the clock, by 950 / 850 = 1.118. Sign-off uses the allowances as locked (3 and 2 mW per bank), which gives about 15.2 + 20.1 + 14.0 = 49.3 mW. A bank's own power scales with its clock too, so we also give the drop with the allowances scaled to 3.35 and 2.24 mW, about 51.0 mW. Drop scales with current. From release 1.1's 2.21% on VSS, sign-off's drop is estimated at 2.38% and the scaled one at 2.47%, both under 2.5% with little in hand.
+Release 1.1's ECO layout took 45.7 mW on the workload at 850 MHz (run rec11): 13.7 mW in the logic (0.9 mW of it leakage) and 32.0 mW in the banks, of which 14 mW are the specification's allowances. Switching power scales with the clock, by 950 / 850 = 1.118. Sign-off uses the allowances as locked (3 and 2 mW per bank), which gives about 15.2 + 20.1 + 14.0 = 49.3 mW. A bank's own power scales with its clock too, so we also give the drop with the allowances scaled to 3.35 and 2.24 mW, about 51.0 mW. Drop scales with current. From release 1.1's 2.21% on VSS, sign-off's drop is estimated at 2.38% and the scaled one at 2.47%, both under 2.5% with little in hand.
 
-The worst drop lies at the east edge half way between the bank rows (152.6, 43.7 um in release 1.1), which is the point furthest from the M7 strap ends on the north and south edges. The flow's own grid analysis gives the scaled figure on the grade's routed layout, and the run record and the README carry it as an estimate. If it is over 2.5%, the M7 straps over the east strip are made wider, since M7 stands at 26.4% of its tracks against the limit of 30% and M6 at 16.6% against 20%.
+The worst drop lies at the east edge half way between the bank rows (152.6, 43.7 um in run rec11), which is the point furthest from the M7 strap ends on the north and south edges. The flow's own grid analysis gives the scaled figure on the grade's routed layout, and the run record and the README carry it as an estimate. If it is over 2.5%, the M7 straps over the east strip are made wider, since M7 stood at 26.4% of its tracks against the limit of 30% and M6 at 16.6% against 20% in run full6.
 
 On the grade's first layout the flow's analysis read 2.89% with the scaled allowances, over the limit, and the worst point lay on a data bank's own pins rather than at the east edge. M7 straps cannot be made wider than 0.544 um in this kit, so the grid took denser stripes over the banks and a third set of M7 straps over the east sixth instead (run record 950 MHz grade: grid). On the signed-off layout (run rec12) the block takes 49.1 mW on the workload, sign-off reads a drop of 1.78% (12.4 mV), and the flow's own analysis reads 2.27% with the allowances as locked and 2.32% (16.2 mV, VSS) with them scaled to 950 MHz, an estimate.
 
@@ -816,7 +809,7 @@ The derivative is a design of its own, ``jibe_sq_compact``, with its own limits 
 Outline
 ~~~~~~~
 
-Release 1.1's synthesized netlist (the patched RTL at 1.176 ns) holds 41,633 instances, whose cells and banks take 7,055.4 um2 before the scan flops go in, 876.7 um2 of it in the six banks. At 60% this needs 11,759 um2 of core. With the 2.16 um margins, a 1.6:1 die of that core has a height of 89.2 um, which is 314.5 rows of 0.27 um. We take 315 rows (85.05 um) and the fewest sites of 0.054 um that keep the utilization at or below 60%:
+The outline was set from release 1.1's synthesized netlist of that time (the patched RTL at 1.176 ns), which held 41,633 instances, whose cells and banks took 7,055.4 um2 before the scan flops went in, 876.7 um2 of it in the six banks. At 60% this needs 11,759 um2 of core. With the 2.16 um margins, a 1.6:1 die of that core has a height of 89.2 um, which is 314.5 rows of 0.27 um. We take 315 rows (85.05 um) and the fewest sites of 0.054 um that keep the utilization at or below 60%:
 
 .. list-table::
    :header-rows: 1
@@ -850,7 +843,7 @@ Banks and regions
 
 The banks keep release 1.0's arrangement: three upright against the north edge and three against the south edge of the east part, each row a mirrored pair of address banks sharing one 14 um channel and a data bank facing east into the 16.2 um output queue strip. The rows keep their widths (20.5 um of banks, 18 um of channel with halos), so the bank columns move west with the east edge and span x = 85.7 to 124.3 um. The height is what changes. Between the 28 um data banks 85.05 - 2 x 28.0 = 29.05 um remain, 25.02 um without the halos, and between the 16.8 um address banks 51.4 um, of which the channel mouths' 3 um soft blockages leave 19.0 um free over the shared channel. The channel itself is 14 um between the halos, 259 sites or 13.986 um, so it holds no rows and is routing space only, as in release 1.0 (DR-38). The 309 um2 between the data banks hold 240 um2 of cells on the first trial layout (77%), mostly status array, and the band between the bank rows (x = 83.7 to 126.3 um) about 1,000 um2 (DR-34). Every bank pin keeps its channel.
 
-The release logic stays between the status flops, the banks and the east edge, since the data flow is unchanged. The filter takes the west half as before. In release 1.0's routed layout the filter's cells lie (10th to 90th percentile) in x = 10 to 61 um and y = 12 to 85 um, and its routed wires take 19, 34, 44, 35, 42 and 24% of the M2 to M7 tracks there, besides the grid (whole block: 13, 24, 28, 22, 25 and 14%). The compact outline keeps every net but shrinks lengths by sqrt(1.187) = 1.09, so the demand per unit of area rises by about 9%: 47% on M4, 45% on M6 with the grid's 16.6% beside it (62%), and 26% on M7 beside about 20% of grid there. Every layer keeps at least 30% of its tracks in the filter region, against the 20% that global routing holds in reserve on M4 to M7. The estimate comes from routed lengths on release 1.0's layout, which we measured by region from its final DEF.
+The release logic stays between the status flops, the banks and the east edge, since the data flow is unchanged. The filter takes the west half as before. In release 1.0's routed layout of that time the filter's cells lay (10th to 90th percentile) in x = 10 to 61 um and y = 12 to 85 um, and its routed wires took 19, 34, 44, 35, 42 and 24% of the M2 to M7 tracks there, besides the grid (whole block: 13, 24, 28, 22, 25 and 14%). The compact outline keeps every net but shrinks lengths by sqrt(1.187) = 1.09, so the demand per unit of area rises by about 9%: 47% on M4, 45% on M6 with the grid's 16.6% beside it (62%), and 26% on M7 beside about 20% of grid there. Every layer keeps at least 30% of its tracks in the filter region, against the 20% that global routing holds in reserve on M4 to M7. The estimate comes from routed lengths on release 1.0's layout, which we measured by region from its final DEF.
 
 Pins
 ~~~~
@@ -891,14 +884,14 @@ At two tracks per pin the west edge's 500 pins need 48 um, so the west edge is a
 Clock
 ~~~~~
 
-``core_clk`` still enters at the southwest corner and the trunk runs north on M5 and east on M6 to the root. The root sits at the mean place of the clock sinks, which moves with the outline, and the trunk shortens from 114.8 um to about 106 um, still with two buffers. Ten microns of wide M5/M6 wire are worth about 3 ps at SS, and the tree below the root spans 8% less in each direction, so we plan insertion delay at about 300 ps at SS (release 1.1: 317.9 ps) and skew near release 1.1's 29.5 ps, against limits of 350 and 80 ps. Hold at FF is repaired as in release 1.0, with a margin of 10 ps on global routes. The shorter wires give the fast corner less delay on the short paths, so we expect a few more hold buffers than release 1.1's, not a different method.
+``core_clk`` still enters at the southwest corner and the trunk runs north on M5 and east on M6 to the root. The root sits at the mean place of the clock sinks, which moves with the outline, and the trunk shortens from 114.8 um to about 106 um, still with two buffers. Ten microns of wide M5/M6 wire are worth about 3 ps at SS, and the tree below the root spans 8% less in each direction, so we plan insertion delay at about 300 ps at SS (release 1.1 in run rec11: 317.9 ps) and skew near its 29.5 ps, against limits of 350 and 80 ps. Hold at FF is repaired as in release 1.0, with a margin of 10 ps on global routes. The shorter wires give the fast corner less delay on the short paths, so we expect a few more hold buffers than release 1.1's, not a different method.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
 The grid keeps release 1.0's layers, widths and pitches, so it takes the same share of each layer's tracks. The block draws about the same current on 16% less area, so each strap carries about 1.2 times release 1.0's current per unit of its length. The drop along a strap grows with that current and with the square of the distance from its feed, and the die is 8% shorter from north to south (0.85 times the square), so the logic's share of the drop stays about where it was. The banks' current does not shrink with the area and enters at the same distance from the feeds.
 
-Release 1.1 signed off at 2.21% by sign-off's analysis, and the flow's own analysis read 2.70% on the same layout with the banks' allowances, over the 2.5% limit. The flow's analysis reads up to 24% higher than sign-off's in the east third, and the project holds the higher figure. So the compact layout takes the grade's two grid changes, stripes over the banks at 0.8 um and a third set of M7 straps over the east end of the core. On the grade at 49.1 mW these brought the flow's analysis to 2.19% on VDD and 2.27% on VSS with the allowances as locked. Scaled to release 1.1's 45.7 mW, the worse rail gives 2.11%, so we plan about 1.7% by sign-off and 2.0 to 2.3% by the flow's analysis (DR-33), and M7 at about 29% of its tracks (limit 30%). The third set starts at the first 6.4 um strap step east of its share of the core. On this core the last sixth begins at 117.4 um, 0.05 um past a step, which left the set two straps and none over the data banks, so the share is 0.17 and the set keeps three (DR-32). The project's drop check runs the flow's analysis with sign-off's instance powers on the workload and the banks' allowances as locked.
+Release 1.1's ECO layout signed off at 2.21% by sign-off's analysis (run rec11), and the flow's own analysis read 2.70% on it with the banks' allowances, over the 2.5% limit. The flow's analysis reads up to 24% higher than sign-off's in the east third, and the project holds the higher figure. So the compact layout takes the grade's two grid changes, stripes over the banks at 0.8 um and a third set of M7 straps over the east end of the core. On the grade at 49.1 mW (run rec12) these brought the flow's analysis to 2.19% on VDD and 2.27% on VSS with the allowances as locked. Scaled to release 1.1's 45.7 mW, the worse rail gives 2.11%, so we plan about 1.7% by sign-off and 2.0 to 2.3% by the flow's analysis (DR-33), and M7 at about 29% of its tracks (limit 30%). The third set starts at the first 6.4 um strap step east of its share of the core. On this core the last sixth begins at 117.4 um, 0.05 um past a step, which left the set two straps and none over the data banks, so the share is 0.17 and the set keeps three (DR-32). The project's drop check runs the flow's analysis with sign-off's instance powers on the workload and the banks' allowances as locked.
 
 Spare cells
 ~~~~~~~~~~~
@@ -991,10 +984,10 @@ The derivative runs release 1.0's flow scripts and constraints. Scan chains, reg
      - 75, 59.5 to 60.0
      - limits of the floorplan rules for the smaller outline
 
-Release 1.4: ECO 2 in metal only
---------------------------------
+Release 1.4: ``PAIR_SAME_WORD`` and ``SPLIT_SEEN``
+--------------------------------------------------
 
-Release 1.4 changes two fields of ``CTRL`` on release 1.3's routed layout, using its spare cells, so that only metal masks change. No cell is added, removed, moved or resized, the route keeps to M2 to M6, and the masks that differ are M1 to M6 and V1 to V5. Releases 1.0 to 1.3 stay as they are and are still built by ``make``.
+Release 1.4 changes two fields of ``CTRL`` in the compact derivative. It is laid out from its twice-patched RTL on release 1.3's outline and pins, with release 1.3's settings and spare cells, and ``eco2/settings.tcl`` copies the pins from release 1.3's floorplan. ``make eco2`` builds it in ``build/jibe_sq_compact_eco2``, and ``make eco2-STAGE`` runs its flow up to STAGE. Releases 1.0 to 1.3 stay as they are and are still built by ``make``.
 
 Function
 ~~~~~~~~
@@ -1010,145 +1003,31 @@ RTL, model and testbench
 The change is a second set of patches in ``eco2/``, applied on top of release 1.1's to a copy in ``build/jibe_sq_compact_eco2/src``. ``eco2/split_seen_rtl.patch`` changes three things:
 
 - ``sq_outq`` exports ``split_hold``, slot 1 valid and not offered, through ``sq_release`` and the top to ``sq_regs``.
-- ``sq_regs`` keeps the field's flop ``split_word_q`` in the old sense, the hold, so that the flop of release 1.3 still serves with its reset value of 1. A write loads the inverse of ``wdata[5]``, and a read returns the inverse of the flop.
+- ``sq_regs`` keeps the field's flop ``split_word_q`` in the old sense, the hold, with its reset value of 1. A write loads the inverse of ``wdata[5]``, and a read returns the inverse of the flop.
 - ``sq_regs`` adds ``split_seen_q`` with the next state ``split_hold | (split_seen_q & ~(ctrl_write & wdata[8]))`` under the synchronous reset, and returns it in bit 8.
 
-``eco2/split_seen_bench.patch`` brings the reference model and the testbench to the new ``CTRL``. The locked testbench and release 1.1's bench patch stay unchanged underneath it. The configuration ``signoff/jibe_sq_compact_eco2.toml`` (``jibe_sq_compact-eco2``) takes ``eco2/design.json`` with the same twelve runs at 1.176 ns and the filter mask sweep as an extra bench. Its reference netlist is the synthesis of the twice-patched RTL (``make eco2-synth``).
+In the layout ``split_seen_q`` is an ordinary scan flop on a ``core_clk`` chain, and no spare cell is used.
 
-Gates of the change
-~~~~~~~~~~~~~~~~~~~
+``eco2/split_seen_bench.patch`` brings the reference model and the testbench to the new ``CTRL``. The locked testbench and release 1.1's bench patch stay unchanged underneath it. The configuration ``signoff/jibe_sq_compact_eco2.toml`` (``jibe_sq_compact-eco2``) takes ``eco2/design.json`` with the same twelve runs at 1.176 ns and the filter mask sweep as an extra bench. Its ``[frozen]`` table holds ports, pins, pin order and outline to release 1.3's final layout, and its goals are setup and hold slack of at least 0 and release 1.3's bound of 45.7 mW on the workload.
 
-In release 1.3's netlist the next state of ``split_word_q`` is an ``AO221`` (``u_regs._2516_``) whose ``B1`` reads ``wdata[5]`` (net ``u_regs._0638_``, an inverter's output). The write data flop has a ``QN`` output, so the complement is already a wired net, and the write side of bit 5 is one pin move: ``u_regs._2516_/B1`` goes from ``u_regs._0638_`` to ``u_regs._0300_``, the ``QN`` of ``core_wdata_q[5]``.
-
-Bit 5 of the read data is an ``AO21`` (``u_regs._1580_``) of the flop's true output (net ``_2856_``) and ``ctrl_hit``, beside the counters' bit 5. The plan first moved its ``A1`` to the flop's ``QN`` (``_2098_``). The first route (run e1) showed that this reroutes ``_2856_``, which runs to the port hold in the output queue and has a via to M7, so the fix would have needed the M7 and V6 masks, and ``_2098_`` also starts a path to ``l1s1_valid`` (DR-39). The read is therefore turned round after the ``AO21`` instead: in a read of ``CTRL`` the counters' bit 5 is 0, so an ``XOR2`` of the ``AO21``'s output (``u_regs._0510_``) with ``ctrl_hit`` gives the inverse of the flop in a ``CTRL`` read and the counters' bit otherwise. Its output drives ``core_rdata_q[5]/D``, and neither net of the flop is touched.
-
-``SPLIT_SEEN`` takes six spare cells, and the read of bit 5 a seventh. The flop holds the bit in the true sense, as every register of the synthesized netlist does, so its ``QN`` is the complement.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spare
-     - Function
-     - Inputs
-   * - ``spare_7_2_nand2_0``
-     - ``set_n = ~(valid[1] & ~offer1)``
-     - ``A`` ``u_release._1075_`` (``valid[1]``), ``B`` ``_2883_`` (``~offer1``)
-   * - ``spare_4_0_inv_0``
-     - ``seen = ~seen_n``
-     - ``A`` the flop's ``QN``
-   * - ``spare_4_0_oai21_0``
-     - ``keep_n = ~((~ctrl_write | ~wdata[8]) & seen)``
-     - ``A1`` ``u_regs._0610_`` (``~ctrl_write``), ``A2`` ``u_regs._0303_`` (``QN`` of ``core_wdata_q[8]``), ``B`` ``seen``
-   * - ``spare_4_0_aoi21_0``
-     - ``next = ~((set_n & keep_n) | reset)``
-     - ``A1`` ``set_n``, ``A2`` ``keep_n``, ``B`` ``net3102`` (the synchronized reset, active high)
-   * - ``spare_4_0_dffhqn_0``
-     - ``split_seen_q``
-     - ``D`` ``next``, ``CLK`` ``clknet_leaf_155_clock_trunk_05898``
-   * - ``spare_4_0_ao22_0``
-     - read data bit 8, ``(ctrl_hit & seen) | old``
-     - ``A1`` ``u_regs._0479_`` (``ctrl_hit``), ``A2`` ``seen``, ``B1`` and ``B2`` ``u_regs._0522_`` (the counters' bit 8); its output drives ``core_rdata_q[8]/D``
-   * - ``spare_4_0_xor2_0``
-     - read data bit 5, ``old ^ ctrl_hit``
-     - ``A`` ``u_regs._0510_`` (the ``AO21`` of bit 5), ``B`` ``u_regs._0479_`` (``ctrl_hit``); its output drives ``core_rdata_q[5]/D``
-
-The library has no ``AND``, ``OR`` or ``AO21`` among the spares, so the terms are written with the inverting cells. ``next`` is ``(set | keep) & ~reset`` with ``keep = seen & ~(ctrl_write & wdata[8])``, which is the RTL's next state. A hold sets the bit whatever the write does, since ``set_n`` low forces ``next`` high outside reset. ``~offer1`` is the ``AO21`` (``_5698_``) two gates before the ``l1s1_valid`` port buffer. We tap it there rather than on the port's net so that the new wire loads a gate inside the block and not the port's own buffer.
-
-Groups
-~~~~~~
-
-Group 4_0 (x 77.3 to 81.6 um, y 10.5 um) lies among the ``CTRL`` flops, the write decode and the read data flops of ``sq_regs``, within 13 um of every tap that it serves. Group 7_2 (x 129.2 to 133.5 um, y 44.6 um) is the group nearest the output queue's ``valid[1]`` flop and the offer gate, about 10 um away. Building the whole bit in group 7_2 would take four long wires to the register port (``ctrl_write``, ``wdata[8]``, ``ctrl_hit`` and the bit back), and building it all in group 4_0 would take two long wires from the output queue. With the one ``NAND2`` in group 7_2 only ``set_n`` runs the long way.
-
-.. list-table:: New connections (length between pins along x plus y, before routing)
-   :header-rows: 1
-
-   * - Net
-     - From
-     - To
-     - Length
-   * - ``set_n``
-     - group 7_2 ``NAND2``
-     - group 4_0 ``AOI21``
-     - 84 um
-   * - ``valid[1]``
-     - its inverter at 137.3, 40.5
-     - group 7_2
-     - 11 um
-   * - ``~offer1``
-     - ``_5698_`` at 139.1, 40.5
-     - group 7_2
-     - 13 um
-   * - ``~wdata[8]``
-     - ``core_wdata_q[8]`` at 75.7, 4.1
-     - group 4_0
-     - 11 um (DR-41)
-   * - ``~ctrl_write``, ``ctrl_hit``, reset
-     - ``sq_regs`` decode and reset buffers
-     - group 4_0
-     - 3, 4 and 1 um
-   * - counters' bit 8
-     - ``u_regs._1592_`` at 76.2, 7.0
-     - group 4_0 ``AO22``
-     - 9 um
-   * - new read data bit 8
-     - group 4_0 ``AO22``
-     - ``core_rdata_q[8]`` at 73.7, 5.7
-     - 12 um
-   * - ``core_clk`` leaf
-     - ``clkbuf_leaf_155``, nearest sink at 82.0, 10.0
-     - group 4_0 flop
-     - 1 um
-   * - inside group 4_0
-     - four nets between the spares
-     -
-     - 10 um together
-   * - bit 5
-     - ``core_wdata_q[5]``, and ``u_regs._1580_`` through the ``XOR2``
-     - ``u_regs._2516_``, and ``core_rdata_q[5]``
-     - 12 um, and about 15 um
-
-Nets to route
-~~~~~~~~~~~~~
-
-The route touches 21 nets and no other: the seven new nets (``set_n``, ``seen_n``, ``seen``, ``keep_n``, ``next`` and the new read data bits 8 and 5), the eleven existing nets that gain or lose a pin (``u_release._1075_``, ``_2883_``, ``u_regs._0610_``, ``u_regs._0303_``, ``net3102``, ``u_regs._0479_``, ``u_regs._0522_``, ``u_regs._0510_``, ``clknet_leaf_155_clock_trunk_05898``, ``u_regs._0300_`` and ``u_regs._0638_``), and the three tie nets whose spares leave them (``spare_4_0_low0``, ``spare_4_0_low1`` and ``spare_7_2_low0``). A net that loses a pin is routed again too, because its old wire still lands on the pin that now belongs to another net. The goal ``nets_rerouted`` is 21.
-
-The router moves neighbouring wires when it is allowed to, so every other net is held. In a scratch session the stage turns every untouched net into a special net with its routed shapes, so that the router treats them as fixed obstructions, routes the 21 nets on M2 to M6, and copies only their wiring into the edited database. None of the 21 nets had wire on M7, so the masks of M7 and V6 stay as in release 1.3, and the fix changes M1 to M6 and V1 to V5.
-
-Clock, reset and scan
-~~~~~~~~~~~~~~~~~~~~~
-
-A spare flop has no reset and no scan. The clear therefore comes through its ``D`` input from the block's synchronized reset, like every other synchronous reset of the block, and needs a running clock as they do. The reset synchronizer's flops clear at once, so the reset net rises without a clock, and the block leaves reset only after two edges, at each of which the flop loads 0. ``SPLIT_SEEN`` is therefore 0 when the block leaves reset, even if the clock stopped for the whole of it. The flop joins ``clknet_leaf_155_clock_trunk_05898``, the ungated leaf of ``split_word_q`` and the other ``CTRL`` flops, which runs in every cycle, so no hold is missed while a register clock gate is closed. The leaf has 12 sinks and gains one next to them. Insertion and skew should move by a picosecond or two.
-
-The spare flop stays off the scan chains. Its state can be observed through ``core_rdata_q[8]``, which is scanned, but it cannot be loaded by shifting, so faults in its cone are tested only functionally. That is 6 cells of 48,737, and the ``XOR2`` of bit 5 is tested through ``core_rdata_q[5]`` like the logic around it. ``seen`` is unknown in a scan capture, and the two ``B`` inputs of the read ``AO22`` on one net make their stuck-at-1 faults undetectable. The fault count was not computed. The scan rule and the scan shift simulation name it as a functional flop off the chains.
-
-Timing
-~~~~~~
-
-At SS on release 1.3's layout ``~offer1`` arrives at 616.8 ps and ``l1s1_valid`` meets its 530 ps budget with 142.2 ps to spare (``_5698_`` drives 2.7 fF). The new pin and 13 um of wire take ``_5698_`` to about 5.4 fF, which costs about 21 ps on the port (DR-39), an estimate with the new wires placed but not routed. We accept it, because the tap is the cheapest one, and the routed layout must keep at least 100 ps on ``l1s1_valid`` at SS. The read of bit 5 no longer loads the flop of bit 5, so the port hold path loses nothing from it. ``set_n`` crosses 84 um to the flop in group 4_0, and the worst path into the flop keeps about 600 ps at SS.
-
-Hold at FF needs no new cell, though the margins are small (DR-40). The shortest new path into the spare flop runs from ``core_wdata_q[8]``, on the register port's request clock gate, through the ``OAI21`` and the ``AOI21``, and keeps about 21 ps before routing. The write tap of bit 5 takes an inverter off the path into ``split_word_q``, whose margin falls from 36.5 to about 24 ps. The read of bit 5 gains the ``XOR2``, and the read into ``core_rdata_q[8]`` keeps about 38 ps. The register port's qualified crossing is unchanged in structure: ``core_rdata_q[8]`` still takes its data only in the cycle of an access, while ``csr_ack`` is low on the ``cfg_clk`` side, and no ``cfg_clk`` path runs through the new gates.
-
-DRC
-~~~
-
-Depending on its route, ``set_n`` crosses 12 or 13 of the 10 um windows between the two groups, and the short wires add a few more near group 4_0 (DR-42). The record of the ECO lists the windows that the routed wires cross and which of them the release run's DRC draw checked, and a second draw with another seed covers more of them.
+Release 1.4 was first made as ECO 2, in metal only from the spare cells of release 1.3's routed database, by ``flow/eco_split_seen.tcl``, ``flow/eco_route_held.tcl``, ``flow/def_splice.py`` and ``flow/eco_merge.tcl`` with the list ``eco2/used_spares.txt``, and pictured and checked with ``flow/eco_split_seen_picture.tcl`` and ``flow/eco_drc_windows.py``. These stay in the tree outside the build and CI, and last ran at commit 9e4f981. The run record ECO 2 gives the ECO's gates, nets, timing and DRC windows, and DR-39 to DR-42 review its plan.
 
 Release 1.5: power recovery on the compact outline
 --------------------------------------------------
 
-Release 1.5 takes release 1.4's function into the RTL and lays the compact block out again on release 1.3's outline, pins, pin order and bank places, with less power. The chip sees no change at the block's edge. The limit is 44.1 mW on the workload at 850 MHz, release 1.4's 45.50 mW less a tenth of the 13.5 mW that lies outside the six banks. Releases 1.0 to 1.4 stay as they are and are still built by ``make``.
+Release 1.5 keeps release 1.4's function and lays the compact block out again on release 1.3's outline, pins, pin order and bank places, with less power. The chip sees no change at the block's edge. The limit is 44.1 mW on the workload at 850 MHz, release 1.4's 45.50 mW (run rec14) less a tenth of the 13.5 mW that lies outside the six banks. Releases 1.0 to 1.4 stay as they are and are still built by ``make``.
 
 Function and sources
 ~~~~~~~~~~~~~~~~~~~~
 
-The function is release 1.4's, with ``PAIR_SAME_WORD`` and ``SPLIT_SEEN`` in ``CTRL``. The sources are a third set of patches in ``lp/``, applied on top of release 1.1's and release 1.4's to a copy in ``build/jibe_sq_compact_lp/src``. ECO 2's gates now come from synthesis of ``eco2/split_seen_rtl.patch``, and ``split_seen_q`` is an ordinary scan flop on a ``core_clk`` chain. The bench is the locked testbench with release 1.1's and release 1.4's bench patches, as for release 1.4, with the same twelve runs, the filter mask sweep and a directed bench of ``SPLIT_SEEN`` of its own. The configuration is ``signoff/jibe_sq_compact_lp.toml`` (``jibe_sq_compact_lp``), built in ``build/jibe_sq_compact_lp``.
+The function is release 1.4's, with ``PAIR_SAME_WORD`` and ``SPLIT_SEEN`` in ``CTRL``. The sources are a third set of patches in ``lp/``, applied on top of release 1.1's and release 1.4's to a copy in ``build/jibe_sq_compact_lp/src``. The bench is the locked testbench with release 1.1's and release 1.4's bench patches, as for release 1.4, with the same twelve runs, the filter mask sweep and a directed bench of ``SPLIT_SEEN`` of its own. The configuration is ``signoff/jibe_sq_compact_lp.toml`` (``jibe_sq_compact_lp``), built in ``build/jibe_sq_compact_lp``.
 
 ``lp/outq_slot_rtl.patch`` is the one RTL change of the release (M1 below). After it an empty output queue slot may hold a stale value, so the reason that nothing reads it is given below, and the RTL carries an assertion that fails if something does. The other measure that went into the release (M2) is a setting of the layout and changes no register. The plan had a third measure (M3) whose flops keep their values but whose clock gates do not, and it was taken out because the proof that this section asks of such a change could not be made (below).
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-Run record Power of release 1.4 splits sign-off's 45.50 mW. The banks take 31.96 mW (17.96 by their Liberty and the 14 mW allowance) and every store is written and read exactly once, so the 13.54 mW outside them is where the saving must come from: flops 3.32, logic 2.82, clock buffers 2.72, repair buffers 2.25, clock gates 1.15, hold buffers 0.66 and port buffers 0.61 mW.
+Run record Power of release 1.4 split sign-off's 45.50 mW on release 1.4's ECO layout. The banks took 31.96 mW (17.96 by their Liberty and the 14 mW allowance) and every store is written and read exactly once, so the 13.54 mW outside them was where the saving had to come from: flops 3.32, logic 2.82, clock buffers 2.72, repair buffers 2.25, clock gates 1.15, hold buffers 0.66 and port buffers 0.61 mW.
 
 Measures
 ~~~~~~~~
@@ -1223,7 +1102,7 @@ This enable is true only where release 1.4's is, so a slot differs from release 
 Clock gate drive (M2)
 ~~~~~~~~~~~~~~~~~~~~~
 
-Register clock gating sizes each gate for its group (section Register clock gating), but the tree builder sizes every gate by load again, and in releases 1.3 and 1.4 all 452 gates came out as ``ICGx8DC`` in SLVT. In release 1.5 the tree stage holds the register gates at their cells (``set_dont_touch`` before the tree), and gives ``ICGx4`` to the gates of the output queue's lanes (8 to 16 flops) and the intake's slices (14 to 16 flops), which the RTL sizes ``ICGx8DC`` for flops that follow their pins. On release 1.4's layout these groups span 4.8 to 37.3 um and 6.0 to 13.2 um. The RTL's cells stay as they are, so that every clock gate keeps its name and cell in the RTL. Gates on 29 or more flops (filter entries, counters, the register port, the head quarters) and the bank gates stay ``ICGx8DC``.
+Register clock gating sizes each gate for its group (section Register clock gating), but the tree builder sizes every gate by load again, and in releases 1.3 and 1.4 all 452 gates came out as ``ICGx8DC`` in SLVT (runs rec13 and rec14). In release 1.5 the tree stage holds the register gates at their cells (``set_dont_touch`` before the tree), and gives ``ICGx4`` to the gates of the output queue's lanes (8 to 16 flops) and the intake's slices (14 to 16 flops), which the RTL sizes ``ICGx8DC`` for flops that follow their pins. On release 1.4's ECO layout (run rec14) these groups spanned 4.8 to 37.3 um and 6.0 to 13.2 um. The RTL's cells stay as they are, so that every clock gate keeps its name and cell in the RTL. Gates on 29 or more flops (filter entries, counters, the register port, the head quarters) and the bank gates stay ``ICGx8DC``.
 
 A spread group can still miss the slew that the gate sizes aim at. The review measured 63.1 ps at SS behind an ``ICGx4`` queue lane on the first routed layout (49.6 ps at TT, against the 60 ps limit, which sign-off reads at TT), and routed clock wire is about 1.28 times the half-perimeter (DR-43). So once the tree is built, every ``ICGx4`` register gate whose farthest flop sees more than 48 ps at SS, the tree builder's aim, takes ``ICGx8DC`` in LVT after all. The stage lists those gates in its log.
 
@@ -1240,11 +1119,11 @@ The layout uses release 1.3's settings (``compact/settings.tcl``), with the pins
 Release 1.6: four banks of one kind
 -----------------------------------
 
-Release 1.6 builds the block again from the memories of another product's memory set, which has the kit's two-port 64x64 register file and no 32x46. The store addresses move from four ``fakeregfile_32x46`` banks into two ``fakeregfile_64x64`` banks, so the block holds four banks of one kind instead of six of two. An address word then has 18 columns to spare, and the byte mask moves there from 1,024 flops in ``sq_status``. The function at the pins is release 1.5's, on release 1.3's outline, pins and pin order, so the chip sees no change at the block's edge, only a different list of memory instances. The limit on the workload is 41.1 mW: release 1.5's 43.34 mW less the banks that change, since four 32x46 banks go (4 x 2 mW of allowance and 4 x 0.129 mW of leakage) and two 64x64 banks come (2 x 3 mW and 2 x 0.129 mW). The banks' Liberty gives both sizes the same energy per clock edge, and every store is still written and read once in an address bank and once in a data bank, so the banks' own switching power stays where it was. Releases 1.0 to 1.5 stay as they are and are still built by ``make``.
+Release 1.6 builds the block again from the memories of another product's memory set, which has the kit's two-port 64x64 register file and no 32x46. The store addresses move from four ``fakeregfile_32x46`` banks into two ``fakeregfile_64x64`` banks, so the block holds four banks of one kind instead of six of two. An address word then has 18 columns to spare, and the byte mask moves there from 1,024 flops in ``sq_status``. The function at the pins is release 1.5's, on release 1.3's outline, pins and pin order, so the chip sees no change at the block's edge, only a different list of memory instances. The limit on the workload is 41.1 mW: release 1.5's 43.34 mW (run rec15) less the banks that change, since four 32x46 banks go (4 x 2 mW of allowance and 4 x 0.129 mW of leakage) and two 64x64 banks come (2 x 3 mW and 2 x 0.129 mW). The banks' Liberty gives both sizes the same energy per clock edge, and every store is still written and read once in an address bank and once in a data bank, so the banks' own switching power stays where it was. Releases 1.0 to 1.5 stay as they are and are still built by ``make``.
 
 The requirements keep byte masks, attributes and status in flops (Function, Store intake). Release 1.6 departs from that for the mask alone, as its limits foresee (two banks of addresses and byte masks), because the power limit needs it: with the mask left in flops the estimate below comes to 41.07 mW against 41.1 mW (DR-51).
 
-The configuration is ``signoff/jibe_sq_compact_rf64.toml`` (``jibe_sq_compact_rf64``), built in ``build/jibe_sq_compact_rf64``. The sources are release 1.5's with one more patch, ``rf64/bank_map_rtl.patch``, applied on top of the patches of releases 1.1, 1.4 and 1.5 in a copy of their own. The bench is the locked testbench with release 1.1's and release 1.4's bench patches and its twelve runs, the word-pair run, the filter mask sweep, the ``SPLIT_SEEN`` bench and a directed bench of the bank map (``tests/cases/bank_map_tb.sv``).
+The configuration is ``signoff/jibe_sq_compact_rf64.toml`` (``jibe_sq_compact_rf64``), built in ``build/jibe_sq_compact_rf64``. The sources are release 1.5's with two more patches, ``rf64/bank_map_rtl.patch`` for the RTL and ``rf64/bank_rule_model.patch`` for the model (section Testbench), applied on top of the patches of releases 1.1, 1.4 and 1.5 in a copy of their own. The bench is the locked testbench with release 1.1's and release 1.4's bench patches and its twelve runs, the word-pair run, the filter mask sweep, the ``SPLIT_SEEN`` bench and a directed bench of the bank map (``tests/cases/bank_map_tb.sv``).
 
 Memory map
 ~~~~~~~~~~
@@ -1300,7 +1179,7 @@ The random runs of the testbench resolve addresses out of order (delays of up to
 Testbench
 ~~~~~~~~~
 
-The locked testbench's reference model predicts ``sta*_ready`` from release 1.5's rule, a meeting on equal ``idx[1:0]``, and fails any cycle in which the block's ready differs (DR-48). With two address banks no design can keep that rule. Pairs (0, 2), (4, 6), (8, 10) and so on, sent one pair a cycle, never meet under it, so the model expects both ``sta*_ready`` high throughout, while every one of them needs two writes into address bank 0, which has one write port. Release 1.6's RTL follows its own rule above, so nine of the locked bench's twelve runs report ``sta ready 00, expected 11`` and fail. The item stands open in ``signoff/pending``. In its place the same locked testbench runs with one line of the model changed to release 1.6's rule (``rf64/bank_rule_model.patch``, on a copy of its own), and then all twelve runs pass with no other difference. A configuration of its own, ``signoff/jibe_sq_compact_rf64_bank_rule.toml``, runs sign-off's function checks (bench, gate-level runs, coverage and mutants) on release 1.6 with that bench.
+The locked testbench's reference model predicts ``sta*_ready`` from release 1.5's rule, a meeting on equal ``idx[1:0]``, and fails any cycle in which the block's ready differs (DR-48). With two address banks no design can keep that rule. Pairs (0, 2), (4, 6), (8, 10) and so on, sent one pair a cycle, never meet under it, so the model expects both ``sta*_ready`` high throughout, while every one of them needs two writes into address bank 0, which has one write port. With the model unchanged, nine of the twelve runs report ``sta ready 00, expected 11`` and fail (run rel16). ``rf64/bank_rule_model.patch`` therefore changes that one line of the model to release 1.6's rule, a meeting on equal ``idx[0]``. The patch is one of the locked files, release 1.6's sources apply it to their own copy of the model, and the release configuration runs sign-off's bench, gate-level runs, coverage and mutants with it. In run rec17 all twelve runs passed on the RTL and on both netlists, the runs covered every line and branch, and the bench caught 30 of 30 mutants and 20 of 20 in control logic (29 of 30 by the locked testbench's runs alone).
 
 Release
 ~~~~~~~
@@ -1463,7 +1342,7 @@ Targets
      - 2 stores per cycle, 1.7 G stores/s
      - ``test=workload``
    * - 4-byte stores, two to each word, from release 1.1
-     - at least 1.9 stores per cycle (goal of the ECO's configuration)
+     - at least 1.9 stores per cycle (goal of release 1.1's configuration)
      - 2 stores per cycle after the first
      - ``test=word_stream``
 
