@@ -259,6 +259,16 @@ eco: eco-src floorplan
 eco-%: eco-src floorplan
 	$(ECO_MAKE) $*
 
+# Release 1.0's routed layout, scaled down for runs/layout.png (cells and banks), runs/routed.png and
+# runs/grid.png
+.PHONY: picture
+picture: gds
+	BUILD_DIR=$(BUILD_DIR) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final \
+		openroad -gui -no_init -no_splash -exit flow/picture.tcl
+	convert $(BUILD_DIR)/6_final_cells.png -resize 640x -colors 256 runs/layout.png
+	convert $(BUILD_DIR)/6_final.png -resize 800x -colors 256 runs/routed.png
+	convert $(BUILD_DIR)/6_final_grid.png -resize 800x -colors 256 runs/grid.png
+
 # Release 1.2: the 950 MHz grade
 # A second layout of release 1.1's RTL, from the patched copy, at a core_clk period of 1.052 ns. It
 # runs the same stages in a build folder of its own, with its own constraints and the few settings
