@@ -1,7 +1,7 @@
 Jibe-SQ integration notes
 =========================
 
-Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run full6) unless a section says otherwise (run table in ``runs/``). Release 1.1 adds the same-word split at the L1 ports in a layout on release 1.0's outline and pins, release 1.2 is a second layout of release 1.1 for a ``core_clk`` of 950 MHz, and release 1.3 is release 1.1's function on a smaller outline with spare cells. Releases 1.4 to 1.6 follow from release 1.3. The sections below list what changes for the chip.
+Jibe-SQ (``jibe_sq``) is the senior store queue and memory-ordering release gate of one core. It is a flat hard block in ASAP7 on M1 to M7 that sits between the core's execution ports and ROB on its west edge and the L1's store ports on its east edge. The chip carries one per core. The figures below are from the signed-off layout of release 1.0 (run rec17) unless a section says otherwise (run table in ``runs/``). Release 1.1 adds the same-word split at the L1 ports in a layout on release 1.0's outline and pins, release 1.2 is a second layout of release 1.1 for a ``core_clk`` of 950 MHz, and release 1.3 is release 1.1's function on a smaller outline with spare cells. Releases 1.4 to 1.6 follow from release 1.3. The sections below list what changes for the chip.
 
 Release 1.1
 -----------
@@ -19,7 +19,7 @@ Release 1.1 is release 1.0's function with the same-word split at the L1 ports, 
      - port 1 holds back a store to port 0's 8-byte word while ``CTRL.SPLIT_WORD`` is 1
    * - ``l1s1_valid``
      - driven from a flop
-     - the AND of flops and a 43-bit compare of two slots' address flops. At SS with OCV it leaves 88 ps of the 530 ps budget in the ECO stage's own timing report, and sign-off's output checks passed at every corner. The slow model's clock-to-output arc is 750.7 ps (block 750.2 ps), against 610.1 ps for ``l1s0_valid``
+     - the AND of flops and a 43-bit compare of two slots' address flops. At SS with OCV it has 180.2 ps of slack against the 530 ps budget, and sign-off's output checks pass at every corner. The slow model's clock-to-output arc is 696.2 ps (block 693.4 ps), against 602.8 ps for ``l1s0_valid``
    * - ``l1s1_ready``
      - takes the store on port 1
      - ignored while ``l1s1_valid`` is low
@@ -28,15 +28,15 @@ Release 1.1 is release 1.0's function with the same-word split at the L1 ports, 
      - reset ``0x00000023``, bit 5 ``SPLIT_WORD``. Software writes ``CTRL`` by read-modify-write, or it clears the split
    * - Scan chains
      - eight of 988 flops, one of 75
-     - chains 4 and 6 have 989 flops and return their input inverted, the others are unchanged
+     - chains 1 and 5 have 989 flops and return their input inverted, the others are unchanged
    * - Power on the workload, static drop
-     - 45.6 mW, VDD 2.10%, VSS 2.19%
-     - 45.7 mW, VDD 2.14% (15.0 mV), VSS 2.21% (15.5 mV)
+     - 45.5 mW, VDD 2.20%, VSS 2.13%
+     - 45.6 mW, VDD 2.06% (14.4 mV), VSS 2.10% (14.7 mV)
    * - ``core_clk`` insertion and skew, slow, typical and fast
-     - 318.0 and 30.1 ps, 235.0 and 23.1 ps, 187.7 and 19.8 ps
-     - 317.9 and 29.5 ps, 235.0 and 23.0 ps, 187.7 and 19.8 ps
+     - 312.5 and 32.1 ps, 234.8 and 26.7 ps, 191.7 and 24.7 ps
+     - 307.1 and 29.3 ps, 229.2 and 22.5 ps, 185.7 and 19.0 ps
 
-The interface document carries both releases, marked where they differ. Release 1.1's figures are from run rec11 (``signoff run --record`` on its configuration) and the project checks on the same layout.
+The interface document carries both releases, marked where they differ. Release 1.1's figures are from run rec17 (``signoff run --record`` on its configuration) and the project checks on the same layout.
 
 Release 1.2: the 950 MHz grade
 ------------------------------
@@ -60,24 +60,24 @@ Release 1.2 is release 1.1's function laid out again for the core's faster produ
      - unchanged
    * - Timing models
      - at 850 MHz
-     - written from the grade's constraints at 950 MHz. The slow model's clock-to-output arc of ``l1s1_valid`` is 638.8 ps (block 638.3 ps), against 750.7 ps in release 1.1
+     - written from the grade's constraints at 950 MHz. The slow model's clock-to-output arc of ``l1s1_valid`` is 649.7 ps (block 649.4 ps), against 696.2 ps in release 1.1
    * - Power on the workload, static drop
-     - 45.7 mW, VDD 2.14%, VSS 2.21%
-     - 49.1 mW, of which 34.0 mW are the banks with the specification's allowances. Sign-off's drop is 1.78% (12.4 mV), and the flow's own grid analysis reads VDD 2.19% and VSS 2.27% (15.9 mV) on the same powers. With the bank allowances scaled to 950 MHz (3.35 and 2.24 mW) the block takes 50.7 mW, and the flow's analysis reads VDD 2.24% and VSS 2.32% (16.2 mV), an estimate. Figures from run rel12
+     - 45.6 mW, VDD 2.06%, VSS 2.10%
+     - 49.2 mW, of which 34.0 mW are the banks with the specification's allowances. Sign-off's drop is 1.87% (13.1 mV), and the flow's own grid analysis reads 2.29% on each rail (16.0 mV) on the same powers. With the bank allowances scaled to 950 MHz (3.35 and 2.24 mW) the block takes 50.8 mW, and the flow's analysis reads VDD 2.33% and VSS 2.34% (16.4 mV), an estimate. Figures from run rec17
    * - Supply pins
      - 64 on each net, 32 on each of the north and south edges
      - 70 on each net, 35 on each edge, since the grid has a third set of M7 straps over the east sixth of the core. M7 takes 28.9% of its tracks and M6 16.6%
    * - ``core_clk`` insertion and skew, slow, typical and fast
-     - 317.9 and 29.5 ps, 235.0 and 23.0 ps, 187.7 and 19.8 ps
-     - 302.4 and 21.1 ps, 225.4 and 17.1 ps, 182.3 and 17.3 ps
+     - 307.1 and 29.3 ps, 229.2 and 22.5 ps, 185.7 and 19.0 ps
+     - 314.4 and 24.8 ps, 231.9 and 18.1 ps, 186.1 and 16.5 ps
    * - Scan chains
-     - chains 4 and 6 of 989 flops
+     - chains 1 and 5 of 989 flops
      - chains 1 and 5 of 989 flops, the others of 988 and 75, in the grade's own order
 
 Release 1.3: the compact derivative
 -----------------------------------
 
-Release 1.3 is release 1.1's function at 850 MHz laid out again on an outline 15% smaller, with spare cells for metal-only fixes (specification, Release 1.3). It has its own synthesis, placement, clock tree, routing and grid. The ports, their edges and their order along each edge are release 1.0's, so the neighbours' wiring order does not change, but every pin moves with the smaller edges. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact``, and its figures below are from run rec13. These are the differences that the chip sees:
+Release 1.3 is release 1.1's function at 850 MHz laid out again on an outline 15% smaller, with spare cells for metal-only fixes (specification, Release 1.3). It has its own synthesis, placement, clock tree, routing and grid. The ports, their edges and their order along each edge are release 1.0's, so the neighbours' wiring order does not change, but every pin moves with the smaller edges. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact``, and its figures below are from run rec17. These are the differences that the chip sees:
 
 .. list-table::
    :header-rows: 1
@@ -104,13 +104,13 @@ Release 1.3 is release 1.1's function at 850 MHz laid out again on an outline 15
      - 64 on each net, 32 on each of the north and south edges
      - 64 on each net, 32 on each edge, at the M7 strap ends of the smaller die. M7 takes 28.7% of its tracks and M6 16.3%
    * - Power on the workload, static drop
-     - 45.7 mW, VDD 2.14%, VSS 2.21%
-     - 45.49 mW, of which 31.96 mW are the banks with the specification's allowances. Sign-off's drop is 1.61% on VDD (11.3 mV) and 1.58% on VSS, and the flow's own grid analysis reads 2.05% and 2.01% on the same powers
+     - 45.6 mW, VDD 2.06%, VSS 2.10%
+     - 45.40 mW, of which 31.97 mW are the banks with the specification's allowances. Sign-off's drop is 1.57% on VDD and 1.66% on VSS (11.6 mV), and the flow's own grid analysis reads 1.99% and 2.03% on the same powers
    * - ``core_clk`` insertion and skew, slow, typical and fast
-     - 317.9 and 29.5 ps, 235.0 and 23.0 ps, 187.7 and 19.8 ps
-     - 282.0 and 29.8 ps, 207.3 and 22.6 ps, 165.1 and 19.9 ps
+     - 307.1 and 29.3 ps, 229.2 and 22.5 ps, 185.7 and 19.0 ps
+     - 317.4 and 24.4 ps, 236.8 and 19.9 ps, 191.9 and 17.9 ps
    * - Scan chains
-     - chains 4 and 6 of 989 flops
+     - chains 1 and 5 of 989 flops
      - chains 1 and 5 of 989 flops, the others of 988 and 75, in the derivative's own order. The 40 spare flops are on no chain
    * - Spare cells
      - none
@@ -121,7 +121,7 @@ A later metal-only fix keeps the outline, the pins and the supply pins, so the c
 Release 1.6: four banks of one kind
 -----------------------------------
 
-Release 1.6 is release 1.5's function at the pins with the store entries in four banks of the kit's 64x64 register file (specification, Release 1.6). Its outline, pins, pin order and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.5's, so it drops into the same place in the core's floorplan and the same software runs on it. Only the list of memory instances changes. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_rf64``, and its figures below are from run rec16.
+Release 1.6 is release 1.5's function at the pins with the store entries in four banks of the kit's 64x64 register file (specification, Release 1.6). Its outline, pins, pin order and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.5's, so it drops into the same place in the core's floorplan and the same software runs on it. Only the list of memory instances changes. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_rf64``, and its figures below are from run rec17.
 
 The chip's memory test must take the new list of register files below. The block has no test port of its own into the banks, so a test reaches them only through the functional ports, with the store intake writing them and the release gate reading them.
 
@@ -164,23 +164,23 @@ Releases 1.0 to 1.5 have ``u_addr_bank0.u_ram`` to ``u_addr_bank3.u_ram`` (``fak
      - equal ``idx[1:0]``
      - equal ``idx[0]`` (interface document, Store address and data ports). Both ``sta*_ready`` are low for the next cycle, as before, and stores in program order never meet
    * - Power on the workload
-     - 43.34 mW, 11.38 mW of it outside the banks
-     - 40.19 mW, 10.60 mW of it outside the banks, 29.59 mW in the four banks with 3 mW of allowance each
+     - 43.26 mW, 11.28 mW of it outside the banks
+     - 40.04 mW, 10.45 mW of it outside the banks, 29.59 mW in the four banks with 3 mW of allowance each
    * - Static drop by sign-off, and by the flow's own grid analysis
-     - 1.53% (10.7 mV); 1.94% on each rail
-     - 1.73% (12.1 mV); 2.20% VDD and 2.13% VSS, worst at the west banks
+     - 1.53% (10.7 mV); 1.90% VDD and 1.93% VSS
+     - 1.73% (12.1 mV); 2.18% VDD and 2.12% VSS, worst at the west banks
    * - Setup and hold slack by sign-off, SS and FF
-     - +105.2 ps and +7.7 ps
-     - +110.0 ps and +8.8 ps
-   * - ``l1s1_valid`` at SS, by the flow's timing of the final layout
-     - 92.7 ps left of its 530 ps budget
-     - 127.1 ps left
+     - +103.9 ps and +6.7 ps
+     - +100.3 ps and +8.8 ps
+   * - ``l1s1_valid`` at SS, by sign-off
+     - 161.6 ps left of its 530 ps budget
+     - 176.4 ps left
    * - ``core_clk`` insertion and skew, slow
-     - 292.1 and 29.8 ps
-     - 279.0 and 25.3 ps
+     - 302.4 and 29.8 ps
+     - 291.2 and 26.2 ps
    * - Clock gates
-     - 309 ``ICGx4`` and 131 ``ICGx8DC`` in LVT on register groups, 12 ``ICGx8DC`` in SLVT at the banks
-     - 312 ``ICGx4`` and 128 ``ICGx8DC`` in LVT on register groups, 8 ``ICGx8DC`` in SLVT at the banks
+     - 291 ``ICGx4`` and 149 ``ICGx8DC`` in LVT on register groups, 12 ``ICGx8DC`` in SLVT at the banks
+     - 306 ``ICGx4`` and 134 ``ICGx8DC`` in LVT on register groups, 8 ``ICGx8DC`` in SLVT at the banks
    * - Scan
      - nine chains of 988 and 989 ``core_clk`` flops and 75 ``cfg_clk`` flops
      - nine chains of 855 and 856 ``core_clk`` flops and 75 ``cfg_clk`` flops. At a capture edge after a shifted pattern the banks are sources of unknown values, now on the output queue's mask lanes too
@@ -188,12 +188,12 @@ Releases 1.0 to 1.5 have ``u_addr_bank0.u_ram`` to ``u_addr_bank3.u_ram`` (``fak
      - 520 in release 1.3's 40 groups, none used
      - the same pattern at release 1.6's places, none used
 
-The timing models are those of the new layout, so a chip that read release 1.5's models must take release 1.6's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 681.3 ps in the block and 681.9 ps in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before. Its function checks run the locked testbench with the model patch that gives the model release 1.6's address bank rule (specification, Release 1.6, Testbench), and pass.
+The timing models are those of the new layout, so a chip that read release 1.5's models must take release 1.6's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 683.6 ps in the block and 684.1 ps in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before. Its function checks run the locked testbench with the model patch that gives the model release 1.6's address bank rule (specification, Release 1.6, Testbench), and pass.
 
 Release 1.5: power recovery
 ---------------------------
 
-Release 1.5 is release 1.4's function in a new layout of the compact block, with less power (specification, Release 1.5). Its outline, pins, pin order, bank places and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.4's, so it drops into the same place in the core's floorplan and the same software runs on it. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_lp``, and its figures below are from run rec15.
+Release 1.5 is release 1.4's function in a new layout of the compact block, with less power (specification, Release 1.5). Its outline, pins, pin order, bank places and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.4's, so it drops into the same place in the core's floorplan and the same software runs on it. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_lp``, and its figures below are from run rec17, release 1.4's from run rec14.
 
 .. list-table::
    :header-rows: 1
@@ -212,22 +212,22 @@ Release 1.5 is release 1.4's function in a new layout of the compact block, with
      - the last store that the slot held; both carry no meaning while the port's valid is low (interface document, Release to the L1)
    * - Power on the workload
      - 45.50 mW, 13.54 mW of it outside the banks
-     - 43.34 mW, 11.38 mW of it outside the banks
+     - 43.26 mW, 11.28 mW of it outside the banks
    * - Static drop by sign-off, and by the flow's own grid analysis
      - 1.61% VDD, 1.58% VSS; 2.05% and 2.01%
-     - 1.53% (10.7 mV); 1.94% on each rail
+     - 1.53% (10.7 mV); 1.90% VDD and 1.93% VSS
    * - Setup and hold slack by sign-off, SS and FF
      - +87.4 ps and +8.8 ps
-     - +105.2 ps and +7.7 ps
-   * - ``l1s1_valid`` at SS, by the flow's timing of the final layout
-     - 114.5 ps left of its 530 ps budget
-     - 92.7 ps left
+     - +103.9 ps and +6.7 ps
+   * - ``l1s1_valid`` at SS, left of its 530 ps budget
+     - 114.5 ps by the flow's timing of the final layout
+     - 161.6 ps by sign-off
    * - ``core_clk`` insertion and skew, slow
      - 282.0 and 29.7 ps
-     - 292.1 and 29.8 ps
+     - 302.4 and 29.8 ps
    * - Clock gates
      - 452 ``ICGx8DC`` in SLVT
-     - 309 ``ICGx4`` and 131 ``ICGx8DC`` in LVT on register groups, 12 ``ICGx8DC`` in SLVT at the banks
+     - 291 ``ICGx4`` and 149 ``ICGx8DC`` in LVT on register groups, 12 ``ICGx8DC`` in SLVT at the banks
    * - Scan
      - nine chains, the ``SPLIT_SEEN`` flop on a ``core_clk`` chain
      - nine chains of 988 and 989 ``core_clk`` flops and 75 ``cfg_clk`` flops
@@ -235,12 +235,12 @@ Release 1.5 is release 1.4's function in a new layout of the compact block, with
      - 520 in release 1.3's 40 groups, none used
      - the same
 
-The timing models are those of the new layout: a chip that read release 1.4's models must take release 1.5's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 724.3 ps in the block and in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before.
+The timing models are those of the new layout: a chip that read release 1.4's models must take release 1.5's, though the budgets at the ports are the same. ``make handoff-check`` compares each corner's model with the flat block within 10 ps on every checked arc (for example clock to ``l1s1_valid`` at SS, 701.8 ps in the block and 702.4 ps in the model), and every arc passed. The power and drop figures rest on the banks' typical-only Liberty with the specification's allowances, as before.
 
 Release 1.4: ``PAIR_SAME_WORD`` and ``SPLIT_SEEN``
 --------------------------------------------------
 
-Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (specification, Release 1.4, and the interface document, Register port), laid out again on release 1.3's outline and pins with its settings and spare cells. The supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from run rec14.
+Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (specification, Release 1.4, and the interface document, Register port), laid out again on release 1.3's outline and pins with its settings and spare cells. The supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from run rec14, release 1.3's from run rec17.
 
 .. list-table::
    :header-rows: 1
@@ -263,17 +263,17 @@ Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (speci
    * - Spare cells
      - 520 unused
      - 520 in release 1.3's 40 groups, none used
-   * - ``l1s1_valid`` at SS, by the flow's timing of the final layout
-     - 142.2 ps left of its 530 ps budget
-     - 114.5 ps left
+   * - ``l1s1_valid`` at SS, left of its 530 ps budget
+     - 192.5 ps by sign-off
+     - 114.5 ps by the flow's timing of the final layout
    * - Setup and hold slack by sign-off, SS and FF
-     - +87.5 ps and +8.8 ps
+     - +102.8 ps and +8.5 ps
      - +87.4 ps and +8.8 ps
    * - ``core_clk`` insertion and skew, slow
-     - 282.0 and 29.8 ps
+     - 317.4 and 24.4 ps
      - 282.0 and 29.7 ps
    * - Power on the workload, static drop
-     - 45.49 mW, VDD 1.61%, VSS 1.58%
+     - 45.40 mW, VDD 1.57%, VSS 1.66%
      - 45.50 mW, VDD 1.61%, VSS 1.58% by sign-off, 2.05% and 2.01% by the flow's own grid analysis
    * - Scan
      - 40 spare flops on no chain
@@ -315,7 +315,7 @@ The die is 155.142 by 96.93 um (15,038 um2), with a core of 150.822 by 92.61 um 
 Supply
 ------
 
-VDD and VSS each have 64 pins on M7, one at each end of the block's 32 vertical M7 straps of each net, 32 on the north edge and 32 on the south edge, each 0.544 by 1 um. The chip's grid feeds the block only there. On the workload (two stores per cycle), the block draws 45.6 mW at 0.7 V, about 65 mA, of which 32.0 mW are the six banks with the specification's allowance of 3 mW per 64x64 bank and 2 mW per 32x46 bank. The static drop from the strap ends was 2.10% (14.7 mV) on VDD and 2.19% (15.3 mV) on VSS, against the block's share of 2.5% on each rail. The chip's own drop to the strap ends comes on top, so the chip must budget its share of the total with that in mind.
+VDD and VSS each have 64 pins on M7, one at each end of the block's 32 vertical M7 straps of each net, 32 on the north edge and 32 on the south edge, each 0.544 by 1 um. The chip's grid feeds the block only there. On the workload (two stores per cycle), the block draws 45.5 mW at 0.7 V, about 65 mA, of which 32.0 mW are the six banks with the specification's allowance of 3 mW per 64x64 bank and 2 mW per 32x46 bank. The static drop from the strap ends is 2.20% (15.4 mV) on VDD and 2.13% (14.9 mV) on VSS, against the block's share of 2.5% on each rail. The chip's own drop to the strap ends comes on top, so the chip must budget its share of the total with that in mind.
 
 Core and L1
 -----------
@@ -344,14 +344,14 @@ Clocks and resets
      - Insertion delay, latest sink
      - Skew over all sinks
    * - Slow (SS, 0.63 V, 100 C)
-     - 318.0 ps
-     - 30.1 ps
+     - 312.5 ps
+     - 32.1 ps
    * - Typical (TT)
-     - 235.0 ps
-     - 23.1 ps
+     - 234.8 ps
+     - 26.7 ps
    * - Fast (FF)
-     - 187.7 ps
-     - 19.8 ps
+     - 191.7 ps
+     - 24.7 ps
 
 The timing models carry the same latency as clock-tree arcs. ``cfg_clk`` runs at 100 MHz, is asynchronous to ``core_clk``, and enters on the south edge. It clocks only the register port's handshake, and the registers themselves are on ``core_clk``. ``cfg_clk`` may stop between register accesses or during one, and the access completes once it runs again.
 
@@ -400,7 +400,7 @@ Every ``ready`` output of the block comes from a flop, and every ``ready`` input
 Scan
 ----
 
-Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, of 988 flops each (chains 4 and 6 have 989 in release 1.1, which added a flop to each), and one ``cfg_clk`` chain of 75 flops on ``scan_in[8]`` and ``scan_out[8]``. The chains are ordered by the clock net of their flops after the tree is built. The kit's scan flop has only an inverting output, so a chain of odd length returns its input inverted. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. There is no separate capture mode. The chains are stitched by placement, so their order is only in the hand-off netlist, and in the RTL ``scan_out`` is tied low. The reset synchronizers are not on any chain, and no chain ends on a synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate, and each scan output passes through an AND gate with ``scan_en``, so the scan outputs read 0 in functional mode.
+Scan is full. There are eight ``core_clk`` chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, of 988 flops each (chains 1 and 5 have 989 in release 1.1, which added a flop to each), and one ``cfg_clk`` chain of 75 flops on ``scan_in[8]`` and ``scan_out[8]``. The chains are ordered by the clock net of their flops after the tree is built. The kit's scan flop has only an inverting output, so a chain of odd length returns its input inverted. In mode ``shift`` both clocks run at 100 MHz and ``scan_en`` is held at 1. There is no separate capture mode. The chains are stitched by placement, so their order is only in the hand-off netlist, and in the RTL ``scan_out`` is tied low. The reset synchronizers are not on any chain, and no chain ends on a synchronizer's first stage. ``scan_en`` also drives the test enable of every clock gate, and each scan output passes through an AND gate with ``scan_en``, so the scan outputs read 0 in functional mode.
 
 Hand-off views
 --------------

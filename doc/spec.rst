@@ -477,11 +477,11 @@ The free flops left are the valid and state bits that change most cycles, the po
 
 An output queue slot keeps its value only while it holds a store and nothing pops, so its enable is a pop, or any push while the slot is empty. An empty slot may then hold a stale store, which no port shows as valid.
 
-The placer puts each gate among its group, since the gate's output net pulls it there, and the gate's enable logic lies next to it. The tree builder must balance the gated groups against the free flops, so that a gated flop lands among the free flops rather than a gate delay after them. It counts the delay behind each gate when it balances, so every gate, the bank gates included, stands in the tree as a sink, and the nets behind the gates get no buffers of their own. Trial trees chose this (run record Register clock gating): hanging the bank gates by hand one level above the leaves, as before the register gates came, left the bank pins at both ends of a 71 ps spread, while the builder's own balance with a 20 ps bound gave 30.1 ps at the slow corner on the routed block. Each bank gate still moves beside its bank's clock pin before the tree is built.
+The placer puts each gate among its group, since the gate's output net pulls it there, and the gate's enable logic lies next to it. The tree builder must balance the gated groups against the free flops, so that a gated flop lands among the free flops rather than a gate delay after them. It counts the delay behind each gate when it balances, so every gate, the bank gates included, stands in the tree as a sink, and the nets behind the gates get no buffers of their own. Trial trees chose this (run record Register clock gating): hanging the bank gates by hand one level above the leaves, as before the register gates came, left the bank pins at both ends of a 71 ps spread, while the builder's own balance with a 20 ps bound gave 30.1 ps at the slow corner on the routed block of run full6. Each bank gate still moves beside its bank's clock pin before the tree is built.
 
 A gate's enable must meet the gate's setup at the gate's own clock pin, which is earlier than the group's flops by the gate delay, about 40 ps at the slow corner, and the gate's setup is 45 to 100 ps, longer than a flop's behind a multiplexer. Four enables come late in the cycle: the intake enables start at the store ports (470 ps input delay), the flush position enable at ``rob_flush_valid`` (640 ps), the output queue's pop at the L1 ready inputs (530 ps), and the release head's enable is the grant at the end of R0, which already ends at the bank gates' enables. On the routed netlist before gating, these have about 280, 200, 280 and 230 ps of slack at the slow corner once the earlier clock and the gate's setup are taken off. They are checked again in placed timing on the gated netlist.
 
-The insertion budget stays as above, with the gate's delay in the place of a leaf buffer's, 305 ps at the slow corner against 350 ps, and the routed block came to 318.0 ps. The skew bound of the tree builder is 20 ps, which leaves the rest of the 80 ps for routing and the corners.
+The insertion budget stays as above, with the gate's delay in the place of a leaf buffer's, 305 ps at the slow corner against 350 ps, and the routed block comes to 312.5 ps (run rec17). The skew bound of the tree builder is 20 ps, which leaves the rest of the 80 ps for routing and the corners.
 
 Scan is full, in eight balanced ``core_clk`` chains and one ``cfg_clk`` chain on ``scan_in[8:0]`` and ``scan_out[8:0]``, stitched by placement after the first global placement. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` held at 1. The chains hold about 923 flops each, so a load takes about 9.2 us. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
 
@@ -515,11 +515,11 @@ The grid is fed at the M7 strap ends on the north and south edges, and reaches t
      - vertical strap pairs, 0.544 um wide at a 6.4 um pitch, with a second set over the east third
      - carry the current from the feed points on the north and south edges. The east set follows the drop estimate below (finding DR-8 of the design review).
 
-The M6 and M7 straps are joined with a via pitch of 0.078 um, since the tool's default cut arrays break the V6 spacing rule. On the routed block of run full6 the grid took 16.6% of the M6 tracks and 26.4% of the M7 tracks (project track report).
+The M6 and M7 straps are joined with a via pitch of 0.078 um, since the tool's default cut arrays break the V6 spacing rule. On release 1.0's routed block (run rec17) the grid takes 16.6% of the M6 tracks and 26.4% of the M7 tracks (project track report).
 
 The kit's Liberty gives each bank 4.7 mW with free-running clocks. For IR analysis we add 3 mW to each 64x64 bank and 2 mW to each 32x46 bank, so the macros are budgeted at 6 x 4.7 + 2 x 3 + 4 x 2 = 42 mW (60 mA) until the workload has been measured. Logic takes about 20 mW.
 
-Spread over the die, the logic's current needs only about 1% of M7. The macros' current enters near the feeds but is concentrated in the east third. With a uniform grid of 30% (15% per net), the drop to the inner edge of a 28 um deep 64x64 bank is about 14 mV, plus 3 mV from the release band and 2 to 4 mV into the bank, 19 to 21 mV in all, which is over the limit. A uniform grid would need about 35% of M7. So the M7 straps are denser over the east third (about 45%) and sparser elsewhere (about 22%), which averages (45 + 22 + 22) / 3 = 29.7% over the block. At 45% the strap drop scales to about 14 x 30 / 45 = 9.3 mV, and the total to 14 to 16 mV (2.0 to 2.3%). The grid plan takes no credit for shallow banks, since turned banks are not allowed. The sign-off drop on the workload, with the specification's 3 mW and 2 mW added per bank, is 14.7 mV (2.10%) on VDD and 15.3 mV (2.19%) on VSS on the routed block of run full6.
+Spread over the die, the logic's current needs only about 1% of M7. The macros' current enters near the feeds but is concentrated in the east third. With a uniform grid of 30% (15% per net), the drop to the inner edge of a 28 um deep 64x64 bank is about 14 mV, plus 3 mV from the release band and 2 to 4 mV into the bank, 19 to 21 mV in all, which is over the limit. A uniform grid would need about 35% of M7. So the M7 straps are denser over the east third (about 45%) and sparser elsewhere (about 22%), which averages (45 + 22 + 22) / 3 = 29.7% over the block. At 45% the strap drop scales to about 14 x 30 / 45 = 9.3 mV, and the total to 14 to 16 mV (2.0 to 2.3%). The grid plan takes no credit for shallow banks, since turned banks are not allowed. The sign-off drop on the workload, with the specification's 3 mW and 2 mW added per bank, is 15.4 mV (2.20%) on VDD and 14.9 mV (2.13%) on VSS on the routed block of run rec17.
 
 The block is one level, so the whole 2.5% is its own. It is measured from the M7 strap ends, and the chip's drop to those points comes on top.
 
@@ -788,7 +788,7 @@ The grade runs release 1.0's flow scripts. Its constraints differ only in the pe
    * - ``m7_third_share``
      - 0
      - 1/6
-     - A third M7 set over the east sixth of the core, where the drop then peaked. M7 takes 28.9% of its tracks.
+     - A third M7 set over the east sixth of the core, where the drop then peaked. M7 takes 28.9% of its tracks (run rec17).
 
 Power and drop at 950 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -797,7 +797,7 @@ Release 1.1's ECO layout took 45.7 mW on the workload at 850 MHz (run rec11): 13
 
 The worst drop lies at the east edge half way between the bank rows (152.6, 43.7 um in run rec11), which is the point furthest from the M7 strap ends on the north and south edges. The flow's own grid analysis gives the scaled figure on the grade's routed layout, and the run record and the README carry it as an estimate. If it is over 2.5%, the M7 straps over the east strip are made wider, since M7 stood at 26.4% of its tracks against the limit of 30% and M6 at 16.6% against 20% in run full6.
 
-On the grade's first layout the flow's analysis read 2.89% with the scaled allowances, over the limit, and the worst point lay on a data bank's own pins rather than at the east edge. M7 straps cannot be made wider than 0.544 um in this kit, so the grid took denser stripes over the banks and a third set of M7 straps over the east sixth instead (run record 950 MHz grade: grid). On the signed-off layout (run rec12) the block takes 49.1 mW on the workload, sign-off reads a drop of 1.78% (12.4 mV), and the flow's own analysis reads 2.27% with the allowances as locked and 2.32% (16.2 mV, VSS) with them scaled to 950 MHz, an estimate.
+On the grade's first layout the flow's analysis read 2.89% with the scaled allowances, over the limit, and the worst point lay on a data bank's own pins rather than at the east edge. M7 straps cannot be made wider than 0.544 um in this kit, so the grid took denser stripes over the banks and a third set of M7 straps over the east sixth instead (run record 950 MHz grade: grid). On the signed-off layout (run rec17) the block takes 49.2 mW on the workload, sign-off reads a drop of 1.87% (13.1 mV), and the flow's own analysis reads 2.29% with the allowances as locked and 2.34% (16.4 mV, VSS) with them scaled to 950 MHz, an estimate.
 
 Release 1.3: the compact derivative
 -----------------------------------
@@ -1270,7 +1270,7 @@ Power beside release 1.5's measured table (run rec15), in mW on the workload. Th
 
 The estimate leaves 0.29 mW below the limit, and release 1.5's trials of one layout differed by up to 0.3 mW in the clock tree alone, so the margin is thin. Hold buffers are the next row to watch: on release 1.5's layout 191 sat on bank pins, and the address banks now have 122 write inputs (54 data, 6 address and the enable, twice) instead of 208. The layout is judged by the flow's power estimate after the tree stage, before routing.
 
-The block loses about 3,100 placed instances with the mask flops and their selects, from 48,813 in release 1.5 to about 45,700, below the requirements' estimate of about 48,000. ``FILTER_DEPTH`` can't be raised to make up the count, because it is also the size of the core's load queue.
+The block loses about 3,100 placed instances with the mask flops and their selects, from 48,813 in release 1.5 (run rec15) to about 45,700, below the requirements' estimate of about 48,000. ``FILTER_DEPTH`` can't be raised to make up the count, because it is also the size of the core's load queue.
 
 Floorplan
 ~~~~~~~~~
