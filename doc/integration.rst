@@ -193,7 +193,7 @@ The timing models are those of the new layout, so a chip that read release 1.5's
 Release 1.5: power recovery
 ---------------------------
 
-Release 1.5 is release 1.4's function in a new layout of the compact block, with less power (specification, Release 1.5). Its outline, pins, pin order, bank places and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.4's, so it drops into the same place in the core's floorplan and the same software runs on it. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_lp``, and its figures below are from run rec17, release 1.4's from run rec14.
+Release 1.5 is release 1.4's function in a new layout of the compact block, with less power (specification, Release 1.5). Its outline, pins, pin order, bank places and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.4's, so it drops into the same place in the core's floorplan and the same software runs on it. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_lp``, and its figures below are from run rec17, release 1.4's from its layout of run l17c (runs eco2_try and rel17).
 
 .. list-table::
    :header-rows: 1
@@ -211,19 +211,19 @@ Release 1.5 is release 1.4's function in a new layout of the compact block, with
      - whatever the output queue last loaded into the slot
      - the last store that the slot held; both carry no meaning while the port's valid is low (interface document, Release to the L1)
    * - Power on the workload
-     - 45.50 mW, 13.54 mW of it outside the banks
+     - measured by run rel17; 45.60 mW, 13.62 mW of it outside the banks, on its first new layout (run rec17)
      - 43.26 mW, 11.28 mW of it outside the banks
    * - Static drop by sign-off, and by the flow's own grid analysis
-     - 1.61% VDD, 1.58% VSS; 2.05% and 2.01%
+     - measured by run rel17; 1.59% by sign-off on its first new layout (run rec17)
      - 1.53% (10.7 mV); 1.90% VDD and 1.93% VSS
    * - Setup and hold slack by sign-off, SS and FF
-     - +87.4 ps and +8.8 ps
+     - +67.1 ps and +2.8 ps
      - +103.9 ps and +6.7 ps
    * - ``l1s1_valid`` at SS, left of its 530 ps budget
-     - 114.5 ps by the flow's timing of the final layout
+     - 179.5 ps by sign-off
      - 161.6 ps by sign-off
    * - ``core_clk`` insertion and skew, slow
-     - 282.0 and 29.7 ps
+     - 323.1 and 20.9 ps
      - 302.4 and 29.8 ps
    * - Clock gates
      - 452 ``ICGx8DC`` in SLVT
@@ -240,7 +240,7 @@ The timing models are those of the new layout: a chip that read release 1.4's mo
 Release 1.4: ``PAIR_SAME_WORD`` and ``SPLIT_SEEN``
 --------------------------------------------------
 
-Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (specification, Release 1.4, and the interface document, Register port), laid out again on release 1.3's outline and pins with its settings and spare cells. The supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from run rec14, release 1.3's from run rec17.
+Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (specification, Release 1.4, and the interface document, Register port), laid out again on release 1.3's outline and pins with its settings and spare cells. The supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from its layout of run l17c (timing by sign-off's slack and clocks checks in run eco2_try, insertion and skew by the project checks), release 1.3's from run rec17. Its power and drop are measured by run rel17.
 
 .. list-table::
    :header-rows: 1
@@ -265,16 +265,16 @@ Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (speci
      - 520 in release 1.3's 40 groups, none used
    * - ``l1s1_valid`` at SS, left of its 530 ps budget
      - 192.5 ps by sign-off
-     - 114.5 ps by the flow's timing of the final layout
+     - 179.5 ps by sign-off
    * - Setup and hold slack by sign-off, SS and FF
      - +102.8 ps and +8.5 ps
-     - +87.4 ps and +8.8 ps
+     - +67.1 ps and +2.8 ps
    * - ``core_clk`` insertion and skew, slow
      - 317.4 and 24.4 ps
-     - 282.0 and 29.7 ps
+     - 323.1 and 20.9 ps
    * - Power on the workload, static drop
      - 45.40 mW, VDD 1.57%, VSS 1.66%
-     - 45.50 mW, VDD 1.61%, VSS 1.58% by sign-off, 2.05% and 2.01% by the flow's own grid analysis
+     - measured by run rel17; 45.60 mW on its first new layout (run rec17)
    * - Scan
      - 40 spare flops on no chain
      - the ``SPLIT_SEEN`` flop on a ``core_clk`` chain, the 40 spare flops on none

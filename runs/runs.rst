@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` from the final DEF of run full6 and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` is drawn by ``flow/eco_picture.tcl`` (``make eco-picture``) from the ECO's final DEF, with the added cells highlighted. ``signoff.csv`` is written by ``signoff run --record``, in run full6 for ``jibe_sq`` and in run rec11 for ``jibe_sq-eco1``, and ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1, and ``signoff.csv`` has the grade's rows from run rec12. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6, and ``signoff.csv`` has the derivative's rows from run rec13. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` is drawn by ``flow/eco_split_seen_picture.tcl`` (``make eco2-picture``) from ECO 2's final DEF of run rec14, with the used spares and the rerouted nets highlighted, and ``signoff.csv`` has ECO 2's rows from run rec14. ``compact_lp.png`` is drawn by ``flow/picture.tcl`` (``make lp-picture``) from release 1.5's final DEF of run rec15 and scaled down, and ``signoff.csv`` has release 1.5's rows from run rec15. ``signoff_rel14.txt`` and ``project_checks_rel14.txt`` are lines taken from the log, the report and the check logs of run rel14, and ``signoff_rel15.txt`` and ``project_checks_rel15.txt`` from those of run rel15. ``compact_rf64.png`` and ``compact_rf64_banks.png`` are drawn by ``flow/picture.tcl`` and ``flow/bank_picture.tcl`` (``make rf64-picture``) from release 1.6's final DEF of run rf64_f1 and scaled down, and ``signoff.csv`` has release 1.6's rows from run rec16. ``signoff_rel16.txt`` and ``project_checks_rel16.txt`` are lines taken from the log, the reports and the check logs of run rel16. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's. Power figures marked as the flow's estimate come from ``make power-estimate`` on the stage named, at TT with the banks' allowance.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` (``make picture``) from release 1.0's final DEF of run l17b and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` was drawn by ``flow/eco_picture.tcl`` from ECO 1's final DEF, with the added cells highlighted, by a make target that went with the ECO stages after commit 9e4f981. ``signoff.csv`` is written by ``signoff run --record``, for every configuration in run rec17. ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` was drawn by ``flow/eco_split_seen_picture.tcl`` from ECO 2's final DEF of run rec14 (its make target went with the ECO stages after commit 9e4f981), with the used spares and the rerouted nets highlighted. ``compact_lp.png`` is drawn by ``flow/picture.tcl`` (``make lp-picture``) from release 1.5's final DEF of run l17 and scaled down. ``signoff_rel14.txt`` and ``project_checks_rel14.txt`` are lines taken from the log, the report and the check logs of run rel14, and ``signoff_rel15.txt`` and ``project_checks_rel15.txt`` from those of run rel15. ``compact_rf64.png`` and ``compact_rf64_banks.png`` are drawn by ``flow/picture.tcl`` and ``flow/bank_picture.tcl`` (``make rf64-picture``) from release 1.6's final DEF of run l17 and scaled down. ``signoff_rel16.txt`` and ``project_checks_rel16.txt`` are lines taken from the log, the reports and the check logs of run rel16. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's. Power figures marked as the flow's estimate come from ``make power-estimate`` on the stage named, at TT with the banks' allowance.
 
 .. list-table::
    :header-rows: 1
@@ -936,3 +936,83 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - not routed
      - not read
      - README, Release 1.6; 20 minutes 1 second with the machine otherwise idle
+   * - l17, the seven layouts from the mended register port (``make gds eco grade compact eco2 lp rf64``)
+     - 79a8209
+     - final, every stage clean; releases 1.1 and 1.4 laid out from their patched RTL for the first time
+     - +60.8, +68.3, +36.2, +58.7, +64.1, +66.9, +66.2 (flow, SS, releases 1.0 to 1.6)
+     - 0
+     - +6.5, +9.5, +9.8, +9.0, +9.1, +6.0, +9.6 (flow, FF)
+     - 0
+     - 0 (router)
+     - not read
+     - Register port mend
+   * - cross10, ``signoff run signoff/jibe_sq.toml --only crossings`` on release 1.0's l17 layout
+     - 79a8209
+     - FAIL: one crossing with no entry, ``u_cfg_reset.stage2`` (``cfg_clk``) to ``u_regs.u_req_sync.stage1`` (``core_clk``); PASS (6 of 6 items) once the request synchronizer is gated by that reset and the reset has an entry of its own
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+     - Register port mend
+   * - l17b, the seven layouts with the read-data capture register moved off the end of the ``cfg_clk`` chain in every release
+     - cc65546
+     - final, every stage clean; release 1.0's layout changed, its chain now ending on ``u_regs.cfg_wdata_q[25]``; the final DEFs of releases 1.1 to 1.6 byte-identical to l17
+     - +60.7 (flow, release 1.0)
+     - 0
+     - +8.4 (flow, FF, release 1.0)
+     - 0
+     - 0 (router)
+     - not read
+     - Register port mend
+   * - rec17, ``make signoff-RELEASE SIGNOFF_FLAGS=--record`` for each release, three to five side by side
+     - cc65546 (layouts of l17b), ef0c5db for the record file
+     - SIGNOFF PASS for releases 1.0 (28 checks), 1.1 (29), 1.2 (29), 1.3 (29) and 1.5 (29); release 1.6 failed only bench, coverage, gate-level runs and mutants on their pending rows, which had nothing left to hold (all 12 runs passed on the RTL and both netlists, 100% of lines and branches, 30 of 30 and 20 of 20 mutants); release 1.4 failed clocks (88.7 ps of slew at TT on 51 clock pins, limit 60 ps); release 1.1's first run was ended by the machine running out of memory with five runs side by side, and ran again
+     - +90.8, +94.5, +48.8, +102.8, +85.6, +103.9, +100.3 (sign-off, SS)
+     - 0
+     - +7.9, +8.5, +9.3, +8.5, +8.2, +6.7, +8.8 (sign-off, FF)
+     - 0
+     - 0
+     - 7,466, 7,464, 7,428, 7,532, 7,536, 7,390, 6,622 (sign-off)
+     - Register port mend
+   * - l17c, release 1.4 with its register clock gates moved to their registers (``eco2/settings.tcl``)
+     - ef0c5db
+     - final, every stage clean; gate of filter entry 49 at (43.1, 76.7) um among its flops; sign-off's ``slack`` and ``electrical`` passed on it (run eco2_try)
+     - +57.8 (flow)
+     - 0
+     - +2.8 (flow, FF)
+     - 0
+     - 0 (router)
+     - not read
+     - Register port mend
+   * - eco2_try, ``signoff run signoff/jibe_sq_compact_eco2.toml --only slack,clocks,electrical`` on release 1.4's l17c layout
+     - ef0c5db
+     - slack (42 items), clocks (16) and electrical (13) passed; ``l1s1_valid`` +179.5 ps at SS
+     - +67.1 (sign-off)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - Register port mend
+   * - pc17, ``make -k project-checks-RELEASE`` on each new layout
+     - cc65546 (releases 1.0 to 1.3, 1.5, 1.6), ef0c5db (release 1.4)
+     - every check passed on every layout: insertion at most 323.1 ps and skew at most 32.1 ps at every corner, SLVT at most 3.7%, grid M7 at most 28.9% and M6 16.6%, no geometry above M7, scan shift, reset, equivalence, hand-off checks, floorplan rules on every final DEF, spare cells, the power-up bench on all seven final netlists and on every release's RTL, and the bench failing on the register port before the mend; release 1.4's drop by the flow's own grid analysis was left for run rel17, which gives it sign-off's powers of its new layout
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - not read
+     - Register port mend
+   * - ci17, ``bash .ci/run`` from a fresh clone with an empty HOME
+     - 217ded3
+     - the 21 steps: ``ci: 21 passed, 0 failed``
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+     - README, Building and testing; 40 minutes 9 seconds beside the last sign-off runs of rec17 and the project checks
