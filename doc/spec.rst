@@ -483,7 +483,7 @@ A gate's enable must meet the gate's setup at the gate's own clock pin, which is
 
 The insertion budget stays as above, with the gate's delay in the place of a leaf buffer's, 305 ps at the slow corner against 350 ps, and the routed block comes to 312.5 ps (run rec17). The skew bound of the tree builder is 20 ps, which leaves the rest of the 80 ps for routing and the corners.
 
-Scan is full, in eight balanced ``core_clk`` chains and one ``cfg_clk`` chain on ``scan_in[8:0]`` and ``scan_out[8:0]``, stitched by placement after the first global placement. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` held at 1. The chains hold about 923 flops each, so a load takes about 9.2 us. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. ``scan_en`` gets its own buffer tree.
+Scan is full, in eight balanced ``core_clk`` chains and one ``cfg_clk`` chain on ``scan_in[8:0]`` and ``scan_out[8:0]``, stitched by placement after the first global placement. Mode ``shift`` runs both clocks at 100 MHz with ``scan_en`` held at 1. The chains hold about 923 flops each, so a load takes about 9.2 us. The reset synchronizers stay out of the chains, and no chain ends on a synchronizer's first stage. The tree stage stitches the chains again by clock net, which can leave a read-data capture register of the register port, which samples ``core_clk``, at the end of the ``cfg_clk`` chain, so the nearest other unit then moves to the end (``scan_end_past_capture``). ``scan_en`` gets its own buffer tree.
 
 Power grid
 ----------
@@ -975,10 +975,6 @@ The derivative runs release 1.0's flow scripts and constraints. Scan chains, reg
      - 0
      - 0.17
      - the drop by the flow's analysis, with three straps over the data banks (DR-32)
-   * - ``scan_end_past_capture``
-     - 0
-     - 1
-     - the first routed trial ended the ``cfg_clk`` chain on the register port's read data capture registers, which sample ``core_clk``, and the scan rule of the floorplan rules forbids that
    * - ``max_utilization``, ``starting_utilization``
      - 65, none
      - 75, 59.5 to 60.0
@@ -987,7 +983,7 @@ The derivative runs release 1.0's flow scripts and constraints. Scan chains, reg
 Release 1.4: ``PAIR_SAME_WORD`` and ``SPLIT_SEEN``
 --------------------------------------------------
 
-Release 1.4 changes two fields of ``CTRL`` in the compact derivative. It is laid out from its twice-patched RTL on release 1.3's outline and pins, with release 1.3's settings and spare cells, and ``eco2/settings.tcl`` copies the pins from release 1.3's floorplan. ``make eco2`` builds it in ``build/jibe_sq_compact_eco2``, and ``make eco2-STAGE`` runs its flow up to STAGE. Releases 1.0 to 1.3 stay as they are and are still built by ``make``.
+Release 1.4 changes two fields of ``CTRL`` in the compact derivative. It is laid out from its twice-patched RTL on release 1.3's outline and pins, with release 1.3's settings and spare cells, and ``eco2/settings.tcl`` copies the pins from release 1.3's floorplan. Its settings also move each register clock gate to the mean place of its registers, as the grade's do, because the first layout left the gate of filter entry 49 about 50 um from its flops, over the 60 ps clock slew limit at TT (run record Register port mend). ``make eco2`` builds it in ``build/jibe_sq_compact_eco2``, and ``make eco2-STAGE`` runs its flow up to STAGE. Releases 1.0 to 1.3 stay as they are and are still built by ``make``.
 
 Function
 ~~~~~~~~
