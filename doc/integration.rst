@@ -211,10 +211,10 @@ Release 1.5 is release 1.4's function in a new layout of the compact block, with
      - whatever the output queue last loaded into the slot
      - the last store that the slot held; both carry no meaning while the port's valid is low (interface document, Release to the L1)
    * - Power on the workload
-     - measured by run rel17; 45.60 mW, 13.62 mW of it outside the banks, on its first new layout (run rec17)
+     - 45.63 mW, 13.65 mW of it outside the banks (run rel17)
      - 43.26 mW, 11.28 mW of it outside the banks
    * - Static drop by sign-off, and by the flow's own grid analysis
-     - measured by run rel17; 1.59% by sign-off on its first new layout (run rec17)
+     - 1.65% (11.5 mV); 2.06% VDD and 2.09% VSS (run rel17)
      - 1.53% (10.7 mV); 1.90% VDD and 1.93% VSS
    * - Setup and hold slack by sign-off, SS and FF
      - +67.1 ps and +2.8 ps
@@ -240,7 +240,7 @@ The timing models are those of the new layout: a chip that read release 1.4's mo
 Release 1.4: ``PAIR_SAME_WORD`` and ``SPLIT_SEEN``
 --------------------------------------------------
 
-Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (specification, Release 1.4, and the interface document, Register port), laid out again on release 1.3's outline and pins with its settings and spare cells. The supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from its layout of run l17c (timing by sign-off's slack and clocks checks in run eco2_try, insertion and skew by the project checks), release 1.3's from run rec17. Its power and drop are measured by run rel17.
+Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (specification, Release 1.4, and the interface document, Register port), laid out again on release 1.3's outline and pins with its settings and spare cells. The supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from its layout of run l17c (timing by sign-off's slack and clocks checks in run eco2_try, insertion and skew by the project checks), release 1.3's from run rec17. Its power and drop are from run rel17.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (speci
      - 323.1 and 20.9 ps
    * - Power on the workload, static drop
      - 45.40 mW, VDD 1.57%, VSS 1.66%
-     - measured by run rel17; 45.60 mW on its first new layout (run rec17)
+     - 45.63 mW, 1.65% by sign-off, VDD 2.06% and VSS 2.09% by the flow's own grid analysis (run rel17)
    * - Scan
      - 40 spare flops on no chain
      - the ``SPLIT_SEEN`` flop on a ``core_clk`` chain, the 40 spare flops on none

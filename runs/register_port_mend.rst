@@ -97,8 +97,8 @@ Before and after, sign-off figures of run rel16 (the released layouts with the f
    * - 1.4
      - +87.4, +67.1
      - +8.8, +2.8
-     - 45.50, rel17
-     - 1.61%, rel17
+     - 45.50, 45.63
+     - 1.61%, 1.65%
      - 282.0, 323.1
      - 48,737, 48,979
    * - 1.5
