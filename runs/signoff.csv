@@ -70,20 +70,20 @@ jibe_sq_compact,wire_length_um,353289
 jibe_sq_compact-eco2,bench_retire_to_release_cycles,5
 jibe_sq_compact-eco2,bench_stores_per_cycle,2
 jibe_sq_compact-eco2,bench_word_pair_stores_per_cycle,2
-jibe_sq_compact-eco2,cell_area_um2,7535.66
+jibe_sq_compact-eco2,cell_area_um2,7517.21
 jibe_sq_compact-eco2,core_area_um2,11761.9
 jibe_sq_compact-eco2,die_area_um2,12745.4
 jibe_sq_compact-eco2,excepted_endpoints,465
 jibe_sq_compact-eco2,exceptions,9
-jibe_sq_compact-eco2,hold_slack_ns,0.008197
+jibe_sq_compact-eco2,hold_slack_ns,0.002785
 jibe_sq_compact-eco2,max_delays_ns,11.176
 jibe_sq_compact-eco2,period_ns,1.176
-jibe_sq_compact-eco2,power_mw,45.5988
-jibe_sq_compact-eco2,setup_slack_ns,0.085568
+jibe_sq_compact-eco2,power_mw,45.6306
+jibe_sq_compact-eco2,setup_slack_ns,0.067095
 jibe_sq_compact-eco2,store_rate_gsps,1.70068
 jibe_sq_compact-eco2,synth_cells,41553
 jibe_sq_compact-eco2,timed_endpoints,42666
-jibe_sq_compact-eco2,wire_length_um,354555
+jibe_sq_compact-eco2,wire_length_um,372320
 jibe_sq_compact_lp,bench_retire_to_release_cycles,5
 jibe_sq_compact_lp,bench_stores_per_cycle,2
 jibe_sq_compact_lp,bench_word_pair_stores_per_cycle,2
