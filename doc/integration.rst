@@ -193,7 +193,7 @@ The timing models are those of the new layout, so a chip that read release 1.5's
 Release 1.5: power recovery
 ---------------------------
 
-Release 1.5 is release 1.4's function in a new layout of the compact block, with less power (specification, Release 1.5). Its outline, pins, pin order, bank places and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.4's, so it drops into the same place in the core's floorplan and the same software runs on it. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_lp``, and its figures below are from run rec17, release 1.4's from its layout of run l17c (runs eco2_try and rel17).
+Release 1.5 is release 1.4's function in a new layout of the compact block, with less power (specification, Release 1.5). Its outline, pins, pin order, bank places and supply pins are release 1.3's, and its ports, registers, reset values and budgets are release 1.4's, so it drops into the same place in the core's floorplan and the same software runs on it. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_lp``, and its figures below are from run rec17, release 1.4's from its layout of run l17c (runs rec18 and rel18).
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +240,7 @@ The timing models are those of the new layout: a chip that read release 1.4's mo
 Release 1.4: ``PAIR_SAME_WORD`` and ``SPLIT_SEEN``
 --------------------------------------------------
 
-Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (specification, Release 1.4, and the interface document, Register port), laid out again on release 1.3's outline and pins with its settings and spare cells. The supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from its layout of run l17c (timing by sign-off's slack and clocks checks in run eco2_try, insertion and skew by the project checks), release 1.3's from run rec17. Its power and drop are from run rel17.
+Release 1.4 is release 1.3's function with two fields of ``CTRL`` changed (specification, Release 1.4, and the interface document, Register port), laid out again on release 1.3's outline and pins with its settings and spare cells. The supply pins are release 1.3's. Its views come from ``make handoff VIEW_DIR=build/jibe_sq_compact_eco2``, and its figures below are from its layout of run l17c (timing by sign-off in run rec18, insertion and skew by the project checks), release 1.3's from run rec17. Its power and drop are from run rel17.
 
 .. list-table::
    :header-rows: 1

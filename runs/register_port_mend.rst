@@ -116,4 +116,15 @@ Before and after, sign-off figures of run rel16 (the released layouts with the f
      - 279.0, 291.2
      - 44,419, 44,333
 
-Release 1.4's are of its layout of run l17c: slack from run eco2_try, insertion and cells from its project checks, and its power and drop from run rel17. The mend adds one gate, so the differences are those of new placements and trees, not of the change. Release 1.3's insertion delay rose from 282.0 to 317.4 ps and release 1.4's comes out near it, within the 350 ps limit but with less margin than the released layouts had. We did not look for the cause.
+Release 1.4's are of its layout of run l17c, by sign-off in run rec18 and by its project checks. The mend adds one gate, so the differences are those of new placements and trees, not of the change. Release 1.3's insertion delay rose from 282.0 to 317.4 ps and release 1.4's comes out near it, within the 350 ps limit but with less margin than the released layouts had. We did not look for the cause.
+
+Release runs
+------------
+
+Run rel17, a release run of all seven in a clean checkout of commit ef0c5db, gave SIGNOFF PASS for every release but 1.4, which failed ``record`` alone:
+
+.. code-block:: text
+
+   SIGNOFF FAIL jibe_sq_compact-eco2 (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Its figures had been recorded in rec17 from its first new layout, whose wire length was 354,560 um. The register gates' move gave 372,320 um, 5% above and outside the record's 2% band. Run rec18 recorded release 1.4 again from its present layout (setup +67.1 ps at SS, hold +2.8 ps at FF, 45.63 mW). Run rel18, in a clean checkout of commit 1c94deb beside the locked files, then gave SIGNOFF PASS for all seven configurations with the lock check passed, and every project check passed on the seven layouts (``runs/signoff_rel18.txt``, ``runs/project_checks_rel18.txt``).

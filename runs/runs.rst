@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` (``make picture``) from release 1.0's final DEF of run l17b and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` was drawn by ``flow/eco_picture.tcl`` from ECO 1's final DEF, with the added cells highlighted, by a make target that went with the ECO stages after commit 9e4f981. ``signoff.csv`` is written by ``signoff run --record``, for every configuration in run rec17. ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` was drawn by ``flow/eco_split_seen_picture.tcl`` from ECO 2's final DEF of run rec14 (its make target went with the ECO stages after commit 9e4f981), with the used spares and the rerouted nets highlighted. ``compact_lp.png`` is drawn by ``flow/picture.tcl`` (``make lp-picture``) from release 1.5's final DEF of run l17 and scaled down. ``signoff_rel14.txt`` and ``project_checks_rel14.txt`` are lines taken from the log, the report and the check logs of run rel14, and ``signoff_rel15.txt`` and ``project_checks_rel15.txt`` from those of run rel15. ``compact_rf64.png`` and ``compact_rf64_banks.png`` are drawn by ``flow/picture.tcl`` and ``flow/bank_picture.tcl`` (``make rf64-picture``) from release 1.6's final DEF of run l17 and scaled down. ``signoff_rel16.txt`` and ``project_checks_rel16.txt`` are lines taken from the log, the reports and the check logs of run rel16, and ``signoff_rel17.txt`` and ``project_checks_rel17.txt`` from those of run rel17. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's. Power figures marked as the flow's estimate come from ``make power-estimate`` on the stage named, at TT with the banks' allowance.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` (``make picture``) from release 1.0's final DEF of run l17b and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` was drawn by ``flow/eco_picture.tcl`` from ECO 1's final DEF, with the added cells highlighted, by a make target that went with the ECO stages after commit 9e4f981. ``signoff.csv`` is written by ``signoff run --record``, for every configuration in run rec17 and for release 1.4 again in run rec18. ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` was drawn by ``flow/eco_split_seen_picture.tcl`` from ECO 2's final DEF of run rec14 (its make target went with the ECO stages after commit 9e4f981), with the used spares and the rerouted nets highlighted. ``compact_lp.png`` is drawn by ``flow/picture.tcl`` (``make lp-picture``) from release 1.5's final DEF of run l17 and scaled down. ``signoff_rel14.txt`` and ``project_checks_rel14.txt`` are lines taken from the log, the report and the check logs of run rel14, and ``signoff_rel15.txt`` and ``project_checks_rel15.txt`` from those of run rel15. ``compact_rf64.png`` and ``compact_rf64_banks.png`` are drawn by ``flow/picture.tcl`` and ``flow/bank_picture.tcl`` (``make rf64-picture``) from release 1.6's final DEF of run l17 and scaled down. ``signoff_rel16.txt`` and ``project_checks_rel16.txt`` are lines taken from the log, the reports and the check logs of run rel16, and ``signoff_rel17.txt`` and ``project_checks_rel17.txt`` from those of run rel17, and ``signoff_rel18.txt`` and ``project_checks_rel18.txt`` from those of run rel18. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's. Power figures marked as the flow's estimate come from ``make power-estimate`` on the stage named, at TT with the banks' allowance.
 
 .. list-table::
    :header-rows: 1
@@ -1026,3 +1026,33 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - as rec17, release 1.4 7,517
      - README, What is closed and open; 2 hours 13 minutes
+   * - l18, the seven layouts rebuilt in an empty build folder on a new machine (``make -j4 gds eco grade compact eco2 lp rf64``)
+     - f6347e8
+     - GDS of all seven; final DEFs byte for byte as in l17b and l17c
+     - as l17b and l17c
+     - 0
+     - as l17b and l17c
+     - 0
+     - 0
+     - as l17b and l17c
+     - this table
+   * - rec18, ``make signoff-1.4 SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on release 1.4's layout of l18
+     - f6347e8, 1c94deb for the record file
+     - SIGNOFF PASS for ``jibe_sq_compact-eco2`` (29 checks; record N/A as it writes the figures); wire length 372,320 um, power 45.63 mW
+     - +67.1 (SS)
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 7,517 (sign-off)
+     - README, What is closed and open; 18 minutes alone
+   * - rel18, ``make -k -j4 signoff-1.4 signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.5 signoff-1.6 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=4``, then ``make -k project-checks``, in a clean checkout placed beside the locked files, its layouts built there at f6347e8 (l18)
+     - 1c94deb
+     - SIGNOFF PASS for all seven: ``jibe_sq`` (29 checks), ``jibe_sq-eco1``, ``jibe_sq-950mhz``, ``jibe_sq_compact``, ``jibe_sq_compact-eco2``, ``jibe_sq_compact_lp`` and ``jibe_sq_compact_rf64`` (30 each), lock and record among them; every project check passed on the seven layouts; all seven final DEFs as in l17b and l17c
+     - +90.8, +94.5, +48.8, +102.8, +67.1, +103.9, +100.3
+     - 0
+     - +7.9, +8.5, +9.3, +8.5, +2.8, +6.7, +8.8 (FF)
+     - 0
+     - 0
+     - as rec17, release 1.4 7,517
+     - README, What is closed and open; 59 minutes of sign-off and 14 of project checks
