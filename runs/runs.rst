@@ -1056,3 +1056,13 @@ Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 
      - 0
      - as rec17, release 1.4 7,517
      - README, What is closed and open; 59 minutes of sign-off and 14 of project checks
+   * - ci18, ``bash .ci/run`` from a fresh clone with an empty HOME, on an idle machine
+     - ab26ddf
+     - ``ci: 21 passed, 0 failed``
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - README, Building and testing; 14 minutes 48 seconds, within the 20-minute aim
