@@ -382,6 +382,12 @@ lp-%: lp-src compact-floorplan
 	$(LP_MAKE) $*
 
 # Release 1.5's routed layout, scaled down for runs/compact_lp.png
+.PHONY: eco2-picture
+eco2-picture: eco2
+	BUILD_DIR=$(ECO2_DIR) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final \
+		openroad -gui -no_init -no_splash -exit flow/picture.tcl
+	convert $(ECO2_DIR)/6_final.png -resize 800x -colors 256 runs/compact_eco2.png
+
 .PHONY: lp-picture
 lp-picture: lp
 	BUILD_DIR=$(LP_DIR) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final \

@@ -128,3 +128,6 @@ Run rel17, a release run of all seven in a clean checkout of commit ef0c5db, gav
    SIGNOFF FAIL jibe_sq_compact-eco2 (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
 
 Its figures had been recorded in rec17 from its first new layout, whose wire length was 354,560 um. The register gates' move gave 372,320 um, 5% above and outside the record's 2% band. Run rec18 recorded release 1.4 again from its present layout (setup +67.1 ps at SS, hold +2.8 ps at FF, 45.63 mW). Run rel18, in a clean checkout of commit 1c94deb beside the locked files, then gave SIGNOFF PASS for all seven configurations with the lock check passed, and every project check passed on the seven layouts (``runs/signoff_rel18.txt``, ``runs/project_checks_rel18.txt``).
+
+.. image:: compact_eco2.png
+   :alt: Release 1.4's routed layout of run l17c, signed off in run rel18

@@ -1,7 +1,7 @@
 Jibe-SQ runs
 ============
 
-Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` (``make picture``) from release 1.0's final DEF of run l17b and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` was drawn by ``flow/eco_picture.tcl`` from ECO 1's final DEF, with the added cells highlighted, by a make target that went with the ECO stages after commit 9e4f981. ``signoff.csv`` is written by ``signoff run --record``, for every configuration in run rec17 and for release 1.4 again in run rec18. ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` was drawn by ``flow/eco_split_seen_picture.tcl`` from ECO 2's final DEF of run rec14 (its make target went with the ECO stages after commit 9e4f981), with the used spares and the rerouted nets highlighted. ``compact_lp.png`` is drawn by ``flow/picture.tcl`` (``make lp-picture``) from release 1.5's final DEF of run l17 and scaled down. ``signoff_rel14.txt`` and ``project_checks_rel14.txt`` are lines taken from the log, the report and the check logs of run rel14, and ``signoff_rel15.txt`` and ``project_checks_rel15.txt`` from those of run rel15. ``compact_rf64.png`` and ``compact_rf64_banks.png`` are drawn by ``flow/picture.tcl`` and ``flow/bank_picture.tcl`` (``make rf64-picture``) from release 1.6's final DEF of run l17 and scaled down. ``signoff_rel16.txt`` and ``project_checks_rel16.txt`` are lines taken from the log, the reports and the check logs of run rel16, and ``signoff_rel17.txt`` and ``project_checks_rel17.txt`` from those of run rel17, and ``signoff_rel18.txt`` and ``project_checks_rel18.txt`` from those of run rel18. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's. Power figures marked as the flow's estimate come from ``make power-estimate`` on the stage named, at TT with the banks' allowance.
+Each row is one build of the block. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at the fast corner with 8 ps. Before the clock tree, clocks are ideal and wires are estimated from placement. Area is standard-cell area, banks left out. A record of each run that decided something stands beside this table. The pictures (``layout.png``, ``routed.png``, ``grid.png``) are drawn by ``flow/picture.tcl`` (``make picture``) from release 1.0's final DEF of run l17b and scaled down, and ``bank_style.png`` from the placed DEFs of the two bank orientations. ``eco1_cells.png`` was drawn by ``flow/eco_picture.tcl`` from ECO 1's final DEF, with the added cells highlighted, by a make target that went with the ECO stages after commit 9e4f981. ``signoff.csv`` is written by ``signoff run --record``, for every configuration in run rec17 and for release 1.4 again in run rec18. ``signoff_full6.txt`` and ``project_checks_full6.txt`` are lines taken from the log of run full6, and ``signoff_rel11.txt`` and ``project_checks_rel11.txt`` from that of run rel11. ``grade_950mhz.png`` and ``grade_950mhz_grid.png`` are drawn by ``flow/picture.tcl`` from the 950 MHz grade's final DEF of run g2, and ``grade_g1.png`` from that of run g1. ``signoff_rel12.txt`` and ``project_checks_rel12.txt`` are lines taken from the log and the check logs of run rel12. ``compact.png``, ``compact_grid.png`` and ``compact_spares.png`` are drawn by ``flow/picture.tcl`` and ``flow/spare_picture.tcl`` (``make compact-picture``) from the compact derivative's final DEF of run c6. ``signoff_rel13.txt`` and ``project_checks_rel13.txt`` are lines taken from the log and the check logs of run rel13. ``eco2_cells.png`` was drawn by ``flow/eco_split_seen_picture.tcl`` from ECO 2's final DEF of run rec14 (its make target went with the ECO stages after commit 9e4f981), with the used spares and the rerouted nets highlighted. ``compact_eco2.png`` is drawn by ``flow/picture.tcl`` (``make eco2-picture``) from release 1.4's final DEF of runs l17c and l18 (the same file) and scaled down. ``compact_lp.png`` is drawn by ``flow/picture.tcl`` (``make lp-picture``) from release 1.5's final DEF of run l17 and scaled down. ``signoff_rel14.txt`` and ``project_checks_rel14.txt`` are lines taken from the log, the report and the check logs of run rel14, and ``signoff_rel15.txt`` and ``project_checks_rel15.txt`` from those of run rel15. ``compact_rf64.png`` and ``compact_rf64_banks.png`` are drawn by ``flow/picture.tcl`` and ``flow/bank_picture.tcl`` (``make rf64-picture``) from release 1.6's final DEF of run l17 and scaled down. ``signoff_rel16.txt`` and ``project_checks_rel16.txt`` are lines taken from the log, the reports and the check logs of run rel16, and ``signoff_rel17.txt`` and ``project_checks_rel17.txt`` from those of run rel17, and ``signoff_rel18.txt`` and ``project_checks_rel18.txt`` from those of run rel18. Runs of the flow alone give the flow's own slack at the final stage, which is within a few picoseconds of sign-off's. Power figures marked as the flow's estimate come from ``make power-estimate`` on the stage named, at TT with the banks' allowance.
 
 .. list-table::
    :header-rows: 1
